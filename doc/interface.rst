@@ -1,0 +1,286 @@
+==================================
+Mojarra-TMU interface specification
+==================================
+
+This document gives what is seen at the ports and registers of ``tmu``,
+fully enough to verify the block from it. The function and number formats are
+in the Mojarra-TMU design specification.
+
+Ports
+=====
+
+All streams use valid/ready handshakes: a transfer takes place in a cycle in
+which both valid and ready are high at the rising clock edge. Once valid is
+high, the sender holds valid and the payload until the transfer. The TMU's
+ready outputs may fall without a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - core clock, 1.35 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, shared with the activation-buffer controller
+   * - ``hclk``
+     - in
+     - 1
+     - 
+     - fabric clock, 533 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - ``hclk``
+     - fabric reset, active low, asserted and released synchronously to ``hclk``
+   * - ``key_valid``, ``key_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - key stream handshake
+   * - ``key_data``
+     - in
+     - 128
+     - ``clk``
+     - 16 INT8 key elements
+   * - ``key_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of the layer's keys
+   * - ``act_rd_valid``, ``act_rd_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - activation read request handshake
+   * - ``act_rd_addr``
+     - out
+     - 13
+     - ``clk``
+     - ``{token[7:0], beat[4:0]}``
+   * - ``act_rdata_valid``, ``act_rdata_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - activation read data handshake
+   * - ``act_rdata``
+     - in
+     - 256
+     - ``clk``
+     - 16 BF16 elements, element ``e`` in bits ``16e+15`` to ``16e``
+   * - ``act_wr_valid``, ``act_wr_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - activation write handshake
+   * - ``act_wr_addr``
+     - out
+     - 13
+     - ``clk``
+     - ``{token[7:0], beat[4:0]}``
+   * - ``act_wr_data``
+     - out
+     - 256
+     - ``clk``
+     - 16 BF16 elements
+   * - ``gather_valid``, ``gather_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - gather stream handshake
+   * - ``gather_data``
+     - out
+     - 32
+     - ``clk``
+     - ``{size[15:0], 8'h00, token[7:0]}``
+   * - ``gather_last``
+     - out
+     - 1
+     - ``clk``
+     - last entry of the layer's gather list
+   * - ``hsel`` ... ``hrdata``
+     - 
+     - 
+     - ``hclk``
+     - AHB-Lite slave, 12-bit address, 32-bit data
+   * - ``irq``
+     - out
+     - 1
+     - ``hclk``
+     - interrupt, active high, level
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - test mode: bypasses the reset synchronizer and holds the SRAMs disabled
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - 
+     - scan chains: chain 0 on ``hclk``, chains 1 to 7 on ``clk``
+
+Activation buffer
+=================
+
+A token of ``D`` BF16 elements occupies beats 0 to ``D/16 - 1`` at addresses
+``{token, beat}``. Read data returns in request order, and the activation
+buffer must accept writes without waiting for the read data port, since the
+TMU may hold ``act_rdata_ready`` low while its write port is held off. The
+number of reads outstanding is not limited by the TMU.
+
+A read request accepted after a write to the same address has been accepted
+must return the written data. This holds for the TMU's own requests and for
+any other reader of the buffer. The TMU relies on it when several A tokens
+merge into one B token: it issues the read of a B beat only after every
+earlier write of that beat has been accepted, and never holds a read request
+that depends on a write that it has not yet presented.
+
+The gather list of a layer may be read by the next layer's consumer only
+after the entry with ``gather_last`` has been accepted. That entry is
+presented only after every merge write of the layer has been accepted, so no
+entry can lead a reader to unmerged data. Entries before it may be sent
+earlier.
+
+Registers
+=========
+
+Registers are 32 bits wide at word addresses. Only 32-bit transfers
+(``hsize = 2``) at aligned addresses are accepted. ``hburst`` and ``hprot``
+are not decoded. Every other transfer, and every transfer listed as refused
+below, gets a two-cycle ERROR response and has no effect. IDLE and BUSY
+transfers get a zero-wait OKAY response. Accepted transfers complete with no
+wait states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - CAP
+     - RO
+     - 
+     - [3:0] LANES, [11:4] largest r (64), [20:12] largest N (256)
+   * - 0x04
+     - CTRL
+     - WO, reads 0
+     - 
+     - [0] START, [1] NEW_SEQ
+   * - 0x08
+     - STATUS
+     - RO, W1C
+     - 0
+     - [0] BUSY (RO), [1] CORE_RESET (RO), [2] DONE, [3] ABORTED, [4] KEY_ERROR
+   * - 0x0C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - [0] DONE, [1] ABORTED
+   * - 0x10
+     - TOKENS
+     - RW
+     - 256
+     - [8:0] N, 2 to 256
+   * - 0x14
+     - MERGE
+     - RW
+     - 64
+     - [6:0] r, 0 to 64
+   * - 0x18
+     - BEATS
+     - RW
+     - 24
+     - [4:0] D/16, 1 to 24
+   * - 0x1C
+     - LAYERS
+     - RW
+     - 1
+     - [7:0] layers a run, 1 to 255
+   * - 0x20
+     - RESULT
+     - RO
+     - 0
+     - [8:0] tokens after the last layer, [23:16] layers completed
+
+Refused with ERROR:
+
+* a write to CAP or RESULT, or any access to an unmapped offset;
+* a write of a value out of range to TOKENS, MERGE, BEATS or LAYERS (the
+  register keeps its value);
+* a write to TOKENS, MERGE, BEATS or LAYERS while BUSY is set;
+* a write to CTRL with START set while BUSY or CORE_RESET is set.
+
+A write to CTRL with START clear has no effect. Writes to STATUS clear
+DONE, ABORTED and KEY_ERROR where the written bit is 1, also while BUSY.
+
+Start and done
+--------------
+
+An accepted START sets BUSY at once and takes a copy of TOKENS, MERGE, BEATS,
+LAYERS and NEW_SEQ, which the run uses, so configuration written afterwards
+never reaches a running layer. BUSY clears once the core has reported the end
+of the run and returned to idle. At the end of the run DONE is set, RESULT is
+updated, and KEY_ERROR is set if the key stream broke its ``key_last`` rule.
+``irq`` is high while (DONE and IRQ_ENABLE[0]) or (ABORTED and
+IRQ_ENABLE[1]).
+
+Resets
+======
+
+``rst_n`` is synchronized to ``clk`` on both edges, assertion and release,
+through two flip-flops, so the TMU's outputs toward its neighbors change only
+at ``clk`` edges. The core is in reset from the second ``clk`` edge after
+``rst_n`` falls to the second edge after it rises. In test mode the reset
+bypasses the synchronizer.
+
+``hresetn`` resets the register block directly at ``hclk`` edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - ``rst_n`` alone
+     - The running layer is abandoned. ``key_ready``, ``act_rd_valid``,
+       ``act_rdata_ready``, ``act_wr_valid`` and ``gather_valid`` are low
+       while the core is in reset. CORE_RESET is set in STATUS while the core
+       is in reset, and START is refused. If BUSY was set, BUSY clears and
+       ABORTED is set. Register contents are kept. Outstanding activation
+       reads are dropped on both sides, since the controller shares ``rst_n``.
+       The parity restarts at 0, so the next run must use NEW_SEQ.
+   * - ``hresetn`` alone
+     - Registers return to their reset values and ``irq`` falls. ``hreadyout``
+       is high during reset. A running layer continues to its end, and BUSY
+       stays set until it has ended, so START is refused meanwhile. That run
+       does not set DONE or update RESULT. A START accepted in the last two
+       ``hclk`` cycles before the reset either runs or does not, and BUSY
+       shows which.
+   * - both
+     - Both sides return to idle, as after power-up.
+
+Minimum lengths (both clocks running): ``rst_n`` low for at least 16 ``clk``
+cycles and 8 ``hclk`` cycles; ``hresetn`` low for at least 2 ``hclk`` cycles.
+The ``rst_n`` length covers the two-stage synchronizer, the clock gates' latches
+and the crossing of the core's reset state to the fabric and back.
+
+First access after a reset: the register block accepts a transfer in the
+first ``hclk`` cycle after ``hresetn`` rises. The key stream is accepted only
+after a START, so no key transfer can take place in the first cycles after
+``rst_n`` rises.
