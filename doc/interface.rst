@@ -1,6 +1,6 @@
-==================================
+===================================
 Mojarra-TMU interface specification
-==================================
+===================================
 
 This document gives what is seen at the ports and registers of ``tmu``,
 fully enough to verify the block from it. The function and number formats are
@@ -227,7 +227,9 @@ Refused with ERROR:
 * a write to TOKENS, MERGE, BEATS or LAYERS while BUSY is set;
 * a write to CTRL with START set while BUSY or CORE_RESET is set.
 
-A write to CTRL with START clear has no effect. Writes to STATUS clear
+A run started without NEW_SEQ continues the previous run's token sequence,
+so TOKENS must then hold the token count that the previous run left in
+RESULT. A write to CTRL with START clear has no effect. Writes to STATUS clear
 DONE, ABORTED and KEY_ERROR where the written bit is 1, also while BUSY.
 
 Start and done

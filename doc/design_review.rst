@@ -1,0 +1,159 @@
+=========================
+Mojarra-TMU design review
+=========================
+
+The plan was reviewed against the requirements before design work, and each
+fault below was shown with a failing case. The specification carries every
+fix. The last column names the testbench run (``test=...``) or flow run that
+covers the row. Rows DR-15 to DR-18 come from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - Start and done crossed as toggles. A core reset alone cleared the core's
+       toggle, so the core saw a request nobody made and the fabric saw done
+       fall. A fabric reset alone during a run sent a second start.
+     - Each domain's reset state is synchronized into the other and clears
+       both sides of every handshake. CORE_RESET is visible in STATUS, and
+       START is refused while it is set.
+     - ``test=resets``
+   * - DR-2
+     - high
+     - Software writes START and then MERGE one ``hclk`` cycle later, while
+       the core is still sampling the configuration, which can capture
+       mixed bits.
+     - BUSY is set by the START write itself. Writes to START and to the
+       configuration get ERROR while BUSY is set, and START takes a copy.
+     - ``test=regs``
+   * - DR-3
+     - high
+     - Gated flops never saw a reset edge, because the clock gates closed as
+       soon as the sequencer went idle. A random ``act_wr_valid`` could
+       follow power-up.
+     - Reset forces every gate's enable on. The minimum ``rst_n`` length
+       counts the gate's latch.
+     - four-state reset simulation, gate-level runs from random states
+   * - DR-4
+     - medium
+     - A register block released through a synchronizer misses a NONSEQ
+       transfer in the first ``hclk`` cycle after ``hresetn`` rises.
+     - ``hresetn`` is released synchronously by the fabric and used directly.
+       ``hreadyout`` is high during reset.
+     - ``test=resets``
+   * - DR-5
+     - medium
+     - Two keys of all -128 give a dot product of ``2^21``, which wraps a
+       22-bit accumulator to the lowest score.
+     - 23-bit accumulator.
+     - ``test=extremes``
+   * - DR-6
+     - high
+     - The norm and the size share a word with no bit mask, so the
+       normalizer's norm write wiped the size that the previous layer's
+       gather builder stored. No unit wrote size 1 on a run's first layer.
+     - The normalizer reads the word and writes ``{size, norm}`` back, and
+       writes size 1 on the first layer of a NEW_SEQ run.
+     - ``test=sequence``, ``test=workload``
+   * - DR-7
+     - medium
+     - The kit's SRAM models OR a write into the old word, and one macro had
+       no model, so a size update from 1 to 2 read back 3.
+     - The project's own overwrite models of all three macros, with read data
+       one cycle after the read and unknown data when chip enable is low.
+     - every multi-layer run (``test=workload``, ``test=small``,
+       ``test=sequence``)
+   * - DR-8
+     - medium
+     - The gather entry of a B token merged late in the layer left long
+       before its merged beats were written, so a receiver could read
+       unmerged data.
+     - The receiver acts on the list only at ``gather_last``, which is sent
+       after every merge write of the layer has been accepted.
+     - ``test=stalls`` (write back-pressure)
+   * - DR-9
+     - medium
+     - A size pass finished before the data merge either broke the 14-cycle
+       tail by over 180 cycles or made the merge 6.7% slower than 48 cycles
+       per pair.
+     - The first read request needs only the selector's A index, and the
+       size pass runs one pair ahead of the data merge.
+     - ``test=workload`` (tail and merge cycle ratio)
+   * - DR-10
+     - low
+     - At D up to about 80, consecutive pairs on one B token re-read a beat
+       before its write has left, and stall with the write port free.
+     - The specification states the rule and the cycle count (Cycle counts,
+       Merge timing with re-reads).
+     - ``test=stalls`` (D = 16, several A tokens on one B token)
+   * - DR-11
+     - high
+     - A 16-product carry-save tree and a 20-bit add in one stage take about
+       880 ps at the slow corner against about 680 ps available, and about
+       730 ps even in SLVT, which would also break the SLVT share.
+     - Partial products are compressed in the product stage, the dot product
+       accumulates in carry-save form with one carry-propagate add at its
+       end, and no stage exceeds about eight full-adder levels.
+     - flow run: first placement, slow-corner timing and Vt mix
+   * - DR-12
+     - high
+     - With ``H`` from 153 to 165 um a quarter is 76 to 83 um tall, so an
+       84 um A bank does not fit there, and the band left for the lanes was
+       81 to 86% full before padding.
+     - Regions reassigned as in the specification (Floorplan and sizing) and
+       sized from the first synthesis.
+     - flow run: first placement, density by region and congestion map
+   * - DR-13
+     - medium
+     - The sizing table left out hold buffers on about 1,900 SRAM inputs and
+       the adder mapping that timing needs, so a lane is nearer 8,500 cells
+       than 6,500.
+     - Sizing table redone. ``LANES`` is still set within 2 to 6 from the
+       first synthesized count, since it is the design's size parameter.
+     - flow run: first synthesis, cells by unit
+   * - DR-14
+     - medium
+     - From a clock pin in the middle of the bottom edge the farthest sinks
+       are 260 to 330 um away, which gives 350 to 400 ps of insertion delay
+       against 380 ps.
+     - The core clock pin and the tree's root sit at the inside corner, so the
+       farthest sinks are about ``1.5 H`` away.
+     - flow run: first clock tree, insertion delay and skew at every sink
+   * - DR-15
+     - high
+     - Software starts one layer at a time. Every start began a new sequence
+       with size 1 on every token, so the sizes that the previous layer's
+       gather builder stored were lost, and later weights and gather sizes
+       were wrong.
+     - A NEW_SEQ bit in CTRL. The parity of the norm and size memories is
+       kept across runs, and a run without NEW_SEQ reads the stored sizes.
+     - ``test=sequence``
+   * - DR-16
+     - high
+     - After a reset of one domain alone, BUSY no longer matched the core. A
+       core reset during a run left BUSY set for a run that would never end.
+     - BUSY includes the synchronized core state. A core reset aborts the run,
+       clears BUSY and sets ABORTED.
+     - ``test=resets``
+   * - DR-17
+     - high
+     - The asynchronous assertion of ``rst_n`` reached the running neighbors
+       through the reset-gated handshake outputs, between ``clk`` edges.
+     - The assertion of ``rst_n`` is synchronized as well as its release, so
+       those outputs change only at ``clk`` edges.
+     - ``test=resets``
+   * - DR-18
+     - medium
+     - Merging several A tokens into one B token assumed that an accepted
+       write is visible to every later read of that address, which the
+       activation-buffer port did not promise.
+     - The interface specification states the rule for the activation
+       buffer, and the testbench's buffer model enforces it.
+     - ``test=stalls``, ``test=small``
