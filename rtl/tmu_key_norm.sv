@@ -1,0 +1,318 @@
+module tmu_key_norm (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic         start,
+  input  logic [8:0]   n_tokens,
+  input  logic         size_init,
+  output logic         busy,
+  output logic         done,
+  output logic         key_error,
+  input  logic         key_valid,
+  output logic         key_ready,
+  input  logic [127:0] key_data,
+  input  logic         key_last,
+  output logic [3:0]   a_ce,
+  output logic         a_we,
+  output logic [7:0]   a_addr,
+  output logic [127:0] a_wdata,
+  output logic [15:0]  b_ce,
+  output logic         b_we,
+  output logic [6:0]   b_addr,
+  output logic [127:0] b_wdata,
+  output logic         nm_ce,
+  output logic         nm_we,
+  output logic [7:0]   nm_addr,
+  output logic [31:0]  nm_wdata,
+  input  logic [31:0]  nm_rdata
+);
+
+  logic gclk;
+
+  tmu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (rst | start | busy),
+    .test_enable (scan_en),
+    .gated_clk   (gclk)
+  );
+
+  // layer settings
+  logic [10:0] last_beat;
+  logic [7:0]  last_token;
+  logic        size_one;
+
+  always_ff @(posedge gclk) begin
+    if (start) begin
+      last_beat <= 11'({n_tokens, 3'b000} - 12'd1);
+      last_token <= 8'(n_tokens - 9'd1);
+      size_one <= size_init;
+    end
+  end
+
+  // key stream, registered before any decode
+  logic         accept;
+  logic         beat_valid;
+  logic [127:0] beat_data;
+  logic         beat_last;
+  logic [10:0]  beat_count;
+  logic [7:0]   beat_token;
+  logic [2:0]   beat_chunk;
+  logic         at_last;
+  logic         before_last;
+  logic         final_accept;
+
+  assign accept = key_valid & key_ready;
+  assign beat_token = beat_count[10:3];
+  assign beat_chunk = beat_count[2:0];
+  assign at_last = beat_count == last_beat;
+  assign before_last = beat_count + 11'd1 == last_beat;
+
+  // beat_count trails the handshake by the beat register
+  assign final_accept = accept & (beat_valid ? before_last : at_last);
+
+  always_ff @(posedge gclk) begin
+    beat_data <= key_data;
+    beat_last <= key_last;
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      key_ready <= 1'b0;
+      key_error <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_count <= '0;
+    end else if (start) begin
+      busy <= 1'b1;
+      key_ready <= 1'b1;
+      key_error <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_count <= '0;
+    end else begin
+      beat_valid <= accept;
+      if (done) begin
+        busy <= 1'b0;
+      end
+      if (final_accept) begin
+        key_ready <= 1'b0;
+      end
+      if (beat_valid) begin
+        beat_count <= beat_count + 11'd1;
+        if (beat_last != at_last) begin
+          key_error <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // key bank writes
+  logic beat_is_a;
+  logic beat_is_b;
+
+  assign beat_is_a = beat_valid & ~beat_token[0];
+  assign beat_is_b = beat_valid & beat_token[0];
+  assign a_ce = beat_is_a ? 4'(4'b0001 << beat_chunk[1:0]) : 4'b0000;
+  assign a_we = beat_is_a;
+  assign a_addr = beat_is_a ? {beat_token[7:1], beat_chunk[2]} : 8'h00;
+  assign a_wdata = beat_is_a ? beat_data : '0;
+  assign b_ce = beat_is_b ? 16'(16'b11 << {beat_chunk, 1'b0}) : 16'h0000;
+  assign b_we = beat_is_b;
+  assign b_addr = beat_is_b ? beat_token[7:1] : 7'h00;
+  assign b_wdata = beat_is_b ? beat_data : '0;
+
+  // beat pipeline flags
+  logic square_valid;
+  logic square_first;
+  logic square_end;
+  logic group_valid;
+  logic group_first;
+  logic group_end;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      square_valid <= 1'b0;
+      group_valid <= 1'b0;
+    end else begin
+      square_valid <= beat_valid;
+      group_valid <= square_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    square_first <= beat_chunk == 3'd0;
+    square_end <= beat_chunk == 3'd7;
+    group_first <= square_first;
+    group_end <= square_end;
+  end
+
+  // squares
+  logic [15:0][14:0] square;
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < 16; i++) begin
+      square[i] <= 15'($signed(beat_data[8*i +: 8]) * $signed(beat_data[8*i +: 8]));
+    end
+  end
+
+  // sums of four squares
+  logic [3:0][16:0] group_sum;
+
+  always_ff @(posedge gclk) begin
+    for (int g = 0; g < 4; g++) begin
+      group_sum[g] <= 17'(square[4*g]) + 17'(square[4*g+1]) + 17'(square[4*g+2]) + 17'(square[4*g+3]);
+    end
+  end
+
+  // sum of squares over the token
+  logic [21:0] square_total;
+  logic [21:0] beat_total;
+  logic [21:0] token_sum;
+  logic        sum_valid;
+  logic [15:0] size_read;
+  logic [15:0] sum_size;
+
+  assign beat_total = 22'(group_sum[0]) + 22'(group_sum[1]) + 22'(group_sum[2]) + 22'(group_sum[3]);
+
+  always_ff @(posedge gclk) begin
+    if (group_valid) begin
+      square_total <= group_first ? beat_total : square_total + beat_total;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      sum_valid <= 1'b0;
+    end else begin
+      sum_valid <= group_valid & group_end;
+    end
+  end
+
+  // take the size here, before the next token's size read returns
+  always_ff @(posedge gclk) begin
+    if (group_valid & group_end) begin
+      token_sum <= group_first ? beat_total : square_total + beat_total;
+      sum_size <= size_one ? 16'd1 : size_read;
+    end
+  end
+
+  // leading-pair normalization
+  logic [3:0]  pair_shift;
+  logic [7:0]  normalized;
+  logic        shift_valid;
+  logic [7:0]  table_index;
+  logic [3:0]  table_shift;
+  logic        zero_key;
+  logic [15:0] table_size;
+
+  always_comb begin
+    pair_shift = 4'd10;
+    for (int k = 0; k <= 10; k++) begin
+      if (token_sum[2*k +: 2] != 2'b00) begin
+        pair_shift = 4'(10 - k);
+      end
+    end
+  end
+
+  assign normalized = 8'((token_sum << {pair_shift, 1'b0}) >> 14);
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= sum_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (sum_valid) begin
+      table_index <= normalized;
+      table_shift <= pair_shift;
+      zero_key <= token_sum == 22'd0;
+      table_size <= sum_size;
+    end
+  end
+
+  // reciprocal norm
+  logic [11:0] mantissa;
+  logic [15:0] rnorm;
+
+  tmu_rnorm_table u_table (
+    .index    (table_index),
+    .mantissa (mantissa)
+  );
+
+  assign rnorm = zero_key ? 16'h0000 : {table_shift, mantissa};
+
+  // norm and size memory, a write before a waiting read
+  logic       read_pending;
+  logic [7:0] read_token;
+  logic [7:0] write_token;
+  logic       write_last;
+  logic       read_wait1;
+  logic       read_wait2;
+  logic       read_wait3;
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      read_pending <= 1'b0;
+    end else if (beat_valid & (beat_chunk == 3'd0) & ~size_one) begin
+      read_pending <= 1'b1;
+    end else if (~shift_valid) begin
+      read_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (beat_valid & (beat_chunk == 3'd0)) begin
+      read_token <= beat_token;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst | start) begin
+      write_token <= '0;
+    end else if (shift_valid) begin
+      write_token <= write_token + 8'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (rst) begin
+      nm_ce <= 1'b0;
+      nm_we <= 1'b0;
+      write_last <= 1'b0;
+      done <= 1'b0;
+      read_wait1 <= 1'b0;
+      read_wait2 <= 1'b0;
+      read_wait3 <= 1'b0;
+    end else begin
+      nm_ce <= shift_valid | read_pending;
+      nm_we <= shift_valid;
+      write_last <= shift_valid & (write_token == last_token);
+      done <= write_last;
+      read_wait1 <= ~shift_valid & read_pending;
+      read_wait2 <= read_wait1;
+      read_wait3 <= read_wait2;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (shift_valid) begin
+      nm_addr <= write_token;
+      nm_wdata <= {table_size, rnorm};
+    end else if (read_pending) begin
+      nm_addr <= read_token;
+      nm_wdata <= 32'h0;
+    end else begin
+      nm_addr <= 8'h00;
+      nm_wdata <= 32'h0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (read_wait3) begin
+      size_read <= nm_rdata[31:16];
+    end
+  end
+
+endmodule

@@ -1,0 +1,74 @@
+module tmu_row_max (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        clear,
+  input  logic [6:0]  last_a,
+  input  logic [6:0]  last_b,
+  input  logic        score_valid,
+  input  logic [15:0] score,
+  input  logic [6:0]  score_b,
+  output logic        edge_valid,
+  output logic [15:0] edge_score,
+  output logic [6:0]  edge_a,
+  output logic [6:0]  edge_b,
+  output logic        edge_last,
+  output logic        em_ce,
+  output logic [7:0]  em_addr,
+  output logic [31:0] em_wdata
+);
+
+  logic [15:0] best_score;
+  logic [6:0]  best_b;
+  logic [6:0]  row;
+  logic        take;
+  logic [15:0] next_score;
+  logic [6:0]  next_b;
+  logic        row_done;
+
+  // ties keep the earlier, lower B index
+  assign take = (score_b == 7'd0) | ($signed(score) > $signed(best_score));
+  assign next_score = take ? score : best_score;
+  assign next_b = take ? score_b : best_b;
+  assign row_done = score_valid & (score_b == last_b);
+
+  always_ff @(posedge clk) begin
+    if (score_valid) begin
+      best_score <= next_score;
+      best_b <= next_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      row <= '0;
+    end else if (row_done) begin
+      row <= row + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      edge_valid <= 1'b0;
+      edge_last <= 1'b0;
+      em_ce <= 1'b0;
+    end else begin
+      edge_valid <= row_done;
+      edge_last <= row_done & (row == last_a);
+      em_ce <= row_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_done) begin
+      edge_score <= next_score;
+      edge_a <= row;
+      edge_b <= next_b;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    em_addr <= row_done ? {1'b0, row} : 8'h00;
+    em_wdata <= row_done ? {next_score, 8'h00, 1'b0, next_b} : 32'h0;
+  end
+
+endmodule

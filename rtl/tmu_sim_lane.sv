@@ -1,0 +1,283 @@
+module tmu_sim_lane (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic [127:0] b_chunk,
+  input  logic         chunk_valid,
+  input  logic         chunk_first,
+  input  logic         chunk_last,
+  input  logic [6:0]   chunk_b,
+  input  logic [15:0]  norm_a,
+  input  logic [15:0]  norm_b,
+  input  logic [127:0] a_chunk,
+  output logic         score_valid,
+  output logic [15:0]  score,
+  output logic [6:0]   score_b
+);
+
+  // the inverted sign terms add 2^22 - 2^15 over a round, so each sum starts at 2^15 - 2^22
+  localparam logic [22:0] DOT_OFFSET = 23'h408000;
+
+  // input register, a_chunk arrives from the delay line one cycle after b_chunk
+  logic [127:0] b_data;
+  logic         input_valid;
+  logic         input_first;
+  logic         input_last;
+  logic [6:0]   round_b;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= chunk_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_data <= b_chunk;
+    input_first <= chunk_first;
+    input_last <= chunk_last;
+    if (chunk_last) begin
+      round_b <= chunk_b;
+    end
+  end
+
+  // signed partial products, inverted sign terms
+  logic [127:0][19:0] partial;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        partial[8*i+j] = '0;
+        for (int k = 0; k < 8; k++) begin
+          partial[8*i+j][j+k] = (a_chunk[8*i+k] & b_data[8*i+j]) ^ ((j == 7) != (k == 7));
+        end
+      end
+    end
+  end
+
+  // products compressed to eighteen rows
+  logic [17:0][19:0] product_rows;
+  logic [17:0][19:0] product_held;
+  logic              product_valid;
+  logic              product_first;
+  logic              product_last;
+
+  tmu_sim_compress #(
+    .ROWS  (128),
+    .WIDTH (20),
+    .LEFT  (18)
+  ) u_products (
+    .rows_in  (partial),
+    .rows_out (product_rows)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      product_valid <= 1'b0;
+    end else begin
+      product_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    product_held <= product_rows;
+    product_first <= input_first;
+    product_last <= input_last;
+  end
+
+  // accumulator held as four redundant rows
+  logic [21:0][22:0] sum_rows;
+  logic [3:0][22:0]  sum_next;
+  logic [3:0][22:0]  sum_held;
+  logic              sum_done;
+
+  always_comb begin
+    for (int r = 0; r < 18; r++) begin
+      sum_rows[r] = 23'(product_held[r]);
+    end
+    sum_rows[18] = product_first ? DOT_OFFSET : sum_held[0];
+    for (int r = 1; r < 4; r++) begin
+      sum_rows[18+r] = product_first ? 23'h0 : sum_held[r];
+    end
+  end
+
+  tmu_sim_compress #(
+    .ROWS  (22),
+    .WIDTH (23),
+    .LEFT  (4)
+  ) u_accumulate (
+    .rows_in  (sum_rows),
+    .rows_out (sum_next)
+  );
+
+  always_ff @(posedge clk) begin
+    sum_held <= sum_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sum_done <= 1'b0;
+    end else begin
+      sum_done <= product_valid & product_last;
+    end
+  end
+
+  // mantissa product of both reciprocal norms
+  logic [11:0]       mantissa_a;
+  logic [11:0]       mantissa_b;
+  logic [4:0]        shift_sum;
+  logic [11:0][23:0] norm_rows;
+  logic [1:0][23:0]  norm_pair;
+  logic [1:0][23:0]  norm_pair_held;
+  logic [4:0]        shift_held;
+  logic [23:0]       norm_product;
+  logic [4:0]        norm_shift;
+
+  always_ff @(posedge clk) begin
+    if (chunk_first) begin
+      mantissa_a <= norm_a[11:0];
+      mantissa_b <= norm_b[11:0];
+      shift_sum <= 5'(norm_a[15:12]) + 5'(norm_b[15:12]);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 12; j++) begin
+      norm_rows[j] = mantissa_b[j] ? 24'(mantissa_a) << j : 24'h0;
+    end
+  end
+
+  tmu_sim_compress #(
+    .ROWS  (12),
+    .WIDTH (24),
+    .LEFT  (2)
+  ) u_norms (
+    .rows_in  (norm_rows),
+    .rows_out (norm_pair)
+  );
+
+  always_ff @(posedge clk) begin
+    norm_pair_held <= norm_pair;
+    shift_held <= 5'd20 - shift_sum;
+    norm_product <= norm_pair_held[0] + norm_pair_held[1];
+    norm_shift <= shift_held;
+  end
+
+  // dot product, one carry-propagate add per round
+  logic [23:0]      scale_factor;
+  logic [4:0]       scale_shift;
+  logic [1:0][22:0] sum_pair;
+  logic [22:0]      dot;
+  logic             dot_valid;
+
+  always_ff @(posedge clk) begin
+    if (product_valid & product_last) begin
+      scale_factor <= norm_product;
+      scale_shift <= norm_shift;
+    end
+  end
+
+  tmu_sim_compress #(
+    .ROWS  (4),
+    .WIDTH (23),
+    .LEFT  (2)
+  ) u_dot (
+    .rows_in  (sum_held),
+    .rows_out (sum_pair)
+  );
+
+  always_ff @(posedge clk) begin
+    dot <= sum_pair[0] + sum_pair[1];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dot_valid <= 1'b0;
+    end else begin
+      dot_valid <= sum_done;
+    end
+  end
+
+  // scaling rows, with the dot product in offset binary and 2^22 times the factor subtracted
+  logic [22:0]       dot_offset;
+  logic [25:0][46:0] scale_rows;
+  logic [5:0][46:0]  scale_partial;
+  logic [5:0][46:0]  scale_held;
+  logic              scale_valid;
+
+  assign dot_offset = {~dot[22], dot[21:0]};
+
+  always_comb begin
+    for (int j = 0; j < 24; j++) begin
+      scale_rows[j] = scale_factor[j] ? 47'(dot_offset) << j : 47'h0;
+    end
+    scale_rows[24] = {1'b1, ~scale_factor, 22'h0};
+    scale_rows[25] = 47'h400000;
+  end
+
+  tmu_sim_compress #(
+    .ROWS  (26),
+    .WIDTH (47),
+    .LEFT  (6)
+  ) u_scale (
+    .rows_in  (scale_rows),
+    .rows_out (scale_partial)
+  );
+
+  always_ff @(posedge clk) begin
+    scale_held <= scale_partial;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scale_valid <= 1'b0;
+    end else begin
+      scale_valid <= dot_valid;
+    end
+  end
+
+  // scaled product in carry-save form
+  logic [1:0][46:0] product_pair;
+  logic [1:0][46:0] product_pair_held;
+  logic             pair_valid;
+
+  tmu_sim_compress #(
+    .ROWS  (6),
+    .WIDTH (47),
+    .LEFT  (2)
+  ) u_final (
+    .rows_in  (scale_held),
+    .rows_out (product_pair)
+  );
+
+  always_ff @(posedge clk) begin
+    product_pair_held <= product_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pair_valid <= 1'b0;
+    end else begin
+      pair_valid <= scale_valid;
+    end
+  end
+
+  // score, the shift drops at least ten bits
+  logic [35:0] scaled_top;
+
+  assign scaled_top = 36'((product_pair_held[0] + product_pair_held[1]) >> 10);
+
+  always_ff @(posedge clk) begin
+    score <= 16'(scaled_top >> scale_shift);
+    score_b <= round_b;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      score_valid <= 1'b0;
+    end else begin
+      score_valid <= pair_valid;
+    end
+  end
+
+endmodule
