@@ -1,0 +1,115 @@
+module tmu_gather_build (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        start,
+  input  logic [8:0]  n_tokens,
+  input  logic        mark_valid,
+  input  logic [6:0]  mark_index,
+  input  logic        sizes_done,
+  output logic        nm_ce,
+  output logic [7:0]  nm_addr,
+  input  logic [15:0] nm_size,
+  output logic        no_ce,
+  output logic [7:0]  no_addr,
+  output logic [31:0] no_wdata,
+  output logic        gm_ce,
+  output logic [7:0]  gm_addr,
+  output logic [31:0] gm_wdata,
+  output logic        port_taken,
+  output logic [8:0]  built_count
+);
+
+  logic [127:0]    merged;
+  logic            walking;
+  logic [8:0]      token;
+  logic            survivor;
+  logic            read;
+  logic [2:0]      track_valid;
+  logic [2:0][7:0] track_token;
+
+  // merged A tokens
+  always_ff @(posedge clk) begin
+    if (start) begin
+      merged <= '0;
+    end else if (mark_valid) begin
+      merged[mark_index] <= 1'b1;
+    end
+  end
+
+  // walk tokens 0 to N-1 once the sizes are final
+  assign survivor = token[0] | ~merged[token[7:1]];
+  assign read = walking & (token != n_tokens) & survivor;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walking <= 1'b0;
+      token <= '0;
+    end else if (start) begin
+      walking <= 1'b0;
+      token <= '0;
+    end else if (~walking) begin
+      walking <= sizes_done;
+    end else if (token != n_tokens) begin
+      token <= token + 9'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      nm_ce <= 1'b0;
+      nm_addr <= '0;
+    end else begin
+      nm_ce <= read;
+      nm_addr <= read ? token[7:0] : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      track_valid <= '0;
+    end else begin
+      track_valid <= {track_valid[1:0], read};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    track_token <= {track_token[1:0], token[7:0]};
+  end
+
+  // next layer's size and gather entry at the compacted index
+  assign port_taken = track_valid[2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      no_ce <= 1'b0;
+      no_addr <= '0;
+      no_wdata <= '0;
+      gm_ce <= 1'b0;
+      gm_addr <= '0;
+      gm_wdata <= '0;
+    end else if (track_valid[2]) begin
+      no_ce <= 1'b1;
+      no_addr <= built_count[7:0];
+      no_wdata <= {nm_size, 16'h0000};
+      gm_ce <= 1'b1;
+      gm_addr <= built_count[7:0];
+      gm_wdata <= {nm_size, 8'h00, track_token[2]};
+    end else begin
+      no_ce <= 1'b0;
+      no_addr <= '0;
+      no_wdata <= '0;
+      gm_ce <= 1'b0;
+      gm_addr <= '0;
+      gm_wdata <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | start) begin
+      built_count <= '0;
+    end else if (track_valid[2]) begin
+      built_count <= built_count + 9'd1;
+    end
+  end
+
+endmodule
