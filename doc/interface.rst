@@ -162,8 +162,12 @@ Registers are 32 bits wide at word addresses. Only 32-bit transfers
 (``hsize = 2``) at aligned addresses are accepted. ``hburst`` and ``hprot``
 are not decoded. Every other transfer, and every transfer listed as refused
 below, gets a two-cycle ERROR response and has no effect. IDLE and BUSY
-transfers get a zero-wait OKAY response. Accepted transfers complete with no
-wait states.
+transfers get a zero-wait OKAY response. A write to CTRL, TOKENS, MERGE,
+BEATS or LAYERS takes one wait state, in which the written value is checked,
+and then completes with OKAY or the two-cycle ERROR response. The check
+needs ``hwdata``, which arrives in the data phase, and the port budgets leave
+no time for it within that cycle. Every other transfer completes with no wait
+state, and an ERROR that the address phase decides starts at once.
 
 .. list-table::
    :header-rows: 1

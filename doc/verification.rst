@@ -1,0 +1,207 @@
+===============================
+Mojarra-TMU verification plan
+===============================
+
+The top-level testbench ``tmu_tb`` is written from the design specification
+and the interface specification alone. It drives every port of ``tmu`` at
+its own clock, models the activation buffer, and checks every output against
+the vectors of the reference model in ``tests/cases/`` (see the case list in
+``tests/cases/README.rst``). The design is instantiated once, as ``dut``, with
+its default parameters, and the testbench never reaches inside it.
+
+Testbench
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/tmu_tb.sv``
+     - clocks, resets, the case sequencer, port monitors and the runs
+   * - ``tb/tmu_tb_pkg.sv``
+     - register map, error reporting, the random generator
+   * - ``tb/tmu_tb_ahb.sv``
+     - AHB-Lite master with back-to-back transfers, and a second slave that
+       inserts wait states while ``tmu`` is not selected
+   * - ``tb/tmu_tb_keys.sv``
+     - key stream driver
+   * - ``tb/tmu_tb_act.sv``
+     - activation buffer model, 8,192 words of 256 bits
+   * - ``tb/tmu_tb_gather.sv``
+     - gather stream receiver and checker
+   * - ``tb/tmu_reset_x_tb.sv``
+     - four-state reset check, run by the simulator alone (recipe in
+       ``tools/``)
+
+``clk`` runs at the period given by ``+period_ns`` and ``hclk`` at 1.876 ns,
+with a phase offset between 0.1 and 1.8 ns drawn from ``+seed``. Every input
+of the design changes 50 ps after the clock edge of its domain, so that no
+flop behind a clock gate or clock buffer can see the new value at that edge.
+Outputs are sampled at the edge. ``rst_n`` is asserted and released 0.3 of a
+``clk`` period after an edge, and ``hresetn`` at ``hclk`` edges. All random
+choices come from one generator per agent, seeded by ``+seed``, so that every
+simulator draws the same stimulus.
+
+Activation buffer model
+-----------------------
+
+A write is committed when it is accepted. A read returns the word held when
+the request is accepted, and a read accepted at the same edge as a write to
+its address returns the old word. Read data returns in request order, 1 to 8
+cycles after the request, with the latency drawn for each read. The model
+accepts writes independently of the read data port. When ``rst_n`` is low the
+model drops its outstanding reads and holds ``act_rd_ready``,
+``act_wr_ready`` and ``act_rdata_valid`` low, as the controller that shares
+the reset does. Before a case the buffer is filled with a pattern, then
+``act_init_0`` is loaded. After the last gather entry of layer ``g`` has been
+accepted and checked, ``act_init_<g+1>`` is loaded.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - buffer equals ``act_final_<g>`` over tokens 0 to N-1 and beats 0 to
+       D/16-1
+     - after ``gather_last`` of layer ``g``
+   * - gather entries equal ``gather_<g>`` in order, ``gather_last`` on exactly
+       the last one, no entry outside a layer
+     - every accepted entry
+   * - ``8 N`` key beats, ``2 m D/16`` reads, ``m D/16`` writes per layer
+     - after ``gather_last``
+   * - reads and writes address a token below N and a beat below D/16, writes
+       only B tokens (odd token index)
+     - every accepted request
+   * - ``gather_last`` is presented only after ``m D/16`` writes of the layer
+       have been accepted
+     - every cycle
+   * - ``act_rd_valid``, ``act_wr_valid`` and ``gather_valid`` with their
+       payloads hold until the transfer, outside a core reset
+     - every cycle
+   * - ``key_ready``, ``act_rd_valid``, ``act_rdata_ready``, ``act_wr_valid``
+       and ``gather_valid`` are low from the second ``clk`` edge after
+       ``rst_n`` falls to the second edge after it rises
+     - every cycle
+   * - ``hreadyout`` high and ``irq`` low once ``hresetn`` has been sampled low
+       at two edges
+     - every ``hclk`` cycle
+   * - OKAY in one data phase cycle, ERROR as exactly one cycle with
+       ``hreadyout`` low and one with it high, ``hresp`` high in both
+     - every AHB-Lite transfer
+   * - no key beat accepted before START completes
+     - every run
+   * - STATUS, RESULT and ``irq`` at the end of each run, RESULT against
+       ``result.hex`` and against the layer list
+     - every run
+
+A case whose files disagree with the specification's layer rule
+(``m = min(r, ceil(N/2))``, ``N`` falling by ``m`` until LAYERS layers or
+fewer than two tokens) stops the run. A watchdog ends every run that makes no
+progress through a layer within a budget drawn from the layer's size, and
+every run that passes 200 us of simulated time (400 us for the workload).
+
+Runs
+====
+
+Each line below is one entry of the bench's plusargs, to which sign-off adds
+``+period_ns=0.7407``. The ``+verilator+...`` arguments give the simulator's
+random initial state and are ignored elsewhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 36 38
+
+   * - Run
+     - Drives
+     - Checks and covers
+   * - ``+test=workload``
+     - case ``workload`` (256 tokens, D = 384, r = 64, two runs), no
+       back-pressure
+     - all data checks, the figures below, similarity within 5% of
+       ``NA ceil(NB/L) 8`` and merge within 5% of ``48 m`` (requirement 5,
+       DR-9)
+   * - ``+test=stalls +seed=1``, ``+seed=2``
+     - cases ``small``, ``stall`` and ``sequence`` with gaps on ``key_valid``
+       (30%), ``act_rd_ready`` low (30%), gaps on ``act_rdata_valid`` (30%),
+       ``act_wr_ready`` low (40%), ``gather_ready`` low (40%)
+     - ordering of ``gather_last`` after the last write under write
+       back-pressure (DR-8), re-reads of one B token (DR-10, DR-18)
+   * - ``+test=extremes``
+     - cases ``n2``, ``r0``, ``rbig``, ``keys``, ``bf16``, ``sequence``,
+       ``stall``
+     - N = 2 and odd N, r = 0, r above NA and early end of a run, all -128,
+       127 and zero keys with ties (DR-5), BF16 specials, one layer per start
+       (DR-6, DR-15), several A tokens on one B token at D = 16 and 32
+       (DR-10); merge cycles of each layer are printed
+   * - ``+test=resets +seed=1``, ``+seed=2``
+     - random initial state; ``rst_n`` alone at its minimum length in the key
+       phase, the similarity pass and the merge; STARTs back to back from
+       inside a core reset; ``hresetn`` alone during a run; both resets in
+       the merge; ``hresetn`` while the core is in reset
+     - CORE_RESET while in reset, START refused with ERROR, ABORTED and its
+       ``irq``, registers kept, no key taken after the reset, exactly one of
+       the back-to-back STARTs accepted and only after release, registers
+       at reset values and BUSY held across ``hresetn``, the run across it
+       completes without DONE or RESULT, a transfer in the first ``hclk``
+       cycle after ``hresetn`` (DR-1, DR-4, DR-16)
+   * - ``+test=handshakes +seed=3``, ``+seed=4``
+     - ``rst_n`` at each of 24 ``clk`` cycles after START; ``hresetn`` at each
+       of 6 ``hclk`` cycles after START; ``rst_n`` at each of 16 ``clk``
+       cycles after the last gather entry; ``hresetn`` at each of 6 ``hclk``
+       cycles after it
+     - ABORTED alone after a core reset in a run; BUSY read in the first
+       cycle after ``hresetn`` and the run completing exactly when it is set,
+       which it must be for a START three or more cycles old; DONE or
+       ABORTED alone and RESULT to match after the end of a run; no key
+       taken afterwards (DR-1)
+   * - ``+test=regs``
+     - every register, legal and out-of-range values, unmapped offsets,
+       sizes other than a word, unaligned addresses, IDLE and BUSY
+       transfers, a write behind another slave's wait states, START and
+       configuration writes back to back, ``irq`` enables, a misplaced and a
+       missing ``key_last``
+     - reset values, read-back, ERROR with no effect, CAP fields, W1C,
+       ``irq`` as a level, KEY_ERROR, the first configuration used by the run
+       (DR-2)
+
+The workload run prints the figures that sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition, first layer of the workload
+   * - ``lanes``
+     - CAP[3:0], read over AHB-Lite
+   * - ``similarity_cycles``
+     - cycles from the edge that accepts the last key beat to the first edge
+       at which ``act_rd_valid`` is high
+   * - ``merge_cycles``
+     - cycles from that edge to the edge that accepts the last write
+   * - ``merged_pairs``
+     - ``m`` of the layer
+   * - ``tail_cycles``
+     - ``similarity_cycles`` less ``NA ceil(NB/L) 8``, which is ``F_SIM`` plus
+       ``T_TAIL`` and so an upper bound of the tail
+
+The reset check ``tmu_reset_x_tb`` holds every input of the design at a
+known value, asserts both resets from time zero for 40 ``clk`` cycles,
+releases them, and reads three registers. From the fourth ``clk`` edge and
+second ``hclk`` edge on, none of ``key_ready``, ``act_rd_valid``,
+``act_rdata_ready``, ``act_wr_valid``, ``gather_valid``, ``gather_last``,
+``hreadyout``, ``hresp`` and ``irq`` may be unknown (DR-3).
+
+Limits
+======
+
+The 14-cycle tail (``T_TAIL``) is not visible at the ports. The printed
+``tail_cycles`` includes the fill and drain of the pass and is not judged.
+The merge count at D = 16 is printed and not judged, because ``Q_MERGE`` and
+``S_SIZE`` are to be reported from the RTL and the buffer latency is drawn at
+random. When ``hresetn`` alone meets a run of several layers, the
+specification does not say whether the later layers run, so the testbench
+tests it only on a run of one layer.

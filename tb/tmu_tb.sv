@@ -1,0 +1,1340 @@
+`timescale 1ns/1ps
+
+module tmu_tb;
+  import tmu_tb_pkg::*;
+
+  real period_ns = 0.7407;
+  real hclk_period_ns = 1.876;
+  real hclk_offset_ns = 0.0;
+  string test_name = "workload";
+  int seed = 1;
+  bit clocks_on = 0;
+
+  logic clk = 0;
+  logic hclk = 0;
+  logic rst_n = 0;
+  logic hresetn = 0;
+  longint cycle = 0;
+
+  logic         key_valid;
+  logic         key_ready;
+  logic [127:0] key_data;
+  logic         key_last;
+  logic         act_rd_valid;
+  logic         act_rd_ready;
+  logic [12:0]  act_rd_addr;
+  logic         act_rdata_valid;
+  logic         act_rdata_ready;
+  logic [255:0] act_rdata;
+  logic         act_wr_valid;
+  logic         act_wr_ready;
+  logic [12:0]  act_wr_addr;
+  logic [255:0] act_wr_data;
+  logic         gather_valid;
+  logic         gather_ready;
+  logic [31:0]  gather_data;
+  logic         gather_last;
+  logic         hsel;
+  logic [11:0]  haddr;
+  logic [1:0]   htrans;
+  logic         hwrite;
+  logic [2:0]   hsize;
+  logic [2:0]   hburst;
+  logic [3:0]   hprot;
+  logic [31:0]  hwdata;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         irq;
+  logic [7:0]   scan_out;
+
+  tmu dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .hclk            (hclk),
+    .hresetn         (hresetn),
+    .key_valid       (key_valid),
+    .key_ready       (key_ready),
+    .key_data        (key_data),
+    .key_last        (key_last),
+    .act_rd_valid    (act_rd_valid),
+    .act_rd_ready    (act_rd_ready),
+    .act_rd_addr     (act_rd_addr),
+    .act_rdata_valid (act_rdata_valid),
+    .act_rdata_ready (act_rdata_ready),
+    .act_rdata       (act_rdata),
+    .act_wr_valid    (act_wr_valid),
+    .act_wr_ready    (act_wr_ready),
+    .act_wr_addr     (act_wr_addr),
+    .act_wr_data     (act_wr_data),
+    .gather_valid    (gather_valid),
+    .gather_ready    (gather_ready),
+    .gather_data     (gather_data),
+    .gather_last     (gather_last),
+    .hsel            (hsel),
+    .haddr           (haddr),
+    .htrans          (htrans),
+    .hwrite          (hwrite),
+    .hsize           (hsize),
+    .hburst          (hburst),
+    .hprot           (hprot),
+    .hwdata          (hwdata),
+    .hready          (hready),
+    .hreadyout       (hreadyout),
+    .hresp           (hresp),
+    .hrdata          (hrdata),
+    .irq             (irq),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  tmu_tb_keys u_keys (
+    .clk       (clk),
+    .cycle     (cycle),
+    .key_valid (key_valid),
+    .key_ready (key_ready),
+    .key_data  (key_data),
+    .key_last  (key_last)
+  );
+
+  tmu_tb_act u_act (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .cycle           (cycle),
+    .act_rd_valid    (act_rd_valid),
+    .act_rd_ready    (act_rd_ready),
+    .act_rd_addr     (act_rd_addr),
+    .act_rdata_valid (act_rdata_valid),
+    .act_rdata_ready (act_rdata_ready),
+    .act_rdata       (act_rdata),
+    .act_wr_valid    (act_wr_valid),
+    .act_wr_ready    (act_wr_ready),
+    .act_wr_addr     (act_wr_addr),
+    .act_wr_data     (act_wr_data)
+  );
+
+  tmu_tb_gather u_gather (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .cycle        (cycle),
+    .gather_valid (gather_valid),
+    .gather_ready (gather_ready),
+    .gather_data  (gather_data),
+    .gather_last  (gather_last)
+  );
+
+  tmu_tb_ahb u_ahb (
+    .hclk      (hclk),
+    .hsel      (hsel),
+    .haddr     (haddr),
+    .htrans    (htrans),
+    .hwrite    (hwrite),
+    .hsize     (hsize),
+    .hburst    (hburst),
+    .hprot     (hprot),
+    .hwdata    (hwdata),
+    .hready    (hready),
+    .hreadyout (hreadyout),
+    .hresp     (hresp),
+    .hrdata    (hrdata)
+  );
+
+  // clocks
+  initial begin : core_clock
+    real next_edge;
+    wait (clocks_on);
+    next_edge = $realtime;
+    forever begin
+      next_edge = next_edge + period_ns / 2.0;
+      #(next_edge - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : fabric_clock
+    real next_edge;
+    wait (clocks_on);
+    #(hclk_offset_ns);
+    next_edge = $realtime;
+    forever begin
+      next_edge = next_edge + hclk_period_ns / 2.0;
+      #(next_edge - $realtime);
+      hclk = ~hclk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // watchdog
+  real deadline_ns = 0.0;
+  real run_limit_ns = 200000.0;
+  string deadline_label = "power-up";
+
+  function automatic void arm_watchdog(real length_ns, string label);
+    deadline_ns = $realtime + length_ns;
+    deadline_label = label;
+  endfunction
+
+  initial begin : watchdog
+    forever begin
+      #(100.0);
+      if (deadline_ns > 0.0 && $realtime > deadline_ns)
+        bench_fatal($sformatf("watchdog: no progress in %s", deadline_label));
+      if ($realtime > run_limit_ns)
+        bench_fatal("watchdog: run time limit");
+    end
+  end
+
+  // core reset as the core sees it, two clk edges late on both edges
+  logic core_sync1 = 0;
+  logic core_sync2 = 0;
+  int clk_edges = 0;
+
+  always @(posedge clk) begin
+    core_sync1 <= rst_n;
+    core_sync2 <= core_sync1;
+    if (clk_edges < 8)
+      clk_edges <= clk_edges + 1;
+  end
+
+  // handshake outputs in core reset, and held requests
+  bit rd_held = 0;
+  bit wr_held = 0;
+  bit gather_held = 0;
+  logic [12:0]  rd_addr_held = '0;
+  logic [12:0]  wr_addr_held = '0;
+  logic [255:0] wr_data_held = '0;
+  logic [31:0]  gather_data_held = '0;
+  logic         gather_last_held = 0;
+
+  always @(posedge clk) begin
+    if (clk_edges >= 3) begin
+      if (!core_sync2) begin
+        if (key_ready || act_rd_valid || act_rdata_ready || act_wr_valid || gather_valid)
+          bench_error($sformatf("handshake output high in core reset: key_ready %0d act_rd_valid %0d act_rdata_ready %0d act_wr_valid %0d gather_valid %0d",
+                                key_ready, act_rd_valid, act_rdata_ready, act_wr_valid, gather_valid));
+      end
+      else begin
+        if (rd_held && !(act_rd_valid && act_rd_addr == rd_addr_held))
+          bench_error("act_rd_valid or act_rd_addr changed before the transfer");
+        if (wr_held && !(act_wr_valid && act_wr_addr == wr_addr_held && act_wr_data == wr_data_held))
+          bench_error("act_wr_valid, act_wr_addr or act_wr_data changed before the transfer");
+        if (gather_held && !(gather_valid && gather_data == gather_data_held && gather_last == gather_last_held))
+          bench_error("gather_valid, gather_data or gather_last changed before the transfer");
+      end
+    end
+    rd_held <= core_sync2 && act_rd_valid && !act_rd_ready;
+    wr_held <= core_sync2 && act_wr_valid && !act_wr_ready;
+    gather_held <= core_sync2 && gather_valid && !gather_ready;
+    rd_addr_held <= act_rd_addr;
+    wr_addr_held <= act_wr_addr;
+    wr_data_held <= act_wr_data;
+    gather_data_held <= gather_data;
+    gather_last_held <= gather_last;
+  end
+
+  // gather_last only after the layer's last write
+  bit layer_checking = 0;
+  int expected_writes = 0;
+
+  always @(posedge clk) begin
+    if (layer_checking && gather_valid && gather_last && u_act.writes != expected_writes)
+      bench_error($sformatf("gather_last presented after %0d of %0d activation writes", u_act.writes, expected_writes));
+  end
+
+  // fabric reset: hreadyout high and irq low once the reset has acted
+  logic hresetn_sampled = 0;
+  int hclk_edges = 0;
+
+  always @(posedge hclk) begin
+    if (hclk_edges >= 2 && !hresetn && !hresetn_sampled) begin
+      if (hreadyout !== 1'b1)
+        bench_error("hreadyout low during hresetn");
+      if (irq !== 1'b0)
+        bench_error("irq high during hresetn");
+    end
+    hresetn_sampled <= hresetn;
+    if (hclk_edges < 8)
+      hclk_edges <= hclk_edges + 1;
+  end
+
+  // case vectors
+  string case_name = "";
+  int case_runs = 0;
+  int case_layers = 0;
+  int run_tokens [64];
+  int run_merge [64];
+  int run_beats [64];
+  int run_layers [64];
+  bit run_new_seq [64];
+  int run_first_layer [64];
+  int run_layer_count [64];
+  int layer_tokens [256];
+  int layer_merged [256];
+  int lanes = 0;
+
+  function automatic string case_file(string kind, int layer);
+    return $sformatf("tests/cases/%s/%s_%0d.hex", case_name, kind, layer);
+  endfunction
+
+  function automatic int minimum(int a, int b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic logic [31:0] expected_result(int run);
+    int last;
+    last = run_first_layer[run] + run_layer_count[run] - 1;
+    return {8'd0, 8'(run_layer_count[run]), 7'd0, 9'(layer_tokens[last] - layer_merged[last])};
+  endfunction
+
+  function automatic void load_case(string name);
+    logic [31:0] header [0:1];
+    logic [31:0] run_words [0:127];
+    logic [31:0] layer_words [0:255];
+    string folder;
+    int layer;
+    int tokens;
+    int merged;
+
+    case_name = name;
+    folder = $sformatf("tests/cases/%s", name);
+    foreach (run_words[index])
+      run_words[index] = '0;
+    foreach (layer_words[index])
+      layer_words[index] = '0;
+    if (!file_exists({folder, "/case.hex"}) || !file_exists({folder, "/runs.hex"}) || !file_exists({folder, "/layers.hex"}))
+      bench_fatal($sformatf("case %s: missing case.hex, runs.hex or layers.hex", name));
+    $readmemh({folder, "/case.hex"}, header);
+    case_runs = int'(header[0]);
+    case_layers = int'(header[1]);
+    if (case_runs < 1 || case_runs > 64 || case_layers < 1 || case_layers > 256)
+      bench_fatal($sformatf("case %s: %0d runs and %0d layers cannot be right", name, case_runs, case_layers));
+    $readmemh({folder, "/runs.hex"}, run_words, 0, 2 * case_runs - 1);
+    $readmemh({folder, "/layers.hex"}, layer_words, 0, case_layers - 1);
+
+    // split the layers into runs as the sequencer must
+    layer = 0;
+    for (int run = 0; run < case_runs; run++) begin
+      run_tokens[run] = int'(run_words[2 * run][8:0]);
+      run_merge[run] = int'(run_words[2 * run + 1][6:0]);
+      run_beats[run] = int'(run_words[2 * run + 1][12:8]);
+      run_layers[run] = int'(run_words[2 * run + 1][23:16]);
+      run_new_seq[run] = run_words[2 * run + 1][24];
+      run_first_layer[run] = layer;
+      run_layer_count[run] = 0;
+      tokens = run_tokens[run];
+      while (run_layer_count[run] < run_layers[run] && tokens >= 2) begin
+        if (layer >= case_layers)
+          bench_fatal($sformatf("case %s: runs.hex asks for more layers than layers.hex holds", name));
+        layer_tokens[layer] = int'(layer_words[layer][24:16]);
+        layer_merged[layer] = int'(layer_words[layer][14:8]);
+        merged = minimum(run_merge[run], (tokens + 1) / 2);
+        if (layer_tokens[layer] != tokens || layer_merged[layer] != merged)
+          bench_fatal($sformatf("case %s layer %0d: layers.hex gives N %0d m %0d, the specification gives N %0d m %0d",
+                                name, layer, layer_tokens[layer], layer_merged[layer], tokens, merged));
+        tokens = tokens - merged;
+        run_layer_count[run]++;
+        layer++;
+      end
+    end
+    if (layer != case_layers)
+      bench_fatal($sformatf("case %s: layers.hex holds %0d layers, the runs make %0d", name, case_layers, layer));
+
+    if (!file_exists({folder, "/result.hex"}))
+      bench_fatal($sformatf("case %s: missing result.hex", name));
+    $readmemh({folder, "/result.hex"}, run_words, 0, case_runs - 1);
+    for (int run = 0; run < case_runs; run++) begin
+      if (run_words[run] != expected_result(run))
+        bench_fatal($sformatf("case %s run %0d: result.hex gives 0x%08h, the layers give 0x%08h",
+                              name, run, run_words[run], expected_result(run)));
+    end
+  endfunction
+
+  // agents
+  bit irq_enabled = 0;
+  bit figures = 0;
+  int key_early_last = -1;
+  bit key_missing_last = 0;
+  real start_time = 0.0;
+
+  function automatic void set_backpressure(bit on);
+    u_keys.gap_percent = on ? 30 : 0;
+    u_act.rd_ready_low_percent = on ? 30 : 0;
+    u_act.rdata_gap_percent = on ? 30 : 0;
+    u_act.wr_ready_low_percent = on ? 40 : 0;
+    u_gather.ready_low_percent = on ? 40 : 0;
+  endfunction
+
+  function automatic void abandon_layer();
+    u_gather.stop();
+    u_act.start_layer(0, 0);
+    layer_checking = 0;
+  endfunction
+
+  function automatic int run_of_layer(int layer);
+    int run;
+    run = 0;
+    while (run + 1 < case_runs && run_first_layer[run + 1] <= layer)
+      run++;
+    return run;
+  endfunction
+
+  function automatic void setup_layer(int layer);
+    int run;
+    int tokens;
+    int merged;
+    run = run_of_layer(layer);
+    tokens = layer_tokens[layer];
+    merged = layer_merged[layer];
+    u_act.start_layer(tokens, run_beats[run]);
+    u_gather.start_layer(case_file("gather", layer), tokens - merged, $sformatf("%s layer %0d", case_name, layer));
+    expected_writes = merged * run_beats[run];
+    layer_checking = 1;
+  endfunction
+
+  function automatic real layer_budget_ns(int layer);
+    int tokens;
+    int beats;
+    int cycles;
+    tokens = layer_tokens[layer];
+    beats = run_beats[run_of_layer(layer)];
+    cycles = 40 * tokens + ((tokens + 1) / 2) * ((tokens / 2 + 1) / 2) * 8 + 12 * layer_merged[layer] * beats + 4000;
+    return cycles * period_ns;
+  endfunction
+
+  // a beat still presented from an idle check is withdrawn first, so that the
+  // layer always starts from its beat 0.
+  task automatic present_keys(int layer);
+    if (key_valid) begin
+      u_keys.stop();
+      @(posedge clk);
+    end
+    u_keys.load(case_file("keys", layer), layer_tokens[layer]);
+    if (layer == run_first_layer[run_of_layer(layer)]) begin
+      u_keys.early_last = key_early_last;
+      u_keys.last_on_final = !key_missing_last;
+    end
+    u_keys.start();
+  endtask
+
+  // registers
+  task automatic write_config(int tokens, int merge, int beats, int layers);
+    @(posedge hclk);
+    u_ahb.write(REG_TOKENS, tokens);
+    u_ahb.write(REG_MERGE, merge);
+    u_ahb.write(REG_BEATS, beats);
+    u_ahb.write(REG_LAYERS, layers);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    @(posedge hclk);
+    u_ahb.read(REG_STATUS, status);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int reads, input string what,
+                             output logic [31:0] status);
+    int count;
+    count = 0;
+    read_status(status);
+    while ((status & mask) != value) begin
+      count++;
+      if (count >= reads) begin
+        bench_error($sformatf("STATUS 0x%08h after %0d reads, waiting for %s", status, count, what));
+        return;
+      end
+      read_status(status);
+    end
+  endtask
+
+  task automatic check_register_values(int tokens, int merge, int beats, int layers);
+    @(posedge hclk);
+    u_ahb.read_expect(REG_TOKENS, tokens);
+    u_ahb.read_expect(REG_MERGE, merge);
+    u_ahb.read_expect(REG_BEATS, beats);
+    u_ahb.read_expect(REG_LAYERS, layers);
+  endtask
+
+  // runs and layers
+  localparam int START_PLAIN = 0;
+  localparam int START_WITH_CONFIG = 1;
+  localparam int START_RETRY = 2;
+
+  task automatic start_run_body(int run, int mode, bit read_busy);
+    ahb_transfer_t list[$];
+    ahb_result_t results[$];
+    logic [31:0] start_word;
+    logic [31:0] status;
+    int layer;
+    int accepted;
+
+    layer = run_first_layer[run];
+    if (mode != START_RETRY)
+      write_config(run_tokens[run], run_merge[run], run_beats[run], run_layers[run]);
+    setup_layer(layer);
+    present_keys(layer);
+    if (mode != START_RETRY)
+      repeat (4) @(posedge clk);
+    if (u_keys.accepted != 0)
+      bench_error("key beat accepted before START");
+    start_word = {30'd0, run_new_seq[run], 1'b1};
+
+    @(posedge hclk);
+    case (mode)
+      START_PLAIN: begin
+        u_ahb.write(REG_CTRL, start_word);
+        start_time = $realtime;
+      end
+      START_WITH_CONFIG: begin
+        list.push_back(u_ahb.transfer(1, REG_CTRL, start_word));
+        list.push_back(u_ahb.transfer(1, REG_TOKENS, run_tokens[run] - 1));
+        list.push_back(u_ahb.transfer(1, REG_MERGE, run_merge[run] == 0 ? 1 : run_merge[run] - 1));
+        list.push_back(u_ahb.transfer(1, REG_BEATS, run_beats[run] == 24 ? 1 : run_beats[run] + 1));
+        list.push_back(u_ahb.transfer(1, REG_LAYERS, run_layers[run] + 1));
+        list.push_back(u_ahb.transfer(1, REG_CTRL, start_word));
+        u_ahb.run(list, results);
+        start_time = results[0].finished;
+        for (int index = 0; index < results.size(); index++) begin
+          if (results[index].error != (index > 0))
+            bench_error($sformatf("transfer %0d after START got %s", index, results[index].error ? "ERROR" : "OKAY"));
+        end
+      end
+      START_RETRY: begin
+        for (int index = 0; index < 40; index++)
+          list.push_back(u_ahb.transfer(1, REG_CTRL, start_word));
+        u_ahb.run(list, results);
+        accepted = 0;
+        for (int index = 0; index < results.size(); index++) begin
+          if (!results[index].error) begin
+            accepted++;
+            if (accepted == 1) begin
+              $display("START accepted at attempt %0d after the core reset", index);
+              start_time = results[index].finished;
+            end
+          end
+        end
+        if (accepted != 1)
+          bench_error($sformatf("%0d of 40 back-to-back STARTs accepted after the core reset, expected 1", accepted));
+      end
+      default: ;
+    endcase
+    if (!read_busy)
+      return;
+
+    u_ahb.read(REG_STATUS, status);
+    if (!status[STATUS_BUSY])
+      bench_error($sformatf("STATUS 0x%08h right after START, BUSY clear", status));
+    if (mode == START_WITH_CONFIG)
+      check_register_values(run_tokens[run], run_merge[run], run_beats[run], run_layers[run]);
+  endtask
+
+  task automatic check_layer(int layer);
+    int run;
+    int tokens;
+    int merged;
+    int beats;
+    string label;
+    run = run_of_layer(layer);
+    tokens = layer_tokens[layer];
+    merged = layer_merged[layer];
+    beats = run_beats[run];
+    label = $sformatf("%s layer %0d", case_name, layer);
+    if (u_keys.accepted != 8 * tokens)
+      bench_error($sformatf("%s: %0d key beats accepted, expected %0d", label, u_keys.accepted, 8 * tokens));
+    if (u_keys.first_time <= start_time)
+      bench_error($sformatf("%s: first key beat accepted before START", label));
+    if (u_act.reads != 2 * merged * beats)
+      bench_error($sformatf("%s: %0d activation reads, expected %0d", label, u_act.reads, 2 * merged * beats));
+    if (u_act.writes != merged * beats)
+      bench_error($sformatf("%s: %0d activation writes, expected %0d", label, u_act.writes, merged * beats));
+    if (u_gather.received != tokens - merged)
+      bench_error($sformatf("%s: %0d gather entries, expected %0d", label, u_gather.received, tokens - merged));
+    if (u_act.compare(case_file("act_final", layer), label) != 0)
+      bench_error($sformatf("%s: activation buffer differs from act_final_%0d", label, layer));
+    if (merged > 0)
+      $display("%s: N %0d m %0d D %0d, %0d cycles from the last key to the first read, %0d cycles of merge", label,
+               tokens, merged, 16 * beats, u_act.first_read_cycle - u_keys.last_cycle,
+               u_act.last_write_cycle - u_act.first_read_cycle);
+    else
+      $display("%s: N %0d, no merge", label, tokens);
+  endtask
+
+  task automatic print_figures(int layer);
+    int tokens;
+    longint similarity;
+    longint merge;
+    longint pass;
+    int merged;
+    tokens = layer_tokens[layer];
+    merged = layer_merged[layer];
+    similarity = u_act.first_read_cycle - u_keys.last_cycle;
+    merge = u_act.last_write_cycle - u_act.first_read_cycle;
+    pass = longint'((tokens + 1) / 2) * longint'((tokens / 2 + lanes - 1) / lanes) * 8;
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE similarity_cycles %0d", similarity);
+    $display("FIGURE merge_cycles %0d", merge);
+    $display("FIGURE merged_pairs %0d", merged);
+    $display("FIGURE tail_cycles %0d", similarity - pass);
+    if (real'(similarity) < 0.95 * real'(pass) || real'(similarity) > 1.05 * real'(pass))
+      bench_error($sformatf("similarity pass took %0d cycles, %0d expected within 5%%", similarity, pass));
+    if (real'(merge) < 0.95 * 48.0 * real'(merged) || real'(merge) > 1.05 * 48.0 * real'(merged))
+      bench_error($sformatf("merge took %0d cycles, %0d expected within 5%%", merge, 48 * merged));
+  endtask
+
+  // runs the layers of a started run and checks each. Returns right after
+  // the last layer's gather_last has been accepted and checked.
+  task automatic process_layers_body(int run);
+    int layer;
+    for (int index = 0; index < run_layer_count[run]; index++) begin
+      layer = run_first_layer[run] + index;
+      if (index > 0) begin
+        setup_layer(layer);
+        present_keys(layer);
+      end
+      arm_watchdog(layer_budget_ns(layer), $sformatf("%s layer %0d", case_name, layer));
+      while (!u_gather.layer_done)
+        @(posedge clk);
+      check_layer(layer);
+      if (figures && layer == 0)
+        print_figures(layer);
+      abandon_layer();
+      if (layer + 1 < case_layers)
+        u_act.load(case_file("act_init", layer + 1));
+    end
+  endtask
+
+
+  task automatic end_run_body(int run, bit key_error);
+    logic [31:0] status;
+    logic [31:0] expected;
+    arm_watchdog(2000.0, "end of run");
+    wait_status(32'h1, 32'h0, 200, "BUSY to clear at the end of the run", status);
+    expected = 32'h0;
+    expected[STATUS_DONE] = 1;
+    expected[STATUS_KEY_ERROR] = key_error;
+    if (status != expected)
+      bench_error($sformatf("%s run %0d: STATUS 0x%08h at the end, expected 0x%08h", case_name, run, status, expected));
+    @(posedge hclk);
+    u_ahb.read_expect(REG_RESULT, expected_result(run));
+    @(posedge hclk);
+    if (irq !== irq_enabled)
+      bench_error($sformatf("irq %0d with DONE set and IRQ_ENABLE[0] %0d", irq, irq_enabled));
+    u_ahb.write(REG_STATUS, 32'h1C);
+    u_ahb.read_expect(REG_STATUS, 32'h0);
+    @(posedge hclk);
+    if (irq !== 1'b0)
+      bench_error("irq high after DONE was cleared");
+  endtask
+
+  task automatic run_case_body(string name, int first, int last, int mode);
+    load_case(name);
+    if (last < 0 || last >= case_runs)
+      last = case_runs - 1;
+    u_act.clear();
+    u_act.load(case_file("act_init", run_first_layer[first]));
+    for (int run = first; run <= last; run++) begin
+      arm_watchdog(layer_budget_ns(run_first_layer[run]), $sformatf("%s run %0d start", name, run));
+      start_run_body(run, mode, 1);
+      process_layers_body(run);
+      end_run_body(run, key_early_last >= 0 || key_missing_last);
+    end
+    $display("case %s runs %0d to %0d checked", name, first, last);
+  endtask
+
+  // the procedures above run in one server process, so that each is compiled
+  // once instead of being expanded at every call site.
+  localparam int DO_RUN_CASE = 0;
+  localparam int DO_START_RUN = 1;
+  localparam int DO_PROCESS_LAYERS = 2;
+  localparam int DO_END_RUN = 3;
+
+  int procedure = 0;
+  bit procedure_pending = 0;
+  string procedure_name = "";
+  int procedure_argument [3];
+
+  initial begin : procedures
+    forever begin
+      wait (procedure_pending);
+      case (procedure)
+        DO_RUN_CASE: run_case_body(procedure_name, procedure_argument[0], procedure_argument[1], procedure_argument[2]);
+        DO_START_RUN: start_run_body(procedure_argument[0], procedure_argument[1], procedure_argument[2] != 0);
+        DO_PROCESS_LAYERS: process_layers_body(procedure_argument[0]);
+        default: end_run_body(procedure_argument[0], procedure_argument[1] != 0);
+      endcase
+      procedure_pending = 0;
+    end
+  end
+
+  task automatic call_procedure(int which, string name, int first, int second, int third);
+    procedure = which;
+    procedure_name = name;
+    procedure_argument[0] = first;
+    procedure_argument[1] = second;
+    procedure_argument[2] = third;
+    procedure_pending = 1;
+    wait (!procedure_pending);
+  endtask
+
+  task automatic run_case_runs(string name, int first, int last, int mode = START_PLAIN);
+    call_procedure(DO_RUN_CASE, name, first, last, mode);
+  endtask
+
+  task automatic run_case(string name);
+    call_procedure(DO_RUN_CASE, name, 0, -1, START_PLAIN);
+  endtask
+
+  task automatic start_run(int run, int mode, bit read_busy = 1);
+    call_procedure(DO_START_RUN, "", run, mode, int'(read_busy));
+  endtask
+
+  task automatic process_layers(int run);
+    call_procedure(DO_PROCESS_LAYERS, "", run, 0, 0);
+  endtask
+
+  task automatic end_run(int run, bit key_error);
+    call_procedure(DO_END_RUN, "", run, int'(key_error), 0);
+  endtask
+
+  // resets
+  int core_reset_cycles = 0;
+  real core_release_time = 0.0;
+
+  // rst_n must stay low for 16 clk cycles and for 8 hclk cycles
+  function automatic int minimum_core_reset_cycles();
+    real length_ns;
+    length_ns = 16.0 * period_ns;
+    if (8.0 * hclk_period_ns > length_ns)
+      length_ns = 8.0 * hclk_period_ns;
+    return int'($ceil(length_ns / period_ns));
+  endfunction
+
+  // asserts rst_n asynchronously, away from clk edges, for the given number of
+  // clk cycles, and abandons the layer once the reset has acted.
+  task automatic core_reset_pulse(int cycles);
+    real fall;
+    @(posedge clk);
+    #(0.3 * period_ns);
+    fall = $realtime;
+    rst_n = 0;
+    repeat (3) @(posedge clk);
+    u_keys.stop();
+    abandon_layer();
+    #(fall + cycles * period_ns - $realtime);
+    rst_n = 1;
+    core_release_time = $realtime;
+  endtask
+
+  // polls STATUS during a core reset; once CORE_RESET is seen, and while
+  // rst_n is still low, a START must be refused.
+  task automatic watch_core_reset(output bit seen, input bit try_start = 1);
+    logic [31:0] status;
+    bit refused;
+    seen = 0;
+    refused = !try_start;
+    for (int reads = 0; reads < 60; reads++) begin
+      @(posedge hclk);
+      if (seen && !refused && rst_n === 1'b0) begin
+        u_ahb.write(REG_CTRL, 32'h3, 1);
+        refused = 1;
+      end
+      else begin
+        u_ahb.read(REG_STATUS, status);
+        if (status[STATUS_CORE_RESET])
+          seen = 1;
+      end
+      if (seen && (refused || rst_n === 1'b1))
+        break;
+    end
+  endtask
+
+  task automatic wait_core_ready();
+    logic [31:0] status;
+    arm_watchdog(5000.0, "core reset release");
+    wait_status(32'h3, 32'h0, 100, "CORE_RESET and BUSY to clear", status);
+  endtask
+
+  // call right after a rising hclk edge. The first address phase after the
+  // reset can be driven as soon as this returns.
+  task automatic fabric_reset_now(int cycles);
+    hresetn <= #(DRIVE_DELAY) 0;
+    repeat (cycles) @(posedge hclk);
+    hresetn <= #(DRIVE_DELAY) 1;
+  endtask
+
+  task automatic fabric_reset_pulse(int cycles);
+    @(posedge hclk);
+    fabric_reset_now(cycles);
+  endtask
+
+  task automatic power_up();
+    logic [31:0] cap;
+    rst_n = 0;
+    hresetn = 0;
+    clocks_on = 1;
+    repeat (40) @(posedge clk);
+    fabric_reset_pulse(1);
+    u_ahb.read(REG_CAP, cap);
+    lanes = int'(cap[3:0]);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1;
+    wait_core_ready();
+    if (lanes < 2 || lanes > 6)
+      bench_error($sformatf("CAP 0x%08h gives %0d lanes", cap, lanes));
+  endtask
+
+  // expect the core to stay idle for a while with keys presented
+  task automatic check_idle(int cycles, string what);
+    int reads;
+    int writes;
+    int entries;
+    reads = u_act.reads;
+    writes = u_act.writes;
+    repeat (cycles) @(posedge clk);
+    if (u_keys.accepted != 0)
+      bench_error($sformatf("%s: %0d key beats accepted with no run", what, u_keys.accepted));
+    if (u_act.reads != reads || u_act.writes != writes)
+      bench_error($sformatf("%s: activation traffic with no run", what));
+  endtask
+
+  // tests
+  task automatic test_workload();
+    figures = 1;
+    run_limit_ns = 400000.0;
+    run_case("workload");
+  endtask
+
+  task automatic test_stalls();
+    set_backpressure(1);
+    run_case("small");
+    run_case("stall");
+    run_case("sequence");
+  endtask
+
+  task automatic test_extremes();
+    run_case("n2");
+    run_case("r0");
+    run_case("rbig");
+    run_case("keys");
+    run_case("bf16");
+    run_case("sequence");
+    run_case("stall");
+  endtask
+
+  task automatic core_reset_during(string phase, int cycles);
+    logic [31:0] status;
+    logic [31:0] expected;
+    bit seen;
+    load_case("bf16");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    @(posedge hclk);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h2);
+    start_run(0, START_PLAIN);
+    arm_watchdog(layer_budget_ns(0), {"core reset during ", phase});
+    case (phase)
+      "keys": while (u_keys.accepted < 4 * layer_tokens[0]) @(posedge clk);
+      "similarity": begin
+        while (!u_keys.done()) @(posedge clk);
+        repeat (20) @(posedge clk);
+      end
+      default: while (u_act.reads < 8) @(posedge clk);
+    endcase
+    if (phase == "similarity" && u_act.read_seen)
+      bench_error("reset meant for the similarity pass came after the first activation read");
+    fork
+      core_reset_pulse(cycles);
+      watch_core_reset(seen);
+    join
+    if (!seen)
+      bench_error({"CORE_RESET never read as set during a core reset in ", phase});
+    wait_core_ready();
+    read_status(status);
+    expected = 32'h0;
+    expected[STATUS_ABORTED] = 1;
+    if (status != expected)
+      bench_error($sformatf("STATUS 0x%08h after a core reset in %s, expected 0x%08h", status, phase, expected));
+    @(posedge hclk);
+    if (irq !== 1'b1)
+      bench_error("irq low with ABORTED and IRQ_ENABLE[1] set");
+    check_register_values(run_tokens[0], run_merge[0], run_beats[0], run_layers[0]);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h2);
+    u_ahb.write(REG_STATUS, 32'h8);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
+    @(posedge hclk);
+    if (irq !== 1'b0)
+      bench_error("irq high after ABORTED was cleared");
+    present_keys(0);
+    check_idle(60, {"after a core reset in ", phase});
+    u_keys.stop();
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] status;
+    ahb_transfer_t list[$];
+    ahb_result_t results[$];
+    bit seen;
+
+    core_reset_cycles = minimum_core_reset_cycles();
+    $display("minimum core reset: %0d clk cycles", core_reset_cycles);
+
+    // core reset alone in each phase
+    core_reset_during("keys", core_reset_cycles);
+    core_reset_during("similarity", core_reset_cycles);
+    core_reset_during("merge", core_reset_cycles);
+    run_case("small");
+
+    // START in the first cycles after a core reset
+    load_case("stall");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    write_config(run_tokens[0], run_merge[0], run_beats[0], run_layers[0]);
+    fork
+      core_reset_pulse(core_reset_cycles);
+      begin
+        watch_core_reset(seen, 0);
+        if (!seen)
+          bench_error("CORE_RESET never read as set");
+        start_run(0, START_RETRY);
+      end
+    join
+    if (start_time <= core_release_time)
+      bench_error("START accepted before rst_n was released");
+    process_layers(0);
+    end_run(0, 0);
+    start_run(1, START_PLAIN);
+    process_layers(1);
+    end_run(1, 0);
+
+    // fabric reset alone during a run, first access in the first cycle after it
+    load_case("stall");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    @(posedge hclk);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h3);
+    start_run(0, START_PLAIN);
+    while (!u_keys.done())
+      @(posedge clk);
+    fabric_reset_pulse(2);
+    list = {};
+    list.push_back(u_ahb.transfer(0, REG_STATUS, 0));
+    list.push_back(u_ahb.transfer(0, REG_TOKENS, 0));
+    list.push_back(u_ahb.transfer(0, REG_MERGE, 0));
+    list.push_back(u_ahb.transfer(0, REG_BEATS, 0));
+    list.push_back(u_ahb.transfer(0, REG_LAYERS, 0));
+    list.push_back(u_ahb.transfer(0, REG_IRQ_ENABLE, 0));
+    list.push_back(u_ahb.transfer(0, REG_RESULT, 0));
+    list.push_back(u_ahb.transfer(1, REG_CTRL, 32'h3));
+    list.push_back(u_ahb.transfer(1, REG_TOKENS, 32'h8));
+    u_ahb.run(list, results);
+    if (results[0].error || results[0].rdata != 32'h1)
+      bench_error($sformatf("STATUS 0x%08h in the first cycle after hresetn during a run, expected BUSY alone", results[0].rdata));
+    if (results[1].rdata != 256 || results[2].rdata != 64 || results[3].rdata != 24 || results[4].rdata != 1 ||
+        results[5].rdata != 0 || results[6].rdata != 0)
+      bench_error($sformatf("registers after hresetn: TOKENS %0d MERGE %0d BEATS %0d LAYERS %0d IRQ_ENABLE %0d RESULT 0x%08h",
+                            results[1].rdata, results[2].rdata, results[3].rdata, results[4].rdata,
+                            results[5].rdata, results[6].rdata));
+    if (!results[7].error || !results[8].error)
+      bench_error("START or TOKENS write accepted while BUSY after hresetn");
+    process_layers(0);
+    wait_status(32'h1, 32'h0, 200, "BUSY to clear after the run that hresetn left", status);
+    if (status != 32'h0)
+      bench_error($sformatf("STATUS 0x%08h after a run across hresetn, expected 0", status));
+    u_ahb.read_expect(REG_RESULT, 32'h0);
+    if (irq !== 1'b0)
+      bench_error("irq high after a run across hresetn");
+
+    // both resets together in the merge
+    load_case("bf16");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    @(posedge hclk);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h3);
+    start_run(0, START_PLAIN);
+    while (u_act.reads < 8)
+      @(posedge clk);
+    fork
+      core_reset_pulse(core_reset_cycles);
+      begin
+        repeat (2) @(posedge clk);
+        fabric_reset_pulse(2);
+      end
+    join
+    wait_core_ready();
+    read_status(status);
+    if (status != 32'h0)
+      bench_error($sformatf("STATUS 0x%08h after both resets, expected 0", status));
+    check_register_values(256, 64, 24, 1);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h0);
+    u_ahb.read_expect(REG_RESULT, 32'h0);
+    if (irq !== 1'b0)
+      bench_error("irq high after both resets");
+
+    // fabric reset while the core is in reset, access in the first cycle after it
+    fork
+      core_reset_pulse(3 * core_reset_cycles);
+      begin
+        repeat (core_reset_cycles) @(posedge clk);
+        fabric_reset_pulse(2);
+        list = {};
+        list.push_back(u_ahb.transfer(1, REG_TOKENS, 32'd37));
+        list.push_back(u_ahb.transfer(0, REG_TOKENS, 0));
+        list.push_back(u_ahb.transfer(0, REG_STATUS, 0));
+        list.push_back(u_ahb.transfer(1, REG_CTRL, 32'h3));
+        u_ahb.run(list, results);
+        if (results[0].error || results[1].rdata != 37)
+          bench_error("TOKENS write in the first cycle after hresetn lost while the core is in reset");
+        if (results[2].rdata != 32'h2)
+          bench_error($sformatf("STATUS 0x%08h with the core in reset after hresetn, expected CORE_RESET alone", results[2].rdata));
+        if (!results[3].error)
+          bench_error("START accepted with CORE_RESET set");
+      end
+    join
+    wait_core_ready();
+    run_case("bf16");
+  endtask
+
+  // reset sweeps across the start and done handshakes
+  task automatic test_handshakes();
+    logic [31:0] status;
+    logic [31:0] expected;
+    ahb_transfer_t list[$];
+    ahb_result_t results[$];
+    bit busy;
+    bit done_set;
+
+    core_reset_cycles = minimum_core_reset_cycles();
+
+    // core reset at each clk cycle after an accepted START
+    load_case("stall");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    for (int offset = 0; offset < 24; offset++) begin
+      arm_watchdog(20000.0, $sformatf("core reset %0d cycles after START", offset));
+      start_run(0, START_PLAIN, 0);
+      repeat (offset) @(posedge clk);
+      core_reset_pulse(core_reset_cycles);
+      wait_core_ready();
+      read_status(status);
+      if (status != 32'h8)
+        bench_error($sformatf("STATUS 0x%08h after a core reset %0d cycles after START, expected ABORTED alone", status, offset));
+      u_ahb.write(REG_STATUS, 32'h1C);
+      present_keys(0);
+      check_idle(40, $sformatf("core reset %0d cycles after START", offset));
+    end
+    u_keys.stop();
+    run_case("stall");
+
+    // fabric reset at each hclk cycle after an accepted START
+    load_case("n2");
+    for (int offset = 0; offset < 6; offset++) begin
+      arm_watchdog(20000.0, $sformatf("hresetn %0d cycles after START", offset));
+      u_act.clear();
+      u_act.load(case_file("act_init", 0));
+      start_run(0, START_PLAIN, 0);
+      repeat (offset) @(posedge hclk);
+      fabric_reset_now(2);
+      u_ahb.read(REG_STATUS, status);
+      busy = status[STATUS_BUSY];
+      $display("hresetn acting %0d hclk cycles after START: BUSY %0d", offset + 1, busy);
+      if (!busy && offset >= 2)
+        bench_error($sformatf("START accepted %0d hclk cycles before hresetn acted did not run", offset + 1));
+      if (busy) begin
+        process_layers(0);
+      end
+      else begin
+        check_idle(200, $sformatf("hresetn %0d cycles after START, BUSY clear", offset));
+        u_keys.stop();
+        abandon_layer();
+      end
+      wait_status(32'h1, 32'h0, 200, "BUSY to clear", status);
+      if (status != 32'h0)
+        bench_error($sformatf("STATUS 0x%08h after hresetn %0d cycles after START, expected 0", status, offset));
+      u_ahb.read_expect(REG_RESULT, 32'h0);
+    end
+
+    // core reset at each clk cycle after the last gather entry
+    for (int offset = 0; offset < 16; offset++) begin
+      arm_watchdog(20000.0, $sformatf("core reset %0d cycles after gather_last", offset));
+      fabric_reset_pulse(2);
+      u_act.clear();
+      u_act.load(case_file("act_init", 0));
+      start_run(0, START_PLAIN);
+      process_layers(0);
+      repeat (offset) @(posedge clk);
+      core_reset_pulse(core_reset_cycles);
+      wait_core_ready();
+      read_status(status);
+      done_set = status[STATUS_DONE];
+      expected = done_set ? 32'h4 : 32'h8;
+      if (status != expected)
+        bench_error($sformatf("STATUS 0x%08h after a core reset %0d cycles after gather_last, expected DONE or ABORTED alone", status, offset));
+      u_ahb.read_expect(REG_RESULT, done_set ? expected_result(0) : 32'h0);
+      u_ahb.write(REG_STATUS, 32'h1C);
+      present_keys(0);
+      check_idle(40, $sformatf("core reset %0d cycles after gather_last", offset));
+      u_keys.stop();
+    end
+
+    // fabric reset at each hclk cycle after the last gather entry
+    for (int offset = 0; offset < 6; offset++) begin
+      arm_watchdog(20000.0, $sformatf("hresetn %0d cycles after gather_last", offset));
+      u_act.clear();
+      u_act.load(case_file("act_init", 0));
+      start_run(0, START_PLAIN);
+      process_layers(0);
+      repeat (offset) @(posedge hclk);
+      fabric_reset_pulse(2);
+      wait_status(32'h1, 32'h0, 200, "BUSY to clear", status);
+      if (status != 32'h0)
+        bench_error($sformatf("STATUS 0x%08h after hresetn %0d cycles after gather_last, expected 0", status, offset));
+      u_ahb.read_expect(REG_RESULT, 32'h0);
+      present_keys(0);
+      check_idle(40, $sformatf("hresetn %0d cycles after gather_last", offset));
+      u_keys.stop();
+    end
+
+    run_case("n2");
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] cap;
+    logic [31:0] status;
+    ahb_transfer_t list[$];
+    ahb_transfer_t item;
+    ahb_result_t results[$];
+    bit seen;
+
+    // reset values
+    @(posedge hclk);
+    u_ahb.read(REG_CAP, cap);
+    if (cap[31:4] != {11'd0, 9'd256, 8'd64})
+      bench_error($sformatf("CAP 0x%08h", cap));
+    u_ahb.read_expect(REG_CTRL, 32'h0);
+    u_ahb.read_expect(REG_STATUS, 32'h0);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h0);
+    u_ahb.read_expect(REG_TOKENS, 32'd256);
+    u_ahb.read_expect(REG_MERGE, 32'd64);
+    u_ahb.read_expect(REG_BEATS, 32'd24);
+    u_ahb.read_expect(REG_LAYERS, 32'd1);
+    u_ahb.read_expect(REG_RESULT, 32'h0);
+
+    // legal values
+    for (int value = 2; value <= 256; value = value * 2 + 1) begin
+      u_ahb.write(REG_TOKENS, value);
+      u_ahb.read_expect(REG_TOKENS, value);
+    end
+    u_ahb.write(REG_TOKENS, 256);
+    u_ahb.read_expect(REG_TOKENS, 256);
+    for (int value = 0; value <= 64; value = value * 2 + 1) begin
+      u_ahb.write(REG_MERGE, value);
+      u_ahb.read_expect(REG_MERGE, value);
+    end
+    u_ahb.write(REG_MERGE, 64);
+    u_ahb.read_expect(REG_MERGE, 64);
+    for (int value = 1; value <= 24; value = value * 2 + 1) begin
+      u_ahb.write(REG_BEATS, value);
+      u_ahb.read_expect(REG_BEATS, value);
+    end
+    u_ahb.write(REG_BEATS, 24);
+    u_ahb.read_expect(REG_BEATS, 24);
+    for (int value = 1; value <= 255; value = value * 2 + 1) begin
+      u_ahb.write(REG_LAYERS, value);
+      u_ahb.read_expect(REG_LAYERS, value);
+    end
+    for (int value = 0; value < 4; value++) begin
+      u_ahb.write(REG_IRQ_ENABLE, value);
+      u_ahb.read_expect(REG_IRQ_ENABLE, value);
+    end
+
+    // out of range values keep the register
+    u_ahb.write(REG_TOKENS, 100);
+    u_ahb.write(REG_MERGE, 10);
+    u_ahb.write(REG_BEATS, 5);
+    u_ahb.write(REG_LAYERS, 7);
+    u_ahb.write(REG_IRQ_ENABLE, 0);
+    u_ahb.write(REG_TOKENS, 0, 1);
+    u_ahb.write(REG_TOKENS, 1, 1);
+    u_ahb.write(REG_TOKENS, 257, 1);
+    u_ahb.write(REG_TOKENS, 511, 1);
+    u_ahb.write(REG_MERGE, 65, 1);
+    u_ahb.write(REG_MERGE, 127, 1);
+    u_ahb.write(REG_BEATS, 0, 1);
+    u_ahb.write(REG_BEATS, 25, 1);
+    u_ahb.write(REG_BEATS, 31, 1);
+    u_ahb.write(REG_LAYERS, 0, 1);
+    check_register_values(100, 10, 5, 7);
+
+    // unmapped offsets and read-only registers
+    for (int offset = 'h24; offset < 'h1000; offset = offset * 2 + 4) begin
+      u_ahb.write(12'(offset), 32'hFFFF_FFFF, 1);
+      u_ahb.read(12'(offset), status, 1);
+    end
+    u_ahb.write(12'hFFC, 32'h0, 1);
+    u_ahb.read(12'hFFC, status, 1);
+    u_ahb.write(REG_CAP, 32'h0, 1);
+    u_ahb.write(REG_RESULT, 32'hFFFF_FFFF, 1);
+    u_ahb.read_expect(REG_CAP, cap);
+    u_ahb.read_expect(REG_RESULT, 32'h0);
+
+    // sizes other than a word, and unaligned words
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      item = u_ahb.transfer(1, REG_TOKENS, 32'd3);
+      item.size = 3'(size);
+      list = {item};
+      item.write = 0;
+      list.push_back(item);
+      u_ahb.run(list, results);
+      if (!results[0].error || !results[1].error)
+        bench_error($sformatf("hsize %0d transfer to TOKENS not refused", size));
+    end
+    for (int low = 1; low < 4; low++) begin
+      item = u_ahb.transfer(1, REG_TOKENS | 12'(low), 32'd3);
+      list = {item};
+      item.write = 0;
+      list.push_back(item);
+      u_ahb.run(list, results);
+      if (!results[0].error || !results[1].error)
+        bench_error($sformatf("unaligned transfer to 0x%03h not refused", REG_TOKENS | 12'(low)));
+    end
+    u_ahb.read_expect(REG_TOKENS, 100);
+
+    // IDLE and BUSY transfers, another slave with wait states, hsel low
+    list = {};
+    item = u_ahb.transfer(1, REG_TOKENS, 32'd9);
+    item.trans = HTRANS_IDLE;
+    list.push_back(item);
+    item.trans = HTRANS_BUSY;
+    list.push_back(item);
+    item = u_ahb.transfer(1, REG_MERGE, 32'd11);
+    item.select = 0;
+    item.waits = 3;
+    list.push_back(item);
+    list.push_back(u_ahb.transfer(1, REG_BEATS, 32'd6));
+    item.waits = 0;
+    list.push_back(item);
+    list.push_back(u_ahb.transfer(0, REG_BEATS, 0));
+    u_ahb.run(list, results);
+    if (results[0].error || results[1].error || results[3].error || results[5].rdata != 6)
+      bench_error("IDLE, BUSY or a write behind another slave's wait states went wrong");
+    check_register_values(100, 10, 6, 7);
+
+    // CTRL and STATUS writes with no effect
+    u_ahb.write(REG_CTRL, 32'h2);
+    u_ahb.write(REG_CTRL, 32'hFFFF_FFFC);
+    u_ahb.write(REG_STATUS, 32'hFFFF_FFFF);
+    u_ahb.read_expect(REG_STATUS, 32'h0);
+    u_ahb.read_expect(REG_CTRL, 32'h0);
+    repeat (40) @(posedge clk);
+    if (u_act.reads != 0 || key_ready)
+      bench_error("CTRL write without START started something");
+
+    // configuration written right after START, irq on DONE
+    irq_enabled = 1;
+    @(posedge hclk);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    run_case_runs("small", 0, -1, START_WITH_CONFIG);
+    irq_enabled = 0;
+    @(posedge hclk);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
+
+    // irq follows DONE and IRQ_ENABLE as a level
+    run_case_runs("n2", 0, 0);
+    @(posedge hclk);
+    u_ahb.write(REG_STATUS, 32'h0);
+    run_case_runs("n2", 0, 0);
+    load_case("n2");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    start_run(0, START_PLAIN);
+    process_layers(0);
+    wait_status(32'h1, 32'h0, 200, "BUSY to clear", status);
+    @(posedge hclk);
+    if (irq !== 1'b0)
+      bench_error("irq high with IRQ_ENABLE clear");
+    u_ahb.write(REG_IRQ_ENABLE, 32'h2);
+    @(posedge hclk);
+    if (irq !== 1'b0)
+      bench_error("irq high with DONE set and only IRQ_ENABLE[1]");
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    @(posedge hclk);
+    @(posedge hclk);
+    if (irq !== 1'b1)
+      bench_error("irq low with DONE set and IRQ_ENABLE[0] set");
+    u_ahb.write(REG_STATUS, 32'h18);
+    @(posedge hclk);
+    @(posedge hclk);
+    if (irq !== 1'b1)
+      bench_error("irq fell when ABORTED and KEY_ERROR were cleared");
+    u_ahb.write(REG_STATUS, 32'h4);
+    @(posedge hclk);
+    @(posedge hclk);
+    if (irq !== 1'b0)
+      bench_error("irq high after DONE was cleared");
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
+
+    // key_last rule
+    key_early_last = 5;
+    run_case_runs("n2", 0, 0);
+    key_early_last = -1;
+    key_missing_last = 1;
+    run_case_runs("n2", 0, 0);
+    key_missing_last = 0;
+
+    // START refused while the core is in reset
+    core_reset_cycles = minimum_core_reset_cycles();
+    fork
+      core_reset_pulse(core_reset_cycles);
+      watch_core_reset(seen);
+    join
+    if (!seen)
+      bench_error("CORE_RESET never read as set");
+    wait_core_ready();
+    u_ahb.read_expect(REG_STATUS, 32'h0);
+    check_register_values(run_tokens[0], run_merge[0], run_beats[0], run_layers[0]);
+    run_case("sequence");
+  endtask
+
+  // main
+  initial begin : main
+    logic [31:0] status;
+    if ($value$plusargs("test=%s", test_name))
+      ;
+    if ($value$plusargs("seed=%d", seed))
+      ;
+    if ($value$plusargs("period_ns=%f", period_ns))
+      ;
+    if ($value$plusargs("error_limit=%d", error_limit))
+      ;
+    hclk_offset_ns = 0.1 + 0.001 * real'((seed * 7919 + 331) % 1700);
+    u_keys.random_state = 32'h9E37_79B9 ^ seed;
+    u_act.random_state = 32'h85EB_CA6B ^ (seed << 4);
+    u_gather.random_state = 32'hC2B2_AE35 ^ (seed << 8);
+    $display("test %s seed %0d clk %.4f ns hclk %.3f ns offset %.3f ns", test_name, seed, period_ns, hclk_period_ns, hclk_offset_ns);
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "extremes": test_extremes();
+      "resets": test_resets();
+      "handshakes": test_handshakes();
+      "regs": test_regs();
+      default: bench_fatal({"unknown test ", test_name});
+    endcase
+
+    repeat (20) @(posedge clk);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
