@@ -1,0 +1,202 @@
+=====================================
+Mojarra-TMU chip integration
+=====================================
+
+The TMU is hardened flat as an L-shaped block: a 2:1 rectangle whose top-right
+quarter is left to the activation-buffer controller. The controller abuts the
+two inner edges of the notch, where the activation ports, their handshakes and
+the core clock are placed. All coordinates below are in microns from the lower
+left corner of the die, and the figures are those of the current netlist
+(69,389 cells at ``LANES = 4``). The floorplan script derives every figure again
+from the netlist, so a new netlist moves them.
+
+Outline
+=======
+
+The core area follows from the starting utilization of 62%:
+
+.. math::
+
+   A_L = \frac{A_{cells} + A_{macros}}{0.62}
+       = \frac{10{,}093 + 12{,}801}{0.62} = 36{,}926\ \mu m^2,
+   \qquad H = \sqrt{A_L / 1.5} = 156.9\ \mu m
+
+H is rounded up to an even number of 0.27 um rows, so that the inside corner
+lies on a row boundary, and W = 2H. A margin of 2.16 um (eight rows) lies
+between core and die on every edge, the notch edges included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core W x H
+     - 314.28 x 157.14 um
+   * - L core area
+     - 37,039.5 um2
+   * - starting utilization (synthesized cells and macros over the L core)
+     - 61.8%
+   * - die polygon
+     - (0, 0) (318.60, 0) (318.60, 82.89) (161.46, 82.89) (161.46, 161.46) (0, 161.46)
+   * - core polygon
+     - (2.16, 2.16) (316.44, 2.16) (316.44, 80.73) (159.30, 80.73) (159.30, 159.30) (2.16, 159.30)
+   * - inside corner of the die
+     - (161.46, 82.89)
+   * - die bounding box
+     - 318.60 x 161.46 um
+
+The die is a true polygon. Rows, taps, the power grid and the routing
+blockages stop at its edges, and nothing of the block lies in the notch.
+
+Activation ports
+================
+
+The activation ports lie on the two inner edges of the notch. Each bit of
+``act_rdata`` is followed by the same bit of ``act_wr_data``, in ascending bit
+order away from the inside corner, so that each BF16 element keeps its read
+and write bits together. Bits 0 to 127 lie on the horizontal inner edge and
+bits 128 to 255 on the vertical inner edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order from the inside corner
+     - First pin
+     - Pitch
+   * - horizontal inner edge (y = 82.89)
+     - M5
+     - ``clk``, ``rst_n``, ``act_rd_valid``, ``act_rd_ready``, ``act_rd_addr[0]`` to ``[12]``,
+       ``act_rdata_valid``, ``act_rdata_ready``, ``act_wr_valid``, ``act_wr_ready``,
+       ``act_wr_addr[0]`` to ``[12]``
+     - x = 163.500
+     - 0.192 um
+   * - horizontal inner edge (y = 82.89)
+     - M5
+     - ``act_rdata[0]``, ``act_wr_data[0]``, ``act_rdata[1]``, ``act_wr_data[1]``, ... ``act_wr_data[127]``
+     - x = 170.220
+     - 0.528 um
+   * - vertical inner edge (x = 161.46)
+     - M4
+     - ``act_rdata[128]``, ``act_wr_data[128]``, ... ``act_rdata[255]``, ``act_wr_data[255]``
+     - y = 84.924
+     - 0.288 um
+
+Pin n of a row lies at the first pin plus n times the pitch. Every pin is
+0.192 um long, reaches from the die edge into the block, and has the minimum
+width of its layer (0.024 um). Pins lie on the routing tracks of their layer,
+and 2 um next to the corner are kept free.
+
+Clock and reset entry
+---------------------
+
+The core clock ``clk`` is the first pin of the horizontal inner edge, 2 um
+from the inside corner, where the controller's clock also arrives. The root of
+the core clock tree is placed there, so the farthest sinks lie about 1.5 H
+away. ``rst_n``, which the controller shares, follows it.
+
+Other ports
+===========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - First pin
+     - Pitch
+   * - left edge (x = 0), between the B and A banks, upwards
+     - M4
+     - ``gather_valid``, ``gather_ready``, ``gather_last``, ``gather_data[0]`` to ``[31]``,
+       ``key_valid``, ``key_ready``, ``key_last``, ``key_data[0]`` to ``[127]``
+     - y = 46.476
+     - 0.144 um
+   * - bottom edge (y = 0), right of the B banks, to the right
+     - M5
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``,
+       ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hready``, ``haddr``, ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+     - x = 177.996
+     - 1.200 um
+
+Buses are listed from bit 0 upwards. No pins lie on the top edge, the right
+edge or the outer parts of the left and bottom edges.
+
+Reserved tracks
+===============
+
+One routing track in four on M6 and M7 is reserved for the SoC's routes over
+the block. The block places no signal wire, no supply wire and no via pad on
+them, and each carries a routing blockage of the track's wire width
+(0.032 um) across the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Reserved track centre lines
+   * - M6
+     - horizontal
+     - y = 0.016 + 0.256 n
+   * - M7
+     - vertical
+     - x = 0.016 + 0.256 n
+
+The other three tracks of each group of four belong to the block. The kit's
+own track pattern is otherwise unchanged (M6 y pitch 0.064, M7 x pitch 0.064,
+both from offset 0.016).
+
+Supply
+======
+
+The block has one supply, VDD, and ground, VSS. Their pins are the M9 straps
+of the grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch of a VSS and VDD pair
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54 (rows)
+     - rails
+   * - M5
+     - vertical
+     - 0.120
+     - 5.376
+     - straps, over the macros too
+   * - M6, M7
+     - horizontal, vertical
+     - 0.032
+     - 5.120
+     - single-track straps on the two tracks after a reserved track
+   * - M8
+     - horizontal
+     - 1.600
+     - 21.6
+     - mesh
+   * - M9
+     - vertical
+     - 1.600
+     - 21.6
+     - mesh and block pins
+
+VSS comes first in each pair and VDD follows 3.2 um (centre to centre) later.
+The SoC grid connects to the M9 straps from above. The SRAM macros take their
+supply from the M5 straps through their M4 pins.
+
+Routing layers
+==============
+
+Signals of the block use M2 to M7, and clock nets above the leaf buffers use
+M5 and M6 only. M8 and M9 carry only the supply mesh, so the SoC may route
+over the block on M8 and M9 between the straps and on the reserved M6 and M7
+tracks.

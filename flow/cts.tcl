@@ -1,0 +1,62 @@
+set stage_dir $::env(FLOW_BUILD)/cts
+file mkdir $stage_dir
+set load_from $::env(FLOW_BUILD)/place/$::env(DESIGN_NAME).odb
+set tree_built 0
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+
+# tree
+# The SRAM clock pins stay on the net: the tree builder takes them as register sinks and
+# balances them with the registers around them, which scripts/clock_report.tcl confirms.
+# Bounds on skew and slew are options of the tree builder beyond OpenROAD's, so a hook of the
+# tools folder adds them.
+set cts_options {}
+if {[info exists ::env(CTS_HOOK)] && $::env(CTS_HOOK) ne ""} {
+  source $::env(CTS_HOOK)
+}
+estimate_parasitics -placement
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  {*}$cts_options
+
+# root beside the clock pin
+set clock_port [$block findBTerm clk]
+lassign [$clock_port getFirstPinLocation] found pin_x pin_y
+foreach iterm [[$clock_port getNet] getITerms] {
+  set box [[$iterm getInst] getBBox]
+  set distance [expr {(abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)) / double($dbu)}]
+  puts "cts: root [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]\
+    [format %.1f $distance] um from the clk pin"
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+# repair, setup first
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+source $::env(RULES_DIR)/padding.tcl
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+write_stage_figures $stage_dir
+
+write_db $stage_dir/$::env(DESIGN_NAME).odb
+write_def $stage_dir/$::env(DESIGN_NAME).def
+write_verilog $stage_dir/$::env(DESIGN_NAME).v
+write_sdc $stage_dir/$::env(DESIGN_NAME).sdc

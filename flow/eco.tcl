@@ -1,0 +1,36 @@
+set stage_dir $::env(FLOW_BUILD)/eco
+file mkdir $stage_dir
+set load_from $::env(FLOW_BUILD)/route/$::env(DESIGN_NAME).odb
+set tree_built 1
+set load_sdc $::env(SHIFT_SDC)
+source $::env(FLOW_DIR)/load.tcl
+
+source $::env(FLOW_DIR)/clock_trunks.tcl
+set clock_trunk_nets [clock_trunk_nets {clk hclk}]
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+  source $::env(ROUTE_HOOK)
+}
+
+# hold in scan shift
+# The functional constraints take rst_n out of hold timing, but scan shift times it as an input
+# of clk, and its short path into the reset synchronizer then misses hold. The routed design
+# is repaired for hold under the shift constraints alone.
+remove_fillers
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/$::env(DESIGN_NAME).spef
+read_spef $stage_dir/$::env(DESIGN_NAME).spef
+report_worst_slack -min
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+source $::env(RULES_DIR)/padding.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $stage_dir/$::env(DESIGN_NAME).odb
+write_def $stage_dir/$::env(DESIGN_NAME).def

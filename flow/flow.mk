@@ -1,0 +1,148 @@
+FLOW_DIR ?= flow
+FLOW_BUILD ?= build/tmu
+include $(FLOW_DIR)/config.mk
+export FLOW_DIR FLOW_BUILD
+
+FLOORPLAN_DIR = $(FLOW_BUILD)/floorplan
+PLACE_DIR = $(FLOW_BUILD)/place
+CTS_DIR = $(FLOW_BUILD)/cts
+ROUTE_DIR = $(FLOW_BUILD)/route
+ECO_DIR = $(FLOW_BUILD)/eco
+FINAL_DIR = $(FLOW_BUILD)/final
+STAGE_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl stage_report.tcl)
+
+.PHONY: rules floorplan place check-placement check-placement-bad layout-picture \
+	cts route eco final clock-report clock-report-bad rules-report rules-report-bad
+
+rules: $(RULES_DIR)/rules.txt
+
+$(RULES_DIR)/rules.txt: $(FLOW_DIR)/rules/build_rules.py $(FLOW_DIR)/config.mk
+	python3 $(FLOW_DIR)/rules/build_rules.py
+
+floorplan: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
+
+$(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(RULES_DIR)/rules.txt \
+    $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl scan_swap.tcl pdn.tcl)
+	mkdir -p $(FLOORPLAN_DIR)
+	$(PNR_RUN) $(FLOW_DIR)/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
+	  || (tail -30 $(FLOORPLAN_DIR)/floorplan.log; exit 1)
+
+place: $(PLACE_DIR)/$(DESIGN_NAME).odb
+
+$(PLACE_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
+    $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl place_report.tcl)
+	mkdir -p $(PLACE_DIR)
+	$(PNR_RUN) $(FLOW_DIR)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
+	  || (tail -30 $(PLACE_DIR)/place.log; exit 1)
+
+cts: $(CTS_DIR)/$(DESIGN_NAME).odb
+
+$(CTS_DIR)/$(DESIGN_NAME).odb: $(PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
+    $(FLOW_DIR)/cts.tcl $(STAGE_SCRIPTS) $(CTS_HOOK)
+	mkdir -p $(CTS_DIR)
+	$(PNR_RUN) $(FLOW_DIR)/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
+	  || (tail -30 $(CTS_DIR)/cts.log; exit 1)
+
+route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
+
+$(ROUTE_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_trunks.tcl \
+    $(STAGE_SCRIPTS) $(ROUTE_HOOK)
+	mkdir -p $(ROUTE_DIR)
+	$(PNR_RUN) $(FLOW_DIR)/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
+	  || (tail -30 $(ROUTE_DIR)/route.log; exit 1)
+
+eco: $(ECO_DIR)/$(DESIGN_NAME).odb
+
+$(ECO_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/$(DESIGN_NAME).odb $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trunks.tcl \
+    $(STAGE_SCRIPTS) $(ROUTE_HOOK)
+	mkdir -p $(ECO_DIR)
+	$(PNR_RUN) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
+	  || (tail -30 $(ECO_DIR)/eco.log; exit 1)
+
+final: $(FINAL_DIR)/$(DESIGN_NAME).gds
+
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/final.tcl $(STAGE_SCRIPTS)
+	mkdir -p $(FINAL_DIR)
+	$(PNR_RUN) $(FLOW_DIR)/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
+	  || (tail -30 $(FINAL_DIR)/final.log; exit 1)
+
+# The technology file is copied with absolute LEF paths, because the stream reader looks for
+# relative ones beside the DEF and would drop the vias with only a warning.
+$(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/stream.py
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+	  -e 's|<base-path>.*</base-path>|<base-path>$(PLATFORM_DIR)/KLayout</base-path>|' \
+	  $(KLAYOUT_TECH) > $(FINAL_DIR)/stream.lyt
+	klayout -zz -r $(FLOW_DIR)/stream.py -rd def_file=$(FINAL_DIR)/$(DESIGN_NAME).def -rd top=$(DESIGN_NAME) \
+	  -rd tech=$(FINAL_DIR)/stream.lyt -rd cells="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  -rd out=$(FINAL_DIR)/$(DESIGN_NAME).gds > $(FINAL_DIR)/stream.log 2>&1 \
+	  || (tail -30 $(FINAL_DIR)/stream.log; rm -f $(FINAL_DIR)/$(DESIGN_NAME).gds; exit 1)
+
+CLOCK_REPORT_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
+CLOCK_REPORT_PARASITICS ?= $(FINAL_DIR)/$(DESIGN_NAME).spef
+CLOCK_SKEW_LIMIT_PS ?= 60
+CLOCK_INSERTION_LIMIT_PS ?= 380
+export CLOCK_REPORT_DB CLOCK_REPORT_PARASITICS CLOCK_SKEW_LIMIT_PS CLOCK_INSERTION_LIMIT_PS
+export CLOCK_REPORT_CLOCK = clk
+
+clock-report: $(CLOCK_REPORT_DB)
+	mkdir -p $(FINAL_DIR)
+	$(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FINAL_DIR)/clock_report.log | grep -E '^(corner|slow|fast|FAIL|clock report)'
+
+# a copy of the tree with a chain of buffers planted before one register must fail
+CLOCK_BAD_DIR = $(FLOW_BUILD)/clock_bad
+clock-report-bad: $(CTS_DIR)/$(DESIGN_NAME).odb
+	mkdir -p $(CLOCK_BAD_DIR)
+	CLOCK_BAD_DIR=$(CLOCK_BAD_DIR) $(PNR_RUN) tests/cases/clock_bad/plant_chain.tcl > $(CLOCK_BAD_DIR)/plant.log 2>&1 \
+	  || (tail -20 $(CLOCK_BAD_DIR)/plant.log; exit 1)
+	status=0; CLOCK_REPORT_DB=$(CLOCK_BAD_DIR)/$(DESIGN_NAME).odb CLOCK_REPORT_PARASITICS=estimate \
+	  $(PNR_RUN) scripts/clock_report.tcl > $(CLOCK_BAD_DIR)/clock_report.log 2>&1 || status=$$?; \
+	grep -E '^(corner|slow|fast|FAIL|clock report)' $(CLOCK_BAD_DIR)/clock_report.log; \
+	if [ $$status -ne 0 ] && grep -q '^FAIL: .*skew' $(CLOCK_BAD_DIR)/clock_report.log; then \
+	  echo "clock-report-bad: the planted chain was detected"; \
+	else \
+	  echo "clock-report-bad: the planted chain was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+RULES_REPORT_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+
+export CLOCK_PORTS = clk hclk
+
+rules-report: $(RULES_REPORT_DEF)
+	mkdir -p $(FINAL_DIR)
+	python3 scripts/rules_report.py --def $(RULES_REPORT_DEF) | tee $(FINAL_DIR)/rules_report.log
+
+# a copy of the routed DEF with planted faults of each kind must fail
+RULES_BAD_DIR = $(FLOW_BUILD)/rules_bad
+rules-report-bad: $(RULES_REPORT_DEF)
+	mkdir -p $(RULES_BAD_DIR)
+	python3 tests/cases/rules_bad/plant_faults.py $(RULES_REPORT_DEF) $(RULES_BAD_DIR)/$(DESIGN_NAME).def
+	status=0; python3 scripts/rules_report.py --def $(RULES_BAD_DIR)/$(DESIGN_NAME).def \
+	  > $(RULES_BAD_DIR)/rules_report.log 2>&1 || status=$$?; \
+	cat $(RULES_BAD_DIR)/rules_report.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: padding' $(RULES_BAD_DIR)/rules_report.log \
+	    && grep -q '^FAIL: reserved' $(RULES_BAD_DIR)/rules_report.log \
+	    && grep -q '^FAIL: clock trunk' $(RULES_BAD_DIR)/rules_report.log; then \
+	  echo "rules-report-bad: every planted fault was detected"; \
+	else \
+	  echo "rules-report-bad: a planted fault was missed (exit $$status)" >&2; exit 1; \
+	fi
+
+check-placement: $(PLACE_DIR)/$(DESIGN_NAME).odb
+	python3 scripts/check_placement.py --floorplan $(FLOORPLAN_DIR)/outline.txt --def $(PLACE_DIR)/$(DESIGN_NAME).def \
+	  --chains $(PLACE_DIR)/scan_chains.txt --netlist $(SYNTH_NETLIST)
+
+check-placement-bad: $(PLACE_DIR)/$(DESIGN_NAME).odb
+	python3 tests/cases/placement_bad/break_placement.py tests/cases/placement_bad/faults.txt \
+	  $(PLACE_DIR)/$(DESIGN_NAME).def $(FLOORPLAN_DIR)/outline.txt $(PLACE_DIR)/scan_chains.txt \
+	  $(SYNTH_NETLIST) $(PLACE_DIR)
+
+PICTURE_WIDTH ?= 560
+
+layout-picture: $(FINAL_DIR)/$(DESIGN_NAME).odb
+	PICTURE_DEF=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).def) PICTURE_FILE=$(abspath $(FINAL_DIR))/layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
+	python3 $(FLOW_DIR)/png_note.py $(FINAL_DIR)/layout.png doc/layout.png "generated by make layout-picture (flow/picture.tcl)"
+
+EARLY_INPUT = $(PLACE_DIR)/$(DESIGN_NAME).def
+CI_FLOW_TARGETS += floorplan place check-placement check-placement-bad

@@ -1,0 +1,61 @@
+set stage_dir $::env(FLOW_BUILD)/route
+file mkdir $stage_dir
+set load_from $::env(FLOW_BUILD)/cts/$::env(DESIGN_NAME).odb
+set tree_built 1
+source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/stage_report.tcl
+
+# clock trunks
+# The global router keeps these nets on M5 and M6 by set_routing_layers -clock; a hook of the
+# tools folder may hold them there in detailed routing too.
+source $::env(FLOW_DIR)/clock_trunks.tcl
+set clock_trunk_nets [clock_trunk_nets {clk hclk}]
+puts "route: [llength $clock_trunk_nets] clock trunk nets"
+if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
+  source $::env(ROUTE_HOOK)
+}
+
+# global route
+# The reserved M6 and M7 tracks are blockages of the floorplan. The route stops here on any
+# overflow.
+global_route -congestion_report_file $stage_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+file mkdir $stage_dir/global
+write_stage_figures $stage_dir/global
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+source $::env(RULES_DIR)/padding.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
+
+estimate_parasitics -global_routing
+set setup_slack [sta::worst_slack -max]
+puts "route: setup slack on global routes [format %.1f $setup_slack] ps"
+write_db $stage_dir/$::env(DESIGN_NAME)_global.odb
+if {$setup_slack < $::env(ROUTE_SETUP_LIMIT)} {
+  error "route: setup slack [format %.1f $setup_slack] ps is below $::env(ROUTE_SETUP_LIMIT) ps, so detailed routing is not started"
+}
+
+# detailed route
+detailed_route -output_drc $stage_dir/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+
+set antenna_count [check_antennas]
+if {$antenna_count > 0} {
+  repair_antennas
+  detailed_route -output_drc $stage_dir/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+}
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $stage_dir/$::env(DESIGN_NAME).odb
+write_def $stage_dir/$::env(DESIGN_NAME).def
