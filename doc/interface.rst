@@ -258,6 +258,10 @@ bypasses the synchronizer.
 
 ``hresetn`` resets the register block directly at ``hclk`` edges.
 
+During scan shift (``test_mode`` and ``scan_en`` high) the tester holds
+``rst_n`` and ``hresetn`` high, since ``rst_n`` then bypasses its synchronizer
+and reaches the handshake outputs within one cycle.
+
 .. list-table::
    :header-rows: 1
 

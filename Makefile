@@ -1,0 +1,207 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+BUILD := build
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+MACRO_MODELS := $(sort $(wildcard tb/models/fakeram*.sv))
+FUNC_SDC := constraints/tmu_func.sdc
+SIGNOFF_CONFIG := signoff/tmu.toml
+DESIGN_JSON := design.json
+
+SYNTH_DIR := $(BUILD)/tmu/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/tmu.synth.v
+LINT_DIR := $(BUILD)/tmu/lint
+BENCH_DIR := $(BUILD)/tmu/bench
+MODEL_DIR := $(BUILD)/tmu/model
+RESET_SIM_DIR := $(BUILD)/tmu/reset_sim
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+
+PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_LIBS)/$(macro).lib)
+
+RESET_TB_TOP ?= tmu_reset_x_tb
+RESET_TB_FILES ?= tb/$(RESET_TB_TOP).sv
+
+include tools/tools.mk
+
+# the flow defines floorplan, place and the later stages, and may name the layout for the early check
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+floorplan place:
+	@echo "flow/flow.mk is not in this checkout" >&2
+	@exit 1
+endif
+-include scripts/scan.mk
+
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+VT_MIX_INPUTS ?= $(SYNTH_NETLIST)
+CI_CHECKS ?= lock,design,bench
+CI_FLOW_TARGETS ?=
+SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final
+SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report
+SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu/final/tmu.def
+
+# equivalence runs in the real folder, since the checker refuses paths through a link
+$(shell mkdir -p $(BUILD))
+EQUIV_DIR = $(realpath $(BUILD))/tmu/equiv
+EQUIV_LIBS = $(realpath $(foreach vt,$(sort $(SYNTH_VT) RVT),$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS))
+
+.PHONY: help model lint bench synth synth-units vtmix vtmix-test reset-sim equiv \
+	floorplan place signoff-early signoff-ci ci signoff FORCE
+
+help:
+	@echo "targets: model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
+	@echo "         floorplan place signoff-early ci signoff"
+
+# content stamps
+# a stamp file is rewritten only when the hashes of its inputs or the command text change, so
+# a stage that depends on it runs again on a change of content and never on a change of date
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1) < /dev/null; printf '%s\n' '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# reference model
+model:
+	python3 model/tmu_model.py --self-test
+	python3 model/gen_cases.py --check
+	@mkdir -p $(MODEL_DIR)
+	python3 model/gen_rnorm_table.py -o $(MODEL_DIR)/tmu_rnorm_table.sv
+	cmp rtl/tmu_rnorm_table.sv $(MODEL_DIR)/tmu_rnorm_table.sv
+
+# clock gate model
+# sign-off brings its own models of kit cells, so lint and the local testbench run get a plain one
+define ICG_MODEL
+`timescale 1ns/1ps
+module ICGx1_ASAP7_75t_R (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic enable_latch;
+  always_latch if (!CLK) enable_latch = ENA | SE;
+  assign GCLK = CLK & enable_latch;
+endmodule
+endef
+export ICG_MODEL
+
+# lint
+lint: $(LINT_DIR)/lint.ok
+
+$(LINT_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(MACRO_MODELS) Makefile,$(LINT_CMD))
+
+$(LINT_DIR)/lint.ok: $(LINT_DIR)/inputs.sha256
+	printf '%s\n' "$$ICG_MODEL" > $(LINT_DIR)/kit_cells.sv
+	$(LINT_CMD) 2>&1 | tee $(LINT_DIR)/lint.log
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module tmu \
+		$(LINT_DIR)/kit_cells.sv $(MACRO_MODELS) $(RTL_FILES) 2>&1 | tee -a $(LINT_DIR)/lint.log
+	touch $@
+
+# testbench in Verilator, as sign-off builds and runs it
+# the generated C++ is split and compiled at -O1, because one file of the whole design took over
+# an hour at the default optimization
+define BENCH_ARGUMENTS
+import json, sys
+design = json.load(open(sys.argv[1]))
+bench = design["bench"]
+words = ["--top-module", bench["top"]]
+words += ["-I" + folder for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
+words += ["+define+" + name for name in (design.get("defines") or []) + (bench.get("defines") or [])]
+if bench.get("timescale"):
+    words += ["--timescale", bench["timescale"]]
+words += design["files"] + bench["files"]
+open(sys.argv[2] + "/verilator.f", "w").write("\n".join(words) + "\n")
+open(sys.argv[2] + "/plusargs.txt", "w").write("\n".join(bench.get("plusargs") or [""]) + "\n")
+open(sys.argv[2] + "/period.txt", "w").write(str(design["clocks"][0]["period_ns"]) + "\n")
+endef
+export BENCH_ARGUMENTS
+
+bench:
+	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing" >&2; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	printf '%s\n' "$$ICG_MODEL" > $(BENCH_DIR)/kit_cells.sv
+	python3 -c "$$BENCH_ARGUMENTS" $(DESIGN_JSON) $(BENCH_DIR)
+	verilator --binary --timing -Wno-fatal -j $(TOOL_THREADS) --Mdir $(BENCH_DIR)/obj -o bench \
+		--output-split 20000 --output-split-cfuncs 2000 -CFLAGS -O1 \
+		$(BENCH_DIR)/kit_cells.sv $(MACRO_MODELS) -f $(BENCH_DIR)/verilator.f > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -40 $(BENCH_DIR)/build.log; exit 1; }
+	while IFS= read -r plusargs; do \
+		name=$$(printf '%s' "$$plusargs" | tr -c 'A-Za-z0-9=_' '_'); \
+		log=$(BENCH_DIR)/run_$${name:-default}.log; \
+		timeout 300 $(BENCH_DIR)/obj/bench $$plusargs +period_ns=$$(cat $(BENCH_DIR)/period.txt) > $$log 2>&1 || true; \
+		if tail -1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "pass: $$plusargs"; \
+		else \
+			echo "FAIL: $$plusargs (see $$log)"; exit 1; \
+		fi; \
+	done < $(BENCH_DIR)/plusargs.txt
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(SYNTH_CMD) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'cells, .* registers' $(SYNTH_DIR)/synth.log
+
+synth-units: $(SYNTH_DIR)/units/cells.txt
+
+$(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	$(SYNTH_UNITS_CMD) > $(SYNTH_DIR)/units/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }
+
+# threshold-voltage mix
+vtmix: $(VT_MIX_INPUTS)
+	for design in $(VT_MIX_INPUTS); do python3 scripts/vt_mix.py $$design; done
+
+# the mix script must reject a netlist with a third of its cells in SLVT
+vtmix-test:
+	@mkdir -p $(SYNTH_DIR); status=0; python3 scripts/vt_mix.py tests/cases/vt_mix/slvt_heavy.v > $(SYNTH_DIR)/vt_mix_test.log 2>&1 || status=$$?; \
+	cat $(SYNTH_DIR)/vt_mix_test.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: SLVT' $(SYNTH_DIR)/vt_mix_test.log; then \
+		echo "vtmix-test: the SLVT excess was detected"; \
+	else \
+		echo "vtmix-test: the SLVT excess was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+# four-state reset simulation
+reset-sim:
+	@mkdir -p $(RESET_SIM_DIR)
+	printf '%s\n' "$$ICG_MODEL" > $(RESET_SIM_DIR)/kit_cells.sv
+	$(RESET_SIM_CMD) > $(RESET_SIM_DIR)/sim.log 2>&1 || { tail -20 $(RESET_SIM_DIR)/sim.log; exit 1; }
+	grep -q 'RESET X CHECK PASS' $(RESET_SIM_DIR)/sim.log || { tail -20 $(RESET_SIM_DIR)/sim.log; exit 1; }
+	grep 'RESET X CHECK' $(RESET_SIM_DIR)/sim.log
+
+# equivalence of the last netlist with the RTL
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	$(EQUIV_REF_CMD) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
+	$(EQUIV_CMD) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/run.log
+
+# sign-off
+signoff-early: $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+
+ci: model lint vtmix-test signoff-ci synth vtmix equiv $(CI_FLOW_TARGETS) signoff-early
+
+# the project's own checks run even when the sign-off command fails, so every miss is listed
+signoff: $(SIGNOFF_TARGETS)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) -k reset-sim vtmix VT_MIX_INPUTS="$(SIGNOFF_VT_MIX)" $(SIGNOFF_SCRIPTS) || status=1; \
+	exit $$status
+
+FORCE:

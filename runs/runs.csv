@@ -1,0 +1,21 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+first_synthesis,2026-12-25,d119f38-dirty,synthesis,-125,-12905,n/a,n/a,n/a,22476.6,69389
+synthesis_lanes_2,2026-12-25,d119f38-dirty,synthesis,-138,-32509,n/a,n/a,n/a,20137.8,54087
+synthesis_lanes_3,2026-12-25,d119f38-dirty,synthesis,-101,-19008,n/a,n/a,n/a,21288.1,61353
+synthesis_lanes_5,2026-12-25,d119f38-dirty,synthesis,-84,-7291,n/a,n/a,n/a,23629.1,76942
+synthesis_lanes_6,2026-12-25,d119f38-dirty,synthesis,-124,-21886,n/a,n/a,n/a,24817.6,84599
+first_placement,2026-12-25,d119f38-dirty,place,21,0,n/a,0,n/a,24285.6,75098
+clock_tree_srams,2026-12-25,d119f38-dirty,cts,-1.7,n/a,9.5,n/a,n/a,n/a,n/a
+first_route,2026-12-25,d119f38-dirty,cts,0.4,0.0,7.8,n/a,n/a,11799.6,78177
+first_route,2026-12-25,d119f38-dirty,global_route,15.0,n/a,n/a,0,n/a,n/a,n/a
+first_route,2026-12-25,d119f38-dirty,detailed_route,n/a,n/a,n/a,0,1123,n/a,n/a
+macro_gap,2026-12-25,d119f38-dirty,place,21.0,0.0,n/a,0,n/a,11465.7,74846
+macro_gap,2026-12-25,d119f38-dirty,cts,-4.3,-11.4,-0.1,n/a,n/a,11821.2,78355
+macro_gap,2026-12-25,d119f38-dirty,global_route,2.9,n/a,n/a,0,n/a,n/a,n/a
+macro_gap,2026-12-25,d119f38-dirty,detailed_route,n/a,n/a,n/a,0,1092,n/a,n/a
+clock_trunks,2026-12-25,d119f38-dirty,global_route,2.5,n/a,n/a,0,n/a,n/a,n/a
+clock_trunks,2026-12-25,d119f38-dirty,final,7.4,0.0,5.2,0,1092,11999.7,79292
+shift_hold,2026-12-25,d119f38-dirty,eco,n/a,n/a,n/a,0,1092,n/a,n/a
+shift_hold,2026-12-25,d119f38-dirty,final,7.3,0.0,5.2,0,1092,12004.7,79352
+no_hooks,2026-12-25,d119f38-dirty,cts,5.8,0.0,12.4,n/a,n/a,12447.2,80881
+no_hooks,2026-12-25,d119f38-dirty,detailed_route,11.6,n/a,n/a,0,1092,n/a,n/a
