@@ -1,0 +1,148 @@
+module tmu_sequencer (
+  input  logic       clk,
+  input  logic       rst,
+
+  input  logic       run_request,
+  input  logic [8:0] shadow_tokens,
+  input  logic [6:0] shadow_merge,
+  input  logic [4:0] shadow_beats,
+  input  logic [7:0] shadow_layers,
+  input  logic       shadow_new_seq,
+  output logic       core_busy,
+  output logic       core_done,
+  output logic [8:0] result_tokens,
+  output logic [7:0] result_layers,
+  output logic       result_key_error,
+
+  output logic       parity,
+  output logic [8:0] n_tokens,
+  output logic [6:0] merge_r,
+  output logic [4:0] merge_beats,
+  output logic       size_init,
+
+  output logic       key_start,
+  input  logic       key_done,
+  input  logic       key_error,
+  output logic       similarity_start,
+  output logic       topr_clear,
+  input  logic       merge_done,
+  input  logic [8:0] merge_n_out
+);
+
+  typedef enum logic [1:0] {
+    STATE_IDLE,
+    STATE_KEYS,
+    STATE_LAYER,
+    STATE_DONE
+  } state_t;
+
+  state_t     state;
+  logic       run_start;
+  logic [7:0] run_layers;
+  logic [7:0] layers_completed;
+  logic [7:0] layers_next;
+  logic       key_error_seen;
+  logic       run_end;
+
+  assign run_start = (state == STATE_IDLE) & run_request;
+  assign layers_next = layers_completed + 8'd1;
+  assign run_end = (layers_next == run_layers) | (merge_n_out < 9'd2);
+
+  // run and layer control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state <= STATE_IDLE;
+      core_busy <= 1'b0;
+      core_done <= 1'b0;
+      parity <= 1'b0;
+      size_init <= 1'b0;
+      key_start <= 1'b0;
+      similarity_start <= 1'b0;
+      topr_clear <= 1'b0;
+      layers_completed <= 8'd0;
+      key_error_seen <= 1'b0;
+    end else begin
+      key_start <= 1'b0;
+      similarity_start <= 1'b0;
+      topr_clear <= 1'b0;
+
+      case (state)
+        STATE_IDLE: begin
+          if (run_start) begin
+            state <= STATE_KEYS;
+            core_busy <= 1'b1;
+            key_start <= 1'b1;
+            topr_clear <= 1'b1;
+            size_init <= shadow_new_seq;
+            layers_completed <= 8'd0;
+            key_error_seen <= 1'b0;
+            if (shadow_new_seq) begin
+              parity <= 1'b0;
+            end
+          end
+        end
+
+        STATE_KEYS: begin
+          if (key_done) begin
+            state <= STATE_LAYER;
+            similarity_start <= 1'b1;
+            key_error_seen <= key_error_seen | key_error;
+          end
+        end
+
+        STATE_LAYER: begin
+          if (merge_done) begin
+            parity <= ~parity;
+            size_init <= 1'b0;
+            layers_completed <= layers_next;
+            if (run_end) begin
+              state <= STATE_DONE;
+              core_done <= 1'b1;
+            end else begin
+              state <= STATE_KEYS;
+              key_start <= 1'b1;
+              topr_clear <= 1'b1;
+            end
+          end
+        end
+
+        STATE_DONE: begin
+          if (!run_request) begin
+            state <= STATE_IDLE;
+            core_busy <= 1'b0;
+            core_done <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // run configuration and token count of the current layer
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      n_tokens <= 9'd0;
+    end else if (run_start) begin
+      n_tokens <= shadow_tokens;
+    end else if ((state == STATE_LAYER) & merge_done) begin
+      n_tokens <= merge_n_out;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run_start) begin
+      run_layers <= shadow_layers;
+      merge_r <= shadow_merge;
+      merge_beats <= shadow_beats;
+    end
+  end
+
+  // the result has no reset, so it stays stable while the fabric samples it during a core reset
+  always_ff @(posedge clk) begin
+    if ((state == STATE_LAYER) & merge_done & run_end) begin
+      result_tokens <= merge_n_out;
+      result_layers <= layers_next;
+      result_key_error <= key_error_seen;
+    end
+  end
+
+endmodule

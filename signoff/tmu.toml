@@ -1,0 +1,66 @@
+include = "signoff/tmu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/tmu/synth/tmu.synth.v"
+def = "build/tmu/final/tmu.def"
+gds = "build/tmu/final/tmu.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tmu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tmu_shift.sdc"]
+
+# the kit models OR a write into the old word, and fakeram7_128x64 has none
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# scan shift: test_mode takes rst_n around its synchronizer
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in scan shift test_mode bypasses the reset synchronizer, so rst_n reaches the core flops directly and is held by the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is asserted asynchronously and reaches only the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.run_request"]
+reason = "run request from the register block, synchronized into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sequencer.core_busy", "u_sequencer.core_done", "u_reset_sync.rst_sync_n"]
+reason = "core run state and core reset state, synchronized into hclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shadow_*"]
+reason = "run configuration, loaded by an accepted START and held until BUSY clears; the core samples it when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_sequencer.result_*"]
+reason = "run result, loaded before the core raises done and held until the next run ends; the fabric samples it when the synchronized done is seen"
