@@ -71,10 +71,13 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stalls",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
       "+test=extremes",
-      "+test=resets",
-      "+test=handshakes",
+      "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=handshakes +seed=3 +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=handshakes +seed=4",
       "+test=regs"
     ],
     "timescale": "1ns/1ps"

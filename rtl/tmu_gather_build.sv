@@ -21,6 +21,7 @@ module tmu_gather_build (
 
   logic [127:0]    merged;
   logic            walking;
+  logic            walked;
   logic [8:0]      token;
   logic            survivor;
   logic            read;
@@ -40,17 +41,23 @@ module tmu_gather_build (
   assign survivor = token[0] | ~merged[token[7:1]];
   assign read = walking & (token != n_tokens) & survivor;
 
+  // the walk ends for good at N, because the token count changes for the next layer
   always_ff @(posedge clk) begin
     if (rst) begin
       walking <= 1'b0;
+      walked <= 1'b0;
       token <= '0;
     end else if (start) begin
       walking <= 1'b0;
+      walked <= 1'b0;
       token <= '0;
     end else if (~walking) begin
-      walking <= sizes_done;
+      walking <= sizes_done & ~walked;
     end else if (token != n_tokens) begin
       token <= token + 9'd1;
+    end else begin
+      walking <= 1'b0;
+      walked <= 1'b1;
     end
   end
 
