@@ -35,6 +35,13 @@ module tmu_tb_ahb
     hwdata = '0;
   end
 
+  // a write whose value is checked takes one wait state before its response
+  function automatic int checked_write(ahb_transfer_t transfer);
+    bit value_register;
+    value_register = transfer.address inside {12'h004, 12'h010, 12'h014, 12'h018, 12'h01C};
+    return int'(transfer.select && transfer.write && transfer.trans[1] && transfer.size == 3'd2 && value_register);
+  endfunction
+
   task automatic drive_address(bit present, ahb_transfer_t transfer);
     if (present) begin
       hsel <= #(DRIVE_DELAY) transfer.select;
@@ -86,12 +93,16 @@ module tmu_tb_ahb
             other_active <= #(DRIVE_DELAY) 0;
         end
         else if (!ready) begin
-          if (!response || data_cycles > 1)
+          if (checked_write(current) && data_cycles == 1) begin
+            if (response)
+              bench_error($sformatf("ahb: ERROR at 0x%03h without the wait state of a checked write", current.address));
+          end
+          else if (!response || data_cycles > 1 + checked_write(current))
             bench_error($sformatf("ahb: wait state at 0x%03h that is not the first cycle of an ERROR response", current.address));
         end
-        else if (response && data_cycles != 2)
+        else if (response && data_cycles != 2 + checked_write(current))
           bench_error($sformatf("ahb: ERROR at 0x%03h without its first cycle", current.address));
-        else if (!response && data_cycles != 1)
+        else if (!response && data_cycles != 1 + checked_write(current))
           bench_error($sformatf("ahb: OKAY at 0x%03h after %0d cycles", current.address, data_cycles));
         if (ready) begin
           result.error = current.select && response;
