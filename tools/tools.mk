@@ -2,7 +2,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 comma := ,
 empty :=
