@@ -267,7 +267,9 @@ an A token gives no score.
 The reciprocal norm of each lane's B token is read from the norm memory once
 per 8 cycles in that lane's phase slot, and the A token's once per A token in
 a slot that no lane uses, so the single-port memory is never oversubscribed
-for L up to 6.
+for L up to 6. The norm of A token 0 is read right after the pass starts,
+and that of every later A token during the last round of the token before
+it.
 
 The lane pipeline holds no stage deeper than about eight full-adder levels:
 SRAM read, crossbar into the lane's input registers, partial products
@@ -351,7 +353,7 @@ register at once. In test mode the wrappers hold chip enable low.
    * - Best edges
      - 1
      - ``fakeram7_256x32``
-     - word ``a``: ``{score[15:0], 8'h00, b[7:0]}``, later the pair sizes of the merge pass
+     - word ``a``: ``{score[15:0], 8'h00, b[7:0]}``; word ``128+k``: the weights of merge pair ``k``
    * - Gather map
      - 1
      - ``fakeram7_256x32``
@@ -381,25 +383,25 @@ table.
 
    * - Phase
      - Cycles
-     - At N = 256, D = 384, r = 64, L = 4
+     - At N = 256, D = 384, r = 64, L = 6
    * - Key phase, one beat accepted per cycle
      - ``8 N``
      - 2,048
    * - Similarity pass, last key beat accepted to last dot product
      - ``NA x ceil(NB/L) x 8 + F_SIM``
-     - 32,768 + ``F_SIM``
+     - 22,528 + 15 at L = 6
    * - Last dot product to first merge read request
-     - ``T_TAIL``, at most 14
-     - ``T_TAIL``
+     - ``T_TAIL`` = 8
+     - 8
    * - Merge, first read request to last write accepted
-     - ``m x D/8 - 1 + R + Q_MERGE`` without waits
-     - 3,071 + ``R + Q_MERGE``
+     - ``m x D/8 - 1 + R + Q_MERGE + P_FIRST`` without waits
+     - 3,103 with ``R`` drawn from 1 to 8
    * - Last merge write accepted to ``gather_last`` accepted
      - ``G_END``
-     - ``G_END``
+     - 2
    * - ``gather_last`` accepted to the next layer's first key beat accepted
      - ``T_TURN``
-     - ``T_TURN``
+     - 3
 
 The workload run measures the similarity cycles from the last key beat
 accepted to the first activation read request, which is the similarity pass
@@ -416,24 +418,31 @@ within 5%.
    * - ``F_SIM``
      - fill and drain of the similarity pass, the cycles from the last key
        beat accepted to the last dot product beyond ``NA x ceil(NB/L) x 8``
-     - to be reported from the RTL
+     - ``14 + ((NB - 1) mod L)``
    * - ``T_TAIL``
-     - last dot product of the layer to the first merge read request
-     - to be reported from the RTL, at most 14
+     - last dot product of the layer to the first merge read request: 6 to
+       the last edge, 1 to the final merge list, 1 to the request
+     - 8
    * - ``Q_MERGE``
      - B read data accepted to the write of that beat accepted
-     - to be reported from the RTL
+     - 7
    * - ``S_SIZE``
-     - size pass, cycles per pair
-     - to be reported from the RTL
+     - size pass and weight division, cycles per pair
+     - 12
+   * - ``P_FIRST``
+     - the first pair's read data waits for its weights, which are ready
+       about 25 cycles after the merge list
+     - at most 25, part of the 3,103 cycles that the workload run
+       (``test=workload``, LANES = 6) measures
    * - ``G_END``
      - last merge write accepted (or merge list ready when ``m = 0``) to
        ``gather_last`` accepted, including the builder's walk when it ends
        later
-     - to be reported from the RTL
+     - 2 after the last write; 585 after the list at N = 256 and ``m = 0``,
+       since the walk and the stream then share the gather map in turn
    * - ``T_TURN``
      - layer turnaround in the sequencer
-     - to be reported from the RTL
+     - 3
 
 Merge timing with re-reads
 --------------------------
