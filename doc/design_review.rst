@@ -61,15 +61,15 @@ covers the row. Rows DR-15 to DR-18 come from a second reading of the plan.
        gather builder stored. No unit wrote size 1 on a run's first layer.
      - The normalizer reads the word and writes ``{size, norm}`` back, and
        writes size 1 on the first layer of a NEW_SEQ run.
-     - ``test=sequence``, ``test=workload``
+     - ``test=extremes`` (case ``sequence``), ``test=workload``
    * - DR-7
      - medium
      - The kit's SRAM models OR a write into the old word, and one macro had
        no model, so a size update from 1 to 2 read back 3.
      - The project's own overwrite models of all three macros, with read data
        one cycle after the read and unknown data when chip enable is low.
-     - every multi-layer run (``test=workload``, ``test=small``,
-       ``test=sequence``)
+     - every multi-layer run (``test=workload``, ``test=stalls``,
+       ``test=extremes``)
    * - DR-8
      - medium
      - The gather entry of a B token merged late in the layer left long
@@ -134,14 +134,14 @@ covers the row. Rows DR-15 to DR-18 come from a second reading of the plan.
        were wrong.
      - A NEW_SEQ bit in CTRL. The parity of the norm and size memories is
        kept across runs, and a run without NEW_SEQ reads the stored sizes.
-     - ``test=sequence``
+     - ``test=extremes`` and ``test=stalls`` (case ``sequence``)
    * - DR-16
      - high
      - After a reset of one domain alone, BUSY no longer matched the core. A
        core reset during a run left BUSY set for a run that would never end.
      - BUSY includes the synchronized core state. A core reset aborts the run,
        clears BUSY and sets ABORTED.
-     - ``test=resets``
+     - ``test=resets``, ``test=handshakes``
    * - DR-17
      - high
      - The asynchronous assertion of ``rst_n`` reached the running neighbors
@@ -156,4 +156,4 @@ covers the row. Rows DR-15 to DR-18 come from a second reading of the plan.
        activation-buffer port did not promise.
      - The interface specification states the rule for the activation
        buffer, and the testbench's buffer model enforces it.
-     - ``test=stalls``, ``test=small``
+     - ``test=stalls`` (cases ``small`` and ``stall``)

@@ -90,7 +90,9 @@ Checks
        at two edges
      - every ``hclk`` cycle
    * - OKAY in one data phase cycle, ERROR as exactly one cycle with
-       ``hreadyout`` low and one with it high, ``hresp`` high in both
+       ``hreadyout`` low and one with it high, ``hresp`` high in both, each
+       after one wait state for a write to CTRL, TOKENS, MERGE, BEATS or
+       LAYERS
      - every AHB-Lite transfer
    * - no key beat accepted before START completes
      - every run
