@@ -64,3 +64,10 @@ reason = "run configuration, loaded by an accepted START and held until BUSY cle
 scheme = "qualified"
 from = ["u_sequencer.result_*"]
 reason = "run result, loaded before the core raises done and held until the next run ends; the fabric samples it when the synchronized done is seen"
+
+# the selector's clock gate opens only for clear, an edge or reset, so the flops never see a
+# clock edge with none of the three and the remaining arm cannot be reached
+[[coverage.exclude]]
+module = "tmu_topr"
+text = ["end else if (edge_valid) begin"]
+reason = "the gated clock of the selector runs only in cycles with clear, edge_valid or reset"
