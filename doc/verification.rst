@@ -41,7 +41,14 @@ flop behind a clock gate or clock buffer can see the new value at that edge.
 Outputs are sampled at the edge. ``rst_n`` is asserted and released 0.3 of a
 ``clk`` period after an edge, and ``hresetn`` at ``hclk`` edges. All random
 choices come from one generator per agent, seeded by ``+seed``, so that every
-simulator draws the same stimulus.
+simulator draws the same stimulus. ``scan_en`` and ``scan_in`` are held low,
+and ``test_mode`` is low except in the test mode part of the reset runs.
+
+While the layers of a run are processed, the testbench reads STATUS and
+RESULT back to back, and at the end of the run it does so until BUSY clears.
+Before the runs of a case it sets IRQ_ENABLE[0], so that DONE also shows on
+``irq`` in every ``hclk`` cycle. The testbench follows IRQ_ENABLE and
+the W1C writes of STATUS from the transfers at the ports.
 
 Activation buffer model
 -----------------------
@@ -84,7 +91,8 @@ Checks
      - every cycle
    * - ``key_ready``, ``act_rd_valid``, ``act_rdata_ready``, ``act_wr_valid``
        and ``gather_valid`` are low from the second ``clk`` edge after
-       ``rst_n`` falls to the second edge after it rises
+       ``rst_n`` falls to the second edge after it rises, and with
+       ``test_mode`` high at every edge at which ``rst_n`` is low
      - every cycle
    * - ``hreadyout`` high and ``irq`` low once ``hresetn`` has been sampled low
        at two edges
@@ -95,6 +103,13 @@ Checks
        LAYERS
      - every AHB-Lite transfer
    * - no key beat accepted before START completes
+     - every run
+   * - DONE is not read in STATUS, and ``irq`` is not high for DONE, before
+       the entry with ``gather_last`` of the run's last layer has been
+       accepted. ABORTED and its ``irq`` appear only after a core reset
+     - every STATUS read, every ``hclk`` cycle
+   * - RESULT equals the run's expected value in the transfer that follows
+       the STATUS read in which DONE is first seen
      - every run
    * - STATUS, RESULT and ``irq`` at the end of each run, RESULT against
        ``result.hex`` and against the layer list
@@ -133,23 +148,28 @@ random initial state and are ignored elsewhere.
      - ordering of ``gather_last`` after the last write under write
        back-pressure (DR-8), re-reads of one B token (DR-10, DR-18)
    * - ``+test=extremes``
-     - cases ``n2``, ``r0``, ``rbig``, ``keys``, ``bf16``, ``sequence``,
-       ``stall``
+     - cases ``n2``, ``r0``, ``rbig``, ``keys``, ``norms``, ``bf16``,
+       ``sequence``, ``stall``
      - N = 2 and odd N, r = 0, r above NA and early end of a run, all -128,
-       127 and zero keys with ties (DR-5), BF16 specials, one layer per start
-       (DR-6, DR-15), several A tokens on one B token at D = 16 and 32
-       (DR-10); merge cycles of each layer are printed
+       127 and zero keys with ties (DR-5), every entry of the reciprocal norm
+       table, BF16 specials, one layer per start (DR-6, DR-15), several A
+       tokens on one B token at D = 16 and 32 (DR-10); merge cycles of each
+       layer are printed
    * - ``+test=resets +seed=1``, ``+seed=2``
      - random initial state; ``rst_n`` alone at its minimum length in the key
        phase, the similarity pass and the merge; STARTs back to back from
        inside a core reset; ``hresetn`` alone during a run; both resets in
-       the merge; ``hresetn`` while the core is in reset
+       the merge; ``hresetn`` while the core is in reset; in test mode
+       (``test_mode`` high, ``scan_en`` low) a run started after the reset
+       and ``rst_n`` in its key phase
      - CORE_RESET while in reset, START refused with ERROR, ABORTED and its
        ``irq``, registers kept, no key taken after the reset, exactly one of
        the back-to-back STARTs accepted and only after release, registers
        at reset values and BUSY held across ``hresetn``, the run across it
        completes without DONE or RESULT, a transfer in the first ``hclk``
-       cycle after ``hresetn`` (DR-1, DR-4, DR-16)
+       cycle after ``hresetn`` (DR-1, DR-4, DR-16); in test mode START
+       accepted and keys taken after release, ``key_ready`` low at the first
+       ``clk`` edge after ``rst_n`` falls, ABORTED
    * - ``+test=handshakes +seed=3``, ``+seed=4``
      - ``rst_n`` at each of 24 ``clk`` cycles after START; ``hresetn`` at each
        of 6 ``hclk`` cycles after START; ``rst_n`` at each of 16 ``clk``
@@ -207,3 +227,15 @@ The merge count at D = 16 is printed and not judged, because ``Q_MERGE`` and
 random. When ``hresetn`` alone meets a run of several layers, the
 specification does not say whether the later layers run, so the testbench
 tests it only on a run of one layer.
+
+The ``norms`` case reaches every entry of the reciprocal norm table, but a
+wrong entry shows at the ports only where it changes a best B token, the merge
+list or the order of merges into one B token. The case does not arrange this
+for every entry, so the table values rest on the reference model and its
+generator.
+
+In test mode the SRAMs are held disabled. No port shows this, because the
+specification gives the block no function in test mode other than the reset
+bypass. The run in test mode is therefore stopped by ``rst_n`` in its key phase,
+which writes the memories but reads none. The later phases would read
+memories that are held disabled, and their outputs are not specified.

@@ -47,6 +47,8 @@ module tmu_tb;
   logic         hresp;
   logic [31:0]  hrdata;
   logic         irq;
+  logic         test_mode = 0;
+  logic         scan_en = 0;
   logic [7:0]   scan_out;
 
   tmu dut (
@@ -85,8 +87,8 @@ module tmu_tb;
     .hresp           (hresp),
     .hrdata          (hrdata),
     .irq             (irq),
-    .test_mode       (1'b0),
-    .scan_en         (1'b0),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .scan_in         (8'h00),
     .scan_out        (scan_out)
   );
@@ -189,10 +191,14 @@ module tmu_tb;
     end
   end
 
-  // core reset as the core sees it, two clk edges late on both edges
+  // core reset as the core sees it, two clk edges late on both edges, or
+  // at once in test mode, where rst_n bypasses the synchronizer
   logic core_sync1 = 0;
   logic core_sync2 = 0;
+  logic core_in_reset;
   int clk_edges = 0;
+
+  assign core_in_reset = test_mode ? !rst_n : !core_sync2;
 
   always @(posedge clk) begin
     core_sync1 <= rst_n;
@@ -213,7 +219,7 @@ module tmu_tb;
 
   always @(posedge clk) begin
     if (clk_edges >= 3) begin
-      if (!core_sync2) begin
+      if (core_in_reset) begin
         if (key_ready || act_rd_valid || act_rdata_ready || act_wr_valid || gather_valid)
           bench_error($sformatf("handshake output high in core reset: key_ready %0d act_rd_valid %0d act_rdata_ready %0d act_wr_valid %0d gather_valid %0d",
                                 key_ready, act_rd_valid, act_rdata_ready, act_wr_valid, gather_valid));
@@ -227,9 +233,9 @@ module tmu_tb;
           bench_error("gather_valid, gather_data or gather_last changed before the transfer");
       end
     end
-    rd_held <= core_sync2 && act_rd_valid && !act_rd_ready;
-    wr_held <= core_sync2 && act_wr_valid && !act_wr_ready;
-    gather_held <= core_sync2 && gather_valid && !gather_ready;
+    rd_held <= !core_in_reset && act_rd_valid && !act_rd_ready;
+    wr_held <= !core_in_reset && act_wr_valid && !act_wr_ready;
+    gather_held <= !core_in_reset && gather_valid && !gather_ready;
     rd_addr_held <= act_rd_addr;
     wr_addr_held <= act_wr_addr;
     wr_data_held <= act_wr_data;
@@ -260,6 +266,75 @@ module tmu_tb;
     hresetn_sampled <= hresetn;
     if (hclk_edges < 8)
       hclk_edges <= hclk_edges + 1;
+  end
+
+  // end of a run: DONE, irq and RESULT against the register traffic at the ports
+  int active_layer = -1;
+  int final_layer = -1;
+  logic [31:0] result_expected = '0;
+  bit done_allowed = 0;
+  bit aborted_allowed = 0;
+  bit done_seen = 0;
+  bit result_due = 0;
+  logic [1:0] irq_enable_seen = '0;
+  bit data_phase = 0;
+  bit data_write = 0;
+  logic [11:0] data_address = '0;
+
+  always @(posedge clk) begin
+    if (layer_checking && active_layer == final_layer && gather_valid && gather_ready && gather_last)
+      done_allowed = 1;
+  end
+
+  always @(negedge rst_n)
+    aborted_allowed = 1;
+
+  always @(posedge hclk) begin
+    if (hresetn && hresetn_sampled && irq === 1'b1 &&
+        !(done_allowed && irq_enable_seen[0]) && !(aborted_allowed && irq_enable_seen[1]))
+      bench_error($sformatf("irq high with IRQ_ENABLE 0x%0h before the run's last gather entry or a core reset", irq_enable_seen));
+
+    if (hready && data_phase) begin
+      if (result_due) begin
+        if (!hresp && !data_write && data_address == REG_RESULT && hrdata !== result_expected)
+          bench_error($sformatf("RESULT 0x%08h right after DONE was seen, expected 0x%08h", hrdata, result_expected));
+        result_due = 0;
+      end
+      if (!hresp && data_write) begin
+        if (data_address == REG_IRQ_ENABLE)
+          irq_enable_seen = hwdata[1:0];
+        if (data_address == REG_STATUS && hwdata[STATUS_DONE]) begin
+          done_allowed = 0;
+          done_seen = 0;
+        end
+        if (data_address == REG_STATUS && hwdata[STATUS_ABORTED])
+          aborted_allowed = 0;
+      end
+      if (!hresp && !data_write && data_address == REG_STATUS) begin
+        if (hrdata[STATUS_DONE] && !done_allowed)
+          bench_error($sformatf("STATUS 0x%08h: DONE set before the run's last gather entry was accepted", hrdata));
+        if (hrdata[STATUS_ABORTED] && !aborted_allowed)
+          bench_error($sformatf("STATUS 0x%08h: ABORTED set with no core reset", hrdata));
+        if (hrdata[STATUS_DONE] && !done_seen) begin
+          done_seen = 1;
+          result_due = 1;
+        end
+      end
+    end
+    if (hready) begin
+      data_phase = hsel && htrans[1] && hsize == 3'd2 && haddr[1:0] == 2'b00;
+      data_write = hwrite;
+      data_address = haddr;
+    end
+
+    if (!hresetn) begin
+      done_allowed = 0;
+      aborted_allowed = 0;
+      done_seen = 0;
+      result_due = 0;
+      irq_enable_seen = '0;
+      data_phase = 0;
+    end
   end
 
   // case vectors
@@ -355,7 +430,6 @@ module tmu_tb;
   endfunction
 
   // agents
-  bit irq_enabled = 0;
   bit figures = 0;
   int key_early_last = -1;
   bit key_missing_last = 0;
@@ -393,6 +467,7 @@ module tmu_tb;
     u_act.start_layer(tokens, run_beats[run]);
     u_gather.start_layer(case_file("gather", layer), tokens - merged, $sformatf("%s layer %0d", case_name, layer));
     expected_writes = merged * run_beats[run];
+    active_layer = layer;
     layer_checking = 1;
   endfunction
 
@@ -472,6 +547,8 @@ module tmu_tb;
     int accepted;
 
     layer = run_first_layer[run];
+    final_layer = layer + run_layer_count[run] - 1;
+    result_expected = expected_result(run);
     if (mode != START_RETRY)
       write_config(run_tokens[run], run_merge[run], run_beats[run], run_layers[run]);
     setup_layer(layer);
@@ -584,9 +661,42 @@ module tmu_tb;
       bench_error($sformatf("merge took %0d cycles, %0d expected within 5%%", merge, 48 * merged));
   endtask
 
-  // runs the layers of a started run and checks each. Returns right after
-  // the last layer's gather_last has been accepted and checked.
+  // STATUS and RESULT read back to back, so that RESULT is seen in the
+  // transfer right after the one that first shows DONE
+  task automatic read_status_result(output logic [31:0] status, output logic [31:0] result);
+    ahb_transfer_t list[$];
+    ahb_result_t results[$];
+    list.push_back(u_ahb.transfer(0, REG_STATUS, 0));
+    list.push_back(u_ahb.transfer(0, REG_RESULT, 0));
+    @(posedge hclk);
+    u_ahb.run(list, results);
+    status = results[0].rdata;
+    result = results[1].rdata;
+  endtask
+
+  bit polling = 0;
+
+  task automatic poll_status();
+    logic [31:0] status;
+    logic [31:0] result;
+    while (polling)
+      read_status_result(status, result);
+  endtask
+
+  // runs the layers of a started run and checks each, while STATUS is polled.
+  // Returns right after the last layer's gather_last has been accepted and checked.
   task automatic process_layers_body(int run);
+    polling = 1;
+    fork
+      poll_status();
+      begin
+        check_layers(run);
+        polling = 0;
+      end
+    join
+  endtask
+
+  task automatic check_layers(int run);
     int layer;
     for (int index = 0; index < run_layer_count[run]; index++) begin
       layer = run_first_layer[run] + index;
@@ -609,9 +719,17 @@ module tmu_tb;
 
   task automatic end_run_body(int run, bit key_error);
     logic [31:0] status;
+    logic [31:0] result;
     logic [31:0] expected;
+    int reads;
     arm_watchdog(2000.0, "end of run");
-    wait_status(32'h1, 32'h0, 200, "BUSY to clear at the end of the run", status);
+    reads = 0;
+    do begin
+      read_status_result(status, result);
+      reads++;
+    end while (status[STATUS_BUSY] && reads < 200);
+    if (status[STATUS_BUSY])
+      bench_error($sformatf("%s run %0d: BUSY still set after %0d reads at the end of the run", case_name, run, reads));
     expected = 32'h0;
     expected[STATUS_DONE] = 1;
     expected[STATUS_KEY_ERROR] = key_error;
@@ -620,8 +738,8 @@ module tmu_tb;
     @(posedge hclk);
     u_ahb.read_expect(REG_RESULT, expected_result(run));
     @(posedge hclk);
-    if (irq !== irq_enabled)
-      bench_error($sformatf("irq %0d with DONE set and IRQ_ENABLE[0] %0d", irq, irq_enabled));
+    if (irq !== irq_enable_seen[0])
+      bench_error($sformatf("irq %0d with DONE set and IRQ_ENABLE[0] %0d", irq, irq_enable_seen[0]));
     u_ahb.write(REG_STATUS, 32'h1C);
     u_ahb.read_expect(REG_STATUS, 32'h0);
     @(posedge hclk);
@@ -635,12 +753,15 @@ module tmu_tb;
       last = case_runs - 1;
     u_act.clear();
     u_act.load(case_file("act_init", run_first_layer[first]));
+    @(posedge hclk);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
     for (int run = first; run <= last; run++) begin
       arm_watchdog(layer_budget_ns(run_first_layer[run]), $sformatf("%s run %0d start", name, run));
       start_run_body(run, mode, 1);
       process_layers_body(run);
       end_run_body(run, key_early_last >= 0 || key_missing_last);
     end
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
     $display("case %s runs %0d to %0d checked", name, first, last);
   endtask
 
@@ -820,6 +941,7 @@ module tmu_tb;
     run_case("r0");
     run_case("rbig");
     run_case("keys");
+    run_case("norms");
     run_case("bf16");
     run_case("sequence");
     run_case("stall");
@@ -996,6 +1118,8 @@ module tmu_tb;
     join
     wait_core_ready();
     run_case("bf16");
+
+    reset_in_test_mode();
   endtask
 
   // reset sweeps across the start and done handshakes
@@ -1235,14 +1359,8 @@ module tmu_tb;
     if (u_act.reads != 0 || key_ready)
       bench_error("CTRL write without START started something");
 
-    // configuration written right after START, irq on DONE
-    irq_enabled = 1;
-    @(posedge hclk);
-    u_ahb.write(REG_IRQ_ENABLE, 32'h1);
+    // configuration written right after START
     run_case_runs("small", 0, -1, START_WITH_CONFIG);
-    irq_enabled = 0;
-    @(posedge hclk);
-    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
 
     // irq follows DONE and IRQ_ENABLE as a level
     run_case_runs("n2", 0, 0);
@@ -1299,6 +1417,81 @@ module tmu_tb;
     u_ahb.read_expect(REG_STATUS, 32'h0);
     check_register_values(run_tokens[0], run_merge[0], run_beats[0], run_layers[0]);
     run_case("sequence");
+  endtask
+
+  // test mode with scan_en low: rst_n reaches the core without the synchronizer
+  task automatic reset_in_test_mode();
+    logic [31:0] status;
+    bit seen;
+    int waited;
+    int taken;
+
+    // enter test mode while the core is in reset, then leave the reset
+    fork
+      core_reset_pulse(core_reset_cycles);
+      begin
+        repeat (4) @(posedge clk);
+        test_mode <= #(DRIVE_DELAY) 1;
+      end
+    join
+    wait_core_ready();
+
+    // a run starts and takes keys
+    load_case("small");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    start_run(0, START_PLAIN);
+    arm_watchdog(5000.0, "test mode");
+    waited = 0;
+    while (u_keys.accepted < 100 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (u_keys.accepted < 100) begin
+      bench_error($sformatf("test mode: %0d key beats accepted in %0d cycles after START", u_keys.accepted, waited));
+      return;
+    end
+
+    // rst_n acts at the first clk edge after it falls
+    while (!(key_valid && key_ready))
+      @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 0;
+    @(posedge clk);
+    if (key_ready !== 1'b0)
+      bench_error("test mode: key_ready high at the first clk edge after rst_n fell");
+    taken = u_keys.accepted;
+    u_keys.stop();
+    abandon_layer();
+    fork
+      begin
+        repeat (core_reset_cycles - 1) @(posedge clk);
+        #(0.3 * period_ns);
+        rst_n = 1;
+      end
+      watch_core_reset(seen);
+    join
+    if (!seen)
+      bench_error("test mode: CORE_RESET never read as set");
+    wait_core_ready();
+    if (u_keys.accepted != taken)
+      bench_error("test mode: key beat accepted in the core reset");
+    read_status(status);
+    if (status != 32'h8)
+      bench_error($sformatf("test mode: STATUS 0x%08h after a core reset in a run, expected ABORTED alone", status));
+    check_register_values(run_tokens[0], run_merge[0], run_beats[0], run_layers[0]);
+    u_ahb.write(REG_STATUS, 32'h8);
+
+    // back to functional mode under reset, and a full case
+    fork
+      core_reset_pulse(core_reset_cycles);
+      begin
+        repeat (4) @(posedge clk);
+        test_mode <= #(DRIVE_DELAY) 0;
+      end
+    join
+    wait_core_ready();
+    run_case("n2");
   endtask
 
   // main
