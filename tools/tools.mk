@@ -39,7 +39,7 @@ RESET_SIM_CMD = $(POPPY) sim --top $(RESET_TB_TOP) --seed 1 --threads $(TOOL_THR
 # equivalence of a netlist with the RTL
 # the reference holds the RTL as word-level cells, and the job reads its inputs one folder below
 EQUIV_REF_CMD = $(GATESYN) ref --top tmu $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(TOOL_THREADS) \
-	--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	--remove-port scan_out --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 EQUIV_CMD = cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
 define EQUIV_JOB
 input_paths:
@@ -53,7 +53,7 @@ golden_x: free
 coarse_cells: true
 clock: ['clk', 'hclk']
 control_rule: off
-hints: ['in/stages']
+constants: {scan_en: 0, test_mode: 0}
 threads: $(TOOL_THREADS)
 budget_wall_s: 3600
 report_json: 'report.json'
