@@ -16,8 +16,7 @@ LINT_DIR := $(BUILD)/tmu/lint
 BENCH_DIR := $(BUILD)/tmu/bench
 MODEL_DIR := $(BUILD)/tmu/model
 RESET_SIM_DIR := $(BUILD)/tmu/reset_sim
-EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_NETLIST ?= $(BUILD)/tmu/final/tmu.v
 
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_LIBS)/$(macro).lib)
@@ -48,7 +47,8 @@ SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu/final/tmu.def
 # equivalence runs in the real folder, since the checker refuses paths through a link
 $(shell mkdir -p $(BUILD))
 EQUIV_DIR = $(realpath $(BUILD))/tmu/equiv
-EQUIV_LIBS = $(realpath $(foreach vt,$(sort $(SYNTH_VT) RVT),$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS))
+# the layout swaps cells between all three threshold flavours
+EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS))
 
 .PHONY: help model lint bench synth synth-units vtmix vtmix-test reset-sim equiv \
 	floorplan place signoff-early signoff-ci ci signoff FORCE
@@ -178,11 +178,11 @@ reset-sim:
 	grep 'RESET X CHECK' $(RESET_SIM_DIR)/sim.log
 
 # equivalence of the last netlist with the RTL
+# the scan outputs come off the copy of the netlist, since the RTL ties them low
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
-	cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(EQUIV_STAGES) $(EQUIV_DIR)/in/stages
+	python3 scripts/strip_scan_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	$(EQUIV_REF_CMD) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	$(EQUIV_CMD) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
