@@ -38,7 +38,8 @@ endif
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 VT_MIX_INPUTS ?= $(SYNTH_NETLIST)
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
 SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final
 SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report
@@ -51,7 +52,7 @@ EQUIV_DIR = $(realpath $(BUILD))/tmu/equiv
 EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS))
 
 .PHONY: help model lint bench synth synth-units vtmix vtmix-test reset-sim equiv \
-	floorplan place signoff-early signoff-ci ci signoff FORCE
+	floorplan place signoff-early signoff-ci signoff-ci-layout ci signoff FORCE
 
 help:
 	@echo "targets: model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
@@ -190,12 +191,17 @@ equiv: $(EQUIV_NETLIST)
 
 # sign-off
 signoff-early: $(EARLY_INPUT)
-	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 
-ci: model lint vtmix-test signoff-ci synth vtmix equiv $(CI_FLOW_TARGETS) signoff-early
+# the routed layout is judged on routing, slack and structure by sign-off, with its own folder
+signoff-ci-layout:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout
+
+ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) cts route eco final equiv \
+	clock-report rules-report scan-shift signoff-early signoff-ci-layout
 
 # the project's own checks run even when the sign-off command fails, so every miss is listed
 signoff: $(SIGNOFF_TARGETS)
