@@ -77,6 +77,7 @@ export SCAN_COLUMN_UM    = 5
 # placement
 export PLACE_DENSITY     = 0.70
 export PLACE_SEED        = 1
+export SLEW_MARGIN       = 10
 export SETUP_TARGET_PS   = -37
 export WORST_PATHS       = 40
 
@@ -96,6 +97,7 @@ export HOLD_MARGIN       = 15
 export ROUTE_HOOK       ?= $(wildcard tools/hooks/route.tcl)
 export ROUTE_SETUP_LIMIT = -15
 export ROUTE_SEED        = 1
+export ROUTE_HOLD_MARGIN = 5
 
 # engineering change
 export SHIFT_HOLD_MARGIN = 5

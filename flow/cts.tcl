@@ -42,7 +42,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair, setup first
-repair_design
+with_scan_enable_free {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

@@ -9,7 +9,7 @@ CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
 ECO_DIR = $(FLOW_BUILD)/eco
 FINAL_DIR = $(FLOW_BUILD)/final
-STAGE_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl stage_report.tcl)
+STAGE_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl stage_report.tcl scan_enable.tcl)
 
 .PHONY: rules floorplan place check-placement check-placement-bad layout-picture \
 	cts route eco final clock-report clock-report-bad rules-report rules-report-bad
@@ -21,7 +21,14 @@ $(RULES_DIR)/rules.txt: $(FLOW_DIR)/rules/build_rules.py $(FLOW_DIR)/config.mk
 
 floorplan: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb
 
-$(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(RULES_DIR)/rules.txt \
+# The layout follows the content of the netlist, not its date, so a synthesis that writes the
+# same netlist again starts no layout run.
+$(FLOORPLAN_DIR)/netlist.sha256: $(SYNTH_NETLIST)
+	mkdir -p $(FLOORPLAN_DIR)
+	sha256sum $(SYNTH_NETLIST) > $@.new
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/netlist.sha256 $(FUNC_SDC) $(RULES_DIR)/rules.txt \
     $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl scan_swap.tcl pdn.tcl)
 	mkdir -p $(FLOORPLAN_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/floorplan.tcl > $(FLOORPLAN_DIR)/floorplan.log 2>&1 \
@@ -30,7 +37,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(SYNTH_NETLIST) $(FUNC_SDC) $(RULES_DIR)/r
 place: $(PLACE_DIR)/$(DESIGN_NAME).odb
 
 $(PLACE_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
-    $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl place_report.tcl)
+    $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl scan_enable.tcl place_report.tcl)
 	mkdir -p $(PLACE_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || (tail -30 $(PLACE_DIR)/place.log; exit 1)
@@ -77,6 +84,11 @@ $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/str
 	  -rd out=$(FINAL_DIR)/$(DESIGN_NAME).gds > $(FINAL_DIR)/stream.log 2>&1 \
 	  || (tail -30 $(FINAL_DIR)/stream.log; rm -f $(FINAL_DIR)/$(DESIGN_NAME).gds; exit 1)
 
+# The reports and the picture read the database that is there and build one only where it is
+# missing. A report then never sets off synthesis and layout after a change upstream, which would
+# also leave the final DEF newer than its GDS.
+when_missing = $(if $(wildcard $(1)),,$(1))
+
 CLOCK_REPORT_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 CLOCK_REPORT_PARASITICS ?= $(FINAL_DIR)/$(DESIGN_NAME).spef
 CLOCK_SKEW_LIMIT_PS ?= 60
@@ -84,13 +96,13 @@ CLOCK_INSERTION_LIMIT_PS ?= 380
 export CLOCK_REPORT_DB CLOCK_REPORT_PARASITICS CLOCK_SKEW_LIMIT_PS CLOCK_INSERTION_LIMIT_PS
 export CLOCK_REPORT_CLOCK = clk
 
-clock-report: $(CLOCK_REPORT_DB)
+clock-report: $(call when_missing,$(CLOCK_REPORT_DB))
 	mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FINAL_DIR)/clock_report.log | grep -E '^(corner|slow|fast|FAIL|clock report)'
 
 # a copy of the tree with a chain of buffers planted before one register must fail
 CLOCK_BAD_DIR = $(FLOW_BUILD)/clock_bad
-clock-report-bad: $(CTS_DIR)/$(DESIGN_NAME).odb
+clock-report-bad: $(call when_missing,$(CTS_DIR)/$(DESIGN_NAME).odb)
 	mkdir -p $(CLOCK_BAD_DIR)
 	CLOCK_BAD_DIR=$(CLOCK_BAD_DIR) $(PNR_RUN) tests/cases/clock_bad/plant_chain.tcl > $(CLOCK_BAD_DIR)/plant.log 2>&1 \
 	  || (tail -20 $(CLOCK_BAD_DIR)/plant.log; exit 1)
@@ -107,13 +119,13 @@ RULES_REPORT_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 
 export CLOCK_PORTS = clk hclk
 
-rules-report: $(RULES_REPORT_DEF)
+rules-report: $(call when_missing,$(RULES_REPORT_DEF))
 	mkdir -p $(FINAL_DIR)
 	python3 scripts/rules_report.py --def $(RULES_REPORT_DEF) | tee $(FINAL_DIR)/rules_report.log
 
 # a copy of the routed DEF with planted faults of each kind must fail
 RULES_BAD_DIR = $(FLOW_BUILD)/rules_bad
-rules-report-bad: $(RULES_REPORT_DEF)
+rules-report-bad: $(call when_missing,$(RULES_REPORT_DEF))
 	mkdir -p $(RULES_BAD_DIR)
 	python3 tests/cases/rules_bad/plant_faults.py $(RULES_REPORT_DEF) $(RULES_BAD_DIR)/$(DESIGN_NAME).def
 	status=0; python3 scripts/rules_report.py --def $(RULES_BAD_DIR)/$(DESIGN_NAME).def \
@@ -127,22 +139,24 @@ rules-report-bad: $(RULES_REPORT_DEF)
 	  echo "rules-report-bad: a planted fault was missed (exit $$status)" >&2; exit 1; \
 	fi
 
-check-placement: $(PLACE_DIR)/$(DESIGN_NAME).odb
+check-placement: $(call when_missing,$(PLACE_DIR)/$(DESIGN_NAME).odb)
 	python3 scripts/check_placement.py --floorplan $(FLOORPLAN_DIR)/outline.txt --def $(PLACE_DIR)/$(DESIGN_NAME).def \
 	  --chains $(PLACE_DIR)/scan_chains.txt --netlist $(SYNTH_NETLIST)
 
-check-placement-bad: $(PLACE_DIR)/$(DESIGN_NAME).odb
+check-placement-bad: $(call when_missing,$(PLACE_DIR)/$(DESIGN_NAME).odb)
 	python3 tests/cases/placement_bad/break_placement.py tests/cases/placement_bad/faults.txt \
 	  $(PLACE_DIR)/$(DESIGN_NAME).def $(FLOORPLAN_DIR)/outline.txt $(PLACE_DIR)/scan_chains.txt \
 	  $(SYNTH_NETLIST) $(PLACE_DIR)
 
-PICTURE_WIDTH ?= 560
+PICTURE_WIDTH ?= 900
 
-layout-picture: $(FINAL_DIR)/$(DESIGN_NAME).odb
-	PICTURE_DEF=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).def) PICTURE_FILE=$(abspath $(FINAL_DIR))/layout.png PICTURE_WIDTH=$(PICTURE_WIDTH) \
+layout-picture: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb)
+	PICTURE_DEF=$(abspath $(FINAL_DIR)/$(DESIGN_NAME).def) PICTURE_FILE=$(abspath $(FINAL_DIR))/layout.ppm PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_DIR)/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(FINAL_DIR)/picture.log; exit 1)
-	python3 $(FLOW_DIR)/png_note.py $(FINAL_DIR)/layout.png doc/layout.png "generated by make layout-picture (flow/picture.tcl)"
+	python3 $(FLOW_DIR)/reduce_picture.py $(FINAL_DIR)/layout.ppm $(FINAL_DIR)/layout.png $(PICTURE_WIDTH)
+	python3 $(FLOW_DIR)/png_note.py $(FINAL_DIR)/layout.png doc/layout.png \
+	  "generated by make layout-picture (flow/picture.tcl, flow/reduce_picture.py)"
 
 EARLY_INPUT = $(PLACE_DIR)/$(DESIGN_NAME).def
 CI_FLOW_TARGETS += floorplan place check-placement check-placement-bad

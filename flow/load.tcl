@@ -27,6 +27,7 @@ source $::env(SET_RC_TCL)
 source $::env(RULES_DIR)/clock_route.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RULES_DIR)/padding.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

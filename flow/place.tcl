@@ -14,6 +14,7 @@ read_sdc $::env(FUNC_SDC)
 source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RULES_DIR)/padding.tcl
+source $::env(FLOW_DIR)/scan_enable.tcl
 
 # first placement, only to order the scan chains
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) -skip_routability
@@ -24,7 +25,9 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 estimate_parasitics -placement
-repair_design
+with_scan_enable_free {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+}
 
 detailed_placement
 improve_placement -random_seed $::env(PLACE_SEED)

@@ -27,7 +27,9 @@ write_stage_figures $stage_dir/global
 
 # repair on the global routes
 global_route -start_incremental
-repair_design
+with_scan_enable_free {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+}
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 source $::env(RULES_DIR)/padding.tcl
@@ -51,6 +53,24 @@ if {$antenna_count > 0} {
   repair_antennas
   detailed_route -output_drc $stage_dir/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
 }
+
+# slew and hold on the extracted wires
+# Functional hold slack can drop by a few picoseconds from the global routes to the wires, and
+# the later stages repair hold in scan shift only.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/$::env(DESIGN_NAME).spef
+read_spef $stage_dir/$::env(DESIGN_NAME).spef
+report_worst_slack -min
+global_route -start_incremental
+with_scan_enable_free {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+}
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+source $::env(RULES_DIR)/padding.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
 
 # fill
 filler_placement $::env(FILL_CELLS)

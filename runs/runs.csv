@@ -19,3 +19,14 @@ shift_hold,2026-12-25,d119f38-dirty,eco,n/a,n/a,n/a,0,1092,n/a,n/a
 shift_hold,2026-12-25,d119f38-dirty,final,7.3,0.0,5.2,0,1092,12004.7,79352
 no_hooks,2026-12-25,d119f38-dirty,cts,5.8,0.0,12.4,n/a,n/a,12447.2,80881
 no_hooks,2026-12-25,d119f38-dirty,detailed_route,11.6,n/a,n/a,0,1092,n/a,n/a
+lanes6_flow,2026-12-25,76c44cf-dirty,synthesis,-58.7,-4497.8,n/a,n/a,n/a,24842.2,85050
+lanes6_flow,2026-12-25,76c44cf-dirty,place,8.6,0.0,n/a,0,n/a,14148.3,92174
+lanes6_flow,2026-12-25,76c44cf-dirty,cts,-26.8,-686.0,1.0,n/a,n/a,14533.7,95804
+lanes6_flow,2026-12-25,76c44cf-dirty,global_route,0.8,n/a,n/a,0,n/a,n/a,n/a
+lanes6_flow,2026-12-25,76c44cf-dirty,detailed_route,n/a,n/a,n/a,0,1092,n/a,n/a
+lanes6_flow,2026-12-25,76c44cf-dirty,final,11.5,0.0,4.1,0,1092,14812.1,97773
+scan_enable_slew,2026-12-25,6d85cda-dirty,place,5.5,0.0,n/a,0,n/a,14151.7,91973
+scan_enable_slew,2026-12-25,6d85cda-dirty,cts,-0.4,-0.4,0.5,n/a,n/a,14532.1,95248
+scan_enable_slew,2026-12-25,6d85cda-dirty,global_route,3.0,n/a,n/a,0,n/a,n/a,n/a
+scan_enable_slew,2026-12-25,6d85cda-dirty,detailed_route,n/a,n/a,n/a,0,1092,n/a,n/a
+scan_enable_slew,2026-12-25,6d85cda-dirty,final,19.8,0.0,3.3,0,1092,14834.5,96513

@@ -310,9 +310,13 @@ def main():
         check(bank[2] <= corner_x, f"macros: A bank {unescape(bank[4])} is not in the left half")
     check([b[5]["orient"] for b in a_banks] == ["FN", "N", "FN", "N"],
           "macros: A banks are not two pairs with their pins facing")
-    for b_bank in (b for b in boxes if b[5]["master"] == B_MASTER):
-        check(b_bank[1] < ys[0] + 0.1 or any(abs(b_bank[1] - o[3]) < 0.01 for o in boxes),
-              f"macros: B bank {unescape(b_bank[4])} is not in the bottom rows")
+    # the upper row of B banks stands on the lower one, one macro gap above it
+    gap = float(setting("MACRO_GAP"))
+    b_banks = [b for b in boxes if b[5]["master"] == B_MASTER]
+    for b_bank in b_banks:
+        on_bank = any(o[0] < b_bank[2] and b_bank[0] < o[2] and -0.01 < b_bank[1] - o[3] < gap + 0.01
+                      for o in b_banks if o is not b_bank and o[1] < ys[0] + 0.1)
+        check(b_bank[1] < ys[0] + 0.1 or on_bank, f"macros: B bank {unescape(b_bank[4])} is not in the bottom rows")
     for w_memory in (b for b in boxes if b[5]["master"] == W_MASTER):
         check(w_memory[0] >= corner_x - 30 and w_memory[3] <= corner_y,
               f"macros: {unescape(w_memory[4])} is not beside the inside corner")
