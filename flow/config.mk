@@ -63,10 +63,10 @@ export TAP_DISTANCE      = 25
 export PDN_PIN_LAYER     = M9
 
 export PDN_M5_WIDTH      = 0.12
-export PDN_M5_PITCH      = 5.376
-export PDN_UPPER_PITCH   = 5.12
-export PDN_TOP_WIDTH     = 1.6
-export PDN_TOP_PITCH     = 21.6
+export PDN_SUPPLY        = 0.7
+export PDN_DROP_LIMIT_PCT = 2
+# SRAM power at full access rate, the Liberty figure and the added access power together
+export PDN_MACRO_MW      = fakeram_256x128 6.8 fakeram7_128x64 5.3 fakeram7_256x32 5.3
 
 # scan
 export SCAN_CHAINS       = 8

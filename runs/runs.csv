@@ -30,3 +30,4 @@ scan_enable_slew,2026-12-25,6d85cda-dirty,cts,-0.4,-0.4,0.5,n/a,n/a,14532.1,9524
 scan_enable_slew,2026-12-25,6d85cda-dirty,global_route,3.0,n/a,n/a,0,n/a,n/a,n/a
 scan_enable_slew,2026-12-25,6d85cda-dirty,detailed_route,n/a,n/a,n/a,0,1092,n/a,n/a
 scan_enable_slew,2026-12-25,6d85cda-dirty,final,19.8,0.0,3.3,0,1092,14834.5,96513
+power_grid,2026-12-25,42393c1-dirty,final,17.9,0.0,13.4,0,1092,14830.1,97126
