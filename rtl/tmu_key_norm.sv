@@ -124,58 +124,109 @@ module tmu_key_norm (
   logic square_valid;
   logic square_first;
   logic square_end;
-  logic group_valid;
-  logic group_first;
-  logic group_end;
+  logic partial_valid;
+  logic partial_first;
+  logic partial_end;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       square_valid <= 1'b0;
-      group_valid <= 1'b0;
+      partial_valid <= 1'b0;
     end else begin
       square_valid <= beat_valid;
-      group_valid <= square_valid;
+      partial_valid <= square_valid;
     end
   end
 
   always_ff @(posedge gclk) begin
     square_first <= beat_chunk == 3'd0;
     square_end <= beat_chunk == 3'd7;
-    group_first <= square_first;
-    group_end <= square_end;
+    partial_first <= square_first;
+    partial_end <= square_end;
   end
 
   // squares
-  logic [15:0][14:0] square;
+  // bit 1 of a square is always zero, so it is not stored
+  logic [15:0][14:0] square_value;
+  logic [15:0][13:0] square;
 
-  always_ff @(posedge gclk) begin
+  always_comb begin
     for (int i = 0; i < 16; i++) begin
-      square[i] <= 15'($signed(beat_data[8*i +: 8]) * $signed(beat_data[8*i +: 8]));
+      square_value[i] = 15'($signed(beat_data[8*i +: 8]) * $signed(beat_data[8*i +: 8]));
     end
   end
 
-  // sums of four squares
-  logic [3:0][16:0] group_sum;
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < 16; i++) begin
+      square[i] <= {square_value[i][14:2], square_value[i][0]};
+    end
+  end
+
+  // carry-save sum of the 16 squares
+  // the carry-propagate add is left to the token accumulator, which keeps this stage at six
+  // full-adder levels. every word in the tree is a sum of squares (at most 2^18), so no carry
+  // leaves bit 18
+  typedef struct packed {
+    logic [18:0] sum;
+    logic [18:0] carry;
+  } carry_save_t;
+
+  function automatic carry_save_t add_three(logic [18:0] a, logic [18:0] b, logic [18:0] c);
+    carry_save_t result;
+    result.sum = a ^ b ^ c;
+    result.carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return result;
+  endfunction
+
+  function automatic carry_save_t add_four(logic [18:0] a, logic [18:0] b, logic [18:0] c, logic [18:0] d);
+    carry_save_t first;
+    first = add_three(a, b, c);
+    return add_three(first.sum, first.carry, d);
+  endfunction
+
+  logic [15:0][18:0] square_word;
+  carry_save_t [3:0] level_one;
+  carry_save_t [1:0] level_two;
+  carry_save_t       level_three;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      square_word[i] = {4'd0, square[i][13:1], 1'b0, square[i][0]};
+    end
+    for (int g = 0; g < 4; g++) begin
+      level_one[g] = add_four(square_word[4*g], square_word[4*g+1], square_word[4*g+2], square_word[4*g+3]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      level_two[g] = add_four(level_one[2*g].sum, level_one[2*g].carry, level_one[2*g+1].sum, level_one[2*g+1].carry);
+    end
+    level_three = add_four(level_two[0].sum, level_two[0].carry, level_two[1].sum, level_two[1].carry);
+  end
+
+  // the tree never sets bit 18 of either word, nor bits 1 and 0 of the carry word, so
+  // those bits are not stored
+  logic [17:0] partial_sum;
+  logic [17:2] partial_carry;
 
   always_ff @(posedge gclk) begin
-    for (int g = 0; g < 4; g++) begin
-      group_sum[g] <= 17'(square[4*g]) + 17'(square[4*g+1]) + 17'(square[4*g+2]) + 17'(square[4*g+3]);
-    end
+    partial_sum <= level_three.sum[17:0];
+    partial_carry <= level_three.carry[17:2];
   end
 
   // sum of squares over the token
   logic [21:0] square_total;
-  logic [21:0] beat_total;
+  logic [21:0] running_total;
+  logic [21:0] next_total;
   logic [21:0] token_sum;
   logic        sum_valid;
   logic [15:0] size_read;
   logic [15:0] sum_size;
 
-  assign beat_total = 22'(group_sum[0]) + 22'(group_sum[1]) + 22'(group_sum[2]) + 22'(group_sum[3]);
+  assign running_total = partial_first ? 22'd0 : square_total;
+  assign next_total = running_total + 22'(partial_sum) + 22'({partial_carry, 2'b00});
 
   always_ff @(posedge gclk) begin
-    if (group_valid) begin
-      square_total <= group_first ? beat_total : square_total + beat_total;
+    if (partial_valid) begin
+      square_total <= next_total;
     end
   end
 
@@ -183,14 +234,14 @@ module tmu_key_norm (
     if (rst) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= group_valid & group_end;
+      sum_valid <= partial_valid & partial_end;
     end
   end
 
   // take the size here, before the next token's size read returns
   always_ff @(posedge gclk) begin
-    if (group_valid & group_end) begin
-      token_sum <= group_first ? beat_total : square_total + beat_total;
+    if (partial_valid & partial_end) begin
+      token_sum <= next_total;
       sum_size <= size_one ? 16'd1 : size_read;
     end
   end

@@ -139,6 +139,11 @@ module tmu_merge_feed (
     end
   end
 
+  // weight of the side of the next accepted beat
+  // every merge lane registers its own copy with its operands, so that no single register
+  // drives the recoding of all 16 multipliers
+  assign beat_weight = beat_side ? head_weight_b : head_weight_a;
+
   // lane pipeline tags
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -160,7 +165,6 @@ module tmu_merge_feed (
 
   always_ff @(posedge lane_clk) begin
     side_operand <= beat_side;
-    beat_weight <= beat_side ? head_weight_b : head_weight_a;
     address_operand <= {head_token, beat};
     side_exact <= side_operand;
     address_exact <= address_operand;

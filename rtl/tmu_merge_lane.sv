@@ -7,6 +7,13 @@ module tmu_merge_lane (
   output logic [31:0] write_data
 );
 
+  // weight copy, loaded with the operands
+  logic [14:0] lane_weight;
+
+  always_ff @(posedge clk) begin
+    lane_weight <= weight;
+  end
+
   for (genvar e = 0; e < 2; e++) begin : g_element
     logic [15:0] operand;
     logic [15:0] product;
@@ -22,7 +29,7 @@ module tmu_merge_lane (
     tmu_bf16_mul u_mul (
       .clk     (clk),
       .operand (operand),
-      .weight  (weight),
+      .weight  (lane_weight),
       .product (product),
       .invalid (product_invalid)
     );
