@@ -7,7 +7,7 @@ quarter is left to the activation-buffer controller. The controller abuts the
 two inner edges of the notch, where the activation ports, their handshakes and
 the core clock are placed. All coordinates below are in microns from the lower
 left corner of the die, and the figures are those of the current netlist
-(69,389 cells at ``LANES = 4``). The floorplan script derives every figure again
+(85,050 synthesized cells at ``LANES = 6``, commit ce8a532). The floorplan script derives every figure again
 from the netlist, so a new netlist moves them.
 
 Outline
@@ -18,8 +18,8 @@ The core area follows from the starting utilization of 62%:
 .. math::
 
    A_L = \frac{A_{cells} + A_{macros}}{0.62}
-       = \frac{10{,}093 + 12{,}801}{0.62} = 36{,}926\ \mu m^2,
-   \qquad H = \sqrt{A_L / 1.5} = 156.9\ \mu m
+       = \frac{12{,}459 + 12{,}801}{0.62} = 40{,}742\ \mu m^2,
+   \qquad H = \sqrt{A_L / 1.5} = 164.8\ \mu m
 
 H is rounded up to an even number of 0.27 um rows, so that the inside corner
 lies on a row boundary, and W = 2H. A margin of 2.16 um (eight rows) lies
@@ -31,19 +31,19 @@ between core and die on every edge, the notch edges included.
    * - Figure
      - Value
    * - core W x H
-     - 314.28 x 157.14 um
+     - 330.48 x 165.24 um
    * - L core area
-     - 37,039.5 um2
+     - 40,956.4 um2
    * - starting utilization (synthesized cells and macros over the L core)
-     - 61.8%
+     - 61.7%
    * - die polygon
-     - (0, 0) (318.60, 0) (318.60, 82.89) (161.46, 82.89) (161.46, 161.46) (0, 161.46)
+     - (0, 0) (334.80, 0) (334.80, 86.94) (169.56, 86.94) (169.56, 169.56) (0, 169.56)
    * - core polygon
-     - (2.16, 2.16) (316.44, 2.16) (316.44, 80.73) (159.30, 80.73) (159.30, 159.30) (2.16, 159.30)
+     - (2.16, 2.16) (332.64, 2.16) (332.64, 84.78) (167.40, 84.78) (167.40, 167.40) (2.16, 167.40)
    * - inside corner of the die
-     - (161.46, 82.89)
+     - (169.56, 86.94)
    * - die bounding box
-     - 318.60 x 161.46 um
+     - 334.80 x 169.56 um
 
 The die is a true polygon. Rows, taps, the power grid and the routing
 blockages stop at its edges, and nothing of the block lies in the notch.
@@ -65,22 +65,22 @@ bits 128 to 255 on the vertical inner edge.
      - Pins, in order from the inside corner
      - First pin
      - Pitch
-   * - horizontal inner edge (y = 82.89)
+   * - horizontal inner edge (y = 86.94)
      - M5
      - ``clk``, ``rst_n``, ``act_rd_valid``, ``act_rd_ready``, ``act_rd_addr[0]`` to ``[12]``,
        ``act_rdata_valid``, ``act_rdata_ready``, ``act_wr_valid``, ``act_wr_ready``,
        ``act_wr_addr[0]`` to ``[12]``
-     - x = 163.500
+     - x = 171.564
      - 0.192 um
-   * - horizontal inner edge (y = 82.89)
+   * - horizontal inner edge (y = 86.94)
      - M5
      - ``act_rdata[0]``, ``act_wr_data[0]``, ``act_rdata[1]``, ``act_wr_data[1]``, ... ``act_wr_data[127]``
-     - x = 170.220
-     - 0.528 um
-   * - vertical inner edge (x = 161.46)
+     - x = 178.284
+     - 0.576 um
+   * - vertical inner edge (x = 169.56)
      - M4
      - ``act_rdata[128]``, ``act_wr_data[128]``, ... ``act_rdata[255]``, ``act_wr_data[255]``
-     - y = 84.924
+     - y = 88.956
      - 0.288 um
 
 Pin n of a row lies at the first pin plus n times the pitch. Every pin is
@@ -111,15 +111,15 @@ Other ports
      - M4
      - ``gather_valid``, ``gather_ready``, ``gather_last``, ``gather_data[0]`` to ``[31]``,
        ``key_valid``, ``key_ready``, ``key_last``, ``key_data[0]`` to ``[127]``
-     - y = 46.476
-     - 0.144 um
+     - y = 48.636
+     - 0.192 um
    * - bottom edge (y = 0), right of the B banks, to the right
      - M5
      - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``,
        ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
        ``hprot``, ``hready``, ``haddr``, ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
-     - x = 177.996
-     - 1.200 um
+     - x = 184.476
+     - 1.296 um
 
 Buses are listed from bit 0 upwards. No pins lie on the top edge, the right
 edge or the outer parts of the left and bottom edges.
@@ -171,25 +171,28 @@ of the grid.
    * - M5
      - vertical
      - 0.120
-     - 5.376
+     - 2.64
      - straps, over the macros too
    * - M6, M7
      - horizontal, vertical
      - 0.032
-     - 5.120
+     - 2.56
      - single-track straps on the two tracks after a reserved track
    * - M8
      - horizontal
-     - 1.600
-     - 21.6
+     - 1.44
+     - 9.12
      - mesh
    * - M9
      - vertical
-     - 1.600
-     - 21.6
+     - 1.44
+     - 9.12
      - mesh and block pins
 
-VSS comes first in each pair and VDD follows 3.2 um (centre to centre) later.
+VSS comes first in each pair and VDD follows half a pitch (4.56 um, centre to
+centre) later on M8 and M9. The pitches are derived in the grid script from
+the densest SRAM load and the 2% drop limit, and give 36 VDD and 37 VSS pin
+straps on M9 over the whole L.
 The SoC grid connects to the M9 straps from above. The SRAM macros take their
 supply from the M5 straps through their M4 pins.
 

@@ -556,7 +556,9 @@ The first estimate of 9,000 to 12,500 um2 of cells gives a core of 35,163 to
 bank is 84 um tall with its pins on a vertical M4 edge and is never turned,
 so the A banks fit only in the full-height left half. ``A_CELL`` is taken from
 the first synthesized netlist, and the outline is fixed from it at RTL
-freeze.
+freeze. At ``LANES = 6`` the netlist has 12,459 um2 of cells, which gives
+``H = 164.8 um``, rounded up to an even number of rows as 165.24 um, and an L
+core of 40,956 um2 (the integration notes give the polygon).
 
 Regions
 -------
