@@ -203,3 +203,79 @@ Signals of the block use M2 to M7, and clock nets above the leaf buffers use
 M5 and M6 only. M8 and M9 carry only the supply mesh, so the SoC may route
 over the block on M8 and M9 between the straps and on the reserved M6 and M7
 tracks.
+
+Views
+=====
+
+The hand-off views are written by ``make views`` from the routed database in
+``build/tmu/final`` (``tmu.odb``, with its ``tmu.sdc`` and ``tmu.spef``) into
+``build/tmu/views``. The target reads the database that is there and runs the
+layout only where it is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tmu.lef``
+     - abstract of the block: 826 signal pins and the VDD and VSS pins, with obstructions
+   * - ``tmu_SS.lib``, ``tmu_TT.lib``, ``tmu_FF.lib``
+     - timing model of the block at the slow, typical and fast corner of the cells
+
+The abstract keeps every signal pin at its routed place and layer, so it
+carries the pin order of the tables above. The supply pins are the M9 straps
+(36 VDD and 37 VSS). The size is the bounding box of the die (334.80 x
+169.56 um), because the kit's technology LEF defines no overlap layer for an
+L-shaped outline. The obstructions cover only the L, so the notch is free on
+every layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Obstruction
+   * - M1 to M5
+     - the whole L
+   * - M6, M7
+     - the whole L except a band of 0.096 um centred on each reserved track
+   * - M8, M9
+     - the supply straps
+
+The abstract writer of the router blocks M6 and M7 over the whole die, so
+``flow/views_lef.py`` cuts these layers again around the reserved tracks.
+Each band is one minimum-width wire (0.032 um) plus the minimum spacing
+(0.032 um) on each side, so an SoC wire on a reserved track keeps its spacing
+to the obstruction. No M6 or M7 wire of the block lies inside a band.
+
+Each timing model is written in a session that loads only its own corner's
+cell libraries, because a session with several corners gives every model the
+slow clock-to-output. The SRAM views have one corner and serve all three. The
+constraints are the routed database's without the ``set_driving_cell`` lines,
+which the model would otherwise count into every arc of the clock port. The
+models contain the clock tree delay as clock tree path arcs, so the top level
+must time them with propagated clocks. With 2 fF on the pin and ideal input
+slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - clock tree delay of ``clk``, latest (ps)
+     - 296.9
+     - 226.7
+     - 186.7
+   * - ``clk`` to ``act_rd_valid``, latest (ps)
+     - 512.4
+     - 384.4
+     - 311.7
+   * - ``clk`` to ``act_rd_valid``, earliest (ps)
+     - 452.8
+     - 332.7
+     - 264.2
+   * - ``hclk`` to ``hrdata[0]``, latest (ps)
+     - 441.8
+     - 301.8
+     - 225.0
