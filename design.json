@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/tmu_func.sdc",
-      "constraints/tmu_shift.sdc"
+      "constraints/tmu_func.sdc"
     ]
   },
   "goal": null,
