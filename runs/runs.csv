@@ -31,3 +31,8 @@ scan_enable_slew,2026-12-25,6d85cda-dirty,global_route,3.0,n/a,n/a,0,n/a,n/a,n/a
 scan_enable_slew,2026-12-25,6d85cda-dirty,detailed_route,n/a,n/a,n/a,0,1092,n/a,n/a
 scan_enable_slew,2026-12-25,6d85cda-dirty,final,19.8,0.0,3.3,0,1092,14834.5,96513
 power_grid,2026-12-25,42393c1-dirty,final,17.9,0.0,13.4,0,1092,14830.1,97126
+rtl_freeze,2026-12-25,ce8a532,synthesis,-58.7,-4497.8,n/a,n/a,n/a,24842.2,85050
+rtl_freeze,2026-12-25,ce8a532,place,7.7,0.0,n/a,0,n/a,n/a,n/a
+rtl_freeze,2026-12-25,ce8a532,cts,-28.3,-266.4,5.3,n/a,n/a,14546.8,95636
+rtl_freeze,2026-12-25,ce8a532,final,17.9,0.0,13.4,0,1092,14830.1,97126
+signoff_whole,2026-12-25,ce8a532,signoff,27.5,0.0,12.6,0,0,14830.1,97126
