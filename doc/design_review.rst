@@ -148,7 +148,8 @@ covers the row. Rows DR-15 to DR-18 come from a second reading of the plan.
        through the reset-gated handshake outputs, between ``clk`` edges.
      - The assertion of ``rst_n`` is synchronized as well as its release, so
        those outputs change only at ``clk`` edges.
-     - ``test=resets``
+     - sign-off crossings (the raw ``rst_n`` reaches only its two-flop
+       synchronizer), ``test=resets``
    * - DR-18
      - medium
      - Merging several A tokens into one B token assumed that an accepted
