@@ -245,9 +245,10 @@ run ends.
 Similarity array
 ----------------
 
-The array has ``LANES`` lanes (L, 2 to 6, planned 4). Each lane computes one
-16-element signed INT8 dot product per cycle into a 23-bit accumulator, and
-scales the finished dot product by both reciprocal norms to the 16-bit score.
+The array has ``LANES`` lanes (L, 2 to 6, planned 4 and set to 6 by the
+first synthesis). Each lane computes one 16-element signed INT8 dot product
+per cycle into a 23-bit accumulator, and scales the finished dot product by
+both reciprocal norms to the 16-bit score.
 
 One A token stays current while the lanes work through the B tokens. The A key
 is read as a stream of 128-bit chunks, chunk ``c = t mod 8`` in cycle ``t``,
@@ -624,5 +625,8 @@ Sizing
      - 15,000 to 20,000
 
 The cell count of the first synthesized netlist sets ``LANES`` within 2 to 6,
-to bring that count nearest 85,000. The final instance count is reported
-beside it.
+to bring that count nearest 85,000. The first synthesis gave 54,087 cells at
+two lanes, 61,353 at three, 69,389 at four, 76,942 at five and 84,599 at six
+(runs/first_synthesis.rst), so ``LANES`` is 6. At the RTL freeze the
+synthesized netlist holds 85,026 cells and the routed block 97,126 instances
+(whole sign-off run, runs/signoff.rst).
