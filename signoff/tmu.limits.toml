@@ -105,3 +105,9 @@ figure = "merge_cycle_ratio"
 value = "bench_merge_cycles / (48 * bench_merged_pairs)"
 min = 0.95
 max = 1.05
+
+# outline fixed at RTL freeze: the L of 62% starting utilization, bounding box 334.80 x 169.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 56760
+max = 56770
