@@ -6,14 +6,17 @@ The TMU is hardened flat as an L-shaped block: a 2:1 rectangle whose top-right
 quarter is left to the activation-buffer controller. The controller abuts the
 two inner edges of the notch, where the activation ports, their handshakes and
 the core clock are placed. All coordinates below are in microns from the lower
-left corner of the die, and the figures are those of the current netlist
-(85,050 synthesized cells at ``LANES = 6``, commit ce8a532). The floorplan script derives every figure again
-from the netlist, so a new netlist moves them.
+left corner of the die. The outline was derived from the netlist of the RTL
+freeze (85,050 synthesized cells at ``LANES = 6``, commit ce8a532) and is
+fixed from then on: the floorplan takes the die and core polygons below as
+fixed figures, so a new netlist moves neither the outline, the pins nor the
+power grid.
 
 Outline
 =======
 
-The core area follows from the starting utilization of 62%:
+The core area was derived from a starting utilization of 62% with the RTL
+freeze netlist:
 
 .. math::
 
@@ -34,7 +37,7 @@ between core and die on every edge, the notch edges included.
      - 330.48 x 165.24 um
    * - L core area
      - 40,956.4 um2
-   * - starting utilization (synthesized cells and macros over the L core)
+   * - starting utilization at RTL freeze (synthesized cells and macros over the L core)
      - 61.7%
    * - die polygon
      - (0, 0) (334.80, 0) (334.80, 86.94) (169.56, 86.94) (169.56, 169.56) (0, 169.56)

@@ -559,7 +559,10 @@ so the A banks fit only in the full-height left half. ``A_CELL`` is taken from
 the first synthesized netlist, and the outline is fixed from it at RTL
 freeze. At ``LANES = 6`` the netlist has 12,459 um2 of cells, which gives
 ``H = 164.8 um``, rounded up to an even number of rows as 165.24 um, and an L
-core of 40,956 um2 (the integration notes give the polygon).
+core of 40,956 um2 (the integration notes give the polygon). From RTL freeze
+on, the floorplan takes ``W = 330.48 um`` and ``H = 165.24 um`` as fixed
+figures, a later netlist's utilization is reported against this L core, and
+the placement check fails when the die or the core differs from it.
 
 Regions
 -------

@@ -39,8 +39,10 @@ export CLOCK_TRUNK_LAYERS = M5-M6
 export SUPPLY_LAYERS     = M8 M9
 
 # floorplan
-export CORE_UTILIZATION  = 0.62
-export CORE_ASPECT       = 2.0
+# The outline was derived from the RTL freeze netlist at 62% starting utilization on a 2:1 L
+# core and has been fixed since, so that the pins and the grid no longer move with the netlist.
+export CORE_WIDTH        = 330.48
+export CORE_HEIGHT       = 165.24
 export CORE_MARGIN       = 2.16
 export MACRO_HALO        = 1.08
 export MACRO_GAP         = 2.16

@@ -29,7 +29,7 @@ proc um {value} {
   return [format %.3f $value]
 }
 
-# outline from the netlist
+# area of the netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -41,13 +41,15 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set l_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION)}]
 
-# the notch takes a quarter of W x H; H is rounded up to an even number of rows so that the
-# inside corner lies on a row boundary
-set height_step [expr {2 * $row_height}]
-set core_height [expr {ceil(sqrt($l_area / ($::env(CORE_ASPECT) * 0.75)) / $height_step) * $height_step}]
-set core_width [expr {$::env(CORE_ASPECT) * $core_height}]
+# fixed L outline
+# the notch takes the top right quarter of the core, whose height is an even number of rows
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+set height_rows [expr {$core_height / $row_height}]
+if {abs($height_rows - 2 * round($height_rows / 2)) > 1e-6} {
+  error "floorplan: CORE_HEIGHT $core_height is not an even number of $row_height um rows"
+}
 set margin $::env(CORE_MARGIN)
 set notch_x [expr {$margin + $core_width / 2}]
 set notch_y [expr {$margin + $core_height / 2}]
@@ -79,7 +81,6 @@ set l_core_area [expr {$core_width * $core_height * 0.75}]
 set outline [open $stage_dir/outline.txt w]
 puts $outline "cell_area_um2 [um $cell_area]"
 puts $outline "macro_area_um2 [um $macro_area]"
-puts $outline "target_utilization $::env(CORE_UTILIZATION)"
 puts $outline "core_width_um [um $core_width]"
 puts $outline "core_height_um [um $core_height]"
 puts $outline "l_core_area_um2 [um $l_core_area]"

@@ -9,8 +9,9 @@ from collections import defaultdict
 
 # targets of the outline, the rules and the scan plan
 TARGETS = {
-    "CORE_UTILIZATION": "0.62",
-    "CORE_ASPECT": "2.0",
+    "CORE_WIDTH": "330.48",
+    "CORE_HEIGHT": "165.24",
+    "CORE_MARGIN": "2.16",
     "SIGNAL_LAYERS": "M2-M7",
     "CLOCK_TRUNK_LAYERS": "M5-M6",
     "SUPPLY_LAYERS": "M8 M9",
@@ -20,7 +21,8 @@ TARGETS = {
     "PAD_SITES": "1",
     "SCAN_CHAINS": "8",
 }
-UTILIZATION_TOLERANCE = 0.01
+# the outline holds the netlist at no more than the 62% it was derived at
+UTILIZATION_LIMIT = 0.63
 SLVT_SHARE = 0.25
 CORNER_REACH_UM = 20.0
 A_MASTER = "fakeram_256x128"
@@ -215,7 +217,7 @@ def main():
     # settings against the targets
     for name, target in TARGETS.items():
         value = setting(name)
-        if name in ("CORE_UTILIZATION", "CORE_ASPECT"):
+        if name in ("CORE_WIDTH", "CORE_HEIGHT", "CORE_MARGIN"):
             check(abs(float(value) - float(target)) < 1e-9, f"settings: {name} is {value}, target {target}")
         else:
             check(value == target, f"settings: {name} is {value}, target {target}")
@@ -243,6 +245,24 @@ def main():
     core = list(zip(core_numbers[0::2], core_numbers[1::2]))
     die = [(um(x), um(y)) for x, y in design["die"]]
     check(len(die) == 6 and len(core) == 6, "outline: die and core must be L polygons of six corners")
+
+    # the fixed L of the RTL freeze
+    width, height, margin = (float(TARGETS[n]) for n in ("CORE_WIDTH", "CORE_HEIGHT", "CORE_MARGIN"))
+    fixed_core = [(margin, margin), (margin + width, margin), (margin + width, margin + height / 2),
+                  (margin + width / 2, margin + height / 2), (margin + width / 2, margin + height),
+                  (margin, margin + height)]
+    fixed_die = [(0, 0), (width + 2 * margin, 0), (width + 2 * margin, height / 2 + 2 * margin),
+                 (width / 2 + 2 * margin, height / 2 + 2 * margin), (width / 2 + 2 * margin, height + 2 * margin),
+                 (0, height + 2 * margin)]
+
+    def same_polygon(points, fixed):
+        corners = sorted((round(x, 3), round(y, 3)) for x, y in points)
+        return corners == sorted((round(x, 3), round(y, 3)) for x, y in fixed)
+
+    check(same_polygon(die, fixed_die),
+          f"outline: the die {[(round(x, 3), round(y, 3)) for x, y in die]} differs from the fixed L")
+    check(same_polygon(core, fixed_core),
+          f"outline: the core {[(round(x, 3), round(y, 3)) for x, y in core]} differs from the fixed L")
     xs = sorted({x for x, _ in core})
     ys = sorted({y for _, y in core})
     core_width = xs[-1] - xs[0]
@@ -278,8 +298,8 @@ def main():
             cell_area += area
     check(not unknown, f"netlist: cells without a LEF: {sorted(unknown)[:5]}")
     start = (cell_area + macro_area) / l_area
-    check(abs(start - 0.62) <= UTILIZATION_TOLERANCE,
-          f"utilization: start {start:.4f} on the L core, target 0.62 +- {UTILIZATION_TOLERANCE}")
+    check(start <= UTILIZATION_LIMIT,
+          f"utilization: start {start:.4f} on the fixed L core, above {UTILIZATION_LIMIT}")
 
     # macros
     macros = {name: c for name, c in design["components"].items()

@@ -33,6 +33,9 @@ def main():
             count = 0
             if target:
                 text, count = re.subn(pattern, rf"\g<1>{target.group(1)}", text, flags=re.M)
+        elif kind == "die":
+            corners = " ".join(f"( {x} {y} )" for x, y in zip(words[0::2], words[1::2]))
+            text, count = re.subn(r"^DIEAREA .*;$", f"DIEAREA {corners} ;", text, flags=re.M)
         elif kind == "setting":
             environment[words[0]] = " ".join(words[1:])
             count = 1
