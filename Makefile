@@ -101,6 +101,7 @@ $(LINT_DIR)/lint.ok: $(LINT_DIR)/inputs.sha256
 	touch $@
 
 # testbench in Verilator, as sign-off builds and runs it
+# the simulator's own report lines, which start with '- ', follow the bench's last line
 # the generated C++ is split and compiled at -O1, because one file of the whole design took over
 # an hour at the default optimization
 define BENCH_ARGUMENTS
@@ -132,7 +133,7 @@ bench:
 		name=$$(printf '%s' "$$plusargs" | tr -c 'A-Za-z0-9=_' '_'); \
 		log=$(BENCH_DIR)/run_$${name:-default}.log; \
 		timeout 300 $(BENCH_DIR)/obj/bench $$plusargs +period_ns=$$(cat $(BENCH_DIR)/period.txt) > $$log 2>&1 || true; \
-		if tail -1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+		if grep -v '^- ' $$log | tail -1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "pass: $$plusargs"; \
 		else \
 			echo "FAIL: $$plusargs (see $$log)"; exit 1; \
