@@ -13,7 +13,7 @@ module tmu_bf16_add (
 
   logic        order_sign;
   logic [7:0]  order_exponent;
-  logic [7:0]  order_large;
+  logic [6:0]  order_large;
   logic [7:0]  order_small;
   logic [3:0]  order_distance;
   logic        order_subtract;
@@ -58,7 +58,7 @@ module tmu_bf16_add (
   always_ff @(posedge clk) begin
     order_sign <= larger[15];
     order_exponent <= larger[14:7];
-    order_large <= {1'b1, larger[6:0]};
+    order_large <= larger[6:0];
     order_small <= (smaller[14:7] == 8'd0) ? 8'd0 : {1'b1, smaller[6:0]};
     order_distance <= (exponent_difference > 8'd11) ? 4'd11 : exponent_difference[3:0];
     order_subtract <= larger[15] ^ smaller[15];
@@ -72,13 +72,14 @@ module tmu_bf16_add (
   assign aligned = {shifted[21:12], shifted[11] | (|shifted[10:0])};
   assign addend = {1'b0, aligned};
 
+  // hidden bit of the larger operand restored
   always_ff @(posedge clk) begin
     total_sign <= order_sign;
     total_exponent <= order_exponent;
     if (order_subtract) begin
-      total <= {1'b0, order_large, 3'd0} - addend;
+      total <= {2'b01, order_large, 3'd0} - addend;
     end else begin
-      total <= {1'b0, order_large, 3'd0} + addend;
+      total <= {2'b01, order_large, 3'd0} + addend;
     end
     total_zero <= order_zero;
     total_zero_sign <= order_zero_sign;

@@ -66,9 +66,14 @@ module tmu_row_max (
     end
   end
 
+  // edge word {score, 9'h000, b} at the 7-bit A index
   always_ff @(posedge clk) begin
-    em_addr <= row_done ? {1'b0, row} : 8'h00;
-    em_wdata <= row_done ? {next_score, 8'h00, 1'b0, next_b} : 32'h0;
+    em_addr[6:0] <= row_done ? row : 7'h00;
+    em_wdata[31:16] <= row_done ? next_score : 16'h0000;
+    em_wdata[6:0] <= row_done ? next_b : 7'h00;
   end
+
+  assign em_addr[7] = 1'b0;
+  assign em_wdata[15:7] = 9'h000;
 
 endmodule

@@ -29,6 +29,7 @@ module tmu_sim_compress #(
   localparam int LEVELS = levels_needed();
 
   // sums wrap at WIDTH bits, so callers size WIDTH for the exact total
+  // tmu_sim_lane repeats this grouping to find the bits that its stage registers keep
   for (genvar level = 0; level <= LEVELS; level++) begin : stage
     localparam int COUNT = rows_after(level);
     logic [COUNT-1:0][WIDTH-1:0] row;

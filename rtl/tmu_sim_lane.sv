@@ -17,6 +17,101 @@ module tmu_sim_lane (
   // the inverted sign terms add 2^22 - 2^15 over a round, so each sum starts at 2^15 - 2^22
   localparam logic [22:0] DOT_OFFSET = 23'h408000;
 
+  // bits that the output rows of tmu_sim_compress can set, from those of its input rows
+  // every stage register below stores only these bits and ties the rest to zero
+  function automatic logic [127:0][45:0] compressed_live(logic [127:0][45:0] live_in, int rows, int width, int left);
+    logic [127:0][45:0] live;
+    logic [127:0][45:0] next;
+    logic [45:0]        width_mask;
+    logic [45:0]        x;
+    logic [45:0]        y;
+    logic [45:0]        z;
+    int                 count;
+    live = live_in;
+    count = rows;
+    width_mask = {46{1'b1}} >> (46 - width);
+    while (count > left) begin
+      next = '0;
+      for (int group = 0; group < count / 3; group++) begin
+        x = live[3*group];
+        y = live[3*group+1];
+        z = live[3*group+2];
+        next[2*group] = x | y | z;
+        next[2*group+1] = width_mask & (((x & y) | (x & z) | (y & z)) << 1);
+      end
+      for (int rest = 0; rest < count % 3; rest++) begin
+        next[2*(count/3)+rest] = live[3*(count/3)+rest];
+      end
+      live = next;
+      count = (count / 3) * 2 + count % 3;
+    end
+    return live;
+  endfunction
+
+  function automatic logic [127:0][45:0] product_live();
+    logic [127:0][45:0] live;
+    live = '0;
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 16; i++) begin
+        live[16*j+i] = 46'hff << j;
+      end
+    end
+    return compressed_live(live, 128, 20, 18);
+  endfunction
+
+  // the accumulator rows feed back, so they start from every bit and shrink until they repeat
+  function automatic logic [127:0][45:0] sum_live(logic [127:0][45:0] product);
+    logic [127:0][45:0] live;
+    logic [127:0][45:0] next;
+    logic [127:0][45:0] rows;
+    live = '0;
+    next = '0;
+    for (int r = 0; r < 4; r++) begin
+      next[r] = 46'h7fffff;
+    end
+    while (next != live) begin
+      live = next;
+      rows = '0;
+      for (int r = 0; r < 18; r++) begin
+        rows[r] = product[r] & 46'hfffff;
+      end
+      rows[18] = 46'(DOT_OFFSET) | live[0];
+      for (int r = 1; r < 4; r++) begin
+        rows[18+r] = live[r];
+      end
+      next = compressed_live(rows, 22, 23, 4);
+    end
+    return live;
+  endfunction
+
+  function automatic logic [127:0][45:0] norm_live();
+    logic [127:0][45:0] live;
+    live = '0;
+    for (int j = 0; j < 12; j++) begin
+      live[j] = 46'hfff << j;
+    end
+    return compressed_live(live, 12, 24, 2);
+  endfunction
+
+  function automatic logic [127:0][45:0] scale_live();
+    logic [127:0][45:0] live;
+    live = '0;
+    for (int j = 0; j < 24; j++) begin
+      live[j] = 46'h7fffff << j;
+    end
+    live[24] = 46'hffffff << 22;
+    live[25] = 46'h400000;
+    return compressed_live(live, 26, 46, 6);
+  endfunction
+
+  // product_held[17][17] never sets either, since it needs bit 15 of two carry rows to be
+  // both equal and different, but this rule does not follow that and the bit stays stored
+  localparam logic [127:0][45:0] PRODUCT_LIVE = product_live();
+  localparam logic [127:0][45:0] SUM_LIVE = sum_live(PRODUCT_LIVE);
+  localparam logic [127:0][45:0] NORM_LIVE = norm_live();
+  localparam logic [127:0][45:0] SCALE_LIVE = scale_live();
+  localparam logic [127:0][45:0] PAIR_LIVE = compressed_live(SCALE_LIVE, 6, 46, 2);
+
   // input register, a_chunk arrives from the delay line one cycle after b_chunk
   logic [127:0] b_data;
   logic         input_valid;
@@ -42,14 +137,15 @@ module tmu_sim_lane (
   end
 
   // signed partial products, inverted sign terms
+  // rows of one shift are compressed together, so every row spans few bits
   logic [127:0][19:0] partial;
 
   always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        partial[8*i+j] = '0;
+    for (int j = 0; j < 8; j++) begin
+      for (int i = 0; i < 16; i++) begin
+        partial[16*j+i] = '0;
         for (int k = 0; k < 8; k++) begin
-          partial[8*i+j][j+k] = (a_chunk[8*i+k] & b_data[8*i+j]) ^ ((j == 7) != (k == 7));
+          partial[16*j+i][j+k] = (a_chunk[8*i+k] & b_data[8*i+j]) ^ ((j == 7) != (k == 7));
         end
       end
     end
@@ -79,8 +175,19 @@ module tmu_sim_lane (
     end
   end
 
+  for (genvar r = 0; r < 18; r++) begin : product_row
+    for (genvar b = 0; b < 20; b++) begin : product_bit
+      if (PRODUCT_LIVE[r][b]) begin : held
+        always_ff @(posedge clk) begin
+          product_held[r][b] <= product_rows[r][b];
+        end
+      end else begin : zero
+        assign product_held[r][b] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    product_held <= product_rows;
     product_first <= input_first;
     product_last <= input_last;
   end
@@ -110,8 +217,16 @@ module tmu_sim_lane (
     .rows_out (sum_next)
   );
 
-  always_ff @(posedge clk) begin
-    sum_held <= sum_next;
+  for (genvar r = 0; r < 4; r++) begin : sum_row
+    for (genvar b = 0; b < 23; b++) begin : sum_bit
+      if (SUM_LIVE[r][b]) begin : held
+        always_ff @(posedge clk) begin
+          sum_held[r][b] <= sum_next[r][b];
+        end
+      end else begin : zero
+        assign sum_held[r][b] = 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -156,8 +271,19 @@ module tmu_sim_lane (
     .rows_out (norm_pair)
   );
 
+  for (genvar r = 0; r < 2; r++) begin : norm_row
+    for (genvar b = 0; b < 24; b++) begin : norm_bit
+      if (NORM_LIVE[r][b]) begin : held
+        always_ff @(posedge clk) begin
+          norm_pair_held[r][b] <= norm_pair[r][b];
+        end
+      end else begin : zero
+        assign norm_pair_held[r][b] = 1'b0;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    norm_pair_held <= norm_pair;
     shift_held <= 5'd20 - shift_sum;
     norm_product <= norm_pair_held[0] + norm_pair_held[1];
     norm_shift <= shift_held;
@@ -199,33 +325,42 @@ module tmu_sim_lane (
   end
 
   // scaling rows, with the dot product in offset binary and 2^22 times the factor subtracted
+  // the signed product stays below 2^45 in size, so 46 bits hold it
   logic [22:0]       dot_offset;
-  logic [25:0][46:0] scale_rows;
-  logic [5:0][46:0]  scale_partial;
-  logic [5:0][46:0]  scale_held;
+  logic [25:0][45:0] scale_rows;
+  logic [5:0][45:0]  scale_partial;
+  logic [5:0][45:0]  scale_held;
   logic              scale_valid;
 
   assign dot_offset = {~dot[22], dot[21:0]};
 
   always_comb begin
     for (int j = 0; j < 24; j++) begin
-      scale_rows[j] = scale_factor[j] ? 47'(dot_offset) << j : 47'h0;
+      scale_rows[j] = scale_factor[j] ? 46'(dot_offset) << j : 46'h0;
     end
-    scale_rows[24] = {1'b1, ~scale_factor, 22'h0};
-    scale_rows[25] = 47'h400000;
+    scale_rows[24] = {~scale_factor, 22'h0};
+    scale_rows[25] = 46'h400000;
   end
 
   tmu_sim_compress #(
     .ROWS  (26),
-    .WIDTH (47),
+    .WIDTH (46),
     .LEFT  (6)
   ) u_scale (
     .rows_in  (scale_rows),
     .rows_out (scale_partial)
   );
 
-  always_ff @(posedge clk) begin
-    scale_held <= scale_partial;
+  for (genvar r = 0; r < 6; r++) begin : scale_row
+    for (genvar b = 0; b < 46; b++) begin : scale_bit
+      if (SCALE_LIVE[r][b]) begin : held
+        always_ff @(posedge clk) begin
+          scale_held[r][b] <= scale_partial[r][b];
+        end
+      end else begin : zero
+        assign scale_held[r][b] = 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -237,21 +372,29 @@ module tmu_sim_lane (
   end
 
   // scaled product in carry-save form
-  logic [1:0][46:0] product_pair;
-  logic [1:0][46:0] product_pair_held;
+  logic [1:0][45:0] product_pair;
+  logic [1:0][45:0] product_pair_held;
   logic             pair_valid;
 
   tmu_sim_compress #(
     .ROWS  (6),
-    .WIDTH (47),
+    .WIDTH (46),
     .LEFT  (2)
   ) u_final (
     .rows_in  (scale_held),
     .rows_out (product_pair)
   );
 
-  always_ff @(posedge clk) begin
-    product_pair_held <= product_pair;
+  for (genvar r = 0; r < 2; r++) begin : pair_row
+    for (genvar b = 0; b < 46; b++) begin : pair_bit
+      if (PAIR_LIVE[r][b]) begin : held
+        always_ff @(posedge clk) begin
+          product_pair_held[r][b] <= product_pair[r][b];
+        end
+      end else begin : zero
+        assign product_pair_held[r][b] = 1'b0;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
