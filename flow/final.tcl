@@ -9,6 +9,7 @@ source $::env(FLOW_DIR)/stage_report.tcl
 write_db $stage_dir/$::env(DESIGN_NAME).odb
 write_def $stage_dir/$::env(DESIGN_NAME).def
 write_verilog -remove_cells {FILLER* TAPCELL*} $stage_dir/$::env(DESIGN_NAME).v
+write_verilog $stage_dir/$::env(DESIGN_NAME)_physical.v
 write_sdc $stage_dir/$::env(DESIGN_NAME).sdc
 
 # parasitics

@@ -12,7 +12,7 @@ FINAL_DIR = $(FLOW_BUILD)/final
 STAGE_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl stage_report.tcl scan_enable.tcl)
 
 .PHONY: rules floorplan place check-placement check-placement-bad layout-picture \
-	cts route eco final clock-report clock-report-bad rules-report rules-report-bad
+	cts route route-markers-bad eco final clock-report clock-report-bad rules-report rules-report-bad handoff
 
 rules: $(RULES_DIR)/rules.txt
 
@@ -52,21 +52,32 @@ $(CTS_DIR)/$(DESIGN_NAME).odb: $(PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RUL
 
 route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
 
+# Both routing stages end on the router's own report of the markers left, which must be empty.
 $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_trunks.tcl \
-    $(STAGE_SCRIPTS) $(ROUTE_HOOK)
+    $(FLOW_DIR)/notch.tcl $(FLOW_DIR)/route_markers.py $(STAGE_SCRIPTS) $(ROUTE_HOOK)
 	mkdir -p $(ROUTE_DIR)
+	rm -f $(ROUTE_DIR)/drc.rpt
 	$(PNR_RUN) $(FLOW_DIR)/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \
 	  || (tail -30 $(ROUTE_DIR)/route.log; exit 1)
+	python3 $(FLOW_DIR)/route_markers.py $(ROUTE_DIR)/drc.rpt --def $(ROUTE_DIR)/$(DESIGN_NAME).def --stage route \
+	  | tee -a $(ROUTE_DIR)/route.log
 
 eco: $(ECO_DIR)/$(DESIGN_NAME).odb
 
 $(ECO_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/$(DESIGN_NAME).odb $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trunks.tcl \
-    $(STAGE_SCRIPTS) $(ROUTE_HOOK)
+    $(FLOW_DIR)/route_markers.py $(STAGE_SCRIPTS) $(ROUTE_HOOK)
 	mkdir -p $(ECO_DIR)
+	rm -f $(ECO_DIR)/drc.rpt
 	$(PNR_RUN) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \
 	  || (tail -30 $(ECO_DIR)/eco.log; exit 1)
+	python3 $(FLOW_DIR)/route_markers.py $(ECO_DIR)/drc.rpt --def $(ECO_DIR)/$(DESIGN_NAME).def --stage eco \
+	  | tee -a $(ECO_DIR)/eco.log
 
-final: $(FINAL_DIR)/$(DESIGN_NAME).gds
+SDC_MODES = func shift
+MODE_SDC_func = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
+
+final: $(FINAL_DIR)/$(DESIGN_NAME).gds $(foreach mode,$(SDC_MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
 $(FINAL_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/final.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(FINAL_DIR)
@@ -83,6 +94,18 @@ $(FINAL_DIR)/$(DESIGN_NAME).gds: $(FINAL_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/str
 	  -rd tech=$(FINAL_DIR)/stream.lyt -rd cells="$(CELL_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
 	  -rd out=$(FINAL_DIR)/$(DESIGN_NAME).gds > $(FINAL_DIR)/stream.log 2>&1 \
 	  || (tail -30 $(FINAL_DIR)/stream.log; rm -f $(FINAL_DIR)/$(DESIGN_NAME).gds; exit 1)
+
+# Constraints of each mode for the hand-off, written from the routed database without the helper
+# that the source constraints take the port references from. Each is read back into a fresh
+# session and must time exactly as its source.
+$(FINAL_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(SHIFT_SDC) \
+    $(FLOW_DIR)/mode_sdc.tcl $(FLOW_DIR)/check_sdc.py
+	MODE_SDC=$(MODE_SDC_$*) MODE_SDC_OUT=$@ $(PNR_RUN) $(FLOW_DIR)/mode_sdc.tcl > $(FINAL_DIR)/sdc_$*.log 2>&1 \
+	  || (tail -20 $(FINAL_DIR)/sdc_$*.log; exit 1)
+	MODE_SDC=$@ $(PNR_RUN) $(FLOW_DIR)/mode_sdc.tcl > $(FINAL_DIR)/sdc_$*_readback.log 2>&1 \
+	  || (tail -20 $(FINAL_DIR)/sdc_$*_readback.log; exit 1)
+	python3 $(FLOW_DIR)/check_sdc.py $@ $(FINAL_DIR)/sdc_$*.log $(FINAL_DIR)/sdc_$*_readback.log \
+	  | tee $(FINAL_DIR)/sdc_$*_check.log
 
 # The reports and the picture read the database that is there and build one only where it is
 # missing. A report then never sets off synthesis and layout after a change upstream, which would
@@ -139,6 +162,22 @@ rules-report-bad: $(call when_missing,$(RULES_REPORT_DEF))
 	  echo "rules-report-bad: a planted fault was missed (exit $$status)" >&2; exit 1; \
 	fi
 
+# a copy of the router's report with a planted marker of another kind must fail
+ROUTE_MARKERS_BAD_DIR = $(FLOW_BUILD)/route_markers_bad
+route-markers-bad: $(call when_missing,$(ROUTE_DIR)/$(DESIGN_NAME).odb)
+	mkdir -p $(ROUTE_MARKERS_BAD_DIR)
+	cp $(ROUTE_DIR)/drc.rpt $(ROUTE_MARKERS_BAD_DIR)/drc.rpt
+	printf 'violation type: Metal Spacing\n\tsrcs: net:key_data[0] net:key_data[1]\n\tbbox = (20.0000, 30.0000) - (20.0240, 30.0480) on Layer M2\n' \
+	  >> $(ROUTE_MARKERS_BAD_DIR)/drc.rpt
+	status=0; python3 $(FLOW_DIR)/route_markers.py $(ROUTE_MARKERS_BAD_DIR)/drc.rpt --def $(ROUTE_DIR)/$(DESIGN_NAME).def \
+	  --stage route > $(ROUTE_MARKERS_BAD_DIR)/route_markers.log 2>&1 || status=$$?; \
+	cat $(ROUTE_MARKERS_BAD_DIR)/route_markers.log; \
+	if [ $$status -eq 1 ] && grep -q '^route markers: .*, 1 other$$' $(ROUTE_MARKERS_BAD_DIR)/route_markers.log; then \
+	  echo "route-markers-bad: the planted marker was detected"; \
+	else \
+	  echo "route-markers-bad: the planted marker was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
 check-placement: $(call when_missing,$(PLACE_DIR)/$(DESIGN_NAME).odb)
 	python3 scripts/check_placement.py --floorplan $(FLOORPLAN_DIR)/outline.txt --def $(PLACE_DIR)/$(DESIGN_NAME).def \
 	  --chains $(PLACE_DIR)/scan_chains.txt --netlist $(SYNTH_NETLIST)
@@ -181,3 +220,32 @@ views: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(RULES_DIR)/rules.t
 	$(foreach corner,$(VIEW_CORNERS),VIEW=$(corner) VIEW_DIR=$(VIEWS_DIR) VIEW_LIBS="$(subst _SS_,_$(corner)_,$(SLOW_LIBS))" \
 	  $(PNR_RUN) $(FLOW_DIR)/views.tcl > $(VIEWS_DIR)/$(corner).log 2>&1 || (tail -20 $(VIEWS_DIR)/$(corner).log; exit 1);)
 	sed -i '1s|^/\*.*\*/$$|/* generated by make views (flow/views.tcl) */|' $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+# hand-off set
+# It is copied from the files that are there: a missing one stops it, and nothing upstream is
+# built again. What is made from the routed database must not be older than it.
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+HANDOFF_LAYOUT = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.gds .v _physical.v .spef)
+HANDOFF_DERIVED = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
+	$(foreach mode,$(SDC_MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(FINAL_DIR)/rules_report.log
+HANDOFF_RULES = $(FLOW_DIR)/rules/build_rules.py $(addprefix $(RULES_DIR)/,rules.txt tracks.tcl reserved.tcl padding.tcl clock_route.tcl)
+
+handoff:
+	missing=""; for file in $(FINAL_DIR)/$(DESIGN_NAME).odb $(HANDOFF_LAYOUT) $(HANDOFF_DERIVED) $(HANDOFF_RULES); do \
+	  test -s $$file || missing="$$missing $$file"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "handoff: missing:$$missing (made by make final views rules-report)" >&2; exit 1; fi
+	stale=""; for file in $(HANDOFF_LAYOUT) $(HANDOFF_DERIVED); do \
+	  if [ $$file -ot $(FINAL_DIR)/$(DESIGN_NAME).odb ]; then stale="$$stale $$file"; fi; \
+	done; \
+	if [ -n "$$stale" ]; then echo "handoff: older than the routed database:$$stale" >&2; exit 1; fi
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/rules
+	cp $(HANDOFF_LAYOUT) $(HANDOFF_DERIVED) $(HANDOFF_DIR)/
+	cp $(HANDOFF_RULES) $(HANDOFF_DIR)/rules/
+	cd $(HANDOFF_DIR) && { \
+	  echo "# generated by make handoff (flow/flow.mk): sha256, size in bytes, file"; \
+	  find . -type f ! -name manifest.txt | sed 's|^\./||' | LC_ALL=C sort | while read -r file; do \
+	    printf '%s  %s  %s\n' "$$(sha256sum < $$file | cut -d' ' -f1)" "$$(stat -c %s $$file)" "$$file"; \
+	  done; } > manifest.txt
+	cat $(HANDOFF_DIR)/manifest.txt

@@ -15,6 +15,10 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
   source $::env(ROUTE_HOOK)
 }
 
+# notch of the die
+source $::env(FLOW_DIR)/notch.tcl
+set_back_notch_obstructions
+
 # global route
 # The reserved M6 and M7 tracks are blockages of the floorplan. The route stops here on any
 # overflow.
