@@ -41,7 +41,7 @@ VT_MIX_INPUTS ?= $(SYNTH_NETLIST)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
-SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final
+SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final views
 SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report
 SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu/final/tmu.def
 
@@ -56,7 +56,9 @@ EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/as
 
 help:
 	@echo "targets: model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
-	@echo "         floorplan place signoff-early ci signoff"
+	@echo "         floorplan place cts route eco final views handoff signoff-early ci signoff"
+	@echo "checks:  check-placement clock-report rules-report scan-shift reset-sim and their -bad twins,"
+	@echo "         route-markers-bad"
 
 # content stamps
 # a stamp file is rewritten only when the hashes of its inputs or the command text change, so
@@ -201,7 +203,7 @@ signoff-ci:
 signoff-ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout
 
-ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) cts route eco final equiv \
+ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) cts route route-markers-bad eco final equiv \
 	clock-report rules-report scan-shift signoff-early signoff-ci-layout
 
 # the project's own checks run even when the sign-off command fails, so every miss is listed
@@ -209,6 +211,7 @@ signoff: $(SIGNOFF_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) -k reset-sim vtmix VT_MIX_INPUTS="$(SIGNOFF_VT_MIX)" $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 FORCE:
