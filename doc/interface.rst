@@ -277,9 +277,12 @@ and reaches the handshake outputs within one cycle.
        The parity restarts at 0, so the next run must use NEW_SEQ.
    * - ``hresetn`` alone
      - Registers return to their reset values and ``irq`` falls. ``hreadyout``
-       is high during reset. A running layer continues to its end, and BUSY
-       stays set until it has ended, so START is refused meanwhile. That run
-       does not set DONE or update RESULT. A START accepted in the last two
+       is high during reset. A run in progress continues through all its
+       layers, not only the running one, with the configuration copy taken at
+       its START. BUSY stays set until the last layer has ended and the core
+       has returned to idle, so START is refused meanwhile. That run does not
+       set DONE or update RESULT, so RESULT keeps its reset value and the end
+       of the run does not raise ``irq``. A START accepted in the last two
        ``hclk`` cycles before the reset either runs or does not, and BUSY
        shows which.
    * - both

@@ -235,6 +235,37 @@ class Tmu:
         return layer
 
 
+class Fabric:
+    """BUSY, DONE and RESULT as the register block shows them.
+
+    The core takes its own copy of the run configuration at START, so a fabric reset
+    never changes which layers run or what they compute. It clears DONE and RESULT,
+    and the run in progress then ends without setting them, while BUSY stays set
+    until its last layer has ended.
+    """
+
+    def __init__(self):
+        self.busy = False
+        self.fabric_reset()
+
+    def fabric_reset(self):
+        self.done = False
+        self.result = 0
+        self.reporting = False
+
+    def start(self):
+        assert not self.busy
+        self.busy = True
+        self.reporting = True
+
+    def end_of_run(self, layers):
+        self.busy = False
+        if self.reporting:
+            self.done = True
+            self.result = (len(layers) << 16) | len(layers[-1].gather)
+        self.reporting = False
+
+
 def gather_word(token, size):
     return (size << 16) | token
 
@@ -320,6 +351,30 @@ def self_test():
         ("parity and core reset", (parity_after_runs, tmu.parity), (0, 0)),
     ]
     words.append(("weights from sizes 2 and 1", layers[0].act_after[1][0], 0x3FD4))
+
+    # a fabric reset during a run of three layers changes neither the layers nor BUSY
+    def source(number, tokens):
+        return [same] * tokens, [[0x3F80 + tokens] * 16] * tokens
+
+    plain = Tmu().run(6, 3, 1, True, source)
+    fabric = Fabric()
+    fabric.start()
+    fabric.result = 0x1234
+    fabric.fabric_reset()
+    busy_after_reset = fabric.busy
+    crossed = Tmu().run(6, 3, 1, True, source)
+    fabric.end_of_run(crossed)
+    reported = Fabric()
+    reported.start()
+    reported.end_of_run(crossed)
+    numbers += [
+        ("layers of a run across a fabric reset",
+         [(layer.pairs, layer.gather, layer.act_after) for layer in crossed],
+         [(layer.pairs, layer.gather, layer.act_after) for layer in plain]),
+        ("BUSY across a fabric reset and after the run", (busy_after_reset, fabric.busy), (True, False)),
+        ("DONE and RESULT after a run across a fabric reset", (fabric.done, fabric.result), (False, 0)),
+        ("DONE and RESULT after a run of three layers", (reported.done, reported.result), (True, (3 << 16) | 3)),
+    ]
 
     failures = 0
     for checks, text in ((numbers, repr), (words, lambda value: f"0x{value:04x}")):

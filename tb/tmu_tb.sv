@@ -276,14 +276,19 @@ module tmu_tb;
   bit aborted_allowed = 0;
   bit done_seen = 0;
   bit result_due = 0;
+  bit busy_required = 0;
+  bit done_forbidden = 0;
+  int busy_seen_layer = -1;
   logic [1:0] irq_enable_seen = '0;
   bit data_phase = 0;
   bit data_write = 0;
   logic [11:0] data_address = '0;
 
   always @(posedge clk) begin
-    if (layer_checking && active_layer == final_layer && gather_valid && gather_ready && gather_last)
+    if (layer_checking && active_layer == final_layer && gather_valid && gather_ready && gather_last) begin
       done_allowed = 1;
+      busy_required = 0;
+    end
   end
 
   always @(negedge rst_n)
@@ -319,6 +324,14 @@ module tmu_tb;
           done_seen = 1;
           result_due = 1;
         end
+        if (busy_required) begin
+          if (!hrdata[STATUS_BUSY])
+            bench_error($sformatf("STATUS 0x%08h: BUSY clear in layer %0d, before the last layer of the run across hresetn ended",
+                                  hrdata, active_layer));
+          busy_seen_layer = active_layer;
+        end
+        if (done_forbidden && hrdata[STATUS_DONE])
+          bench_error($sformatf("STATUS 0x%08h: DONE set by a run across hresetn", hrdata));
       end
     end
     if (hready) begin
@@ -654,7 +667,7 @@ module tmu_tb;
     $display("FIGURE similarity_cycles %0d", similarity);
     $display("FIGURE merge_cycles %0d", merge);
     $display("FIGURE merged_pairs %0d", merged);
-    $display("FIGURE tail_cycles %0d", similarity - pass);
+    $display("FIGURE pass_overhead_cycles %0d", similarity - pass);
     if (real'(similarity) < 0.95 * real'(pass) || real'(similarity) > 1.05 * real'(pass))
       bench_error($sformatf("similarity pass took %0d cycles, %0d expected within 5%%", similarity, pass));
     if (real'(merge) < 0.95 * 48.0 * real'(merged) || real'(merge) > 1.05 * 48.0 * real'(merged))
@@ -995,6 +1008,46 @@ module tmu_tb;
     u_keys.stop();
   endtask
 
+  // hresetn alone in one layer of a run of several layers: every layer of the run
+  // still runs and is checked, BUSY holds until the last one ends, and DONE and
+  // RESULT stay as the reset left them
+  task automatic fabric_reset_in_layer(int index, bit in_merge);
+    logic [31:0] status;
+    int layer;
+    load_case("small");
+    if (run_layer_count[0] < 3 || index >= run_layer_count[0])
+      bench_fatal($sformatf("case small: %0d layers, layer %0d cannot take hresetn", run_layer_count[0], index));
+    layer = run_first_layer[0] + index;
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    @(posedge hclk);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h3);
+    start_run(0, START_PLAIN);
+    busy_seen_layer = -1;
+    fork
+      process_layers(0);
+      begin
+        while (active_layer != layer || !u_keys.done() || (in_merge && u_act.reads == 0))
+          @(posedge clk);
+        fabric_reset_pulse(2);
+        busy_required = 1;
+        done_forbidden = 1;
+      end
+    join
+    if (busy_seen_layer != final_layer)
+      bench_error($sformatf("BUSY not read in the last layer of the run across hresetn in layer %0d", layer));
+    wait_status(32'h1, 32'h0, 200, "BUSY to clear after the run that hresetn crossed", status);
+    if (status != 32'h0)
+      bench_error($sformatf("STATUS 0x%08h after a run that hresetn crossed in layer %0d, expected 0", status, layer));
+    u_ahb.read_expect(REG_RESULT, 32'h0);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h0);
+    if (irq !== 1'b0)
+      bench_error("irq high after a run across hresetn");
+    done_forbidden = 0;
+    busy_required = 0;
+    $display("hresetn in layer %0d of %0d: every layer ran, DONE and RESULT untouched", index, run_layer_count[0]);
+  endtask
+
   task automatic test_resets();
     logic [31:0] status;
     ahb_transfer_t list[$];
@@ -1069,6 +1122,12 @@ module tmu_tb;
     u_ahb.read_expect(REG_RESULT, 32'h0);
     if (irq !== 1'b0)
       bench_error("irq high after a run across hresetn");
+
+    // fabric reset alone in the first and in a later layer of a run of three,
+    // then a START that must run and report as usual
+    fabric_reset_in_layer(0, 0);
+    fabric_reset_in_layer(1, 1);
+    run_case("small");
 
     // both resets together in the merge
     load_case("bf16");
@@ -1482,6 +1541,40 @@ module tmu_tb;
     check_register_values(run_tokens[0], run_merge[0], run_beats[0], run_layers[0]);
     u_ahb.write(REG_STATUS, 32'h8);
 
+    // a layer without merges goes on through the similarity pass and the gather
+    // builder, so that the function enables every memory while test mode holds it
+    // disabled. The memories then read as unknown, so the gather stream is held
+    // off, no output is judged, and rst_n ends the layer.
+    load_case("r0");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    u_gather.ready_low_percent = 100;
+    start_run(0, START_PLAIN);
+    arm_watchdog(layer_budget_ns(0), "test mode, layer without merges");
+    waited = 0;
+    while (!gather_valid && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+    end
+    fork
+      core_reset_pulse(core_reset_cycles);
+      watch_core_reset(seen);
+    join
+    if (!seen)
+      bench_error("test mode: CORE_RESET never read as set");
+    wait_core_ready();
+    u_gather.ready_low_percent = 0;
+    read_status(status);
+    if (status != 32'h8)
+      bench_error($sformatf("test mode: STATUS 0x%08h after a core reset in a run, expected ABORTED alone", status));
+    u_ahb.write(REG_STATUS, 32'h8);
+    if (test_mode_probes > 0) begin
+      $display("test mode: %0d of %0d memories enabled by the function, gather entry presented after %0d cycles",
+               test_mode_requests, test_mode_probes, waited);
+      if (test_mode_requests != test_mode_probes)
+        bench_error($sformatf("test mode: the function enabled only %0d of %0d memories", test_mode_requests, test_mode_probes));
+    end
+
     // back to functional mode under reset, and a full case
     fork
       core_reset_pulse(core_reset_cycles);
@@ -1523,6 +1616,7 @@ module tmu_tb;
     endcase
 
     repeat (20) @(posedge clk);
+    tail_summary(figures);
     if (error_count == 0)
       $display("BENCH PASS");
     else

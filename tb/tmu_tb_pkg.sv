@@ -47,6 +47,16 @@ package tmu_tb_pkg;
   int error_count = 0;
   int error_limit = 20;
 
+  // checkers bound into the design's own modules, which a flattened netlist no longer has
+  bit  tail_bound = 0;
+  real last_product_ns = -1.0;
+  int  tail_layers = 0;
+  int  tail_stalled_layers = 0;
+  int  tail_worst = -1;
+
+  int  test_mode_probes = 0;
+  int  test_mode_requests = 0;
+
   function automatic void bench_error(string text);
     error_count++;
     $display("ERROR %0t ps: %s", $time, text);
@@ -62,6 +72,22 @@ package tmu_tb_pkg;
     $display("ERROR %0t ps: %s", $time, text);
     $display("BENCH FAIL");
     $finish;
+  endfunction
+
+  // the tail figure comes from the bound checker, so a netlist run prints none
+  function automatic void tail_summary(bit figure);
+    if (!tail_bound) begin
+      $display("tail checker not bound to the design, tail not measured");
+      return;
+    end
+    $display("tail: %0d layers with no stall, worst %0d cycles, %0d layers with a stall",
+             tail_layers, tail_worst, tail_stalled_layers);
+    if (!figure)
+      return;
+    if (tail_layers == 0)
+      bench_error("tail checker bound, but no layer without a stall was measured");
+    else
+      $display("FIGURE tail_cycles %0d", tail_worst);
   endfunction
 
   // xorshift32, so that every simulator draws the same stimulus from a seed
