@@ -207,9 +207,10 @@ ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) cts route ro
 	clock-report rules-report scan-shift signoff-early signoff-ci-layout
 
 # the project's own checks run even when the sign-off command fails, so every miss is listed
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 signoff: $(SIGNOFF_TARGETS)
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k reset-sim vtmix VT_MIX_INPUTS="$(SIGNOFF_VT_MIX)" $(SIGNOFF_SCRIPTS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
