@@ -103,19 +103,23 @@ $(LINT_DIR)/lint.ok: $(LINT_DIR)/inputs.sha256
 	touch $@
 
 # testbench in Verilator, as sign-off builds and runs it
+# it is built with the files of the extra bench of the same top, which adds the checkers bound
+# inside the block, and runs the plusargs of design.json
 # the simulator's own report lines, which start with '- ', follow the bench's last line
 # the generated C++ is split and compiled at -O1, because one file of the whole design took over
 # an hour at the default optimization
 define BENCH_ARGUMENTS
-import json, sys
+import json, sys, tomllib
 design = json.load(open(sys.argv[1]))
 bench = design["bench"]
+config = tomllib.load(open(sys.argv[3], "rb"))
+extra = [entry for entry in config.get("extra_bench", []) if entry["top"] == bench["top"]]
 words = ["--top-module", bench["top"]]
 words += ["-I" + folder for folder in (design.get("inc") or []) + (bench.get("inc") or [])]
 words += ["+define+" + name for name in (design.get("defines") or []) + (bench.get("defines") or [])]
 if bench.get("timescale"):
     words += ["--timescale", bench["timescale"]]
-words += design["files"] + bench["files"]
+words += design["files"] + (extra[0]["files"] if extra else bench["files"])
 open(sys.argv[2] + "/verilator.f", "w").write("\n".join(words) + "\n")
 open(sys.argv[2] + "/plusargs.txt", "w").write("\n".join(bench.get("plusargs") or [""]) + "\n")
 open(sys.argv[2] + "/period.txt", "w").write(str(design["clocks"][0]["period_ns"]) + "\n")
@@ -126,7 +130,7 @@ bench:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing" >&2; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	printf '%s\n' "$$ICG_MODEL" > $(BENCH_DIR)/kit_cells.sv
-	python3 -c "$$BENCH_ARGUMENTS" $(DESIGN_JSON) $(BENCH_DIR)
+	python3 -c "$$BENCH_ARGUMENTS" $(DESIGN_JSON) $(BENCH_DIR) $(SIGNOFF_CONFIG)
 	verilator --binary --timing -Wno-fatal -j $(TOOL_THREADS) --Mdir $(BENCH_DIR)/obj -o bench \
 		--output-split 20000 --output-split-cfuncs 2000 -CFLAGS -O1 \
 		$(BENCH_DIR)/kit_cells.sv $(MACRO_MODELS) -f $(BENCH_DIR)/verilator.f > $(BENCH_DIR)/build.log 2>&1 \

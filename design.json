@@ -62,12 +62,6 @@
       "tb/tmu_tb_ahb.sv",
       "tb/tmu_tb_gather.sv",
       "tb/tmu_tb_keys.sv",
-      "tb/tmu_tb_lane_probe.sv",
-      "tb/tmu_tb_tail_check.sv",
-      "tb/tmu_tb_topr_check.sv",
-      "tb/tmu_tb_sram_check.sv",
-      "tb/tmu_tb_sram_request.sv",
-      "tb/tmu_tb_bind.sv",
       "tb/tmu_tb.sv"
     ],
     "inc": [],

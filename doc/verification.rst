@@ -7,7 +7,16 @@ and the interface specification alone. It drives every port of ``tmu`` at
 its own clock, models the activation buffer, and checks every output against
 the vectors of the reference model in ``tests/cases/`` (see the case list in
 ``tests/cases/README.rst``). The design is instantiated once, as ``dut``, with
-its default parameters, and the testbench never reaches inside it.
+its default parameters, and ``tmu_tb`` itself drives and samples only its
+ports. Checkers that must see inside the block are attached with
+SystemVerilog ``bind`` from ``tb/tmu_tb_bind.sv``. They are compiled only into
+a second build of the same testbench, the extra bench of the sign-off
+configuration, which ``make bench`` builds too and which runs the same
+plusargs; the bench of ``design.json`` leaves them out. Those bound to the design's
+own modules are active on the RTL alone, since a flattened netlist keeps none
+of these modules. The check on the SRAM chip enables is bound to the macro
+models, whose instances keep their names through flattening, so it is active
+on the RTL, the netlists and every mutant.
 
 Testbench
 =========
@@ -30,6 +39,19 @@ Testbench
      - activation buffer model, 8,192 words of 256 bits
    * - ``tb/tmu_tb_gather.sv``
      - gather stream receiver and checker
+   * - ``tb/tmu_tb_bind.sv``
+     - the ``bind`` statements of the checkers below
+   * - ``tb/tmu_tb_lane_probe.sv``
+     - marks the last dot product (bound to ``tmu_sim_lane``)
+   * - ``tb/tmu_tb_tail_check.sv``
+     - tail measurement and judgement (bound to ``tmu_merge``)
+   * - ``tb/tmu_tb_topr_check.sv``
+     - reference model of the top-r selector (bound to ``tmu_topr``)
+   * - ``tb/tmu_tb_sram_check.sv``
+     - chip enable low in test mode (bound to the three macro models)
+   * - ``tb/tmu_tb_sram_request.sv``
+     - counts the memories that the function enables in test mode (bound to
+       the SRAM wrappers)
    * - ``tb/tmu_reset_x_tb.sv``
      - four-state reset check, run by the simulator alone (recipe in
        ``tools/``)
@@ -114,6 +136,28 @@ Checks
    * - STATUS, RESULT and ``irq`` at the end of each run, RESULT against
        ``result.hex`` and against the layer list
      - every run
+   * - with no stall, the first merge read request of a layer comes exactly
+       ``T_TAIL`` = 8 cycles after its last dot product, and never more than
+       14 (RTL only)
+     - every layer with merges
+   * - every edge offered to the selector is inserted in that cycle, below
+       every held entry of equal or higher score, with the entries below it
+       shifted down by one (RTL only)
+     - every ``clk`` cycle
+   * - no SRAM macro has chip enable high at a clock edge while
+       ``test_mode`` is high
+     - every clock edge of every macro
+
+The last dot product of a layer is the cycle in which a lane's accumulator
+takes the last chunk of the layer's last A-B pair (``product_valid`` with
+``product_last`` in ``tmu_sim_lane``). Counted from there, the row maximum
+gives the last edge 6 cycles later, the selector the final list 1 cycle later
+and the merge engine its first read request 1 cycle after that, as the
+specification divides ``T_TAIL``. A stall is a cycle of that window in which
+the core is in reset, or the merge list is ready while the merge engine is
+still running or finished. No port handshake lies on this path, because
+``act_rd_valid`` is raised whatever ``act_rd_ready`` does, so every run
+measures 8 cycles in every layer, also under back-pressure.
 
 A case whose files disagree with the specification's layer rule
 (``m = min(r, ceil(N/2))``, ``N`` falling by ``m`` until LAYERS layers or
@@ -159,9 +203,13 @@ random initial state and are ignored elsewhere.
      - random initial state; ``rst_n`` alone at its minimum length in the key
        phase, the similarity pass and the merge; STARTs back to back from
        inside a core reset; ``hresetn`` alone during a run; both resets in
-       the merge; ``hresetn`` while the core is in reset; in test mode
-       (``test_mode`` high, ``scan_en`` low) a run started after the reset
-       and ``rst_n`` in its key phase
+       the merge; ``hresetn`` while the core is in reset; ``hresetn`` alone
+       once in the similarity pass of the first layer and once in the merge
+       of the second layer of a three-layer run (case ``small``), then a
+       START; in test mode (``test_mode`` high, ``scan_en`` low) a run
+       started after the reset and ``rst_n`` in its key phase, and a second
+       run (case ``r0``, no merges) through the similarity pass and the
+       gather builder with ``gather_ready`` low, ended by ``rst_n``
      - CORE_RESET while in reset, START refused with ERROR, ABORTED and its
        ``irq``, registers kept, no key taken after the reset, exactly one of
        the back-to-back STARTs accepted and only after release, registers
@@ -169,7 +217,12 @@ random initial state and are ignored elsewhere.
        completes without DONE or RESULT, a transfer in the first ``hclk``
        cycle after ``hresetn`` (DR-1, DR-4, DR-16); in test mode START
        accepted and keys taken after release, ``key_ready`` low at the first
-       ``clk`` edge after ``rst_n`` falls, ABORTED
+       ``clk`` edge after ``rst_n`` falls, ABORTED; across ``hresetn`` in a
+       run of several layers every layer checked (key beats, reads, writes,
+       gather list, buffer), BUSY set in every STATUS read until the run's
+       last ``gather_last``, DONE never read, RESULT 0, ``irq`` low, and the
+       following START checked as usual; all 24 memories enabled by the
+       function while test mode holds them disabled
    * - ``+test=handshakes +seed=3``, ``+seed=4``
      - ``rst_n`` at each of 24 ``clk`` cycles after START; ``hresetn`` at each
        of 6 ``hclk`` cycles after START; ``rst_n`` at each of 16 ``clk``
@@ -207,8 +260,12 @@ The workload run prints the figures that sign-off reads.
    * - ``merged_pairs``
      - ``m`` of the layer
    * - ``tail_cycles``
-     - ``similarity_cycles`` less ``NA ceil(NB/L) 8``, which is ``F_SIM`` plus
-       ``T_TAIL`` and so an upper bound of the tail
+     - cycles from the last dot product to the first merge read request, the
+       largest over the run's layers with no stall, measured by the bound
+       checker (printed only when the checker is bound)
+   * - ``pass_overhead_cycles``
+     - ``similarity_cycles`` less ``NA ceil(NB/L) 8``, which is ``F_SIM``
+       plus ``T_TAIL``
 
 The reset check ``tmu_reset_x_tb`` holds every input of the design at a
 known value, asserts both resets from time zero for 40 ``clk`` cycles,
@@ -220,13 +277,11 @@ second ``hclk`` edge on, none of ``key_ready``, ``act_rd_valid``,
 Limits
 ======
 
-The 14-cycle tail (``T_TAIL``) is not visible at the ports. The printed
-``tail_cycles`` includes the fill and drain of the pass and is not judged.
-The merge count at D = 16 is printed and not judged, because ``Q_MERGE`` and
-``S_SIZE`` are to be reported from the RTL and the buffer latency is drawn at
-random. When ``hresetn`` alone meets a run of several layers, the
-specification does not say whether the later layers run, so the testbench
-tests it only on a run of one layer.
+The tail is measured inside the block, so its checker runs on the RTL alone.
+Gate-level and mutant runs print that the checker is not bound and give no
+``tail_cycles`` figure. The merge count at D = 16 is printed and not judged,
+because ``Q_MERGE`` and ``S_SIZE`` are to be reported from the RTL and the
+buffer latency is drawn at random.
 
 The ``norms`` case reaches every entry of the reciprocal norm table, but a
 wrong entry shows at the ports only where it changes a best B token, the merge
@@ -236,6 +291,11 @@ generator.
 
 In test mode the SRAMs are held disabled. No port shows this, because the
 specification gives the block no function in test mode other than the reset
-bypass. The run in test mode is therefore stopped by ``rst_n`` in its key phase,
-which writes the memories but reads none. The later phases would read
-memories that are held disabled, and their outputs are not specified.
+bypass, so an assertion bound to the macro models checks the chip enable at
+every macro clock edge. The resets runs exercise it with two runs in test
+mode. The first is stopped by ``rst_n`` in its key phase, which enables the
+A and B banks and the current norm memory. The second has no merges and runs
+through the similarity pass and the gather builder, which enable the edge
+memory, the gather map and the other norm memory. Its memories read as
+unknown, so its outputs are not judged and ``rst_n`` ends it once the first
+gather entry is presented.
