@@ -186,11 +186,13 @@ reset-sim:
 	grep 'RESET X CHECK' $(RESET_SIM_DIR)/sim.log
 
 # equivalence of the last netlist with the RTL
-# the scan outputs come off the copy of the netlist, since the RTL ties them low
+# the scan outputs come off the copy of the netlist, since the RTL ties them low, and the
+# synthesis stages go with it to guide the search, which believes nothing in them
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	python3 scripts/strip_scan_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(EQUIV_REF_CMD) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	$(EQUIV_CMD) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
