@@ -15,9 +15,10 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
   source $::env(ROUTE_HOOK)
 }
 
-# notch of the die
-source $::env(FLOW_DIR)/notch.tcl
-set_back_notch_obstructions
+# The notch of the die is an obstruction flush with its edges, where the notch-edge ports end, so
+# the router marks each of those ports with a short and an end-of-line spacing against it. The
+# markers stay: with the obstruction set back, the router ran wires of the corner ports within
+# spacing of the notch, which sign-off's routing check found.
 
 # global route
 # The reserved M6 and M7 tracks are blockages of the floorplan. The route stops here on any

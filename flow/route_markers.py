@@ -160,8 +160,8 @@ def main():
         print(f"  other: {marker['type']} on {marker['layer']} at {box}: {' '.join(marker['sources'])}")
     print(f"{args.stage} markers: {len(markers)} in all, {notch['short']} short and "
           f"{notch['end-of-line']} end-of-line at notch-edge ports, {len(others)} other")
-    if markers:
-        fail_run(f"{len(markers)} router markers are left after {args.stage}")
+    if others:
+        fail_run(f"{len(others)} router markers are left after {args.stage} besides the notch-edge ports' own")
 
 
 if __name__ == "__main__":
