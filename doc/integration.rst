@@ -256,7 +256,21 @@ slow clock-to-output. The SRAM views have one corner and serve all three. The
 constraints are the routed database's without the ``set_driving_cell`` lines,
 which the model would otherwise count into every arc of the clock port. The
 models contain the clock tree delay as clock tree path arcs, so the top level
-must time them with propagated clocks. With 2 fF on the pin and ideal input
+must time them with propagated clocks, and with its own driving cells and
+wires on every port.
+
+The clock-to-output arcs are written without the on-chip variation derates
+of the block's constraints, while the setup and hold arcs of the inputs
+already hold them. A top must therefore put the block's derates on the
+macro's delay arcs (``set_timing_derate -cell_delay -early 0.95`` and
+``-late 1.05`` on the instance), never with ``-cell_check``. Output paths then
+read 4 to 45 ps more pessimistic than the block's own timing, because a model
+gives no clock reconvergence credit inside the block. Each model input pin is
+one lumped capacitance with no wire resistance, so a small driver at the top
+reads up to 12 ps optimistic for hold on ``act_rdata`` and ``key_valid``, and
+that much hold margin must be kept there. The views were read back into a
+top that holds nothing else and timed against the block (run record: Views
+read back). With 2 fF on the pin and ideal input
 slew:
 
 .. list-table::
@@ -282,3 +296,103 @@ slew:
      - 441.8
      - 301.8
      - 225.0
+
+Resets
+======
+
+``rst_n`` resets the core and is shared with the activation-buffer
+controller. It is asserted asynchronously and released synchronously to
+``clk`` through a two-stage synchronizer, which also synchronizes its
+assertion, so the handshake outputs fall from the second ``clk`` edge after
+``rst_n`` falls. ``hresetn`` resets the register block at ``hclk`` edges. The
+interface specification (Resets) gives the register effects in full.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length (both clocks running)
+     - Effect alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 8 ``hclk`` cycles
+     - The running layer is abandoned and the handshake outputs are low while
+       the core is in reset. Register contents are kept, a run that was busy
+       ends with ABORTED, and the next run must set NEW_SEQ.
+   * - ``hresetn``
+     - 2 ``hclk`` cycles
+     - The registers return to their reset values and ``irq`` falls. A run in
+       progress continues through all its layers, BUSY stays set until it has
+       ended, and the run sets neither DONE nor RESULT.
+   * - both
+     -
+     - Both sides return to idle, as after power-up.
+
+During scan shift (``test_mode`` and ``scan_en`` high) both resets must be
+held high.
+
+Activation buffer ordering
+==========================
+
+A read request that the buffer accepts after it has accepted a write to the
+same address must return the written data (review row DR-18). The TMU
+relies on this when several A tokens merge into one B token: it issues the
+read of a B beat only after every earlier write of that beat has been
+accepted. Any other reader of the buffer gets the same ordering. The gather
+list of a layer may be read by the next layer's consumer only after the entry
+with ``gather_last`` has been accepted.
+
+Timing constraints
+==================
+
+The final stage writes one self-contained constraint file per mode from the
+routed database, ``tmu_func.sdc`` and ``tmu_shift.sdc``. They need no other
+file, and timing read with them equals timing read with the source
+constraints of ``constraints/``. Every port delay counts from the rising edge
+of its clock as it arrives at the block's registers, not at the clock port:
+each ``set_input_delay`` and ``set_output_delay`` names, with
+``-reference_pin``, the clock pin of the register nearest the mean clock
+arrival of its domain, so the block's own clock tree latency is inside the
+reference. Every ``-min`` delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Clock
+     - ``-max`` delay
+   * - func
+     - key stream
+     - ``clk``
+     - 0.45 of the period, 333.3 ps
+   * - func
+     - activation ports
+     - ``clk``
+     - 0.35 of the period, 259.2 ps
+   * - func
+     - gather stream, ``test_mode``, ``scan_en``, scan chains 1 to 7
+     - ``clk``
+     - 0.50 of the period, 370.4 ps
+   * - func
+     - AHB-Lite, ``irq``, scan chain 0, ``scan_en``
+     - ``hclk``
+     - 0.50 of the period, 938 ps
+   * - func
+     - ``rst_n``
+     -
+     - ``set_max_delay`` of one ``clk`` period without clock latency, no
+       hold check
+   * - shift
+     - every port
+     - ``clk`` or ``hclk`` at 100 MHz
+     - 5,000 ps
+
+Inputs are driven by ``BUFx2_ASAP7_75t_L``. The activation outputs carry
+2 fF and the other outputs 5 fF. The constraints derate cells and nets by
+0.95 early and 1.05 late, and the SRAM arcs by 0.90 and 1.10.
+
+The reference registers of the hand-off files are the ones picked with the
+slow and fast corners loaded together, as the flow times the block. A tool
+that loads one corner a session and runs the source constraints picks again
+and can read a few picoseconds differently; the hand-off files hold the pick
+fixed.

@@ -61,7 +61,7 @@ Results
 
    * - Figure
      - RTL freeze (ce8a532)
-     - After (196fc25)
+     - After (196fc25, layout of 35decdb)
    * - flops with a constant D in the synthesized netlist
      - 1,244
      - 6
@@ -79,7 +79,7 @@ Results
      - +11.4 ps
    * - placed instances at the final stage, cell area
      - 97,126, 14,830 um2
-     - 87,880, 13,303 um2
+     - 87,885, 13,304 um2
    * - worst setup and hold slack at the final stage (flow's own timing)
      - +17.9 ps, +13.4 ps
      - +30.4 ps, +13.9 ps

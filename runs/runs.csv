@@ -39,4 +39,4 @@ signoff_whole,2026-12-25,ce8a532,signoff,27.5,0.0,12.6,0,0,14830.1,97126
 constant_registers,2026-12-25,196fc25,synthesis,-212.1,-195412.8,n/a,n/a,n/a,23733.3,78697
 constant_registers,2026-12-25,196fc25,place,11.4,0.0,n/a,0,n/a,n/a,n/a
 constant_registers,2026-12-25,196fc25,cts,11.9,0.0,15.0,n/a,n/a,13119.3,86869
-constant_registers,2026-12-25,196fc25,final,30.4,0.0,13.9,0,0,13303.1,87880
+constant_registers,2026-12-25,35decdb,final,30.4,0.0,13.9,0,1092,13303.6,87885
