@@ -147,6 +147,10 @@ Checks
    * - no SRAM macro has chip enable high at a clock edge while
        ``test_mode`` is high
      - every clock edge of every macro
+   * - ``act_rd_valid`` is high in the cycle after each accepted read of the
+       first pair of a layer, until its ``2 D/16`` reads are accepted
+       (Mojarra-TMU design specification, Merge timing with re-reads)
+     - every ``clk`` cycle outside a core reset
 
 The last dot product of a layer is the cycle in which a lane's accumulator
 takes the last chunk of the layer's last A-B pair (``product_valid`` with
@@ -273,6 +277,59 @@ releases them, and reads three registers. From the fourth ``clk`` edge and
 second ``hclk`` edge on, none of ``key_ready``, ``act_rd_valid``,
 ``act_rdata_ready``, ``act_wr_valid``, ``gather_valid``, ``gather_last``,
 ``hreadyout``, ``hresp`` and ``irq`` may be unknown (DR-3).
+
+Surviving mutants
+-----------------
+
+The sign-off run of the RTL freeze left three mutants alive. The test-mode
+chip enable of a norm memory (mutant 24) is now caught by the assertion on
+the macro models. The other two were examined against the original RTL with
+the equivalence checker and by reading the design. The mutated RTL was made
+by hand in a copy of the RTL, and each mutant's reference was converted to
+gate cells without optimization for the check, since the checker takes no
+RTL reference as the candidate. Control runs of the original against its
+converted copy passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Equivalence check
+     - Effect at the ports
+   * - 16
+     - The ``STATE_LAYER`` case match of the sequencer held at 1, in the
+       logic of ``core_done`` only
+     - Not equivalent register by register (data pin of ``core_done``). No
+       answer within 30 minutes from reset.
+     - None
+   * - 92
+     - Bit 6 of the next value of ``pair`` in the merge request unit inverted
+     - Not equivalent register by register (data pin of ``pair[6]``). No
+       answer within 30 minutes from reset.
+     - The first pair of a layer with 64 pairs is read at half rate
+
+Mutant 16 lets ``core_done`` rise on ``merge_done`` in ``STATE_IDLE`` and
+``STATE_KEYS`` as well. After a core reset this cannot happen. ``merge_done``
+is a one-cycle pulse after the accepted ``gather_last`` of a merge. A merge
+starts only on a merge list that the similarity pass of the current layer has
+built, and that pass is started on entry to ``STATE_LAYER``. The sequencer
+leaves ``STATE_LAYER`` on that same pulse, and a finished merge cannot start
+again until the list is cleared at the start of the next layer or run.
+``merge_done`` is therefore high only in ``STATE_LAYER``, where the mutant and
+the design agree. Note that the checker gave no proof of this, so
+the mutant is unobservable by the argument above and by an internal assertion
+that held in every testbench run, not by a formal result.
+
+Mutant 92 toggles bit 6 of ``pair`` in every cycle. With fewer than 64 pairs
+in a layer this does not change the comparison with the pair count. With 64
+pairs (MERGE = 64 and N of 127 or more) the count appears reached in every
+second cycle while the first pair is issued, so the reads of that pair leave
+every second cycle. Data, the gather list and RESULT are unchanged. The merge
+phase of the workload run grows from 3,103 to 3,135 cycles, which the 5%
+tolerance of that run accepts. The testbench therefore checks that the first
+pair of every layer is requested one read per cycle from its B beat 0 on,
+because no earlier pair of the layer can hold those reads back.
 
 Limits
 ======

@@ -252,6 +252,16 @@ module tmu_tb;
       bench_error($sformatf("gather_last presented after %0d of %0d activation writes", u_act.writes, expected_writes));
   end
 
+  // the first pair of a layer is requested one read per cycle from its B beat 0 on,
+  // since no earlier pair of the layer can hold its B reads
+  bit rd_accepted_last = 0;
+
+  always @(posedge clk) begin
+    if (layer_checking && !core_in_reset && rd_accepted_last && u_act.reads >= 2 && u_act.reads < 2 * u_act.beats && !act_rd_valid)
+      bench_error($sformatf("act_rd_valid low in the cycle after read %0d of the layer's first pair", u_act.reads));
+    rd_accepted_last <= !core_in_reset && act_rd_valid && act_rd_ready;
+  end
+
   // fabric reset: hreadyout high and irq low once the reset has acted
   logic hresetn_sampled = 0;
   int hclk_edges = 0;
