@@ -279,7 +279,7 @@ second ``hclk`` edge on, none of ``key_ready``, ``act_rd_valid``,
 ``hreadyout``, ``hresp`` and ``irq`` may be unknown (DR-3).
 
 Surviving mutants
------------------
+=================
 
 The sign-off run of the RTL freeze left three mutants alive. The test-mode
 chip enable of a norm memory (mutant 24) is now caught by the assertion on
