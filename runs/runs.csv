@@ -40,3 +40,5 @@ constant_registers,2026-12-25,196fc25,synthesis,-212.1,-195412.8,n/a,n/a,n/a,237
 constant_registers,2026-12-25,196fc25,place,11.4,0.0,n/a,0,n/a,n/a,n/a
 constant_registers,2026-12-25,196fc25,cts,11.9,0.0,15.0,n/a,n/a,13119.3,86869
 constant_registers,2026-12-25,35decdb,final,30.4,0.0,13.9,0,1092,13303.6,87885
+closure,2026-12-25,3ace4f9,signoff,36.4,0.0,14.0,0,1092,13303.6,87885
+release_1_0,2026-12-25,3ace4f9,signoff,36.4,0.0,14.0,0,1092,13303.6,87885
