@@ -7,7 +7,7 @@ quarter is left to the activation-buffer controller. The controller abuts the
 two inner edges of the notch, where the activation ports, their handshakes and
 the core clock are placed. All coordinates below are in microns from the lower
 left corner of the die. The outline was derived from the netlist of the RTL
-freeze (85,050 synthesized cells at ``LANES = 6``, commit ce8a532) and is
+freeze (85,026 synthesized cells at ``LANES = 6``, commit ce8a532) and is
 fixed from then on: the floorplan takes the die and core polygons below as
 fixed figures, so a new netlist moves neither the outline, the pins nor the
 power grid.
@@ -97,7 +97,33 @@ Clock and reset entry
 The core clock ``clk`` is the first pin of the horizontal inner edge, 2 um
 from the inside corner, where the controller's clock also arrives. The root of
 the core clock tree is placed there, so the farthest sinks lie about 1.5 H
-away. ``rst_n``, which the controller shares, follows it.
+away. ``rst_n``, which the controller shares, follows it. ``hclk`` enters
+on the bottom edge with the AHB-Lite ports.
+
+The clock trees give these arrivals at the registers of the routed database
+(release run; slow and fast from the clock report, typical from sign-off's
+mean arrival), counted from the clock port with the input driver of the
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, sinks earliest to latest (ps)
+     - 268.4 to 296.4
+     - 205.1 (mean)
+     - 160.2 to 178.6
+   * - ``clk``, skew (ps)
+     - 28.0
+     -
+     - 18.4
+   * - ``hclk``, mean arrival (ps)
+     - 85.7
+     - 63.0
+     - 50.1
 
 Other ports
 ===========
@@ -269,9 +295,9 @@ gives no clock reconvergence credit inside the block. Each model input pin is
 one lumped capacitance with no wire resistance, so a small driver at the top
 reads up to 12 ps optimistic for hold on ``act_rdata`` and ``key_valid``, and
 that much hold margin must be kept there. The views were read back into a
-top that holds nothing else and timed against the block (run record: Views
-read back). With 2 fF on the pin and ideal input
-slew:
+top that holds nothing else and timed against the block (run record:
+Read-back of the hand-off timing views). The models give, with 2 fF on the
+pin and ideal input slew:
 
 .. list-table::
    :header-rows: 1
@@ -280,22 +306,22 @@ slew:
      - SS
      - TT
      - FF
-   * - clock tree delay of ``clk``, latest (ps)
-     - 296.9
-     - 226.7
-     - 186.7
-   * - ``clk`` to ``act_rd_valid``, latest (ps)
-     - 512.4
-     - 384.4
-     - 311.7
-   * - ``clk`` to ``act_rd_valid``, earliest (ps)
-     - 452.8
-     - 332.7
-     - 264.2
-   * - ``hclk`` to ``hrdata[0]``, latest (ps)
-     - 441.8
-     - 301.8
-     - 225.0
+   * - clock tree delay of ``clk``, earliest and latest (ps)
+     - 232.7, 272.7
+     - 176.4, 207.0
+     - 143.6, 169.2
+   * - clock tree delay of ``hclk``, earliest and latest (ps)
+     - 52.2, 57.6
+     - 40.5, 45.3
+     - 34.2, 38.5
+   * - ``clk`` to ``act_rd_valid`` (ps)
+     - 515.0
+     - 377.7
+     - 305.3
+   * - ``hclk`` to ``hrdata[0]`` (ps)
+     - 455.8
+     - 308.1
+     - 227.6
 
 Resets
 ======
@@ -396,3 +422,77 @@ slow and fast corners loaded together, as the flow times the block. A tool
 that loads one corner a session and runs the source constraints picks again
 and can read a few picoseconds differently; the hand-off files hold the pick
 fixed.
+
+Power and IR drop
+=================
+
+Sign-off's power check runs the workload at 740.7 ps on ``clk`` and
+1,876 ps on ``hclk`` and annotates every pin with its activity. At the
+typical corner the block takes 179.8 mW, of which 133.8 mW is in the SRAMs,
+7.0 mW in the clock network and 3.2 mW is leakage. Leakage at the slow corner
+is several times higher.
+
+The grid was sized for the SRAMs at full access rate: 6.8 mW for each A
+bank and 5.3 mW for each B bank and small memory, which is 21.6 uA/um2 under
+the densest macros. Static drop with ideal supplies on every M9 pin strap is
+1.35% (9.4 mV) on VDD and 1.25% (8.8 mV) on VSS, both at B bank 5 near the
+bottom edge, against a limit of 2% per rail. The chip grid must reach every
+M9 strap of both rails, and its own drop comes on top of the block's.
+
+SRAM views
+==========
+
+The three SRAM macros have one timing and power view each, at typical
+conditions, which serves all three corners. Their arcs are derated by 0.90
+and 1.10 in place of the cells' 0.95 and 1.05, and sign-off marks every path
+that touches a macro as an estimate. No port path of the block passes
+through an SRAM, so the port timing and the timing models rest on cell
+views alone. The SRAM share of the power figure and the macro loads of the
+grid rest on the typical view and the access power assumed above.
+
+Hand-off set
+============
+
+``make handoff`` copies the hand-off set from the routed database of
+``make final`` into ``build/tmu/handoff/``, and ``make signoff`` builds it
+after its checks. ``manifest.txt`` lists every file with its size and SHA-256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tmu.gds``
+     - the merged layout, cells and fill included; the SRAM cells are left
+       empty, since the kit ships no layout for them
+   * - ``tmu.v``, ``tmu_physical.v``
+     - the scan-inserted netlist, without and with the fill and tap cells
+   * - ``tmu.lef``
+     - the abstract (Views), also committed under ``views/``
+   * - ``tmu_SS.lib``, ``tmu_TT.lib``, ``tmu_FF.lib``
+     - the timing models (Views), also committed under ``views/``
+   * - ``tmu.spef``
+     - parasitics of the routed database
+   * - ``tmu_func.sdc``, ``tmu_shift.sdc``
+     - the self-contained constraints of each mode
+   * - ``rules/``
+     - the rules script ``build_rules.py`` and the rules it writes for the
+       installed kit (reserved tracks, padding, clock routing layers)
+   * - ``rules_report.log``
+     - the rules report of this database
+
+Known limits
+============
+
+* The SRAM views are typical only (SRAM views above).
+* The timing models need the block's derates put on them at the top, give
+  no clock reconvergence credit inside the block, and read up to 12 ps
+  optimistic for hold on small-driven ``act_rdata`` and ``key_valid``
+  inputs (Views).
+* The router's own report keeps a short and an end-of-line spacing marker
+  of each notch-edge port against the notch. The ports end on the die edge
+  as the abstract publishes them, and sign-off's routing check finds no
+  violation there.
+* The abstract's size is the bounding box of the die, since the kit's
+  technology LEF has no overlap layer for an L-shaped outline; the notch is
+  free of obstructions on every layer.

@@ -632,4 +632,6 @@ to bring that count nearest 85,000. The first synthesis gave 54,087 cells at
 two lanes, 61,353 at three, 69,389 at four, 76,942 at five and 84,599 at six
 (runs/first_synthesis.rst), so ``LANES`` is 6. At the RTL freeze the
 synthesized netlist holds 85,026 cells and the routed block 97,126 instances
-(whole sign-off run, runs/signoff.rst).
+(whole sign-off run, runs/signoff.rst). With the constant registers removed
+(runs/constant_registers.rst) release 1.0 holds 78,673 synthesized cells and
+87,885 routed instances (runs/release_1_0.rst), still at ``LANES = 6``.
