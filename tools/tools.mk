@@ -61,3 +61,6 @@ report_json: 'report.json'
 log_file: 'equiv.log'
 endef
 export EQUIV_JOB
+
+# two netlists register by register: the points that differ, and a proof
+NETLIST_EQUIV = python3 tools/equiv_netlists.py --eqcheck $(EQCHECK) --threads $(TOOL_THREADS) --libs $(EQUIV_LIBS)
