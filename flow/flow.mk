@@ -8,6 +8,10 @@ PLACE_DIR = $(FLOW_BUILD)/place
 CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
 ECO_DIR = $(FLOW_BUILD)/eco
+START_DIR = $(FLOW_BUILD)/start
+PATCH_DIR = $(FLOW_BUILD)/patch
+ECO_PLACE_DIR = $(FLOW_BUILD)/eco_place
+ECO_ROUTE_DIR = $(FLOW_BUILD)/eco_route
 FINAL_DIR = $(FLOW_BUILD)/final
 STAGE_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl stage_report.tcl scan_enable.tcl)
 
@@ -80,7 +84,10 @@ MODE_SDC_shift = $(SHIFT_SDC)
 
 final: $(FINAL_DIR)/$(DESIGN_NAME).gds $(foreach mode,$(SDC_MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 
-$(FINAL_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/final.tcl $(STAGE_SCRIPTS)
+# the final stage takes the routed ECO database of release 1.1
+export FINAL_FROM = eco_route
+
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/final.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
 	  || (tail -30 $(FINAL_DIR)/final.log; exit 1)
@@ -112,6 +119,96 @@ $(FINAL_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $
 # missing. A report then never sets off synthesis and layout after a change upstream, which would
 # also leave the final DEF newer than its GDS.
 when_missing = $(if $(wildcard $(1)),,$(1))
+
+# start database of release 1.1
+# The release 1.1 layout is an ECO on the release 1.0 routed database. That database is rebuilt
+# from the release commit's own files, not from this checkout's scripts, and its routed DEF must
+# have the release checksum before any later stage reads it.
+RELEASE_COMMIT = 3ace4f9325d620d9a28030a743ccf31b0477b2cb
+RELEASE_DEF_SHA256 = 2287ce37812484d47d8b3c3aab702fe8d7752bebb4275f8a27c212d1777a258e
+START_SOURCE ?= history
+START_TREE = $(dir $(FLOW_BUILD))release_1_0
+
+.PHONY: start start-bad release-archive
+
+start: $(START_DIR)/$(DESIGN_NAME).def
+
+$(START_DIR)/source.sha256: FORCE
+	$(call stamp,$(FLOW_DIR)/start.sh $(FLOW_DIR)/start_check.py,$(RELEASE_COMMIT) $(RELEASE_DEF_SHA256))
+
+$(START_DIR)/$(DESIGN_NAME).def: $(START_DIR)/source.sha256
+	bash $(FLOW_DIR)/start.sh $(RELEASE_COMMIT) $(RELEASE_DEF_SHA256) $(START_SOURCE) $(START_TREE) $(START_DIR)
+
+# patch
+# The points that differ between the start's netlist and the new synthesis come from an
+# equivalence run. The new registers and the fan-in cones of those points are added to the start
+# database, and the patched netlist must be proved equal to the new synthesis.
+PATCH_EQUIV_DIR = $(realpath $(BUILD))/tmu/patch
+
+.PHONY: patch
+patch: $(PATCH_DIR)/$(DESIGN_NAME).odb
+
+$(PATCH_DIR)/points.txt: $(START_DIR)/$(DESIGN_NAME).def $(SYNTH_NETLIST) tools/equiv_netlists.py $(FLOW_DIR)/patch_cones.py
+	mkdir -p $(PATCH_DIR)
+	python3 $(FLOW_DIR)/patch_cones.py --stand-ins $(PATCH_DIR)/start_stand_ins.v --new $(SYNTH_NETLIST) \
+	  --old $(START_DIR)/$(DESIGN_NAME).v --lef $(CELL_LEFS) $(MACRO_LEFS)
+	$(NETLIST_EQUIV) --mode diff --work $(PATCH_EQUIV_DIR)/diff --golden $(SYNTH_NETLIST) --candidate $(PATCH_DIR)/start_stand_ins.v \
+	  --points $@.new
+	mv $@.new $@
+
+$(PATCH_DIR)/patch.txt: $(PATCH_DIR)/points.txt $(FLOW_DIR)/patch_cones.py
+	python3 $(FLOW_DIR)/patch_cones.py --points $< --new $(SYNTH_NETLIST) --old $(START_DIR)/$(DESIGN_NAME).v \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
+
+$(PATCH_DIR)/$(DESIGN_NAME).odb: $(PATCH_DIR)/patch.txt $(FLOW_DIR)/patch.tcl $(FLOW_DIR)/load.tcl $(RULES_DIR)/rules.txt
+	$(PNR_RUN) $(FLOW_DIR)/patch.tcl > $(PATCH_DIR)/patch.log 2>&1 || (tail -30 $(PATCH_DIR)/patch.log; exit 1)
+	grep '^patch:' $(PATCH_DIR)/patch.log
+	$(NETLIST_EQUIV) --mode proof --work $(PATCH_EQUIV_DIR)/proof --golden $(SYNTH_NETLIST) --candidate $(PATCH_DIR)/$(DESIGN_NAME).v \
+	  || { rm -f $@; exit 1; }
+
+# ECO layout
+# The new cells go into free sites near their drivers and loads while every start cell is locked,
+# and only the nets whose pins changed are routed again.
+
+.PHONY: eco-place eco-route
+eco-place: $(ECO_PLACE_DIR)/$(DESIGN_NAME).odb
+eco-route: $(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb
+
+$(ECO_PLACE_DIR)/$(DESIGN_NAME).odb: $(PATCH_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/eco_place.tcl $(wildcard $(FLOW_DIR)/spares.tcl) \
+    $(STAGE_SCRIPTS)
+	mkdir -p $(ECO_PLACE_DIR)
+	$(PNR_RUN) $(FLOW_DIR)/eco_place.tcl > $(ECO_PLACE_DIR)/eco_place.log 2>&1 \
+	  || (tail -30 $(ECO_PLACE_DIR)/eco_place.log; exit 1)
+	grep -E '^(eco|spares):' $(ECO_PLACE_DIR)/eco_place.log | grep -v ' um from its buffer' || true
+
+$(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb: $(ECO_PLACE_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/clock_trunks.tcl \
+    $(FLOW_DIR)/route_markers.py $(STAGE_SCRIPTS) $(ROUTE_HOOK)
+	mkdir -p $(ECO_ROUTE_DIR)
+	rm -f $(ECO_ROUTE_DIR)/drc.rpt
+	$(PNR_RUN) $(FLOW_DIR)/eco_route.tcl > $(ECO_ROUTE_DIR)/eco_route.log 2>&1 \
+	  || (tail -30 $(ECO_ROUTE_DIR)/eco_route.log; exit 1)
+	python3 $(FLOW_DIR)/route_markers.py $(ECO_ROUTE_DIR)/drc.rpt --def $(ECO_ROUTE_DIR)/$(DESIGN_NAME).def --stage eco_route \
+	  | tee -a $(ECO_ROUTE_DIR)/eco_route.log
+
+# a start whose placement differs by one site must fail the check
+START_BAD_DIR = $(FLOW_BUILD)/start_bad
+start-bad: $(call when_missing,$(START_DIR)/$(DESIGN_NAME).def)
+	mkdir -p $(START_BAD_DIR)
+	awk '!moved && /^    - _[0-9_]+ [A-Za-z0-9_]+ \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$7 += 54; moved = 1 } { print }' \
+	  $(START_DIR)/$(DESIGN_NAME).def > $(START_BAD_DIR)/$(DESIGN_NAME).def
+	status=0; python3 $(FLOW_DIR)/start_check.py $(START_BAD_DIR)/$(DESIGN_NAME).def $(RELEASE_DEF_SHA256) \
+	  > $(START_BAD_DIR)/start_check.log 2>&1 || status=$$?; \
+	cat $(START_BAD_DIR)/start_check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: start' $(START_BAD_DIR)/start_check.log; then \
+	  echo "start-bad: the changed start was detected"; \
+	else \
+	  echo "start-bad: the changed start was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+# the release sources as an archive, for a checkout without history (START_SOURCE=archive)
+release-archive:
+	mkdir -p releases
+	git archive --format=tar.gz --prefix=release_1_0/ $(RELEASE_COMMIT) > releases/release_1_0.tar.gz
 
 CLOCK_REPORT_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 CLOCK_REPORT_PARASITICS ?= $(FINAL_DIR)/$(DESIGN_NAME).spef

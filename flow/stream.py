@@ -42,6 +42,9 @@ for index in merged.layer_indexes():
             copied += 1
 print(f"stream: {copied} pin shapes copied to drawn metal")
 
-merged.write(out)
+# no write time in the library and structure records, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+merged.write(out, options)
 print(f"stream: wrote {out}")
 sys.exit(1 if errors else 0)
