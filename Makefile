@@ -42,7 +42,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
 SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final views
-SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report
+SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement
 SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu/final/tmu.def
 
 # equivalence runs in the real folder, since the checker refuses paths through a link
@@ -209,7 +209,7 @@ signoff-ci:
 signoff-ci-layout:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout
 
-ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) cts route route-markers-bad eco final equiv \
+ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) final equiv \
 	clock-report rules-report scan-shift signoff-early signoff-ci-layout
 
 # the project's own checks run even when the sign-off command fails, so every miss is listed

@@ -32,34 +32,34 @@ proc driver_of {net} {
 }
 
 remove_fillers
-set touched_nets {}
+set eco_touched_nets {}
 
 # unchanged cells stay where they are
-set added [dict create]
+set eco_added [dict create]
 foreach name [read_lines $::env(FLOW_BUILD)/patch/added.txt] {
-  dict set added $name 1
+  dict set eco_added $name 1
 }
-set locked {}
+set eco_locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $eco_added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked $inst
+    lappend eco_locked $inst
   }
 }
-set start_places [dict create]
+set eco_start_places [dict create]
 foreach inst [$block getInsts] {
-  dict set start_places [$inst getName] [$inst getLocation]
+  dict set eco_start_places [$inst getName] [$inst getLocation]
 }
 
 # new cells near their drivers and loads
 # Nets with many pins (clocks, scan enable, resets) would pull every cell to the middle, so
 # only nets of up to 16 pins count.
-set new_insts {}
-dict for {name -} $added {
-  lappend new_insts [$block findInst $name]
+set eco_new_insts {}
+dict for {name -} $eco_added {
+  lappend eco_new_insts [$block findInst $name]
 }
 for {set round 0} {$round < 6} {incr round} {
-  foreach inst $new_insts {
+  foreach inst $eco_new_insts {
     set near_xs {}
     set near_ys {}
     foreach iterm [$inst getITerms] {
@@ -93,7 +93,7 @@ for {set round 0} {$round < 6} {incr round} {
     $inst setPlacementStatus PLACED
   }
 }
-foreach inst $new_insts {
+foreach inst $eco_new_insts {
   if {[$inst getPlacementStatus] eq "NONE"} {
     error "eco: [$inst getName] has no placed neighbour"
   }
@@ -124,21 +124,21 @@ proc clock_leaves {net} {
         incr sinks
       }
     }
-    if {$sinks > 0 && [driver_of $net] ne "" && ![dict exists $::added [[[driver_of $net] getInst] getName]]} {
+    if {$sinks > 0 && [driver_of $net] ne "" && ![dict exists $::eco_added [[[driver_of $net] getInst] getName]]} {
       lappend leaves $net
     }
   }
   return $leaves
 }
 
-set new_flops {}
-foreach inst $new_insts {
+set eco_new_flops {}
+foreach inst $eco_new_insts {
   if {[string match SDF* [[$inst getMaster] getName]]} {
-    lappend new_flops $inst
+    lappend eco_new_flops $inst
   }
 }
 set clock_moves 0
-foreach flop $new_flops {
+foreach flop $eco_new_flops {
   set clock_pin [$flop findITerm CLK]
   set source [$clock_pin getNet]
   lassign [center $flop] x y
@@ -157,7 +157,7 @@ foreach flop $new_flops {
   }
   $clock_pin disconnect
   $clock_pin connect $best
-  lappend touched_nets [$best getName]
+  lappend eco_touched_nets [$best getName]
   incr clock_moves
   puts "eco: [$flop getName] on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its buffer"
 }
@@ -202,7 +202,7 @@ proc net_of_output {inst} {
 }
 
 set stitched 0
-foreach flop $new_flops {
+foreach flop $eco_new_flops {
   set domain [clock_domain $flop]
   set candidates {}
   for {set index 0} {$index < [llength $chains]} {incr index} {
@@ -237,7 +237,7 @@ foreach flop $new_flops {
   set after_in [$after findITerm SI]
   $after_in disconnect
   $after_in connect [net_of_output $flop]
-  lappend touched_nets [$link getName] [[net_of_output $flop] getName]
+  lappend eco_touched_nets [$link getName] [[net_of_output $flop] getName]
   lset chains $chain [linsert $members [expr {$best + 1}] [$flop getName]]
   incr stitched
 }
@@ -261,12 +261,7 @@ foreach members $chains {
 puts "eco: $stitched new flops stitched, chain lengths $lengths"
 
 # spare cells
-# sourced in a proc of its own, so that its names stay apart from this script's
-proc place_spares {} {
-  global block db dbu stage_dir
-  source $::env(FLOW_DIR)/spares.tcl
-}
-place_spares
+source $::env(FLOW_DIR)/spares.tcl
 
 # legal sites for the new cells
 source $::env(RULES_DIR)/padding.tcl
@@ -275,8 +270,8 @@ check_placement -verbose
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $start_places $name] && ![dict exists $added $name]
-      && [dict get $start_places $name] ne [$inst getLocation]} {
+  if {[dict exists $eco_start_places $name] && ![dict exists $eco_added $name]
+      && [dict get $eco_start_places $name] ne [$inst getLocation]} {
     puts "eco: [$inst getName] moved"
     incr moved
   }
@@ -284,23 +279,23 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
   error "eco: $moved unchanged cells moved"
 }
-foreach inst $locked {
+foreach inst $eco_locked {
   $inst setPlacementStatus PLACED
 }
 
 # nets whose pins changed lose their wires and are routed again
-set touched_nets [concat $touched_nets [read_lines $::env(FLOW_BUILD)/patch/touched_nets.txt]]
-foreach inst $new_insts {
+set eco_touched_nets [concat $eco_touched_nets [read_lines $::env(FLOW_BUILD)/patch/touched_nets.txt]]
+foreach inst $eco_new_insts {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend touched_nets [$net getName]
+      lappend eco_touched_nets [$net getName]
     }
   }
 }
 set rerouted 0
 set stream [open $stage_dir/rerouted_nets.txt w]
-foreach name [lsort -unique $touched_nets] {
+foreach name [lsort -unique $eco_touched_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} {
     continue

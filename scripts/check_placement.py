@@ -29,6 +29,7 @@ A_MASTER = "fakeram_256x128"
 B_MASTER = "fakeram7_128x64"
 W_MASTER = "fakeram7_256x32"
 MACRO_COUNTS = {A_MASTER: 4, B_MASTER: 16, W_MASTER: 4}
+SPARE_PREFIX = "spare_"
 
 failures = []
 
@@ -531,7 +532,12 @@ def main():
     scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
     listed = [f for chain in chains for f in chain["flops"]]
     check(len(listed) == len(set(listed)), "scan: a flop is in two chains")
-    check(set(listed) == scan_flops, f"scan: {len(scan_flops ^ set(listed))} scan flops differ from the chain list")
+    # Spare flops are left off the chains by their name prefix, because they hold no state until a
+    # metal-only change takes one. Their clock, D, SI and SE are tied low. A spare flop that such a
+    # change has stitched into a chain may still be listed.
+    spare_flops = {n for n in scan_flops if unescape(n).startswith(SPARE_PREFIX)}
+    differ = (scan_flops - spare_flops - set(listed)) | (set(listed) - scan_flops)
+    check(not differ, f"scan: {len(differ)} scan flops differ from the chain list")
     if chains:
         check(chains[0]["clock"] == setting("SCAN_FABRIC_CLOCK"), "scan: chain 0 is not on the fabric clock")
         core_lengths = [len(c["flops"]) for c in chains[1:]]
@@ -574,7 +580,8 @@ def main():
     check(broken == 0, f"scan: {broken} links of the chains are not wired in the DEF")
 
     print(f"check_placement: L core {core_width:.3f} x {core_height:.3f} um, {l_area:.1f} um2, "
-          f"start utilization {start:.4f}, {len(cells)} cells, {len(macros)} macros, {len(listed)} scan flops")
+          f"start utilization {start:.4f}, {len(cells)} cells, {len(macros)} macros, {len(listed)} scan flops, "
+          f"{len(spare_flops - set(listed))} spare flops off the chains")
     return report()
 
 

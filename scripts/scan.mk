@@ -1,6 +1,6 @@
 SCAN_DIR = $(BUILD)/scan
-SCAN_CHAIN_FILE ?= $(BUILD)/tmu/place/scan_chains.txt
-SCAN_NETLIST ?= $(firstword $(wildcard $(foreach stage,final route cts place,$(BUILD)/tmu/$(stage)/tmu.v)))
+SCAN_CHAIN_FILE ?= $(BUILD)/tmu/eco_place/scan_chains.txt
+SCAN_NETLIST ?= $(wildcard $(BUILD)/tmu/final/tmu.v)
 SCAN_THREADS ?= $(or $(TOOL_THREADS),4)
 SCAN_ARGUMENTS = --chains $(SCAN_CHAIN_FILE) --verilator "$(VERILATE)" --threads $(SCAN_THREADS)
 

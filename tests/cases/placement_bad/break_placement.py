@@ -36,6 +36,12 @@ def main():
         elif kind == "die":
             corners = " ".join(f"( {x} {y} )" for x, y in zip(words[0::2], words[1::2]))
             text, count = re.subn(r"^DIEAREA .*;$", f"DIEAREA {corners} ;", text, flags=re.M)
+        elif kind == "add":
+            name, master, x, y, orient = words
+            line = f"- {name} {master} + PLACED ( {x} {y} ) {orient} ;\n"
+            text, count = re.subn(r"^END COMPONENTS", lambda match: line + match.group(0), text, flags=re.M)
+            text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) + 1} ;", text,
+                          count=1, flags=re.M)
         elif kind == "setting":
             environment[words[0]] = " ".join(words[1:])
             count = 1
