@@ -158,3 +158,80 @@ covers the row. Rows DR-15 to DR-18 come from a second reading of the plan.
      - The interface specification states the rule for the activation
        buffer, and the testbench's buffer model enforces it.
      - ``test=stalls`` (cases ``small`` and ``stall``)
+
+Release 1.1
+===========
+
+Rows DR-19 to DR-23 concern the change of release 1.1: the merge threshold,
+made by ECO on the release 1.0 database, with spare cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-19
+     - high
+     - With the threshold compare gating the selector's edge valid, take
+       N = 4, r = 64 and T = 0x2000, and A token 1 as the layer's last edge
+       with a best score of 0x1000. Its last-edge marker reaches the selector
+       with a valid of 0, so the selector's clock gate stays closed, the merge
+       list never becomes ready and the merge never starts. BUSY stays set
+       until ``rst_n``, and at T = 0x7FFF every run hangs this way.
+     - The selector, its edge valid, its last-edge path and its clock gate
+       stay as in release 1.0, so every edge is inserted. A count ``E`` of
+       eligible edges is kept beside the selector and the merge engine takes
+       ``m = min(r, entries, E)``. An ineligible edge always sorts after
+       every eligible one.
+     - ``test=threshold`` (case ``last_edge``, the layer's last edge
+       ineligible at N = 4 and 5), ``test=eligible`` (E = 0, 1, 64 and 65 at
+       N = 256 over several layers)
+   * - DR-20
+     - high
+     - A patch built from the fan-in cones of the changed registers misses
+       ``hrdata``, which is combinational to the port. A read of 0x24
+       completes with OKAY and returns 0, and CAP[24] stays tied low, so
+       software finds no THRESHOLD. Clock-gate enables are missed in the
+       same way.
+     - The patch covers every compare point that differs between the release
+       1.0 netlist and the release 1.1 synthesis (registers, output ports and
+       clock-gate enables). An equivalence run finds and lists them, and the
+       patched netlist is proved equal to the release 1.1 synthesis before
+       placement.
+     - flow run: equivalence of the patched netlist before placement, and
+       sign-off ``equiv`` and ``rtl`` on the ECO database
+   * - DR-21
+     - medium
+     - The ``test=regs`` run checked CAP[31:4] with bit 24 clear and used
+       0x24 as the first unmapped offset, expecting ERROR, where release 1.1
+       answers a checked write with OKAY.
+     - The changes to that run are stated in the verification plan: CAP[24]
+       set, 0x24 as a register with a checked write, the reset value and
+       read-back of THRESHOLD, and a write while BUSY. Every other run is unchanged and
+       passes at the reset value of THRESHOLD.
+     - ``test=regs``, and every other run at the reset value
+   * - DR-22
+     - medium
+     - The start database was to be shown equal to the release by the
+       checksum of its GDS. The GDS writer stamps the write time into the
+       library and structure records, so a rebuild with the same geometry
+       never matches.
+     - The start is compared by the checksum of its routed DEF, which holds
+       no timestamp. GDS files from release 1.1 on are written without
+       timestamps.
+     - ``make start`` (the ECO start check), and ``make start-bad``, in
+       which a start with one cell moved must fail
+   * - DR-23
+     - low
+     - About 130 spare scan flops on no chain break the placement check's
+       rule that every scan flop is on a chain. The 16 new core flops,
+       added to one chain, leave the core chains 16 flops apart.
+     - Every spare carries the name prefix ``spare_``, and the placement
+       check exempts that prefix from the chain rule, with the reason in the
+       check. New core flops are spread over the shortest chains.
+     - ``make check-placement`` on the ECO database, and ``make scan-shift``
+       through all eight chains

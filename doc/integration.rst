@@ -10,7 +10,8 @@ left corner of the die. The outline was derived from the netlist of the RTL
 freeze (85,026 synthesized cells at ``LANES = 6``, commit ce8a532) and is
 fixed from then on: the floorplan takes the die and core polygons below as
 fixed figures, so a new netlist moves neither the outline, the pins nor the
-power grid.
+power grid. Release 1.1 is made by an ECO on the routed database of release
+1.0 and keeps its outline, pins, power grid and macros (Release 1.1 ECO).
 
 Outline
 =======
@@ -367,6 +368,24 @@ accepted. Any other reader of the buffer gets the same ordering. The gather
 list of a layer may be read by the next layer's consumer only after the entry
 with ``gather_last`` has been accepted.
 
+Merge threshold
+===============
+
+Release 1.1 adds the THRESHOLD register at offset 0x24 (RW, reset 0x8000)
+and sets CAP[24], which reads 1 when the register is present. THRESHOLD[15:0]
+is a signed score ``T`` in the units of the 16-bit score, and a layer merges
+only edges whose score is at least ``T``. At the reset value every edge is
+eligible, so software that never writes THRESHOLD sees the same block as
+release 1.0, cycle for cycle at every port. A write while BUSY is set is
+refused with ERROR, as for the other configuration registers, and a run uses
+the value copied at its START in every layer.
+
+A release 1.0 block reads CAP[24] as 0 and answers any access to 0x24 with
+ERROR. A driver that serves both releases must therefore test CAP[24] before
+it writes THRESHOLD. The register is specified in the interface
+specification (Registers) and the merge rule in the design specification
+(Edges and selection).
+
 Timing constraints
 ==================
 
@@ -450,6 +469,128 @@ through an SRAM, so the port timing and the timing models rest on cell
 views alone. The SRAM share of the power figure and the macro loads of the
 grid rest on the typical view and the access power assumed above.
 
+Spare cells
+===========
+
+Spare cells are placed for metal-only changes after tapeout. They stand in
+groups, each a small cluster of the cells below, and every spare instance
+name begins with ``spare_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+   * - inverter (INV)
+     - 2
+   * - NAND2
+     - 2
+   * - NOR2
+     - 2
+   * - AOI22
+     - 1
+   * - OAI22
+     - 1
+   * - XOR2
+     - 1
+   * - buffer (BUF)
+     - 1
+   * - scan flop
+     - 2
+   * - tie-low cell
+     - 1
+
+Every input of a spare is tied low by the group's tie cell, including the
+clock, data, scan input and scan enable pins of the flops. Every output is
+left open. Spares and their tie nets are marked dont_touch, so that no later
+optimization removes or resizes them. An ECO that uses a spare flop must join
+its clock pin to a nearby leaf net of the clock. Spare flops are on no
+scan chain, since they hold no state of the design, and the placement check
+exempts instances named ``spare_`` from its rule that every scan flop is on a
+chain.
+
+The groups lie on a regular grid over the standard-cell area, in sites that
+were free after the release 1.1 logic was placed. The grid is twice as dense
+around the sequencer, the register block, the top-r selector, the merge
+control and the gather builder, where late changes are most likely. The
+spares make up about 1% of the placed instances. They keep to the
+manufacturability rules like every other cell (one site of padding on each
+side of a cell with five or more signal pins, no wire on a reserved track),
+and none of them is an SLVT cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - spare cells, tie cells included
+     -
+       .. figure-pending: spare_cells
+   * - spare groups
+     -
+       .. figure-pending: spare_groups
+   * - spare groups in the dense regions
+     -
+       .. figure-pending: spare_groups_dense
+   * - grid pitch (um)
+     -
+       .. figure-pending: spare_grid_pitch
+
+The hand-off set holds a table of every spare cell with its instance name,
+cell and location.
+
+Release 1.1 ECO
+===============
+
+Release 1.1 is made by a scripted ECO on the routed database of release 1.0,
+not by a new layout. The start database is rebuilt from the release 1.0
+commit and must have the checksum of the release's routed DEF before any
+later step reads it. The ECO places the cells of the merge threshold and the
+spare cells in free sites, resizes cells where timing needs it, removes the
+cells that the patch leaves without a load, and reroutes the nets that it
+touched. The following stay where release 1.0 has them:
+
+* the outline, the pins and their order
+* the power grid
+* the macros
+* the clock trunks
+* every unchanged cell
+
+The LEF abstract of release 1.1 is byte for byte the release 1.0 abstract,
+so a top that holds release 1.0 takes release 1.1 with no change to its
+floorplan or routing. The timing models are rebuilt from the ECO database,
+and a top must time with the new ones.
+
+The new flops are scan flops, clocked from the nearest leaf net of their
+clock or clock gate. They are stitched into the chains of their own clock
+domain and spread over the shortest chains, so the core chains stay within
+one flop of each other. From release 1.1 on, GDS files are written without
+timestamps, so two builds of the same geometry give the same file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change against release 1.0
+     - Count
+   * - cells added
+     -
+       .. figure-pending: cells_added
+   * - cells removed
+     -
+       .. figure-pending: cells_removed
+   * - cells resized
+     -
+       .. figure-pending: cells_resized
+   * - cells moved
+     -
+       .. figure-pending: cells_moved
+   * - nets rerouted
+     -
+       .. figure-pending: nets_rerouted
+
+The clock arrivals, the timing model figures, the power and the IR drop
+given in these notes were measured on the release 1.0 database.
+
 Hand-off set
 ============
 
@@ -480,6 +621,10 @@ after its checks. ``manifest.txt`` lists every file with its size and SHA-256.
        installed kit (reserved tracks, padding, clock routing layers)
    * - ``rules_report.log``
      - the rules report of this database
+   * -
+       .. figure-pending: spare table file
+     - the table of every spare cell, with its name, cell and location
+       (Spare cells), generated from the routed DEF
 
 Known limits
 ============
@@ -496,3 +641,5 @@ Known limits
 * The abstract's size is the bounding box of the die, since the kit's
   technology LEF has no overlap layer for an L-shaped outline; the notch is
   free of obstructions on every layer.
+* Spare flops are on no scan chain, so a spare flop that a later change
+  uses is not scan tested unless that change stitches it into a chain.

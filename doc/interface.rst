@@ -163,11 +163,13 @@ Registers are 32 bits wide at word addresses. Only 32-bit transfers
 are not decoded. Every other transfer, and every transfer listed as refused
 below, gets a two-cycle ERROR response and has no effect. IDLE and BUSY
 transfers get a zero-wait OKAY response. A write to CTRL, TOKENS, MERGE,
-BEATS or LAYERS takes one wait state, in which the written value is checked,
-and then completes with OKAY or the two-cycle ERROR response. The check
-needs ``hwdata``, which arrives in the data phase, and the port budgets leave
-no time for it within that cycle. Every other transfer completes with no wait
-state, and an ERROR that the address phase decides starts at once.
+BEATS, LAYERS or THRESHOLD takes one wait state, in which the write is
+checked, and then completes with OKAY or the two-cycle ERROR response. The
+check needs ``hwdata``, which arrives in the data phase, and the port budgets
+leave no time for it within that cycle. Every other transfer completes with
+no wait state, and an ERROR that the address phase decides starts at once.
+Bits outside the listed fields read as 0 and are ignored by writes. Offsets
+from 0x28 up are unmapped.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +183,8 @@ state, and an ERROR that the address phase decides starts at once.
      - CAP
      - RO
      - 
-     - [3:0] LANES, [11:4] largest r (64), [20:12] largest N (256)
+     - [3:0] LANES, [11:4] largest r (64), [20:12] largest N (256),
+       [24] THRESHOLD present (1)
    * - 0x04
      - CTRL
      - WO, reads 0
@@ -222,30 +225,39 @@ state, and an ERROR that the address phase decides starts at once.
      - RO
      - 0
      - [8:0] tokens after the last layer, [23:16] layers completed
+   * - 0x24
+     - THRESHOLD
+     - RW
+     - 0x8000
+     - [15:0] T, the lowest score that may be merged, signed, in the units
+       of the score (``T / 2^14`` is the cosine)
 
 Refused with ERROR:
 
 * a write to CAP or RESULT, or any access to an unmapped offset;
 * a write of a value out of range to TOKENS, MERGE, BEATS or LAYERS (the
   register keeps its value);
-* a write to TOKENS, MERGE, BEATS or LAYERS while BUSY is set;
+* a write to TOKENS, MERGE, BEATS, LAYERS or THRESHOLD while BUSY is set;
 * a write to CTRL with START set while BUSY or CORE_RESET is set.
 
-A run started without NEW_SEQ continues the previous run's token sequence,
-so TOKENS must then hold the token count that the previous run left in
-RESULT. A write to CTRL with START clear has no effect. Writes to STATUS clear
-DONE, ABORTED and KEY_ERROR where the written bit is 1, also while BUSY.
+THRESHOLD has no range check, since every 16-bit value is a legal score. The
+merge list that it gives is specified in the Mojarra-TMU design
+specification (Edges and selection). A run started without NEW_SEQ continues
+the previous run's token sequence, so TOKENS must then hold the token count
+that the previous run left in RESULT. A write to CTRL with START clear has
+no effect. Writes to STATUS clear DONE, ABORTED and KEY_ERROR where the
+written bit is 1, also while BUSY.
 
 Start and done
 --------------
 
 An accepted START sets BUSY at once and takes a copy of TOKENS, MERGE, BEATS,
-LAYERS and NEW_SEQ, which the run uses, so configuration written afterwards
-never reaches a running layer. BUSY clears once the core has reported the end
-of the run and returned to idle. At the end of the run DONE is set, RESULT is
-updated, and KEY_ERROR is set if the key stream broke its ``key_last`` rule.
-``irq`` is high while (DONE and IRQ_ENABLE[0]) or (ABORTED and
-IRQ_ENABLE[1]).
+LAYERS, THRESHOLD and NEW_SEQ, which the run uses in every layer, so
+configuration written afterwards never reaches a running layer. BUSY clears
+once the core has reported the end of the run and returned to idle. At the
+end of the run DONE is set, RESULT is updated, and KEY_ERROR is set if the
+key stream broke its ``key_last`` rule. ``irq`` is high while (DONE and
+IRQ_ENABLE[0]) or (ABORTED and IRQ_ENABLE[1]).
 
 Resets
 ======

@@ -6,10 +6,11 @@ The token merging unit (TMU) sits between attention and MLP in each
 transformer layer of the NPU's vision-transformer engine. For every layer it
 takes the layer's INT8 keys, splits the tokens into set A (even token index)
 and set B (odd token index), scores every A-B pair by cosine similarity, keeps
-each A token's best B match, selects the r best of those edges, merges each
-selected A token into its B partner in the activation buffer by size-weighted
-average, and streams the surviving tokens' indices and sizes to the next layer.
-The NPU carries two TMUs, one per transformer engine.
+each A token's best B match, selects the r best of those edges whose score
+reaches a threshold, merges each selected A token into its B partner in the
+activation buffer by size-weighted average, and streams the surviving tokens'
+indices and sizes to the next layer. The NPU carries two TMUs, one per
+transformer engine.
 
 The block is one hardened level, ``tmu``, on ASAP7, with the core clock
 ``clk`` at 1.35 GHz (740.7 ps) and the fabric clock ``hclk`` at 533 MHz.
@@ -33,8 +34,9 @@ when ``t`` is odd. A layer passes through four phases.
 2. Similarity. The similarity array scores every A-B pair. The row-maximum
    reducer keeps each A token's best B token and hands one edge per A token to
    the top-r selector.
-3. Merge. The merge engine merges ``m = min(r, NA)`` selected A tokens into
-   their B partners in the activation buffer.
+3. Merge. The merge engine merges ``m = min(r, NA, E)`` selected A tokens
+   into their B partners in the activation buffer, where ``E`` is the number
+   of eligible edges of the layer (Edges and selection).
 4. Gather. The gather builder writes the next layer's sizes and the gather
    list, and the gather stream sends the list.
 
@@ -124,8 +126,23 @@ Edges and selection
 The best B token of A token ``a`` is the B token with the highest score, and
 the lowest B index among equal scores. The edge of ``a`` is ``(score, a, b)``.
 The selector orders all edges by score, highest first, and among equal scores
-by A index, lowest first. The first ``m = min(r, NA)`` edges in that order are
-the layer's merge list, and they are merged in that order.
+by A index, lowest first.
+
+An edge is eligible when its score is greater than or equal to the threshold
+``T``, both taken as signed 16-bit numbers. ``T`` is the THRESHOLD register
+in the units of the score, so ``T / 2^14`` is the lowest cosine that may be
+merged. With ``E`` eligible edges in the layer, the first
+``m = min(r, NA, E)`` edges in the selector's order are the layer's merge
+list, and they are merged in that order. An ineligible edge scores below
+every eligible one, so the merge list never holds an ineligible edge. A layer
+with no eligible edge merges nothing, and its gather list names all ``N``
+tokens, as in a layer with ``r = 0``. The next layer then has the same ``N``.
+
+THRESHOLD was added in release 1.1. Every layer of a run uses the value
+copied at its START. The reset value 0x8000 is -32,768, and every score lies
+above -16,516 (Score), so at the reset value every edge is eligible,
+``m = min(r, NA)``, and the unit behaves exactly as release 1.0 did, cycle
+for cycle.
 
 Token sizes
 -----------
@@ -286,6 +303,12 @@ token, keeps the higher (the earlier on a tie), and at the A token's last B
 score writes ``{score, b}`` to word ``a`` of the edge memory and passes the
 edge to the selector. The last edge of the layer is marked.
 
+In the same cycle each score is also compared with the run's ``T``. The
+result is kept as an eligible bit beside the best score and is taken
+whenever the score is taken. The compare runs beside the best-score compare
+rather than after the selection, so the reducer's longest path is unchanged.
+The edge carries its eligible bit to the eligible edge count.
+
 Top-r selector
 --------------
 
@@ -294,6 +317,25 @@ compared with all 64 entries in one cycle, and inserted after every entry with
 an equal or higher score, the entries below it moving down by one and the
 last falling out. It accepts one edge per cycle. After the last edge of the
 layer, its first ``m`` entries are the merge list.
+
+The selector takes every edge, eligible or not, and its edge valid, its
+last-edge marker and its clock gate are as in release 1.0. The eligible bit
+must not gate the edge valid. An ineligible last edge would then carry the
+last-edge marker with a valid of 0, the list would never become ready, and
+the run would hang with BUSY set until ``rst_n`` (review row DR-19).
+
+Eligible edge count
+-------------------
+
+Beside the selector a counter keeps ``E``, the number of edges of the layer
+offered with the eligible bit set. It is cleared with the selector at the
+start of each layer and stops at 64, since ``r`` and so ``m`` never exceed
+64. The merge engine takes ``m = min(r, entries, E)``, where entries is the
+number of valid selector entries, ``min(NA, 64)``. Because ineligible edges
+sort after every eligible edge, the eligible edges are the selector's first
+``E`` entries. ``E`` is final in the cycle in which the last edge is
+inserted, so the first merge read request keeps its cycle and ``T_TAIL``
+stays 8 cycles.
 
 Merge engine
 ------------
@@ -480,6 +522,9 @@ of the crossings and ``irq``. The two clocks are asynchronous.
 A START request crosses to the core through a two-flop synchronizer, and the
 configuration copy taken at START crosses with it as qualified data. The copy
 is stable while BUSY is set, because writes to it are refused with ERROR.
+The copy of THRESHOLD (``u_regs.shadow_threshold``) crosses in the same way,
+and the sequencer takes it into the run's ``T`` at run start, as it takes
+the copy of MERGE.
 The end of the run, RESULT and KEY_ERROR cross back the same way. BUSY is
 formed from the fabric's own request and the synchronized core state, so it
 stays set until the core has returned to idle.
