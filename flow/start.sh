@@ -22,10 +22,14 @@ case "$source" in
       exit 1
     fi
     git archive "$commit" | tar -x -C "$tree/src"
+    if [ -f "$archive" ] && ! cmp -s "$archive" <(git archive --format=tar.gz --prefix=release_1_0/ "$commit"); then
+      echo "start: $archive differs from the release commit; run make release-archive" >&2
+      exit 1
+    fi
     ;;
   archive)
     test -s "$archive" || { echo "start: $archive is missing" >&2; exit 1; }
-    archived=$(gzip -dc "$archive" | git get-tar-commit-id)
+    archived=$(git get-tar-commit-id < <(gzip -dc "$archive"))
     if [ "$archived" != "$commit" ]; then
       echo "start: $archive holds commit ${archived:-none}, not $commit" >&2
       exit 1
