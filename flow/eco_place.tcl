@@ -53,18 +53,25 @@ foreach inst [$block getInsts] {
 
 # new cells near their drivers and loads
 # Nets with many pins (clocks, scan enable, resets) would pull every cell to the middle, so
-# only nets of up to 16 pins count.
+# only nets of up to 16 pins count at first.
 set eco_new_insts {}
 dict for {name -} $eco_added {
   lappend eco_new_insts [$block findInst $name]
 }
-for {set round 0} {$round < 6} {incr round} {
+# A cell whose nets all have more pins takes the wider nets in a second pass, the clock and
+# scan enable nets aside.
+foreach {pin_limit rounds} {16 6 1000 6} {
+ for {set round 0} {$round < $rounds} {incr round} {
   foreach inst $eco_new_insts {
+    if {$pin_limit > 16 && [$inst getPlacementStatus] ne "NONE"} {
+      continue
+    }
     set near_xs {}
     set near_ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 16} {
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > $pin_limit
+          || [$net getSigType] in {CLOCK SCAN} || [$net getName] eq "scan_en"} {
         continue
       }
       foreach other [$net getITerms] {
@@ -92,6 +99,7 @@ for {set round 0} {$round < 6} {incr round} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
+ }
 }
 foreach inst $eco_new_insts {
   if {[$inst getPlacementStatus] eq "NONE"} {
@@ -260,11 +268,45 @@ foreach members $chains {
 }
 puts "eco: $stitched new flops stitched, chain lengths $lengths"
 
-# spare cells
-source $::env(FLOW_DIR)/spares.tcl
-
 # legal sites for the new cells
 source $::env(RULES_DIR)/padding.tcl
+detailed_placement
+
+# timing of the new logic
+# The patch brings the cells that synthesis chose for an estimate of its own layout. Only new
+# cells are sized and only new or touched nets buffered: every start cell is kept as it is.
+foreach inst $eco_locked {
+  $inst setDoNotTouch 1
+}
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+with_scan_enable_free {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+foreach inst $eco_locked {
+  $inst setDoNotTouch 0
+}
+# repair adds, removes and rebuilds new cells, so the list is taken again
+set repair_cells 0
+set eco_new_insts {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $eco_start_places $name]} {
+    dict set eco_added $name 1
+    incr repair_cells
+  }
+  if {[dict exists $eco_added $name]} {
+    lappend eco_new_insts $inst
+  }
+}
+puts "eco: $repair_cells cells added by repair, [llength $eco_new_insts] new cells in all"
+
+# spare cells
+source $::env(FLOW_DIR)/spares.tcl
 detailed_placement
 check_placement -verbose
 set moved 0

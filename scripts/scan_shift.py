@@ -12,6 +12,8 @@ import sys
 import time
 from pathlib import Path
 
+SPARE_PREFIX = "spare_"
+
 STAGES = ["final", "route", "cts", "place"]
 REPOSITORY = Path(__file__).resolve().parents[1]
 MACRO_MODELS = REPOSITORY / "tb" / "models"
@@ -825,7 +827,12 @@ def main():
     tracer = Tracer(netlist, cells)
     traced = {chain: tracer.chain(chain) for chain in range(arguments.count)}
     chained = set().union(*(set(entry["flops"]) for entry in traced.values()))
-    loose = sorted(plain(name) for name in tracer.scan_flops if name not in chained)
+    # Spare flops wait, with clock and inputs tied low, for a metal-only change to take them, so
+    # they are on no chain. Every other scan flop must be.
+    spares = sorted(plain(name) for name in tracer.scan_flops
+                    if name not in chained and plain(name).startswith(SPARE_PREFIX))
+    loose = sorted(plain(name) for name in tracer.scan_flops
+                   if name not in chained and not plain(name).startswith(SPARE_PREFIX))
     for chain, entry in traced.items():
         names = [plain(name) for name in entry["flops"]]
         expected = listed[chain]
@@ -885,6 +892,8 @@ def main():
     for chain in range(arguments.count):
         for fault in traced[chain]["faults"]:
             print(f"FAIL: chain {chain}: {fault}")
+    if spares:
+        print(f"{len(spares)} spare flops are on no chain, as their prefix {SPARE_PREFIX} allows")
     if loose:
         print(f"FAIL: {len(loose)} scan flops are on no chain, first {loose[0]}")
     if tracer.unscanned:
