@@ -10,6 +10,7 @@ Both take the scan outputs off copies of the netlists and hold scan_en and test_
 import argparse
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -81,8 +82,12 @@ def main():
     diagnosis = report.get("diagnosis", {})
     if result.returncode != 2 or len(reasons) != 1:
         fail(f"the run did not end with a list of points (exit {result.returncode})")
-    if diagnosis.get("undecided", 1) != 0 or diagnosis.get("open"):
-        fail(f"{diagnosis.get('undecided')} points are undecided")
+    # the reason's own counts, since the diagnosis after it may stop early and count the rest
+    counts = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", reasons[0].get("detail", ""))
+    if not counts:
+        fail(f"unread reason '{reasons[0].get('detail')}'")
+    if int(counts.group(2)) != 0:
+        fail(f"{counts.group(2)} points are undecided")
     points = []
     for item in reasons[0].get("objects", []):
         kind, _, name = item.partition(" ")
