@@ -188,7 +188,7 @@ made by ECO on the release 1.0 database, with spare cells.
        ``m = min(r, entries, E)``. An ineligible edge always sorts after
        every eligible one.
      - ``test=threshold`` (case ``last_edge``, the layer's last edge
-       ineligible at N = 4 and 5), ``test=eligible`` (E = 0, 1, 64 and 65 at
+       ineligible at N = 3, 4 and 5), ``test=eligible`` (E = 0, 1, 64 and 65 at
        N = 256 over several layers)
    * - DR-20
      - high

@@ -69,8 +69,14 @@ and ``test_mode`` is low except in the test mode part of the reset runs.
 While the layers of a run are processed, the testbench reads STATUS and
 RESULT back to back, and at the end of the run it does so until BUSY clears.
 Before the runs of a case it sets IRQ_ENABLE[0], so that DONE also shows on
-``irq`` in every ``hclk`` cycle. The testbench follows IRQ_ENABLE and
-the W1C writes of STATUS from the transfers at the ports.
+``irq`` in every ``hclk`` cycle. The testbench follows IRQ_ENABLE,
+THRESHOLD and the W1C writes of STATUS from the transfers at the ports.
+
+A case with a ``threshold.hex`` file gives the T of each run, and the
+testbench writes THRESHOLD before START when the register holds another
+value. Cases without that file run at the reset value 0x8000, and the
+testbench then makes no THRESHOLD transfer at all. Their runs therefore see
+the block as software that never writes the register sees it.
 
 Activation buffer model
 -----------------------
@@ -121,8 +127,8 @@ Checks
      - every ``hclk`` cycle
    * - OKAY in one data phase cycle, ERROR as exactly one cycle with
        ``hreadyout`` low and one with it high, ``hresp`` high in both, each
-       after one wait state for a write to CTRL, TOKENS, MERGE, BEATS or
-       LAYERS
+       after one wait state for a write to CTRL, TOKENS, MERGE, BEATS,
+       LAYERS or THRESHOLD
      - every AHB-Lite transfer
    * - no key beat accepted before START completes
      - every run
@@ -151,6 +157,11 @@ Checks
        first pair of a layer, until its ``2 D/16`` reads are accepted
        (Mojarra-TMU design specification, Merge timing with re-reads)
      - every ``clk`` cycle outside a core reset
+   * - exactly ``NA ceil(NB/L) 8 + F_SIM + T_TAIL`` cycles from the edge
+       that accepts the last key beat to the first edge with
+       ``act_rd_valid`` high, with ``F_SIM = 14 + ((NB - 1) mod L)`` and
+       ``T_TAIL = 8`` (Mojarra-TMU design specification, Cycle counts)
+     - every layer with merges, also under back-pressure
 
 The last dot product of a layer is the cycle in which a lane's accumulator
 takes the last chunk of the layer's last A-B pair (``product_valid`` with
@@ -164,8 +175,10 @@ still running or finished. No port handshake lies on this path, because
 measures 8 cycles in every layer, also under back-pressure.
 
 A case whose files disagree with the specification's layer rule
-(``m = min(r, ceil(N/2))``, ``N`` falling by ``m`` until LAYERS layers or
-fewer than two tokens) stops the run. A watchdog ends every run that makes no
+(``m = min(r, ceil(N/2), E)``, ``N`` falling by ``m`` until LAYERS layers or
+fewer than two tokens) stops the run. The testbench counts ``E`` itself, as
+the edges of ``edges_<g>.hex`` whose score is at least the run's T, compared
+as signed numbers. A watchdog ends every run that makes no
 progress through a layer within a budget drawn from the layer's size, and
 every run that passes 200 us of simulated time (400 us for the workload).
 
@@ -174,7 +187,9 @@ Runs
 
 Each line below is one entry of the bench's plusargs, to which sign-off adds
 ``+period_ns=0.7407``. The ``+verilator+...`` arguments give the simulator's
-random initial state and are ignored elsewhere.
+random initial state and are ignored elsewhere. ``+cases=DIR`` takes the cases
+from ``DIR`` instead of ``tests/cases``, which the build of a patched copy of
+the sources uses.
 
 .. list-table::
    :header-rows: 1
@@ -238,14 +253,41 @@ random initial state and are ignored elsewhere.
        ABORTED alone and RESULT to match after the end of a run; no key
        taken afterwards (DR-1)
    * - ``+test=regs``
-     - every register, legal and out-of-range values, unmapped offsets,
-       sizes other than a word, unaligned addresses, IDLE and BUSY
+     - every register, legal and out-of-range values, THRESHOLD values over
+       all 16 bits and a write with bits 31:16 set, unmapped offsets from
+       0x28 up, sizes other than a word, unaligned addresses, IDLE and BUSY
        transfers, a write behind another slave's wait states, START and
-       configuration writes back to back, ``irq`` enables, a misplaced and a
-       missing ``key_last``
-     - reset values, read-back, ERROR with no effect, CAP fields, W1C,
-       ``irq`` as a level, KEY_ERROR, the first configuration used by the run
-       (DR-2)
+       configuration writes (THRESHOLD included) back to back, ``irq``
+       enables, a misplaced and a missing ``key_last``
+     - reset values (THRESHOLD 0x8000), read-back (bits 31:16 of THRESHOLD
+       read as 0), ERROR with no effect, CAP fields with CAP[24] set,
+       THRESHOLD written with OKAY after one wait state, W1C, ``irq`` as a
+       level, KEY_ERROR, the first configuration used by the run and
+       THRESHOLD unchanged by its refused write (DR-2, DR-21)
+   * - ``+test=threshold +seed=5``
+     - cases ``sweep``, ``last_edge``, ``above`` and ``layers``; the first
+       run of ``layers`` again with every configuration register and
+       THRESHOLD written right after START; ``rst_n`` at its minimum length
+       between runs, then ``last_edge`` with THRESHOLD not written again;
+       ``hresetn`` in the merge of the second of the five layers of
+       ``layers``; ``layers`` with the back-pressure of the stalls runs;
+       ``stall`` at the reset value
+     - all data checks with T at and one above each score of one key set,
+       negative T and scores compared as signed numbers, scores equal to T
+       merged; layers whose last edge lies below T finish and merge only
+       their eligible A tokens (DR-19); no merge and N kept over five layers
+       with T above every score; m following ``min(r, NA, E)`` from layer to
+       layer; runs that continue a sequence with another T; THRESHOLD
+       refused while BUSY and the run kept at the T of its START; THRESHOLD
+       kept across a core reset and used by the next START; THRESHOLD at
+       0x8000 after ``hresetn`` while the later layers keep their T
+   * - ``+test=eligible +seed=6``
+     - case ``eligible``: six layers, five at N = 255 or 256 and one at
+       N = 192, D = 32, r = 64
+     - E = 0 and 1 at N = 256, every edge eligible (E = 128) at N = 255,
+       E = 65 at N = 256, E = 64 at N = 192 and at N = 256, so the count of
+       eligible edges is checked below, at and above the 64 entries of the
+       selector (DR-19)
 
 The workload run prints the figures that sign-off reads.
 
@@ -277,6 +319,70 @@ releases them, and reads three registers. From the fourth ``clk`` edge and
 second ``hclk`` edge on, none of ``key_ready``, ``act_rd_valid``,
 ``act_rdata_ready``, ``act_wr_valid``, ``gather_valid``, ``gather_last``,
 ``hreadyout``, ``hresp`` and ``irq`` may be unknown (DR-3).
+
+Threshold
+=========
+
+At the reset value of THRESHOLD the block must behave as release 1.0 did,
+cycle for cycle. The runs that existed before the register make no THRESHOLD
+transfer, the regs run aside, and every layer with merges is held to the
+exact cycle count from the last key beat to the first read request. On the
+release 1.1 RTL the 187 lines of layer cycle counts, figures and reset
+outcomes that those nine runs print are the same as in the release 1.0
+sign-off run.
+
+The faults below were each placed by hand in a copy of the release 1.1 RTL,
+which was built and run as ``make bench`` builds the testbench. Every one
+made the named run fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First error
+   * - score compared with ``>`` instead of ``>=``
+     - ``threshold``
+     - wrong gather entry in ``sweep``, T equal to a score
+   * - unsigned compare of score and T
+     - ``threshold``
+     - wrong gather entry in ``sweep``, T = 0x8000
+   * - eligibility of a row taken from its last score, not its best
+     - ``threshold``
+     - wrong gather entry in ``sweep``
+   * - count of eligible edges not cleared at a layer start
+     - ``threshold``
+     - wrong gather entry in ``sweep``, T = 0x7FFF
+   * - count stopped at 63 instead of 64
+     - ``eligible``
+     - wrong gather entry at E = 128
+   * - count without its stop, so that 128 wraps to 0
+     - ``eligible``
+     - wrong gather entry at E = 128
+   * - merge engine ignores the count
+     - ``threshold``
+     - wrong gather entry in ``sweep``, T = 0x7FFF
+   * - the selector's edge valid gated by eligibility (DR-19)
+     - ``threshold``
+     - watchdog, the first layer with no eligible edge never ends
+   * - THRESHOLD write accepted while BUSY
+     - ``regs``, ``threshold``
+     - OKAY for the THRESHOLD write after START
+   * - core reads the shadow copy directly, and ``hresetn`` resets the copy
+     - ``threshold``
+     - wrong gather entry in the layer after ``hresetn``
+   * - CAP[24] clear
+     - ``regs``
+     - CAP value
+   * - merge start one cycle after the merge list
+     - ``threshold``
+     - tail of 9 cycles (bound checker), and 152 cycles from the last key
+       to the first read where the specification gives 151
+
+A count without its stop passed the first form of the ``eligible`` case,
+whose largest E was 65, and was caught only by the workload run, in which
+every edge is eligible at the reset value. The case therefore has a layer
+in which all 128 edges are eligible under a threshold.
 
 Surviving mutants
 =================
@@ -330,6 +436,18 @@ phase of the workload run grows from 3,103 to 3,135 cycles, which the 5%
 tolerance of that run accepts. The testbench therefore checks that the first
 pair of every layer is requested one read per cycle from its B beat 0 on,
 because no earlier pair of the layer can hold those reads back.
+
+On the release 1.1 RTL the design, bench, coverage and mutants checks were
+run together with both benches. Coverage reached 1,346 of 1,346 lines and
+696 of 696 branches. The draw caught 29 of 30 mutants over all modules and
+20 of 20 in control logic (28 of 30 by the design's own bench, which lacks
+the SRAM assertion). The one mutant of the draw in the threshold logic, an
+inverted bit of the eligible count, was caught by the threshold run, and
+mutant 16 survived as above. A second draw (``--seed 2``) caught 29 of 30
+and 20 of 20. Its mutant in the threshold logic, a bit of the eligible count
+stuck at 1, was caught by the threshold run. Its survivor, bit 23 of the
+aligned dividend stuck at 0 in the weight divider (``tmu_merge_divide``),
+lies in logic that release 1.1 did not change and has not been examined.
 
 Limits
 ======

@@ -170,6 +170,31 @@ foreach flop $eco_new_flops {
   puts "eco: [$flop getName] on [$best getName], [format %.1f [expr {$best_distance / double($dbu)}]] um from its buffer"
 }
 
+# scan enable of the new flops from the tree, at the nearest start flop
+set start_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $eco_added [$inst getName]]} {
+    lappend start_flops [list {*}[center $inst] $inst]
+  }
+}
+foreach flop $eco_new_flops {
+  lassign [center $flop] x y
+  set best ""
+  set best_distance 0
+  foreach item $start_flops {
+    lassign $item flop_x flop_y other
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set enable_pin [$flop findITerm SE]
+  $enable_pin disconnect
+  $enable_pin connect [[$best findITerm SE] getNet]
+  lappend eco_touched_nets [[[$best findITerm SE] getNet] getName]
+}
+
 # new flops into the chains of their clock domain, on the shortest chains
 set chains {}
 set chain_clocks {}
@@ -363,6 +388,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+set stream [open $stage_dir/new_cells.txt w]
+foreach inst $eco_new_insts {
+  puts $stream [$inst getName]
+}
+close $stream
 
 write_db $stage_dir/$::env(DESIGN_NAME).odb
 write_def $stage_dir/$::env(DESIGN_NAME).def

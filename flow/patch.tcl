@@ -12,7 +12,28 @@ proc net_of {reference} {
   lassign $reference kind first second
   switch -- $kind {
     @port {
+      # an input port reaches logic only through its own buffer
       set net [get_nets -quiet -of_objects [get_ports [pattern $first]]]
+      set buffered 0
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[string match BUF* [get_property $cell ref_name]]} {
+          set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+          set buffered 1
+          break
+        }
+      }
+      # an input that nothing read before gets a buffer of its own
+      if {!$buffered && [get_property [get_ports [pattern $first]] direction] eq "input"} {
+        set buffer [string map {[ _ ] _} eco_input_$first]
+        make_instance $buffer [get_lib_cells $::input_buffer_cell]
+        make_net ${buffer}_net
+        connect_pin [get_full_name $net] $buffer/A
+        connect_pin ${buffer}_net $buffer/Y
+        lappend ::added $buffer
+        lappend ::touched [get_full_name $net] ${buffer}_net
+        set net [get_nets ${buffer}_net]
+      }
     }
     @pin {
       set net [get_nets -quiet -of_objects [get_pins [pattern $first/$second]]]
@@ -71,6 +92,7 @@ foreach inst [$block getInsts] {
 }
 puts "patch: [llength $dead_before] gates had no load before the patch"
 
+set input_buffer_cell BUFx2_ASAP7_75t_R
 set patch_file $stage_dir/patch.txt
 set touched {}
 set added {}
