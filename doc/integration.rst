@@ -524,17 +524,13 @@ and none of them is an SLVT cell.
    * - Figure
      - Value
    * - spare cells, tie cells included
-     -
-       .. figure-pending: spare_cells
+     - 884 (68 of each group cell, 136 of INV, NAND2, NOR2 and scan flops)
    * - spare groups
-     -
-       .. figure-pending: spare_groups
+     - 68 of 13 cells
    * - spare groups in the dense regions
-     -
-       .. figure-pending: spare_groups_dense
+     - 68 of 13 cells_dense
    * - grid pitch (um)
-     -
-       .. figure-pending: spare_grid_pitch
+     - 22.032
 
 The hand-off set holds a table of every spare cell with its instance name,
 cell and location.
@@ -546,9 +542,10 @@ Release 1.1 is made by a scripted ECO on the routed database of release 1.0,
 not by a new layout. The start database is rebuilt from the release 1.0
 commit and must have the checksum of the release's routed DEF before any
 later step reads it. The ECO places the cells of the merge threshold and the
-spare cells in free sites, resizes cells where timing needs it, removes the
+spare cells in free sites, removes the
 cells that the patch leaves without a load, and reroutes the nets that it
-touched. The following stay where release 1.0 has them:
+touched. Only the new cells are sized for timing, and no start cell is
+resized or moved. The following stay where release 1.0 has them:
 
 * the outline, the pins and their order
 * the power grid
@@ -621,8 +618,7 @@ after its checks. ``manifest.txt`` lists every file with its size and SHA-256.
        installed kit (reserved tracks, padding, clock routing layers)
    * - ``rules_report.log``
      - the rules report of this database
-   * -
-       .. figure-pending: spare table file
+   * - ``spares.txt``
      - the table of every spare cell, with its name, cell and location
        (Spare cells), generated from the routed DEF
 

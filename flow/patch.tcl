@@ -112,9 +112,10 @@ foreach line $lines {
       if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> drive vt]} {
         error "patch: no scan flop for $name ($master)"
       }
-      make_instance $name [get_lib_cells SDFHx${drive}_ASAP7_75t_$vt]
+      # the database keeps the brackets of a register's name escaped, as the start's registers have them
+      odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt] [pattern $name]
       connect_pin $scan_enable [pattern $name]/SE
-      lappend added $name
+      lappend added [pattern $name]
     }
     cell {
       lassign $words - name master
