@@ -65,10 +65,11 @@ EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/as
 	floorplan place signoff-early signoff-ci signoff-ci-layout ci signoff FORCE
 
 help:
-	@echo "targets: model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
-	@echo "         floorplan place cts route eco final views handoff signoff-early ci signoff"
+	@echo "targets: eco-src model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
+	@echo "         start patch eco-place eco-route final views handoff layout-picture signoff-early ci signoff"
+	@echo "         release-archive; floorplan place cts route eco are the release 1.0 flow"
 	@echo "checks:  check-placement clock-report rules-report scan-shift reset-sim and their -bad twins,"
-	@echo "         route-markers-bad"
+	@echo "         route-markers-bad start-bad patch-bad"
 
 # content stamps
 # a stamp file is rewritten only when the hashes of its inputs or the command text change, so
