@@ -114,17 +114,17 @@ constraints:
      - TT
      - FF
    * - ``clk``, sinks earliest to latest (ps)
-     - 268.4 to 296.4
-     - 205.1 (mean)
-     - 160.2 to 178.6
+     - 270.7 to 305.5
+     - 207.6 (mean)
+     - 161.7 to 186.4
    * - ``clk``, skew (ps)
-     - 28.0
+     - 34.7
      -
-     - 18.4
+     - 24.8
    * - ``hclk``, mean arrival (ps)
-     - 85.7
-     - 63.0
-     - 50.1
+     - 87.2
+     - 64.1
+     - 50.9
 
 Other ports
 ===========
@@ -447,7 +447,7 @@ Power and IR drop
 
 Sign-off's power check runs the workload at 740.7 ps on ``clk`` and
 1,876 ps on ``hclk`` and annotates every pin with its activity. At the
-typical corner the block takes 179.8 mW, of which 133.8 mW is in the SRAMs,
+typical corner the block takes 180.1 mW, of which 133.8 mW is in the SRAMs,
 7.0 mW in the clock network and 3.2 mW is leakage. Leakage at the slow corner
 is several times higher.
 
@@ -570,23 +570,20 @@ timestamps, so two builds of the same geometry give the same file.
    * - Change against release 1.0
      - Count
    * - cells added
-     -
-       .. figure-pending: cells_added
+     - 3,193 (2,009 of the patch and its timing repair at placement, 300 hold buffers after routing, 884 spare cells)
    * - cells removed
-     -
-       .. figure-pending: cells_removed
+     - 504 gates that the patch left without a load
    * - cells resized
-     -
-       .. figure-pending: cells_resized
+     - 0
    * - cells moved
-     -
-       .. figure-pending: cells_moved
+     - 0
    * - nets rerouted
-     -
-       .. figure-pending: nets_rerouted
+     - 5,487
 
-The clock arrivals, the timing model figures, the power and the IR drop
-given in these notes were measured on the release 1.0 database.
+The clock arrivals, the power and the IR drop given in these notes were
+measured on the release 1.1 database (run record: Release 1.1). The figures
+of the timing models under Views were read back from the release 1.0 models,
+and the release 1.1 models were not read back.
 
 Hand-off set
 ============

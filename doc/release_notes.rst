@@ -1,6 +1,93 @@
-===============================
-Mojarra-TMU release 1.0 notes
-===============================
+==========================
+Mojarra-TMU release notes
+==========================
+
+Release 1.1
+===========
+
+Release 1.1 adds the merge threshold and spare cells to release 1.0 by a
+scripted ECO on its routed database. It is built from commit 17bc1c7 and
+judged on the database that one ``make signoff`` built from a fresh clone
+(run record: Release 1.1). The outline, the pins and their order, the power
+grid, the macros, the clock trunks and every unchanged cell are those of
+release 1.0, and the LEF abstract is the release 1.0 abstract, byte for byte.
+
+What it adds
+------------
+
+* THRESHOLD (0x24, RW, reset 0x8000) holds a signed score T. An edge is
+  eligible when its score is at least T, and a layer merges the first
+  ``m = min(r, NA, E)`` edges of the selector's order, E being the number of
+  eligible edges. START copies T for every layer of the run, and a write while
+  BUSY is refused with ERROR. CAP[24] reads 1. At the reset value every edge
+  is eligible, so software that never writes THRESHOLD sees release 1.0
+  exactly, cycle for cycle (Mojarra-TMU interface specification, Registers).
+* 68 groups of spare cells (884 cells: INV, NAND2, NOR2, AOI22, OAI22, XOR2,
+  BUF, scan flops and tie cells), inputs tied low, outputs open, on a 22 um
+  grid twice as dense over the control units, listed in the hand-off set's
+  ``spares.txt`` (Mojarra-TMU chip integration, Spare cells).
+* GDS files are written without timestamps; two builds of this release gave
+  the same file.
+
+How it is made
+--------------
+
+* ``rtl/``, ``tb/``, ``model/`` and ``tests/`` hold release 1.0. The change
+  is ``eco/release_1_1/rtl.patch`` and ``tests.patch``, which
+  ``make eco-src`` applies to a copy.
+* ``make start`` rebuilds the release 1.0 routed database from commit
+  3ace4f9 and checks its DEF checksum.
+* ``make patch`` lists the 169 compare points that differ between the start
+  netlist and the new synthesis by an equivalence run, adds the 57 new
+  registers and the fan-in cones of the changed points, sweeps the 504 gates
+  left without a load, and proves the patched netlist equal to the synthesis.
+* ``make eco-place eco-route`` place the new cells in free sites with every
+  start cell locked, repair timing on new cells only, hang the new flops on
+  the nearest clock leaf and into the shortest chains of their domain, add
+  the spares, and reroute only the nets whose pins changed.
+
+Main figures
+------------
+
+From the release 1.1 run (``runs/release_1_1.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 passed; release run: ``SIGNOFF PASS tmu: 31 passed``
+   * - worst setup, func, SS, and worst hold
+     - +22.9 ps, +14.0 ps
+   * - core clock skew and insertion, SS
+     - 34.7 ps, 327.0 ps
+   * - static IR drop, VDD and VSS
+     - 1.35%, 1.25%
+   * - power on the workload, TT
+     - 180.1 mW, of which 133.8 mW in the SRAMs
+   * - synthesized cells, placed instances
+     - 78,386, 90,574
+   * - ECO against release 1.0
+     - 3,193 cells added, 504 removed, 0 resized, 0 moved, 5,487 nets rerouted
+   * - similarity and merge cycle ratios, tail
+     - 1.032, 1.010, 8 cycles
+   * - coverage, mutants
+     - 100% of lines and branches; 29 of 30 and 20 of 20 (28 of 30 by the design's own bench alone)
+
+Known limits
+------------
+
+Those of release 1.0 below hold, and:
+
+* The gather builder keeps its 25 pairs of duplicate flops, since removing
+  them would take 25 scan flops out of the chains in the ECO.
+* The patch duplicates logic that the start already had (1,832 cone cells
+  against 504 swept).
+* The release 1.1 timing models were not read back at a top.
+
+Release 1.0
+===========
 
 Release 1.0 is the token merging unit ``tmu``, hardened flat on ASAP7 at
 1.35 GHz with six similarity lanes, 24 SRAM macros and the L-shaped outline
@@ -9,7 +96,7 @@ database that one ``make signoff`` built from a fresh clone (run records:
 Closure on one database, Release 1.0).
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +123,7 @@ Contents
      - ``make handoff`` into ``build/tmu/handoff/``
 
 Changes since the RTL freeze
-============================
+----------------------------
 
 * The outline is fixed at the L of the RTL freeze, and the placement check
   fails on any other.
@@ -54,7 +141,7 @@ Changes since the RTL freeze
   integration.
 
 Main figures
-============
+------------
 
 From the closure run (``runs/closure.rst``) unless noted.
 
@@ -87,7 +174,7 @@ From the closure run (``runs/closure.rst``) unless noted.
      - 29 of 30 and 20 of 20 (28 of 30 by the design's own bench alone, which binds at a release)
 
 Known limits
-============
+------------
 
 * The SRAM timing and power views are typical only. Paths through the
   macros, the SRAM power and the grid's macro loads are estimates.
@@ -104,7 +191,7 @@ Known limits
   cycles, as the design specification states.
 
 Not checked
-===========
+-----------
 
 * The DRC deck ran on 116 of the die's 578 windows, as sign-off samples them.
 * LVS traced metal and vias to the cells' pins; the kit has no LVS deck.

@@ -680,3 +680,6 @@ synthesized netlist holds 85,026 cells and the routed block 97,126 instances
 (whole sign-off run, runs/signoff.rst). With the constant registers removed
 (runs/constant_registers.rst) release 1.0 holds 78,673 synthesized cells and
 87,885 routed instances (runs/release_1_0.rst), still at ``LANES = 6``.
+Release 1.1 adds the merge threshold by ECO: its synthesis holds 78,386
+cells, and the routed block 90,574 instances, of which 884 are spare cells
+(runs/release_1_1.rst).

@@ -42,3 +42,7 @@ constant_registers,2026-12-25,196fc25,cts,11.9,0.0,15.0,n/a,n/a,13119.3,86869
 constant_registers,2026-12-25,35decdb,final,30.4,0.0,13.9,0,1092,13303.6,87885
 closure,2026-12-25,3ace4f9,signoff,36.4,0.0,14.0,0,1092,13303.6,87885
 release_1_0,2026-12-25,3ace4f9,signoff,36.4,0.0,14.0,0,1092,13303.6,87885
+eco_first_placement,2026-12-25,972b3c4-dirty,eco_place,-255.7,-21559.2,-15.0,0,n/a,n/a,n/a
+eco_escaped_names,2026-12-25,f9d8bc1,signoff,19.1,0.0,7.3,0,1092,13587.6,90574
+release_1_1,2026-12-25,17bc1c7,signoff,22.9,0.0,14.0,0,1092,13587.6,90574
+release_1_1_release,2026-12-25,17bc1c7,signoff,22.9,0.0,14.0,0,1092,13587.6,90574

@@ -4,18 +4,18 @@ tmu,bench_merge_cycles,3103
 tmu,bench_merged_pairs,64
 tmu,bench_pass_overhead_cycles,23
 tmu,bench_similarity_cycles,22551
-tmu,cell_area_um2,13303.6
+tmu,cell_area_um2,13587.6
 tmu,core_area_um2,54608.5
 tmu,die_area_um2,56768.7
-tmu,excepted_endpoints,216
+tmu,excepted_endpoints,282
 tmu,exceptions,16
-tmu,hold_slack_ns,0.013992
+tmu,hold_slack_ns,0.013988
 tmu,max_delays_ns,0.7407
 tmu,merge_cycle_ratio,1.01009
 tmu,period_ns,0.7407
-tmu,power_mw,179.834
-tmu,setup_slack_ns,0.036403
+tmu,power_mw,180.135
+tmu,setup_slack_ns,0.022876
 tmu,similarity_cycle_ratio,1.0323
-tmu,synth_cells,78673
-tmu,timed_endpoints,61014
-tmu,wire_length_um,654695
+tmu,synth_cells,78386
+tmu,timed_endpoints,61257
+tmu,wire_length_um,680589
