@@ -84,7 +84,9 @@ Those of release 1.0 below hold, and:
   them would take 25 scan flops out of the chains in the ECO.
 * The patch duplicates logic that the start already had (1,832 cone cells
   against 504 swept).
-* The release 1.1 timing models were not read back at a top.
+* The release 1.1 timing models were read back at SS, FF and TT and differ
+  from the block as the release 1.0 models did (run record: Read-back of the
+  hand-off timing views); the arc-by-arc comparison was not repeated.
 
 Release 1.0
 ===========

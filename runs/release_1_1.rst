@@ -251,4 +251,6 @@ Open
   unread register: its 242 RTL registers are the 242 that synthesis keeps.
 * The patch copies whole cones from the synthesis, duplicating logic that
   the start already had (1,832 cone cells against 504 swept).
-* The release 1.1 timing models were not read back at a top.
+* The release 1.1 timing models were read back at SS, FF and TT
+  (``runs/views_readback.rst``, Release 1.1), without repeating the
+  arc-by-arc comparison of release 1.0.

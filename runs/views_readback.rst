@@ -217,3 +217,55 @@ The model's clock insertion (minimum and maximum clock tree path arcs,
 232.7 to 271.6 ps for a rising clock at SS), its pulse-width and period
 checks, and its transition and capacitance limits were not compared with the
 block. The 0.6 ps on ``hwdata[1]`` setup without drivers was not traced.
+
+Release 1.1
+===========
+
+The views of release 1.1 were read back in the same way, on the database of
+the release 1.1 run (fresh clone of commit 17bc1c7, run record: Release 1.1),
+at SS, FF and TT, with the commands above and ``--corner`` set to each.
+The LEF abstract is the release 1.0 abstract, so only the timing models are
+new. Slack in ps at SS, as in the table above:
+
+=============  =====  =====  =====  =======  ==========  ==========  =============
+Group          Check  Block  Model  Derated  Difference  Block CRPR  By port
+=============  =====  =====  =====  =======  ==========  ==========  =============
+key_in         setup  104.7  106.5  106.5    +1.8        0.0         -2.7 to +2.0
+key_in         hold   68.1   72.8   72.8     +4.7        0.0         -0.0 to +7.0
+key_ready      setup  97.4   113.3  88.1     -9.3        8.77        -9.3 to -9.3
+key_ready      hold   149.0  164.4  141.9    -7.1        8.77        -7.1 to -7.1
+act_rd_req     setup  124.1  142.5  115.0    -9.1        8.77        -9.2 to -9.1
+act_rd_req     hold   141.0  156.1  134.0    -7.0        8.77        -7.2 to -7.0
+act_rd_ready   setup  99.3   101.8  101.8    +2.5        0.0         +2.5 to +2.5
+act_rd_ready   hold   59.0   59.9   59.9     +0.9        0.0         +0.9 to +0.9
+act_rdata      setup  65.4   67.5   67.5     +2.1        0.0         -4.6 to +2.4
+act_rdata      hold   34.6   43.7   43.7     +9.1        0.0         -0.1 to +11.6
+act_rdata_rdy  setup  133.4  151.3  124.3    -9.1        8.77        -9.1 to -9.1
+act_rdata_rdy  hold   205.3  223.6  198.1    -7.2        8.77        -7.2 to -7.2
+act_wr_req     setup  105.7  124.6  96.2     -9.5        8.77        -45.1 to -9.5
+act_wr_req     hold   97.2   90.8   72.0     -25.3       25.17       -42.3 to -7.1
+act_wr_ready   setup  32.5   34.5   34.5     +2.0        0.0         +2.0 to +2.0
+act_wr_ready   hold   47.5   48.3   48.3     +0.8        0.0         +0.8 to +0.8
+gather_out     setup  56.4   72.2   46.8     -9.6        8.77        -9.8 to -8.7
+gather_out     hold   104.5  117.4  97.2     -7.4        8.77        -7.5 to -6.9
+gather_ready   setup  47.2   49.3   49.3     +2.1        0.0         +2.1 to +2.1
+gather_ready   hold   70.9   71.0   71.0     +0.1        0.0         +0.1 to +0.1
+ahb_in         setup  297.7  298.5  298.5    +0.8        0.0         +0.5 to +1.3
+ahb_in         hold   43.6   44.0   44.0     +0.4        0.0         +0.4 to +1.2
+ahb_out        setup  267.6  291.7  259.2    -8.4        8.52        -14.3 to -8.1
+ahb_out        hold   144.6  142.6  131.3    -13.3       14.35       -13.3 to -7.4
+irq            setup  653.3  659.2  645.1    -8.2        8.52        -8.2 to -8.2
+irq            hold   146.6  150.7  139.0    -7.6        8.52        -7.6 to -7.6
+=============  =====  =====  =====  =======  ==========  ==========  =============
+
+The block's own slacks moved where the ECO changed the paths: the AHB groups,
+whose read data now include THRESHOLD (``ahb_out`` setup 267.6 ps against
+360.5 ps in release 1.0), and by up to 21 ps in the others. The differences
+between derated model and block are those of release 1.0, with the same
+causes: the
+derates that the model lacks on its clock-to-output arcs, the CRPR that it
+cannot give (``act_wr_req`` and ``ahb_out`` hold again carry the most), and
+the clock port driver. At FF the derated model minus the block lies between
+-11.7 and +1.5 ps over the groups, at TT between -16.6 and +6.7 ps. The three
+runs took about 4 s each and ended with exit 0. The read-back at TT is new
+with release 1.1. The arc-by-arc comparison of release 1.0 was not repeated.
