@@ -4,12 +4,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD := build
-# release 1.1 change
-# The RTL and testbench of release 1.0 stay as they were frozen. The change of release 1.1 is a
-# set of patches in eco/, which make applies to a copy of them, and synthesis, the testbench,
-# the layout and sign-off all take that copy.
-ECO_NAME := release_1_1
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+# changes after the freeze
+# The RTL and testbench of release 1.0 stay as they were frozen. Each later release is a set of
+# patches in eco/, which make applies to a copy of them in release order, and synthesis, the
+# testbench, the layout and sign-off all take that copy.
+ECO_RELEASES := release_1_1 release_1_2
+ECO_PATCHES := $(foreach release,$(ECO_RELEASES),$(sort $(wildcard eco/$(release)/*.patch)))
 ECO_SRC = $(BUILD)/eco/src
 ECO_STAMP = $(BUILD)/eco/applied.sha256
 ECO_BASE := $(sort $(shell find rtl tb model tests -type f)) design.json
@@ -84,7 +84,7 @@ endef
 eco-src: $(ECO_STAMP)
 
 $(BUILD)/eco/inputs.sha256: FORCE
-	$(call stamp,$(ECO_BASE) $(ECO_PATCHES) scripts/eco_design.py,$(ECO_NAME))
+	$(call stamp,$(ECO_BASE) $(ECO_PATCHES) scripts/eco_design.py,$(ECO_RELEASES))
 
 $(ECO_STAMP): $(BUILD)/eco/inputs.sha256
 	rm -rf $(ECO_SRC)
