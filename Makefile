@@ -51,8 +51,8 @@ VT_MIX_INPUTS ?= $(SYNTH_NETLIST)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
-SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final views
-SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement
+SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) frozen-except-check final views
+SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement gds-layers
 SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu/final/tmu.def
 
 # equivalence runs in the real folder, since the checker refuses paths through a link
@@ -236,7 +236,7 @@ signoff-ci: $(ECO_STAMP)
 signoff-ci-layout: $(ECO_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout
 
-ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) final equiv \
+ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) final equiv gds-layers gds-layers-bad \
 	clock-report rules-report scan-shift signoff-early signoff-ci-layout
 
 # the project's own checks run even when the sign-off command fails, so every miss is listed

@@ -9,9 +9,8 @@ CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
 ECO_DIR = $(FLOW_BUILD)/eco
 START_DIR = $(FLOW_BUILD)/start
-PATCH_DIR = $(FLOW_BUILD)/patch
-ECO_PLACE_DIR = $(FLOW_BUILD)/eco_place
-ECO_ROUTE_DIR = $(FLOW_BUILD)/eco_route
+SPARE_PATCH_DIR = $(FLOW_BUILD)/spare_patch
+SPARE_ROUTE_DIR = $(FLOW_BUILD)/spare_route
 FINAL_DIR = $(FLOW_BUILD)/final
 STAGE_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl stage_report.tcl scan_enable.tcl)
 
@@ -89,10 +88,10 @@ final: $(FINAL_DIR)/$(DESIGN_NAME).gds $(foreach mode,$(SDC_MODES),$(FINAL_DIR)/
 $(FINAL_DIR)/spares.txt: $(FINAL_DIR)/$(DESIGN_NAME).odb scripts/spare_table.py
 	python3 scripts/spare_table.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --out $@
 
-# the final stage takes the routed ECO database of release 1.1
-export FINAL_FROM = eco_route
+# the final stage takes the routed spare-cell database of release 1.2
+export FINAL_FROM = spare_route
 
-$(FINAL_DIR)/$(DESIGN_NAME).odb: $(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/final.tcl $(STAGE_SCRIPTS)
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/final.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
 	  || (tail -30 $(FINAL_DIR)/final.log; exit 1)
@@ -125,86 +124,27 @@ $(FINAL_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $
 # also leave the final DEF newer than its GDS.
 when_missing = $(if $(wildcard $(1)),,$(1))
 
-# start database of release 1.1
-# The release 1.1 layout is an ECO on the release 1.0 routed database. That database is rebuilt
-# from the release commit's own files, not from this checkout's scripts, and its routed DEF must
-# have the release checksum before any later stage reads it.
-RELEASE_COMMIT = 3ace4f9325d620d9a28030a743ccf31b0477b2cb
-RELEASE_DEF_SHA256 = 2287ce37812484d47d8b3c3aab702fe8d7752bebb4275f8a27c212d1777a258e
+# start database of release 1.2
+# Release 1.2 is a metal-only ECO on the routed database of release 1.1. That database is rebuilt
+# from the release 1.1 commit's own files, not from this checkout's scripts (its own make first
+# rebuilds release 1.0 from the archive that it holds), and its routed DEF must have the release
+# checksum before any later stage reads it.
+RELEASE_COMMIT = 17bc1c7f0844db41cf787a0a3e93afbcf9466abd
+RELEASE_DEF_SHA256 = 144ceeb694158fb48d64af222bbb8aaf8fd56a49c9467d86a1ce5fcde245acd8
+RELEASE_ARCHIVE = releases/release_1_1.tar.gz
 START_SOURCE ?= history
-START_TREE = $(dir $(FLOW_BUILD))release_1_0
+START_TREE = $(dir $(FLOW_BUILD))release_1_1
 
 .PHONY: start start-bad release-archive
 
 start: $(START_DIR)/$(DESIGN_NAME).def
 
 $(START_DIR)/source.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/start.sh $(FLOW_DIR)/start_check.py,$(RELEASE_COMMIT) $(RELEASE_DEF_SHA256))
+	$(call stamp,$(FLOW_DIR)/start.sh $(FLOW_DIR)/start_check.py,$(RELEASE_COMMIT) $(RELEASE_DEF_SHA256) $(RELEASE_ARCHIVE))
 
 $(START_DIR)/$(DESIGN_NAME).def: $(START_DIR)/source.sha256
-	bash $(FLOW_DIR)/start.sh $(RELEASE_COMMIT) $(RELEASE_DEF_SHA256) $(START_SOURCE) $(START_TREE) $(START_DIR)
-
-# patch
-# The points that differ between the start's netlist and the new synthesis come from an
-# equivalence run. The new registers and the fan-in cones of those points are added to the start
-# database, and the patched netlist must be proved equal to the new synthesis.
-PATCH_EQUIV_DIR = $(realpath $(BUILD))/tmu/patch
-
-.PHONY: patch patch-bad
-patch: $(PATCH_DIR)/$(DESIGN_NAME).odb
-
-$(PATCH_DIR)/points.txt: $(START_DIR)/$(DESIGN_NAME).def $(SYNTH_NETLIST) tools/equiv_netlists.py $(FLOW_DIR)/patch_cones.py
-	mkdir -p $(PATCH_DIR)
-	python3 $(FLOW_DIR)/patch_cones.py --stand-ins $(PATCH_DIR)/start_stand_ins.v --new $(SYNTH_NETLIST) \
-	  --old $(START_DIR)/$(DESIGN_NAME).v --lef $(CELL_LEFS) $(MACRO_LEFS)
-	$(NETLIST_EQUIV) --mode diff --work $(PATCH_EQUIV_DIR)/diff --golden $(SYNTH_NETLIST) --candidate $(PATCH_DIR)/start_stand_ins.v \
-	  --points $@.new
-	mv $@.new $@
-
-$(PATCH_DIR)/patch.txt: $(PATCH_DIR)/points.txt $(FLOW_DIR)/patch_cones.py
-	python3 $(FLOW_DIR)/patch_cones.py --points $< --new $(SYNTH_NETLIST) --old $(START_DIR)/$(DESIGN_NAME).v \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@
-
-$(PATCH_DIR)/$(DESIGN_NAME).odb: $(PATCH_DIR)/patch.txt $(FLOW_DIR)/patch.tcl $(FLOW_DIR)/load.tcl $(RULES_DIR)/rules.txt
-	$(PNR_RUN) $(FLOW_DIR)/patch.tcl > $(PATCH_DIR)/patch.log 2>&1 || (tail -30 $(PATCH_DIR)/patch.log; exit 1)
-	grep '^patch:' $(PATCH_DIR)/patch.log
-	$(NETLIST_EQUIV) --mode proof --work $(PATCH_EQUIV_DIR)/proof --golden $(SYNTH_NETLIST) --candidate $(PATCH_DIR)/$(DESIGN_NAME).v \
-	  || { rm -f $@; exit 1; }
-
-# the start netlist without the patch, with stand-ins of the new registers, must fail the proof
-patch-bad: $(call when_missing,$(PATCH_DIR)/$(DESIGN_NAME).odb)
-	status=0; $(NETLIST_EQUIV) --mode proof --work $(PATCH_EQUIV_DIR)/proof_bad --golden $(SYNTH_NETLIST) \
-	  --candidate $(PATCH_DIR)/start_stand_ins.v > $(PATCH_DIR)/proof_bad.log 2>&1 || status=$$?; \
-	cat $(PATCH_DIR)/proof_bad.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL: the netlists are not proved equal' $(PATCH_DIR)/proof_bad.log; then \
-	  echo "patch-bad: the unpatched netlist was refused"; \
-	else \
-	  echo "patch-bad: the unpatched netlist was not refused (exit $$status)" >&2; exit 1; \
-	fi
-
-# ECO layout
-# The new cells go into free sites near their drivers and loads while every start cell is locked,
-# and only the nets whose pins changed are routed again.
-
-.PHONY: eco-place eco-route
-eco-place: $(ECO_PLACE_DIR)/$(DESIGN_NAME).odb
-eco-route: $(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb
-
-$(ECO_PLACE_DIR)/$(DESIGN_NAME).odb: $(PATCH_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/eco_place.tcl $(wildcard $(FLOW_DIR)/spares.tcl) \
-    $(STAGE_SCRIPTS)
-	mkdir -p $(ECO_PLACE_DIR)
-	$(PNR_RUN) $(FLOW_DIR)/eco_place.tcl > $(ECO_PLACE_DIR)/eco_place.log 2>&1 \
-	  || (tail -30 $(ECO_PLACE_DIR)/eco_place.log; exit 1)
-	grep -E '^(eco|spares):' $(ECO_PLACE_DIR)/eco_place.log | grep -v ' um from its buffer' || true
-
-$(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb: $(ECO_PLACE_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/clock_trunks.tcl \
-    $(FLOW_DIR)/route_markers.py $(STAGE_SCRIPTS) $(ROUTE_HOOK)
-	mkdir -p $(ECO_ROUTE_DIR)
-	rm -f $(ECO_ROUTE_DIR)/drc.rpt
-	$(PNR_RUN) $(FLOW_DIR)/eco_route.tcl > $(ECO_ROUTE_DIR)/eco_route.log 2>&1 \
-	  || (tail -30 $(ECO_ROUTE_DIR)/eco_route.log; exit 1)
-	python3 $(FLOW_DIR)/route_markers.py $(ECO_ROUTE_DIR)/drc.rpt --def $(ECO_ROUTE_DIR)/$(DESIGN_NAME).def --stage eco_route \
-	  | tee -a $(ECO_ROUTE_DIR)/eco_route.log
+	bash $(FLOW_DIR)/start.sh $(RELEASE_COMMIT) $(RELEASE_DEF_SHA256) $(START_SOURCE) $(RELEASE_ARCHIVE) \
+	  $(START_TREE) $(START_DIR)
 
 # a start whose placement differs by one site must fail the check
 START_BAD_DIR = $(FLOW_BUILD)/start_bad
@@ -224,7 +164,122 @@ start-bad: $(call when_missing,$(START_DIR)/$(DESIGN_NAME).def)
 # the release sources as an archive, for a checkout without history (START_SOURCE=archive)
 release-archive:
 	mkdir -p releases
-	git archive --format=tar.gz --prefix=release_1_0/ $(RELEASE_COMMIT) > releases/release_1_0.tar.gz
+	git archive --format=tar.gz --prefix=$(basename $(basename $(notdir $(RELEASE_ARCHIVE))))/ $(RELEASE_COMMIT) > $(RELEASE_ARCHIVE)
+
+# spare-cell patch
+# The change is made of spare cells alone, found and joined by a script. The patched netlist
+# must be proved equal to the new synthesis before routing, with the used spare flop matched to
+# its RTL register by a list that the patch writes.
+SPARE_EQUIV_DIR = $(realpath $(BUILD))/tmu/spare_patch
+export SPARE_TOP_LAYER = M5
+export SPARE_ROUTE_LAYERS = M1-M5
+SPARE_LAYERS = M1 M2 M3 M4 M5
+
+.PHONY: spare-patch spare-patch-bad spare-route
+
+spare-patch: $(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb
+
+$(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb: $(START_DIR)/$(DESIGN_NAME).def $(SYNTH_NETLIST) $(RULES_DIR)/rules.txt $(FLOW_DIR)/spare_patch.tcl \
+    $(FLOW_DIR)/load.tcl tools/equiv_netlists.py
+	mkdir -p $(SPARE_PATCH_DIR)
+	$(PNR_RUN) $(FLOW_DIR)/spare_patch.tcl > $(SPARE_PATCH_DIR)/spare_patch.log 2>&1 \
+	  || (tail -30 $(SPARE_PATCH_DIR)/spare_patch.log; exit 1)
+	grep '^spare patch:' $(SPARE_PATCH_DIR)/spare_patch.log
+	$(NETLIST_EQUIV) --mode proof --work $(SPARE_EQUIV_DIR)/proof --golden $(SYNTH_NETLIST) \
+	  --candidate $(SPARE_PATCH_DIR)/$(DESIGN_NAME).v --match $(SPARE_PATCH_DIR)/register_match.txt || { rm -f $@; exit 1; }
+
+# a wrong match (the used flop's entry naming the free flop of its group), an entry that matches
+# nothing and the unpatched netlist must each fail the proof
+spare-patch-bad: $(call when_missing,$(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb)
+	mkdir -p $(SPARE_PATCH_DIR)/bad
+	awk 'NR == 1 { print; next } { sub(/_flop_[0-9]+ /, "_flop_9 "); print }' $(SPARE_PATCH_DIR)/register_match.txt \
+	  > $(SPARE_PATCH_DIR)/bad/missing_match.txt
+	sed -E '/^#/! { s/_flop_0 /_flop_T /; s/_flop_1 /_flop_0 /; s/_flop_T /_flop_1 / }' $(SPARE_PATCH_DIR)/register_match.txt \
+	  > $(SPARE_PATCH_DIR)/bad/wrong_match.txt
+	for case in wrong_match:$(SPARE_PATCH_DIR)/$(DESIGN_NAME).v:$(SPARE_PATCH_DIR)/bad/wrong_match.txt \
+	    missing_match:$(SPARE_PATCH_DIR)/$(DESIGN_NAME).v:$(SPARE_PATCH_DIR)/bad/missing_match.txt \
+	    unpatched:$(START_DIR)/$(DESIGN_NAME).v:$(SPARE_PATCH_DIR)/register_match.txt; do \
+	  IFS=: read -r name candidate match <<< "$$case"; \
+	  status=0; $(NETLIST_EQUIV) --mode proof --work $(SPARE_EQUIV_DIR)/bad_$$name --golden $(SYNTH_NETLIST) \
+	    --candidate $$candidate --match $$match > $(SPARE_PATCH_DIR)/bad/$$name.log 2>&1 || status=$$?; \
+	  tail -2 $(SPARE_PATCH_DIR)/bad/$$name.log; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL: ' $(SPARE_PATCH_DIR)/bad/$$name.log; then \
+	    echo "spare-patch-bad: $$name was refused"; \
+	  else \
+	    echo "spare-patch-bad: $$name was not refused (exit $$status)" >&2; exit 1; \
+	  fi; \
+	done
+
+# spare-cell routing
+# The changed nets are routed in a scratch session with every other net held as fixed wiring,
+# and their routes are spliced into the patched DEF, from which the database is read again.
+spare-route: $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb
+
+$(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb: $(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/spare_route.tcl \
+    $(FLOW_DIR)/splice_nets.py $(FLOW_DIR)/spare_join.tcl $(FLOW_DIR)/route_markers.py
+	mkdir -p $(SPARE_ROUTE_DIR)
+	rm -f $(SPARE_ROUTE_DIR)/drc.rpt
+	$(PNR_RUN) $(FLOW_DIR)/spare_route.tcl > $(SPARE_ROUTE_DIR)/spare_route.log 2>&1 \
+	  || (tail -30 $(SPARE_ROUTE_DIR)/spare_route.log; exit 1)
+	python3 $(FLOW_DIR)/route_markers.py $(SPARE_ROUTE_DIR)/drc.rpt --def $(SPARE_PATCH_DIR)/$(DESIGN_NAME).def \
+	  --stage spare_route | tee -a $(SPARE_ROUTE_DIR)/spare_route.log
+	python3 $(FLOW_DIR)/splice_nets.py $(SPARE_PATCH_DIR)/$(DESIGN_NAME).def $(SPARE_ROUTE_DIR)/scratch.def \
+	  $(SPARE_PATCH_DIR)/changed_nets.txt $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).def --layers $(SPARE_LAYERS) \
+	  | tee -a $(SPARE_ROUTE_DIR)/spare_route.log
+	$(PNR_RUN) $(FLOW_DIR)/spare_join.tcl > $(SPARE_ROUTE_DIR)/spare_join.log 2>&1 \
+	  || (tail -30 $(SPARE_ROUTE_DIR)/spare_join.log; exit 1)
+	grep '^spare join:' $(SPARE_ROUTE_DIR)/spare_join.log
+
+# except list of the sign-off configuration
+# It is written from the patch stage's match list, and a committed list that differs from it
+# stops the build.
+.PHONY: frozen-except frozen-except-check frozen-except-bad
+
+frozen-except: $(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb
+	python3 scripts/frozen_except.py $(SIGNOFF_CONFIG) $(SPARE_PATCH_DIR)/register_match.txt
+
+frozen-except-check: $(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb
+	python3 scripts/frozen_except.py --check $(SIGNOFF_CONFIG) $(SPARE_PATCH_DIR)/register_match.txt
+
+# a configuration whose list names another spare flop must fail the check
+FROZEN_BAD_DIR = $(FLOW_BUILD)/frozen_bad
+frozen-except-bad: $(call when_missing,$(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb)
+	mkdir -p $(FROZEN_BAD_DIR)
+	sed -E 's/^(  "spare_[0-9]+_flop_)[0-9]+"/\19"/' $(SIGNOFF_CONFIG) > $(FROZEN_BAD_DIR)/config.toml
+	status=0; python3 scripts/frozen_except.py --check $(FROZEN_BAD_DIR)/config.toml $(SPARE_PATCH_DIR)/register_match.txt \
+	  > $(FROZEN_BAD_DIR)/check.log 2>&1 || status=$$?; \
+	cat $(FROZEN_BAD_DIR)/check.log; \
+	if [ $$status -eq 1 ] && grep -q 'is stale' $(FROZEN_BAD_DIR)/check.log; then \
+	  echo "frozen-except-bad: the stale list was detected"; \
+	else \
+	  echo "frozen-except-bad: the stale list was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+# layers of the release 1.1 and 1.2 GDS
+# Only the masks of M1 to M5 and V1 to V4 may differ; every base layer and every layer above
+# must be equal.
+GDS_CHANGED_LAYERS = M1 M2 M3 M4 M5 V1 V2 V3 V4
+GDS_LAYER_NAMES = $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+.PHONY: gds-layers gds-layers-bad
+
+gds-layers: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).gds)
+	python3 scripts/gds_layers.py $(START_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).gds \
+	  --properties $(GDS_LAYER_NAMES) --allowed $(GDS_CHANGED_LAYERS) | tee $(FINAL_DIR)/gds_layers.txt
+
+# a copy of the final GDS with one box added on M6 must fail
+GDS_BAD_DIR = $(FLOW_BUILD)/gds_bad
+gds-layers-bad: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).gds)
+	mkdir -p $(GDS_BAD_DIR)
+	python3 tests/cases/gds_bad/plant_shape.py $(FINAL_DIR)/$(DESIGN_NAME).gds $(GDS_BAD_DIR)/$(DESIGN_NAME).gds
+	status=0; python3 scripts/gds_layers.py $(START_DIR)/$(DESIGN_NAME).gds $(GDS_BAD_DIR)/$(DESIGN_NAME).gds \
+	  --properties $(GDS_LAYER_NAMES) --allowed $(GDS_CHANGED_LAYERS) > $(GDS_BAD_DIR)/gds_layers.txt 2>&1 || status=$$?; \
+	tail -2 $(GDS_BAD_DIR)/gds_layers.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: gds_layers: layers outside .*60/0 M6' $(GDS_BAD_DIR)/gds_layers.txt; then \
+	  echo "gds-layers-bad: the planted M6 shape was detected"; \
+	else \
+	  echo "gds-layers-bad: the planted M6 shape was not detected (exit $$status)" >&2; exit 1; \
+	fi
 
 CLOCK_REPORT_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 CLOCK_REPORT_PARASITICS ?= $(FINAL_DIR)/$(DESIGN_NAME).spef
@@ -239,7 +294,7 @@ clock-report: $(call when_missing,$(CLOCK_REPORT_DB))
 
 # a copy of the tree with a chain of buffers planted before one register must fail
 CLOCK_BAD_DIR = $(FLOW_BUILD)/clock_bad
-clock-report-bad: $(call when_missing,$(ECO_PLACE_DIR)/$(DESIGN_NAME).odb)
+clock-report-bad: $(call when_missing,$(START_DIR)/$(DESIGN_NAME).odb)
 	mkdir -p $(CLOCK_BAD_DIR)
 	CLOCK_BAD_DIR=$(CLOCK_BAD_DIR) $(PNR_RUN) tests/cases/clock_bad/plant_chain.tcl > $(CLOCK_BAD_DIR)/plant.log 2>&1 \
 	  || (tail -20 $(CLOCK_BAD_DIR)/plant.log; exit 1)
@@ -278,12 +333,12 @@ rules-report-bad: $(call when_missing,$(RULES_REPORT_DEF))
 
 # a copy of the router's report with a planted marker of another kind must fail
 ROUTE_MARKERS_BAD_DIR = $(FLOW_BUILD)/route_markers_bad
-route-markers-bad: $(call when_missing,$(ECO_ROUTE_DIR)/$(DESIGN_NAME).odb)
+route-markers-bad: $(call when_missing,$(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb)
 	mkdir -p $(ROUTE_MARKERS_BAD_DIR)
-	cp $(ECO_ROUTE_DIR)/drc.rpt $(ROUTE_MARKERS_BAD_DIR)/drc.rpt
+	cp $(SPARE_ROUTE_DIR)/drc.rpt $(ROUTE_MARKERS_BAD_DIR)/drc.rpt
 	printf 'violation type: Metal Spacing\n\tsrcs: net:key_data[0] net:key_data[1]\n\tbbox = (20.0000, 30.0000) - (20.0240, 30.0480) on Layer M2\n' \
 	  >> $(ROUTE_MARKERS_BAD_DIR)/drc.rpt
-	status=0; python3 $(FLOW_DIR)/route_markers.py $(ROUTE_MARKERS_BAD_DIR)/drc.rpt --def $(ECO_ROUTE_DIR)/$(DESIGN_NAME).def \
+	status=0; python3 $(FLOW_DIR)/route_markers.py $(ROUTE_MARKERS_BAD_DIR)/drc.rpt --def $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).def \
 	  --stage route > $(ROUTE_MARKERS_BAD_DIR)/route_markers.log 2>&1 || status=$$?; \
 	cat $(ROUTE_MARKERS_BAD_DIR)/route_markers.log; \
 	if [ $$status -eq 1 ] && grep -q '^route markers: .*, 1 other$$' $(ROUTE_MARKERS_BAD_DIR)/route_markers.log; then \
@@ -312,8 +367,9 @@ layout-picture: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb)
 	python3 $(FLOW_DIR)/png_note.py $(FINAL_DIR)/layout.png doc/layout.png \
 	  "generated by make layout-picture (flow/picture.tcl, flow/reduce_picture.py)"
 
-EARLY_INPUT = $(ECO_PLACE_DIR)/$(DESIGN_NAME).def
-CI_FLOW_TARGETS += start start-bad patch patch-bad eco-place check-placement check-placement-bad eco-route route-markers-bad
+EARLY_INPUT = $(SPARE_PATCH_DIR)/$(DESIGN_NAME).def
+CI_FLOW_TARGETS += start start-bad spare-patch spare-patch-bad frozen-except-check frozen-except-bad spare-route \
+	route-markers-bad check-placement check-placement-bad
 
 # hand-off views of the routed block
 # The timing models are written from constraints without the input drivers, because the model

@@ -1,14 +1,15 @@
 #!/usr/bin/env bash
-# start.sh COMMIT DEF_SHA256 SOURCE TREE OUT
+# start.sh COMMIT DEF_SHA256 SOURCE ARCHIVE TREE OUT
 # Rebuilds the routed database of a release from the release commit's own files, in a tree of
 # its own under the build folder, and keeps it only if its routed DEF has the release checksum.
 set -euo pipefail
 commit=$1
 def_sha256=$2
 source=$3
-tree=$4
-out=$5
-archive=releases/release_1_0.tar.gz
+archive=$4
+tree=$5
+out=$6
+prefix=$(basename "$archive" .tar.gz)
 
 # release sources
 rm -rf "$tree"
@@ -22,7 +23,7 @@ case "$source" in
       exit 1
     fi
     git archive "$commit" | tar -x -C "$tree/src"
-    if [ -f "$archive" ] && ! cmp -s "$archive" <(git archive --format=tar.gz --prefix=release_1_0/ "$commit"); then
+    if [ -f "$archive" ] && ! cmp -s "$archive" <(git archive --format=tar.gz --prefix="$prefix/" "$commit"); then
       echo "start: $archive differs from the release commit; run make release-archive" >&2
       exit 1
     fi
@@ -45,11 +46,12 @@ echo "start: release sources of $commit from the $source in $tree/src"
 
 # release flow
 # The release's own make runs in a clean environment, so that none of this checkout's settings
-# reach it. Its thread count is the one that its tool settings pin.
+# reach it. Its thread count is the one that its tool settings pin. Release 1.1 rebuilds its own
+# start, release 1.0, from the archive that it holds, since its tree has no history.
 started=$(date +%s)
 env -i PATH="$PATH" HOME="${HOME:-/tmp}" TMPDIR="${TMPDIR:-/tmp}" FLOW_HOME="$FLOW_HOME" \
   PDK_ROOT="${PDK_ROOT:-}" PDK="${PDK:-}" PYTHON_EXE="${PYTHON_EXE:-}" LANG=C.UTF-8 \
-  make -C "$tree/src" final > "$tree/make.log" 2>&1 || { tail -30 "$tree/make.log"; exit 1; }
+  make -C "$tree/src" final START_SOURCE=archive > "$tree/make.log" 2>&1 || { tail -30 "$tree/make.log"; exit 1; }
 echo "start: release flow took $(( $(date +%s) - started )) s"
 
 # checksum, before anything else uses it
@@ -57,7 +59,9 @@ release_final=$tree/src/build/tmu/final
 python3 flow/start_check.py "$release_final/tmu.def" "$def_sha256"
 
 mkdir -p "$out"
-cp "$release_final/tmu.odb" "$release_final/tmu.def" "$release_final/tmu.v" "$release_final/tmu.sdc" "$out/"
+for file in tmu.odb tmu.def tmu.v tmu.sdc tmu.spef tmu.gds spares.txt; do
+  cp "$release_final/$file" "$out/"
+done
 cp "$tree/src/build/tmu/synth/tmu.synth.v" "$out/tmu.release.synth.v"
-cp "$tree/src/build/tmu/floorplan/outline.txt" "$tree/src/build/tmu/place/scan_chains.txt" "$out/"
+cp "$tree/src/build/tmu/start/outline.txt" "$out/"
 echo "$commit" > "$out/commit.txt"
