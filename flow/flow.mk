@@ -211,24 +211,22 @@ spare-patch-bad: $(call when_missing,$(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb)
 	done
 
 # spare-cell routing
-# The changed nets are routed in a scratch session with every other net held as fixed wiring,
-# and their routes are spliced into the patched DEF, from which the database is read again.
+# Only the changed nets are routed, with every other net held as fixed wiring, and the routed
+# DEF must keep every other net's entry line for line.
 spare-route: $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb
 
 $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb: $(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/spare_route.tcl \
-    $(FLOW_DIR)/splice_nets.py $(FLOW_DIR)/spare_join.tcl $(FLOW_DIR)/route_markers.py
+    $(FLOW_DIR)/rerouted_nets.py $(FLOW_DIR)/route_markers.py
 	mkdir -p $(SPARE_ROUTE_DIR)
 	rm -f $(SPARE_ROUTE_DIR)/drc.rpt
 	$(PNR_RUN) $(FLOW_DIR)/spare_route.tcl > $(SPARE_ROUTE_DIR)/spare_route.log 2>&1 \
-	  || (tail -30 $(SPARE_ROUTE_DIR)/spare_route.log; exit 1)
-	python3 $(FLOW_DIR)/route_markers.py $(SPARE_ROUTE_DIR)/drc.rpt --def $(SPARE_PATCH_DIR)/$(DESIGN_NAME).def \
-	  --stage spare_route | tee -a $(SPARE_ROUTE_DIR)/spare_route.log
-	python3 $(FLOW_DIR)/splice_nets.py $(SPARE_PATCH_DIR)/$(DESIGN_NAME).def $(SPARE_ROUTE_DIR)/scratch.def \
-	  $(SPARE_PATCH_DIR)/changed_nets.txt $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).def --layers $(SPARE_LAYERS) \
-	  | tee -a $(SPARE_ROUTE_DIR)/spare_route.log
-	$(PNR_RUN) $(FLOW_DIR)/spare_join.tcl > $(SPARE_ROUTE_DIR)/spare_join.log 2>&1 \
-	  || (tail -30 $(SPARE_ROUTE_DIR)/spare_join.log; exit 1)
-	grep '^spare join:' $(SPARE_ROUTE_DIR)/spare_join.log
+	  || (tail -30 $(SPARE_ROUTE_DIR)/spare_route.log; rm -f $@; exit 1)
+	grep '^spare route:' $(SPARE_ROUTE_DIR)/spare_route.log
+	python3 $(FLOW_DIR)/route_markers.py $(SPARE_ROUTE_DIR)/drc.rpt --def $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).def \
+	  --stage spare_route | tee -a $(SPARE_ROUTE_DIR)/spare_route.log || { rm -f $@; exit 1; }
+	python3 $(FLOW_DIR)/rerouted_nets.py $(SPARE_PATCH_DIR)/$(DESIGN_NAME).def $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).def \
+	  $(SPARE_PATCH_DIR)/changed_nets.txt --layers $(SPARE_LAYERS) --list $(SPARE_ROUTE_DIR)/rerouted_nets.txt \
+	  | tee -a $(SPARE_ROUTE_DIR)/spare_route.log || { rm -f $@; exit 1; }
 
 # except list of the sign-off configuration
 # It is written from the patch stage's match list, and a committed list that differs from it

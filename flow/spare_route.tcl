@@ -1,17 +1,14 @@
 # The router moves neighbours and clock trunks when it routes on a routed database, and a lower
-# top layer on such a database stops at the old guides. The changed nets are therefore routed in
-# a scratch session read from the patched DEF, in which every other net is held as special
-# wiring, and their routes are then spliced into the patched DEF.
+# top layer on such a database stops at the old guides. While the changed nets are routed, every
+# other net is therefore held as special wiring, a copy of its own shapes, which the router
+# routes around and never changes, while its own wire is detached. The copies are removed
+# afterwards and the wires attached again, so the nets are as they were.
 set stage_dir $::env(FLOW_BUILD)/spare_route
 set patch_dir $::env(FLOW_BUILD)/spare_patch
 file mkdir $stage_dir
 set_thread_count $::env(NUM_CORES)
 
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-read_def $patch_dir/$::env(DESIGN_NAME).def
+read_db $patch_dir/$::env(DESIGN_NAME).odb
 set block [ord::get_db_block]
 
 # changed nets
@@ -30,10 +27,8 @@ foreach line [split [read $stream] "\n"] {
 close $stream
 
 # held wiring
-# Every shape of every other net, clock nets included, becomes a fixed special shape, so the
-# router routes around it and can neither move nor reroute it.
 set shape [odb::dbShape]
-set held_nets 0
+set held {}
 set held_shapes 0
 foreach net [$block getNets] {
   set wire [$net getWire]
@@ -62,11 +57,11 @@ foreach net [$block getNets] {
     }
     incr held_shapes
   }
-  odb::dbWire_destroy $wire
+  $wire detach
   $net setSpecial
-  incr held_nets
+  lappend held [list $net $swire $wire]
 }
-puts "spare route: $held_nets nets held as special wiring ($held_shapes shapes), [dict size $changed] nets to route"
+puts "spare route: [llength $held] nets held as special wiring ($held_shapes shapes), [dict size $changed] nets to route"
 
 # route
 # M5 is the top layer, so the masks of M6 to M9 and V5 to V8 stay as they are.
@@ -76,4 +71,13 @@ detailed_route -output_drc $stage_dir/drc.rpt -or_seed $::env(ROUTE_SEED) \
   -bottom_routing_layer [lindex [split $::env(SPARE_ROUTE_LAYERS) -] 0] \
   -top_routing_layer [lindex [split $::env(SPARE_ROUTE_LAYERS) -] 1] -verbose 1
 
-write_def $stage_dir/scratch.def
+# release
+foreach entry $held {
+  lassign $entry net swire wire
+  odb::dbSWire_destroy $swire
+  $net clearSpecial
+  $wire attach $net
+}
+
+write_db $stage_dir/$::env(DESIGN_NAME).odb
+write_def $stage_dir/$::env(DESIGN_NAME).def
