@@ -237,6 +237,7 @@ signoff-ci-layout: $(ECO_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout
 
 ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) final equiv gds-layers gds-layers-bad \
+	check-placement check-placement-bad spare-table-bad \
 	clock-report rules-report scan-shift signoff-early signoff-ci-layout
 
 # the project's own checks run even when the sign-off command fails, so every miss is listed

@@ -84,9 +84,11 @@ MODE_SDC_shift = $(SHIFT_SDC)
 final: $(FINAL_DIR)/$(DESIGN_NAME).gds $(foreach mode,$(SDC_MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
     $(FINAL_DIR)/spares.txt
 
-# table of the spare cells for the hand-off
-$(FINAL_DIR)/spares.txt: $(FINAL_DIR)/$(DESIGN_NAME).odb scripts/spare_table.py
-	python3 scripts/spare_table.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --out $@
+# table of the spare cells for the hand-off, with the use of each spare that the patch took
+USED_SPARES = $(SPARE_PATCH_DIR)/used_spares.txt
+
+$(FINAL_DIR)/spares.txt: $(FINAL_DIR)/$(DESIGN_NAME).odb $(USED_SPARES) scripts/spare_table.py
+	python3 scripts/spare_table.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --used-spares $(USED_SPARES) --out $@
 
 # the final stage takes the routed spare-cell database of release 1.2
 export FINAL_FROM = spare_route
@@ -345,15 +347,17 @@ route-markers-bad: $(call when_missing,$(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb)
 	  echo "route-markers-bad: the planted marker was not detected (exit $$status)" >&2; exit 1; \
 	fi
 
-# the placement of release 1.1 is the ECO's, on the outline of the start database
-check-placement: $(call when_missing,$(ECO_PLACE_DIR)/$(DESIGN_NAME).odb)
-	python3 scripts/check_placement.py --floorplan $(START_DIR)/outline.txt --def $(ECO_PLACE_DIR)/$(DESIGN_NAME).def \
-	  --chains $(ECO_PLACE_DIR)/scan_chains.txt --netlist $(SYNTH_NETLIST)
+# The placement of release 1.2 is release 1.1's, so the routed DEF is checked, with the chains
+# traced from the routed netlist and the outline of the start database.
+check-placement: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(FINAL_DIR)/scan_chains.txt
+	python3 scripts/check_placement.py --floorplan $(START_DIR)/outline.txt --def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  --chains $(FINAL_DIR)/scan_chains.txt --netlist $(SYNTH_NETLIST) --used-spares $(USED_SPARES)
 
-check-placement-bad: $(call when_missing,$(ECO_PLACE_DIR)/$(DESIGN_NAME).odb)
+check-placement-bad: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(FINAL_DIR)/scan_chains.txt
+	mkdir -p $(FLOW_BUILD)/placement_bad
 	python3 tests/cases/placement_bad/break_placement.py tests/cases/placement_bad/faults.txt \
-	  $(ECO_PLACE_DIR)/$(DESIGN_NAME).def $(START_DIR)/outline.txt $(ECO_PLACE_DIR)/scan_chains.txt \
-	  $(SYNTH_NETLIST) $(ECO_PLACE_DIR)
+	  $(FINAL_DIR)/$(DESIGN_NAME).def $(START_DIR)/outline.txt $(FINAL_DIR)/scan_chains.txt \
+	  $(SYNTH_NETLIST) $(USED_SPARES) $(FLOW_BUILD)/placement_bad
 
 PICTURE_WIDTH ?= 900
 
@@ -367,7 +371,7 @@ layout-picture: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb)
 
 EARLY_INPUT = $(SPARE_PATCH_DIR)/$(DESIGN_NAME).def
 CI_FLOW_TARGETS += start start-bad spare-patch spare-patch-bad frozen-except-check frozen-except-bad spare-route \
-	route-markers-bad check-placement check-placement-bad
+	route-markers-bad
 
 # hand-off views of the routed block
 # The timing models are written from constraints without the input drivers, because the model
@@ -396,14 +400,15 @@ views: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(RULES_DIR)/rules.t
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
 HANDOFF_LAYOUT = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.gds .v _physical.v .spef)
 HANDOFF_DERIVED = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib) \
-	$(foreach mode,$(SDC_MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(FINAL_DIR)/rules_report.log $(FINAL_DIR)/spares.txt
+	$(foreach mode,$(SDC_MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(FINAL_DIR)/rules_report.log $(FINAL_DIR)/spares.txt \
+	$(FINAL_DIR)/scan_chains.txt
 HANDOFF_RULES = $(FLOW_DIR)/rules/build_rules.py $(addprefix $(RULES_DIR)/,rules.txt tracks.tcl reserved.tcl padding.tcl clock_route.tcl)
 
 handoff:
 	missing=""; for file in $(FINAL_DIR)/$(DESIGN_NAME).odb $(HANDOFF_LAYOUT) $(HANDOFF_DERIVED) $(HANDOFF_RULES); do \
 	  test -s $$file || missing="$$missing $$file"; \
 	done; \
-	if [ -n "$$missing" ]; then echo "handoff: missing:$$missing (made by make final views rules-report)" >&2; exit 1; fi
+	if [ -n "$$missing" ]; then echo "handoff: missing:$$missing (made by make final views rules-report scan-chains)" >&2; exit 1; fi
 	stale=""; for file in $(HANDOFF_LAYOUT) $(HANDOFF_DERIVED); do \
 	  if [ $$file -ot $(FINAL_DIR)/$(DESIGN_NAME).odb ]; then stale="$$stale $$file"; fi; \
 	done; \

@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+from spare_table import SpareListError, read_used_spares
+
 # targets of the outline, the rules and the scan plan
 TARGETS = {
     "CORE_WIDTH": "330.48",
@@ -67,7 +69,7 @@ def read_lef(paths):
                     continue
                 key = words[0]
                 if key == "MACRO":
-                    master = {"name": words[1], "pins": {}, "class": None, "size": None}
+                    master = {"name": words[1], "pins": {}, "class": None, "spacer": False, "size": None}
                     masters[words[1]] = master
                 elif key == "LAYER" and master is None and len(words) > 1 and pin is None:
                     layer = words[1]
@@ -79,6 +81,7 @@ def read_lef(paths):
                 elif master is not None:
                     if key == "CLASS" and master["class"] is None:
                         master["class"] = words[1]
+                        master["spacer"] = words[1:3] == ["CORE", "SPACER"]
                     elif key == "SIZE":
                         master["size"] = (float(words[1]), float(words[3]))
                     elif key == "PIN":
@@ -208,12 +211,18 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--used-spares", required=True, help="list of the spares that a metal-only change uses")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_file, arguments.floorplan, arguments.chains, arguments.netlist):
+    for path in (arguments.def_file, arguments.floorplan, arguments.chains, arguments.netlist, arguments.used_spares):
         if not os.path.isfile(path):
             print(f"check_placement: FAIL input {path} is missing")
             return 1
+    try:
+        used = read_used_spares(arguments.used_spares)
+    except SpareListError as error:
+        print(f"check_placement: FAIL {error}")
+        return 1
 
     # settings against the targets
     for name, target in TARGETS.items():
@@ -371,13 +380,17 @@ def main():
                 break
     check(keep_out == 0, f"keep-out: {keep_out} cells inside a macro halo of {halo} um")
 
+    # Filler and decap cells of a routed database stand in the sites that padding keeps free of
+    # logic, so they count neither against padding nor in the threshold voltage mix.
+    logic = [cell for cell in cells if not cell[2]["spacer"]]
+
     # padding: a free site each side of every cell with enough signal pins
     if not check(design["rows"], "def: no rows"):
         return report()
     site = um(design["rows"][0][4])
     min_pins = int(setting("PAD_MIN_PINS"))
     rows = defaultdict(list)
-    for name, component, master in cells:
+    for name, component, master in logic:
         rows[component["y"]].append((component["x"], component["x"] + round(master["size"][0] * units),
                                      signal_pins(master) >= min_pins, name))
     padding = 0
@@ -394,8 +407,8 @@ def main():
     check(padding == 0, f"padding: {padding} padded cells without a free site beside them, such as {examples}")
 
     # threshold voltage mix
-    total = len(cells)
-    slvt = sum(1 for _, c, _ in cells if c["master"].endswith("_SL"))
+    total = len(logic)
+    slvt = sum(1 for _, c, _ in logic if c["master"].endswith("_SL"))
     check(total and slvt / total <= SLVT_SHARE, f"vt: SLVT is {slvt / max(total, 1):.3f} of the cells")
 
     # pins
@@ -504,10 +517,12 @@ def main():
                 check(not hits, f"reserved: {net} wire on {layer} covers a reserved track")
 
     # scan chains
+    # Names are compared without the escapes of the DEF, because the chains may come from the
+    # placement stage or from the chain description traced from the routed netlist.
     instance_pins = defaultdict(dict)
     for net, connections in design["nets"].items():
         for instance, pin in connections:
-            instance_pins[instance][pin] = net
+            instance_pins[unescape(instance)][pin] = net
     port_net = {}
     for name, pin in pins.items():
         if pin.get("net"):
@@ -517,7 +532,7 @@ def main():
     mode = None
     for line in open(arguments.chains):
         words = line.split()
-        if not words:
+        if not words or words[0].startswith("#"):
             continue
         if words[0] == "chain":
             chains.append({"index": int(words[1]), "clock": words[3], "flops": []})
@@ -525,17 +540,29 @@ def main():
         elif words[0] == "first_stages":
             mode = "first"
         elif mode == "chain":
-            chains[-1]["flops"].append(words[0])
+            chains[-1]["flops"].append(unescape(words[0]))
         elif mode == "first":
-            first_stages.add(words[0])
+            first_stages.add(unescape(words[0]))
     check(len(chains) == int(setting("SCAN_CHAINS")), f"scan: {len(chains)} chains, expected {setting('SCAN_CHAINS')}")
-    scan_flops = {n for n, c in design["components"].items() if c["master"].startswith("SDF")}
+    components = {unescape(n): c for n, c in design["components"].items()}
+    scan_flops = {n for n, c in components.items() if c["master"].startswith("SDF")}
     listed = [f for chain in chains for f in chain["flops"]]
     check(len(listed) == len(set(listed)), "scan: a flop is in two chains")
-    # Spare flops are left off the chains by their name prefix, because they hold no state until a
-    # metal-only change takes one. Their clock, D, SI and SE are tied low. A spare flop that such a
-    # change has stitched into a chain may still be listed.
-    spare_flops = {n for n in scan_flops if unescape(n).startswith(SPARE_PREFIX)}
+    # A spare flop that no change has used is left off the chains by its name prefix, because it
+    # holds no state and its clock, D, SI and SE are tied low. A used spare is a register of the
+    # design and must be on a chain, and a spare on a chain must be in the list of used spares.
+    spare_flops = {n for n in scan_flops if n.startswith(SPARE_PREFIX)}
+    free_spares = spare_flops - set(used)
+    chain_of = {flop: chain["index"] for chain in chains for flop in chain["flops"]}
+    for name in sorted((spare_flops & set(used)) - set(listed)):
+        check(False, f"scan: used spare {name} is on no chain")
+    for name in sorted(free_spares & set(listed)):
+        check(False, f"scan: spare flop {name} is on chain {chain_of[name]} but not in the list of used spares")
+    for name, (master, _) in sorted(used.items()):
+        if name not in components:
+            check(False, f"spares: used spare {name} is not in the DEF")
+        elif components[name]["master"] != master:
+            check(False, f"spares: used spare {name} is {components[name]['master']} in the DEF, not {master}")
     differ = (scan_flops - spare_flops - set(listed)) | (set(listed) - scan_flops)
     check(not differ, f"scan: {len(differ)} scan flops differ from the chain list")
     if chains:
@@ -547,7 +574,7 @@ def main():
     # them and must arrive with its own polarity.
     buffered = defaultdict(list)
     for instance, instance_nets in instance_pins.items():
-        master = design["components"].get(instance, {}).get("master", "")
+        master = components.get(instance, {}).get("master", "")
         if re.match(r"^(BUF|HB|INV|CKINV)", master) and "A" in instance_nets and "Y" in instance_nets:
             buffered[instance_nets["A"]].append((instance_nets["Y"], "INV" in master))
 
@@ -580,8 +607,9 @@ def main():
     check(broken == 0, f"scan: {broken} links of the chains are not wired in the DEF")
 
     print(f"check_placement: L core {core_width:.3f} x {core_height:.3f} um, {l_area:.1f} um2, "
-          f"start utilization {start:.4f}, {len(cells)} cells, {len(macros)} macros, {len(listed)} scan flops, "
-          f"{len(spare_flops - set(listed))} spare flops off the chains")
+          f"start utilization {start:.4f}, {len(logic)} cells, {len(cells) - len(logic)} filler and decap cells, "
+          f"{len(macros)} macros, {len(listed)} scan flops, "
+          f"{len(free_spares - set(listed))} free spare flops off the chains, {len(used)} used spares listed")
     return report()
 
 

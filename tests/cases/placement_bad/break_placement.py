@@ -8,10 +8,13 @@ from pathlib import Path
 
 
 def main():
-    faults_file, good_def, floorplan, chains, netlist, work = sys.argv[1:7]
+    faults_file, good_def, floorplan, chains, netlist, used_spares, work = sys.argv[1:8]
     text = Path(good_def).read_text()
+    chain_lines = Path(chains).read_text().splitlines()
+    used_list = Path(used_spares).read_text()
     environment = dict(os.environ)
     expected = []
+    added_nets = 0
     for line in Path(faults_file).read_text().splitlines():
         if not line.strip() or line.startswith("#"):
             continue
@@ -45,6 +48,32 @@ def main():
         elif kind == "setting":
             environment[words[0]] = " ".join(words[1:])
             count = 1
+        elif kind == "use":
+            # a copy of the list of used spares gains the spare
+            used_list += " ".join(words) + "\n"
+            count = 1
+        elif kind == "stitch":
+            # the spare becomes the last flop of the chain, wired as a metal-only change would do it,
+            # in the DEF and in a copy of the chain list, but stays out of the list of used spares
+            name, chain = words
+            port = re.search(rf"^\s*- scan_out\[{chain}\] \( PIN scan_out\[{chain}\] \) \( (\S+) \S+ \)", text, re.M)
+            header = next((index for index, entry in enumerate(chain_lines) if entry.startswith(f"chain {chain} ")),
+                          None)
+            count = 0
+            if port and header is not None and text.count(f"( {name} SI )") == 1 \
+                    and text.count(f"( {port.group(1)} A )") == 1:
+                text = text.replace(f"( {name} SI ) ", "").replace(f"( {name} SI )", "")
+                text = text.replace(f"( {port.group(1)} A )", f"( {name} SI )")
+                added_nets += 1
+                net = f"    - scan_bad_spare_{added_nets} ( {name} QN ) ( {port.group(1)} A ) + USE SIGNAL ;\n"
+                text, count = re.subn(r"^END NETS", lambda match: net + match.group(0), text, flags=re.M)
+                text = re.sub(r"^NETS (\d+) ;", lambda match: f"NETS {int(match.group(1)) + 1} ;", text,
+                              count=1, flags=re.M)
+                end = header + 1
+                while end < len(chain_lines) and chain_lines[end].startswith("  "):
+                    end += 1
+                link = " inverting" if len(chain_lines[end - 1].split()) == 2 else ""
+                chain_lines.insert(end, f"  {name}{link}")
         else:
             sys.exit(f"break_placement: unknown fault {kind}")
         if count != 1:
@@ -52,8 +81,13 @@ def main():
 
     bad_def = Path(work) / "placement_bad.def"
     bad_def.write_text(text)
+    bad_chains = Path(work) / "placement_bad_chains.txt"
+    bad_chains.write_text("\n".join(chain_lines) + "\n")
+    bad_used = Path(work) / "placement_bad_used_spares.txt"
+    bad_used.write_text(used_list)
     result = subprocess.run([sys.executable, "scripts/check_placement.py", "--def", str(bad_def),
-                             "--floorplan", floorplan, "--chains", chains, "--netlist", netlist],
+                             "--floorplan", floorplan, "--chains", str(bad_chains), "--netlist", netlist,
+                             "--used-spares", str(bad_used)],
                             env=environment, capture_output=True, text=True)
     print(result.stdout, end="")
     missed = [m for m in expected if m not in result.stdout]
