@@ -371,7 +371,8 @@ join_pin $flop D spare_irq_enable_2_next
 # clock and scan
 # The flop takes the nearest leaf net of the hclk tree below the kept layers, and the scan enable
 # of the nearest register on it. It becomes the last flop of chain 0: the old last flop feeds its
-# scan input, and an inverter after it keeps the polarity at scan_out[0] that chain 0 had.
+# scan input, and its QN drives the buffer of scan_out[0], so every bit of chain 0 leaves one
+# shift later and inverted, as the chain description gives.
 set leaf ""
 set clock_nets [list [get_full_name [get_nets -of_objects [get_ports hclk]]]]
 for {set index 0} {$index < [llength $clock_nets]} {incr index} {
@@ -404,12 +405,8 @@ join_pin $flop CLK $leaf
 join_pin $flop SE $scan_enable
 join_pin $flop SI $chain_end
 
-set scan_inverter [nearest_spare INV [list $flop $scan_buffer]]
-untie $scan_inverter
-join_pin $scan_inverter A spare_irq_enable_2_n
 unjoin_pin $scan_buffer A
-join_pin $scan_inverter Y spare_scan_out_0
-join_pin $scan_buffer A spare_scan_out_0
+join_pin $scan_buffer A spare_irq_enable_2_n
 puts "spare patch: chain 0 ends at $flop after $chain_last"
 
 # interrupt
@@ -486,7 +483,6 @@ set functions [dict create \
   $enable_inverter "IRQ_ENABLE\[2\] true output" \
   $hold_gate "IRQ_ENABLE\[2\] write or hold" \
   $data_gate "IRQ_ENABLE\[2\] synchronous hresetn reset" \
-  $scan_inverter "scan_out\[0\] polarity of chain 0" \
   $irq_inverter "irq, complement of the release 1.1 terms" \
   $irq_gate "irq, KEY_ERROR term" \
   $select_gate "IRQ_ENABLE read select" \
