@@ -66,10 +66,12 @@ EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/as
 
 help:
 	@echo "targets: eco-src model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
-	@echo "         start patch eco-place eco-route final views handoff layout-picture signoff-early ci signoff"
-	@echo "         release-archive; floorplan place cts route eco are the release 1.0 flow"
-	@echo "checks:  check-placement clock-report rules-report scan-shift reset-sim and their -bad twins,"
-	@echo "         route-markers-bad start-bad patch-bad"
+	@echo "         start spare-patch spare-route final views handoff layout-picture signoff-early ci signoff"
+	@echo "         frozen-except release-archive; floorplan place cts route eco are the release 1.0 flow"
+	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim gds-layers"
+	@echo "         frozen-except-check; planted faults: check-placement-bad clock-report-bad rules-report-bad"
+	@echo "         scan-shift-bad gds-layers-bad frozen-except-bad route-markers-bad start-bad spare-patch-bad"
+	@echo "         spare-table-bad"
 
 # content stamps
 # a stamp file is rewritten only when the hashes of its inputs or the command text change, so

@@ -31,7 +31,8 @@ Testbench
    * - ``tb/tmu_tb_pkg.sv``
      - register map, error reporting, the random generator
    * - ``tb/tmu_tb_ahb.sv``
-     - AHB-Lite master with back-to-back transfers, and a second slave that
+     - AHB-Lite master with back-to-back transfers, lists that can be cut
+       short after the transfer in progress, and a second slave that
        inserts wait states while ``tmu`` is not selected
    * - ``tb/tmu_tb_keys.sv``
      - key stream driver
@@ -134,8 +135,14 @@ Checks
      - every run
    * - DONE is not read in STATUS, and ``irq`` is not high for DONE, before
        the entry with ``gather_last`` of the run's last layer has been
-       accepted. ABORTED and its ``irq`` appear only after a core reset
+       accepted. The same holds for KEY_ERROR, which only a run with a
+       misplaced or missing ``key_last`` may set. ABORTED and its ``irq``
+       appear only after a core reset
      - every STATUS read, every ``hclk`` cycle
+   * - ``irq`` equals (DONE and IRQ_ENABLE[0]) or (ABORTED and
+       IRQ_ENABLE[1]) or (KEY_ERROR and IRQ_ENABLE[2]), with the STATUS bits
+       of the transfer and IRQ_ENABLE as last written
+     - every STATUS read
    * - RESULT equals the run's expected value in the transfer that follows
        the STATUS read in which DONE is first seen
      - every run
@@ -254,13 +261,15 @@ the sources uses.
        taken afterwards (DR-1)
    * - ``+test=regs``
      - every register, legal and out-of-range values, THRESHOLD values over
-       all 16 bits and a write with bits 31:16 set, unmapped offsets from
-       0x28 up, sizes other than a word, unaligned addresses, IDLE and BUSY
-       transfers, a write behind another slave's wait states, START and
-       configuration writes (THRESHOLD included) back to back, ``irq``
-       enables, a misplaced and a missing ``key_last``
+       all 16 bits and a write with bits 31:16 set, IRQ_ENABLE values 0 to
+       7 and all ones, unmapped offsets from 0x28 up, sizes other than a
+       word, unaligned addresses, IDLE and BUSY transfers, a write behind
+       another slave's wait states, START and configuration writes
+       (THRESHOLD included) back to back, ``irq`` enables, a misplaced and
+       a missing ``key_last``
      - reset values (THRESHOLD 0x8000), read-back (bits 31:16 of THRESHOLD
-       read as 0), ERROR with no effect, CAP fields with CAP[24] set,
+       and bits 31:3 of IRQ_ENABLE read as 0), ERROR with no effect, CAP
+       fields with CAP[24] and CAP[25] set,
        THRESHOLD written with OKAY after one wait state, W1C, ``irq`` as a
        level, KEY_ERROR, the first configuration used by the run and
        THRESHOLD unchanged by its refused write (DR-2, DR-21)
@@ -288,6 +297,32 @@ the sources uses.
        E = 65 at N = 256, E = 64 at N = 192 and at N = 256, so the count of
        eligible edges is checked below, at and above the 64 entries of the
        selector (DR-19)
+   * - ``+test=key_irq +seed=7 +verilator+rand+reset+2 +verilator+seed+14``
+     - random initial state; IRQ_ENABLE written with all ones and with bits
+       31:3 alone; case ``key_error`` (twelve layers, one merge each) with
+       ``key_last`` early in the first layer and KEY_ERROR enabled alone,
+       then with ``key_last`` missing in the last layer and every interrupt
+       enabled; case ``n2`` with no key break and KEY_ERROR enabled alone;
+       case ``small`` with a key break and DONE and ABORTED enabled, then
+       IRQ_ENABLE[2] set with KEY_ERROR still set and ``hresetn``; ``rst_n``
+       after the first layer of a run of ``small`` with a key break;
+       ``hresetn`` in the second layer of such a run, followed by an
+       IRQ_ENABLE write while BUSY; STATUS read in every ``hclk`` cycle from
+       START until DONE in the first four runs
+     - CAP[25]; IRQ_ENABLE[2] read back and bits 31:3 read as 0; ``irq``
+       first high at the ``hclk`` edge at which STATUS first reads DONE,
+       after the last layer and never earlier (DR-27); KEY_ERROR read
+       together with DONE in every read; ``irq`` held by KEY_ERROR after
+       DONE is cleared and by DONE after KEY_ERROR is cleared, and low
+       after the second clear; no ``irq`` from a run without a key break
+       with KEY_ERROR enabled alone, nor from KEY_ERROR with its enable
+       clear; ``irq`` rising as a level when the enable is written after
+       KEY_ERROR; ABORTED alone, with no KEY_ERROR and no ``irq`` from
+       IRQ_ENABLE[2], after a core reset; IRQ_ENABLE 0 in the first
+       transfer after ``hresetn``, STATUS 0 (BUSY alone in a run) in the
+       next, and ``irq`` low; IRQ_ENABLE written while BUSY with no wait
+       state; a run across ``hresetn`` ends with no DONE, KEY_ERROR, RESULT
+       or ``irq``
 
 The workload run prints the figures that sign-off reads.
 
@@ -384,6 +419,62 @@ whose largest E was 65, and was caught only by the workload run, in which
 every edge is eligible at the reset value. The case therefore has a layer
 in which all 128 edges are eligible under a threshold.
 
+Key-error interrupt
+===================
+
+Release 1.2 adds IRQ_ENABLE[2] and CAP[25] and changes no other logic. The
+eleven runs of release 1.1 pass unchanged, and of these only the regs run
+checks the new bits. On the release 1.2 RTL those eleven runs print the same
+lines (layer cycle counts, figures and reset outcomes) as on the release 1.1
+RTL.
+
+KEY_ERROR is set at the end of a run, at the ``hclk`` edge that sets DONE,
+so the interrupt that it enables rises with DONE and never before it
+(DR-27). The ``key_irq`` run checks this at every edge. From START until the
+first STATUS read that shows DONE it reads STATUS back to back, one transfer
+in every ``hclk`` cycle, and every read also judges ``irq``. The run fails if
+an edge in that window completes no STATUS read, or if the first edge with
+``irq`` high is not the edge of that first read. In the twelve-layer run with
+``key_last`` early in its first layer, both are edge 1,849 counted from
+power-up.
+
+The faults below were each placed by hand in a copy of the release 1.2
+register block, which was built and run as ``make bench`` builds the
+testbench. Every one made the named runs fail. A copy of the reference model
+whose ``irq`` left out KEY_ERROR failed 4 of the 80 checks of its self-test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First error
+   * - ``irq`` without the KEY_ERROR term
+     - ``key_irq``
+     - ``irq`` 0 with STATUS 0x15 and IRQ_ENABLE 0x4
+   * - IRQ_ENABLE[2] kept through ``hresetn``
+     - ``key_irq``
+     - IRQ_ENABLE 0x4 in the first transfer after ``hresetn``
+   * - CAP[25] clear
+     - ``regs``, ``key_irq``
+     - CAP value
+   * - IRQ_ENABLE read back as bits 1:0 alone
+     - ``regs``, ``key_irq``
+     - IRQ_ENABLE read-back
+   * - IRQ_ENABLE[2] written from ``hwdata[3]``
+     - ``regs``, ``key_irq``
+     - IRQ_ENABLE read-back
+   * - KEY_ERROR term taken from the core's key-error result as it crosses,
+       ahead of STATUS
+     - ``key_irq``
+     - ``irq`` high before the run's last gather entry, from the random
+       start state of that result. From a start of zeros, ``irq`` is first
+       high at edge 1,846 and DONE is first read at 1,849
+   * - KEY_ERROR term one ``hclk`` cycle late
+     - ``key_irq``
+     - ``irq`` 0 with STATUS 0x15 and IRQ_ENABLE 0x4, and ``irq`` first
+       high at edge 1,850
+
 Surviving mutants
 =================
 
@@ -448,6 +539,16 @@ and 20 of 20. Its mutant in the threshold logic, a bit of the eligible count
 stuck at 1, was caught by the threshold run. Its survivor, bit 23 of the
 aligned dividend stuck at 0 in the weight divider (``tmu_merge_divide``),
 lies in logic that release 1.1 did not change and has not been examined.
+
+On the release 1.2 RTL the same four checks were run again with both benches
+and the ``key_irq`` run among them. Coverage reached 1,346 of 1,346 lines
+and 696 of 696 branches, as in release 1.1. The draw caught 29 of 30
+mutants over all modules (28 of 30 by the design's own bench) and 20 of 20
+in control logic, and mutant 16 survived as above. The second draw
+(``--seed 2``) caught 29 of 30 and 20 of 20, and its survivor is the same bit
+of the weight divider as in release 1.1. Neither draw placed a mutant in the
+logic that release 1.2 changed, which the faults of the previous section
+cover instead.
 
 Limits
 ======
