@@ -235,3 +235,78 @@ made by ECO on the release 1.0 database, with spare cells.
        check. New core flops are spread over the shortest chains.
      - ``make check-placement`` on the ECO database, and ``make scan-shift``
        through all eight chains
+
+Release 1.2
+===========
+
+Rows DR-24 to DR-27 concern the change of release 1.2: the key-error
+interrupt, made as a metal-only change of the release 1.1 database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-24
+     - high
+     - The change touches an ``hclk`` leaf net, ``scan_en``, ``hwdata[2]``,
+       the IRQ_ENABLE write enable, the drivers of ``irq`` and ``hrdata``
+       and the chain 0 link to ``scan_out[0]``. Rerouted on the routed
+       database, these nets are routed again whole, and the router moves
+       their neighbours and the clock trunks as well, so wiring lands on M6
+       or M7 and the frozen layers fail. A lower top layer set on the routed
+       database does not help, because the router keeps to the old guides.
+       Only metal layers were to be compared, so a new V5 via would have
+       passed unseen.
+     - The changed nets are routed in a session in which every other net,
+       clock nets included, is held as fixed wiring, with M5 as the top
+       layer, and their wiring is then joined to the patched database. Only
+       nets whose release 1.1 wiring lies on M5 and below are tapped. V5 to
+       V8 are kept as well as M6 to M9.
+     - sign-off ``frozen`` against the release 1.1 DEF, keeping
+       ``base_layers`` and the layers M6 to M9 and V5 to V8, and the
+       per-layer comparison of the release 1.1 and 1.2 GDS in the run
+       record Release 1.2
+   * - DR-25
+     - high
+     - The equivalence run pairs registers by name. The new enable bit sits
+       in a spare flop that keeps its spare name, so ``irq``, ``hrdata[2]``
+       and the bit's own next state depend on a register with no partner,
+       and the proof of the patched netlist fails before routing. A renamed
+       instance would count as a removed and an added cell.
+     - The instance keeps its name. The patch stage writes a match list from
+       spare instance to RTL register, with polarity, which the equivalence
+       run reads and which fails on an entry that matches nothing. The flop
+       stores the bit in the polarity of the synthesized register.
+     - the patch stage's equivalence proof with the generated match list,
+       ``make spare-patch-bad`` (a planted wrong match and the unpatched netlist
+       must fail), and sign-off ``equiv`` on the release 1.2 database
+   * - DR-26
+     - medium
+     - Chain 0 gains a flop. Inserted in the middle of the chain, it moves
+       every later flop by one position and inverts the bits that pass its
+       inverting output, so a chain description built on release 1.1 fails,
+       although the change was said to leave everything else as it was.
+     - The used spare is the last flop of chain 0, ahead of ``scan_out[0]``,
+       so every release 1.1 flop keeps its position. The hand-off chain
+       description gives the new length and order, the release notes state
+       the change, and the shift simulation takes every chain's length and
+       order from the netlist.
+     - ``make scan-shift`` through all eight chains of the release 1.2
+       netlist
+   * - DR-27
+     - medium
+     - KEY_ERROR is set only at the end of a run. With LAYERS = 12 and a
+       broken ``key_last`` in the first layer, the new interrupt rises after
+       the twelfth layer, at the same ``hclk`` edge as DONE, so it cannot
+       report damaged keys as they arrive.
+     - The specification states a run-end error interrupt, for software
+       that does not take the DONE interrupt. An earlier warning would need
+       core clock logic and a new crossing, which a metal-only change cannot
+       carry.
+     - ``test=key_irq`` (a key break in the first layer of a multi-layer run,
+       ``irq`` rising with DONE and not before)

@@ -12,6 +12,8 @@ fixed from then on: the floorplan takes the die and core polygons below as
 fixed figures, so a new netlist moves neither the outline, the pins nor the
 power grid. Release 1.1 is made by an ECO on the routed database of release
 1.0 and keeps its outline, pins, power grid and macros (Release 1.1 ECO).
+Release 1.2 is a metal-only change of the release 1.1 database, in which
+every cell keeps its master and place (Release 1.2 metal-only ECO).
 
 Outline
 =======
@@ -386,6 +388,36 @@ it writes THRESHOLD. The register is specified in the interface
 specification (Registers) and the merge rule in the design specification
 (Edges and selection).
 
+Key-error interrupt
+===================
+
+Release 1.2 adds bit 2, KEY_ERROR, to IRQ_ENABLE (0x0C) and sets CAP[25],
+which reads 1 when the bit is present. The bit resets to 0 with bits [1:0]
+when ``hresetn`` is asserted, and IRQ_ENABLE keeps its write rules (no wait
+state, no range check, writable while BUSY). ``irq`` becomes
+
+::
+
+    irq = (DONE & IRQ_ENABLE[0]) | (ABORTED & IRQ_ENABLE[1]) | (KEY_ERROR & IRQ_ENABLE[2])
+
+KEY_ERROR (STATUS[4]) keeps its rules. It is set at the end of a run that
+broke the ``key_last`` rule, at the same ``hclk`` edge as DONE, and is
+cleared by a write of 1 to STATUS[4]. The new interrupt is meant for
+software that does not take the DONE interrupt but must learn that a run
+ended with a key-stream error. It gives no earlier warning, since it rises
+with DONE even when the error was in the first layer of a long run. No port,
+no core clock logic, no memory and no clock crossing changes.
+
+Bits [31:2] of IRQ_ENABLE were ignored before release 1.2, so software could
+write ones to them. Such software now enables the KEY_ERROR interrupt. After
+a run with a key-stream error ``irq`` then stays high until STATUS[4] is
+cleared, also when the handler clears only DONE. A driver must therefore
+write bit 2 as 0 unless it serves the new interrupt, or clear STATUS[4]
+together with DONE. Bits [31:3] are still ignored. A driver that serves
+several releases can test CAP[25], which earlier releases read as 0. The
+rule and its timing are specified in the interface specification
+(Interrupt).
+
 Timing constraints
 ==================
 
@@ -504,10 +536,12 @@ Every input of a spare is tied low by the group's tie cell, including the
 clock, data, scan input and scan enable pins of the flops. Every output is
 left open. Spares and their tie nets are marked dont_touch, so that no later
 optimization removes or resizes them. An ECO that uses a spare flop must join
-its clock pin to a nearby leaf net of the clock. Spare flops are on no
-scan chain, since they hold no state of the design, and the placement check
-exempts instances named ``spare_`` from its rule that every scan flop is on a
-chain.
+its clock pin to a nearby leaf net of the clock. Unused spare flops are on
+no scan chain, since they hold no state of the design, and the placement
+check and the scan shift simulation exempt them from the rule that every
+scan flop is on a chain. A used spare keeps its instance name but loses
+that exemption, so an ECO that uses a spare flop must stitch it into a chain
+of its clock domain.
 
 The groups lie on a regular grid over the standard-cell area, in sites that
 were free after the release 1.1 logic was placed. The grid is twice as dense
@@ -528,12 +562,15 @@ and none of them is an SLVT cell.
    * - spare groups
      - 68 of 13 cells
    * - spare groups in the dense regions
-     - 68 of 13 cells_dense
+     - 38 of the 68, 19 of them on points that the dense grid adds
    * - grid pitch (um)
      - 22.032
 
 The hand-off set holds a table of every spare cell with its instance name,
-cell and location.
+cell, location and use. An unused spare is marked free, and a spare that an
+ECO used is marked with the function that it has taken. Release 1.2 uses one
+spare scan flop and spare gates. Their instance names are given in the run
+record Release 1.2 (``runs/release_1_2.rst``).
 
 Release 1.1 ECO
 ===============
@@ -586,6 +623,51 @@ of the timing models under Views were read back from the release 1.0 models;
 the release 1.1 models read back within a few picoseconds of the same
 differences (run record: Read-back of the hand-off timing views).
 
+Release 1.2 metal-only ECO
+==========================
+
+Release 1.2 is made on the routed database of release 1.1 by a change of
+wires and vias alone. The start database is rebuilt by make from the release
+1.1 commit (release 1.0 from its commit, then the release 1.1 ECO) and must
+have the checksum of the release 1.1 routed DEF. The new logic uses spare
+cells of release 1.1. A used spare's tie connections are removed and its
+pins are joined to existing nets. No cell is added, removed, resized or
+moved. The following stay as release 1.1 has them:
+
+* every cell's master and place, fill and tap cells included
+* every wire and via on M6 to M9 and V5 to V8, so the clock trunks, the
+  reserved tracks and the power grid are unchanged
+* the outline, the pins and their order
+
+Only the M1 to M5 and V1 to V4 masks change. The changed nets are routed in
+a session in which every other net, clock nets included, is held as fixed
+wiring, with M5 as the top routing layer, and nets whose release 1.1 wiring
+reaches M6 are never tapped. Sign-off compares the routed database with the
+release 1.1 DEF and keeps the base layers and the wiring on M6 to M9 and V5
+to V8. A per-layer comparison of the release 1.1 and 1.2 GDS shows which
+layers changed.
+
+The LEF abstract is byte for byte the release 1.0 abstract, as for release
+1.1. The timing models are rebuilt from the release 1.2 database, because
+the arcs to ``irq`` and ``hrdata`` change, and a top must time with the new
+ones.
+
+IRQ_ENABLE[2] is a used spare scan flop, which keeps its spare instance
+name. Its clock pin is joined to the nearest ``hclk`` leaf net, and its clock
+arrival must lie within sign-off's skew window for port registers, since it
+takes ``hwdata[2]`` and drives ``irq``. It is stitched into chain 0 as the
+last flop, between the last flop of release 1.1 and ``scan_out[0]``. Every
+release 1.1 flop keeps its position counted from ``scan_in[0]``, and chain 0
+is one flop longer, 131 flops. The spare drives ``scan_out[0]`` from its QN
+output, so every bit of chain 0 reaches ``scan_out[0]`` one shift later and
+inverted compared with release 1.1. Test patterns must take the chain
+lengths, the order and the polarity of every link from the hand-off chain
+description (Hand-off set).
+
+The used spares, the length of chain 0, the nets rerouted and the slack of
+the release 1.2 database are given in the run record Release 1.2
+(``runs/release_1_2.rst``).
+
 Hand-off set
 ============
 
@@ -617,8 +699,12 @@ after its checks. ``manifest.txt`` lists every file with its size and SHA-256.
    * - ``rules_report.log``
      - the rules report of this database
    * - ``spares.txt``
-     - the table of every spare cell, with its name, cell and location
+     - the table of every spare cell, with its name, cell, location and use
        (Spare cells), generated from the routed DEF
+   * - ``scan_chains.txt``
+     - each scan chain's scan-in and scan-out ports, clock domain, length,
+       flop order and link polarity, generated from the netlist of the routed
+       database
 
 Known limits
 ============
@@ -635,5 +721,6 @@ Known limits
 * The abstract's size is the bounding box of the die, since the kit's
   technology LEF has no overlap layer for an L-shaped outline; the notch is
   free of obstructions on every layer.
-* Spare flops are on no scan chain, so a spare flop that a later change
-  uses is not scan tested unless that change stitches it into a chain.
+* Unused spare flops are on no scan chain, so they are not scan tested until
+  a change uses them and stitches them into a chain, as release 1.2 does
+  with IRQ_ENABLE[2].

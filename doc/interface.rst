@@ -184,7 +184,7 @@ from 0x28 up are unmapped.
      - RO
      - 
      - [3:0] LANES, [11:4] largest r (64), [20:12] largest N (256),
-       [24] THRESHOLD present (1)
+       [24] THRESHOLD present (1), [25] KEY_ERROR interrupt present (1)
    * - 0x04
      - CTRL
      - WO, reads 0
@@ -199,7 +199,7 @@ from 0x28 up are unmapped.
      - IRQ_ENABLE
      - RW
      - 0
-     - [0] DONE, [1] ABORTED
+     - [0] DONE, [1] ABORTED, [2] KEY_ERROR
    * - 0x10
      - TOKENS
      - RW
@@ -246,7 +246,8 @@ specification (Edges and selection). A run started without NEW_SEQ continues
 the previous run's token sequence, so TOKENS must then hold the token count
 that the previous run left in RESULT. A write to CTRL with START clear has
 no effect. Writes to STATUS clear DONE, ABORTED and KEY_ERROR where the
-written bit is 1, also while BUSY.
+written bit is 1, also while BUSY. A write to IRQ_ENABLE has no wait state
+and no range check, and is accepted also while BUSY.
 
 Start and done
 --------------
@@ -256,8 +257,33 @@ LAYERS, THRESHOLD and NEW_SEQ, which the run uses in every layer, so
 configuration written afterwards never reaches a running layer. BUSY clears
 once the core has reported the end of the run and returned to idle. At the
 end of the run DONE is set, RESULT is updated, and KEY_ERROR is set if the
-key stream broke its ``key_last`` rule. ``irq`` is high while (DONE and
-IRQ_ENABLE[0]) or (ABORTED and IRQ_ENABLE[1]).
+key stream broke its ``key_last`` rule in any layer of the run. A run that
+ends with ABORTED sets neither DONE nor KEY_ERROR.
+
+Interrupt
+---------
+
+``irq`` is high while
+
+::
+
+    (DONE & IRQ_ENABLE[0]) | (ABORTED & IRQ_ENABLE[1]) | (KEY_ERROR & IRQ_ENABLE[2])
+
+is 1, where DONE, ABORTED and KEY_ERROR are STATUS[2], STATUS[3] and
+STATUS[4]. It is formed by gates from registers of the ``hclk`` domain, so
+it changes only after ``hclk`` edges. It falls at the edge after which no
+status bit is set together with its enable, whether a write of 1 to STATUS,
+a write of IRQ_ENABLE or ``hresetn`` cleared the last such pair.
+
+KEY_ERROR is set at the same ``hclk`` edge as DONE, so the KEY_ERROR
+interrupt (IRQ_ENABLE[2]) is a run-end error interrupt. It rises with DONE
+and never earlier, however early in the run the rule was broken. With
+LAYERS = 12, KEY_ERROR clear at START and a broken ``key_last`` in the first
+layer, ``irq`` with only IRQ_ENABLE[2] set stays low through all twelve
+layers and rises at the edge that sets DONE.
+
+IRQ_ENABLE[2] and CAP[25] were added in release 1.2. Earlier releases read
+CAP[25] as 0 and ignore IRQ_ENABLE[2].
 
 Resets
 ======

@@ -2,6 +2,77 @@
 Mojarra-TMU release notes
 ==========================
 
+Release 1.2
+===========
+
+Release 1.2 adds a key-error interrupt to release 1.1 as a metal-only change
+of its routed database. Every cell keeps its master and its place, fill
+included, and only the M1 to M5 and V1 to V4 masks change. The outline, the
+pins and their order, the power grid, the clock trunks and the reserved
+tracks are those of release 1.1, and the LEF abstract is the release 1.0
+abstract, byte for byte. The figures of the release 1.2 database are given
+in the run record Release 1.2 (``runs/release_1_2.rst``).
+
+What it adds
+------------
+
+* IRQ_ENABLE[2] (0x0C) enables the KEY_ERROR interrupt, so that
+  ``irq = (DONE & IRQ_ENABLE[0]) | (ABORTED & IRQ_ENABLE[1]) | (KEY_ERROR & IRQ_ENABLE[2])``.
+  The bit resets to 0 with ``hresetn``, and IRQ_ENABLE keeps its write rules
+  (no wait state, no range check, writable while BUSY). CAP[25] reads 1.
+* KEY_ERROR is set at the end of a run, so the new interrupt rises at the
+  same ``hclk`` edge as DONE and never earlier. It is a run-end error
+  interrupt for software that does not take the DONE interrupt
+  (Mojarra-TMU interface specification, Interrupt).
+* The hand-off set gains ``scan_chains.txt``, which gives each chain's
+  scan-in and scan-out ports, length, flop order and link polarity,
+  generated from the routed database. ``spares.txt`` marks every used spare
+  with its function (Mojarra-TMU chip integration, Hand-off set).
+
+Compatibility
+-------------
+
+* Software that wrote ones to the unused bits of IRQ_ENABLE, which release
+  1.1 and earlier ignored, now enables the KEY_ERROR interrupt. After a run
+  with a key-stream error ``irq`` then stays high until STATUS[4] is
+  cleared, even when the handler clears DONE. Such software must write bit 2
+  as 0 or clear STATUS[4] as well.
+* Scan chain 0 has 131 flops, one more than in release 1.1. Its new last
+  flop, ahead of ``scan_out[0]``, is the used spare that holds
+  IRQ_ENABLE[2], and every other flop keeps its position in its chain. Since
+  the spare drives ``scan_out[0]`` from its QN output, every earlier bit of
+  chain 0 leaves one shift later and inverted, so the chain's parity turns
+  from even to odd. Chains 1 to 7 are unchanged. Test patterns must take the
+  chain lengths, order and link polarity from ``scan_chains.txt``.
+* The timing models are rebuilt, since the arcs to ``irq`` and ``hrdata``
+  change.
+
+How it is made
+--------------
+
+* The change is ``eco/release_1_2/rtl.patch`` and ``tests.patch``, which
+  ``make eco-src`` applies after release 1.1's patches. Its synthesis has
+  exactly the registers of the spare implementation, IRQ_ENABLE[2] being one
+  flop with the synchronous ``hresetn`` reset of bits [1:0].
+* The start is the release 1.1 routed database, rebuilt from the release 1.1
+  commit and checked against the checksum of its routed DEF.
+* The patch is designed at gate level. A spare scan flop, which has no reset
+  pin, holds IRQ_ENABLE[2] with spare gates on its data input for the reset
+  and the write, and spare gates form the read data and ``irq``. The flop
+  keeps its spare name, and the patched netlist is proved equal to the
+  release 1.2 synthesis with a generated match list from spare instance to
+  RTL register. ``make spare-patch-bad`` shows that a wrong match and the
+  unpatched netlist are refused.
+* The changed nets are routed with every other net held as fixed wiring
+  and M5 as the top layer. Sign-off keeps the base layers and the wiring on
+  M6 to M9 and V5 to V8 of release 1.1, and a per-layer comparison of the
+  two GDS files shows which layers changed.
+
+Known limits
+------------
+
+Those of release 1.1 hold. Unused spare flops remain on no scan chain.
+
 Release 1.1
 ===========
 

@@ -257,7 +257,7 @@ normalizer at 1 beat per cycle.
 ``key_last`` must accompany exactly the last beat of the layer (beat 7 of
 token ``N-1``). The normalizer always takes ``8 N`` beats. A ``key_last`` on
 any other beat, or a last beat without it, sets KEY_ERROR, reported when the
-run ends.
+run ends (Register block and interrupt).
 
 Similarity array
 ----------------
@@ -370,6 +370,42 @@ skips merged A tokens, writes each survivor's size at its new index into the
 other norm and size memory, and writes the gather entries into the gather
 map, from which the gather stream sends them. The entry with ``gather_last``
 is sent only after every merge write of the layer has been accepted.
+
+Register block and interrupt
+----------------------------
+
+The register block runs on ``hclk`` and holds the registers of the
+Mojarra-TMU interface specification (Registers). The interrupt ``irq`` is a
+level, formed by gates alone from registers of the ``hclk`` domain:
+
+::
+
+    irq = (DONE & IRQ_ENABLE[0]) | (ABORTED & IRQ_ENABLE[1]) | (KEY_ERROR & IRQ_ENABLE[2])
+
+DONE, ABORTED and KEY_ERROR are bits 2 to 4 of STATUS. KEY_ERROR is set when
+a run ends in which any layer broke the ``key_last`` rule, at the same
+``hclk`` edge that sets DONE, and is cleared by a write of 1 to STATUS[4]. A
+run that ends with ABORTED sets neither DONE nor KEY_ERROR.
+
+The KEY_ERROR interrupt is therefore a run-end error interrupt for software
+that does not take the DONE interrupt. It rises with DONE and never earlier.
+With LAYERS = 12, KEY_ERROR clear at START and a broken ``key_last`` in the
+first layer, ``irq`` with only IRQ_ENABLE[2] set rises at the edge that sets
+DONE after the twelfth layer (review row DR-27). An earlier warning would
+need logic in the core clock domain and a new crossing.
+
+IRQ_ENABLE[2] and CAP[25], which reads 1, were added in release 1.2.
+IRQ_ENABLE keeps its write rules, so it is written with no wait state and no
+range check, also while BUSY is set. Bit 2 is reset by ``hresetn`` together
+with bits [1:0].
+
+Release 1.2 is a metal-only change of the release 1.1 database, so it adds
+no cell and changes only the M1 to M5 and V1 to V4 masks. IRQ_ENABLE[2] is
+one flop built from a spare scan flop. The spare flop has no reset pin, so
+spare gates on its data input give it the synchronous ``hresetn`` reset and
+the write enable of bits [1:0]. The read data of bit 2, CAP[25] and the new
+term of ``irq`` are made of spare gates as well. The flop is the last flop
+of scan chain 0 (Clocking and resets).
 
 Memories
 ========
@@ -550,6 +586,11 @@ flops, so no chain crosses a domain and no lockup latches are needed. In the
 ``shift`` mode both clocks run at 100 MHz, and ``test_mode`` bypasses the
 reset synchronizer and holds every SRAM's chip enable low.
 
+Release 1.2 stitches the IRQ_ENABLE[2] flop into chain 0 as its last flop,
+ahead of ``scan_out[0]``. Every release 1.1 flop keeps its position in its
+chain, and chain 0 grows by one flop at its end. Unused spare flops are on
+no chain.
+
 Floorplan and sizing
 ====================
 
@@ -682,4 +723,5 @@ synthesized netlist holds 85,026 cells and the routed block 97,126 instances
 87,885 routed instances (runs/release_1_0.rst), still at ``LANES = 6``.
 Release 1.1 adds the merge threshold by ECO: its synthesis holds 78,386
 cells, and the routed block 90,574 instances, of which 884 are spare cells
-(runs/release_1_1.rst).
+(runs/release_1_1.rst). Release 1.2 adds no cell, since its logic uses spare
+cells of release 1.1 (runs/release_1_2.rst).
