@@ -68,10 +68,42 @@ How it is made
   M6 to M9 and V5 to V8 of release 1.1, and a per-layer comparison of the
   two GDS files shows which layers changed.
 
+Main figures
+------------
+
+From the release 1.2 run, commit b547818 (``runs/release_1_2.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - sign-off verdict
+     - SIGNOFF PASS, 30 passed; release run: ``SIGNOFF PASS tmu: 31 passed``
+   * - worst setup, func, SS, and worst hold
+     - +22.8 ps, +14.0 ps
+   * - core clock skew and insertion, SS
+     - 34.7 ps, 327.0 ps
+   * - static IR drop, VDD and VSS
+     - 1.35%, 1.25%
+   * - power on the workload, TT
+     - 180.1 mW, of which 133.8 mW in the SRAMs
+   * - synthesized cells, placed instances
+     - 78,311, 90,574
+   * - metal-only ECO against release 1.1
+     - 0 cells added, removed, resized or moved; 12 spares used; 31 nets
+       rerouted on M1 to M5; only M1 to M5 and V1 to V4 differ in the GDS
+   * - scan chains
+     - chain 0 131 flops (130 in release 1.1), chains 1 to 7 2,011 to
+       2,012 flops, unchanged
+   * - coverage, mutants
+     - 100% of lines and branches; 29 of 30 and 20 of 20 (28 of 30 by the design's own bench alone)
+
 Known limits
 ------------
 
-Those of release 1.1 hold. Unused spare flops remain on no scan chain.
+Those of release 1.1 hold. Unused spare flops remain on no scan chain. The
+release 1.2 timing models were rebuilt but not read back.
 
 Release 1.1
 ===========

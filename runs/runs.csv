@@ -46,3 +46,8 @@ eco_first_placement,2026-12-25,972b3c4-dirty,eco_place,-255.7,-21559.2,-15.0,0,n
 eco_escaped_names,2026-12-25,f9d8bc1,signoff,19.1,0.0,7.3,0,1092,13587.6,90574
 release_1_1,2026-12-25,17bc1c7,signoff,22.9,0.0,14.0,0,1092,13587.6,90574
 release_1_1_release,2026-12-25,17bc1c7,signoff,22.9,0.0,14.0,0,1092,13587.6,90574
+spare_route_scratch_def,2026-12-26,960dfbf,spare_route,11.5,0.0,14.3,0,1092,n/a,90574
+spare_route_wires_attached,2026-12-26,960dfbf-dirty,spare_route,n/a,n/a,n/a,0,866601,n/a,n/a
+release_1_2_partial,2026-12-26,1c43bc5,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
+release_1_2,2026-12-26,b547818,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
+release_1_2_release,2026-12-26,b547818,signoff,22.8,0.0,14.0,0,1092,13587.6,90574

@@ -13,9 +13,9 @@ tmu,hold_slack_ns,0.013988
 tmu,max_delays_ns,0.7407
 tmu,merge_cycle_ratio,1.01009
 tmu,period_ns,0.7407
-tmu,power_mw,180.135
-tmu,setup_slack_ns,0.022876
+tmu,power_mw,180.137
+tmu,setup_slack_ns,0.022847
 tmu,similarity_cycle_ratio,1.0323
-tmu,synth_cells,78386
-tmu,timed_endpoints,61257
-tmu,wire_length_um,680589
+tmu,synth_cells,78311
+tmu,timed_endpoints,61263
+tmu,wire_length_um,680831
