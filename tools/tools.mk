@@ -54,7 +54,7 @@ coarse_cells: true
 clock: ['clk', 'hclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-hints: ['in/stages']
+hints: ['in/stages', 'in/start_stages']
 threads: $(TOOL_THREADS)
 budget_wall_s: 3600
 report_json: 'report.json'
