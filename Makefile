@@ -217,11 +217,14 @@ reset-sim: $(ECO_STAMP)
 # equivalence of the last netlist with the RTL
 # the scan outputs come off the copy of the netlist, since the RTL ties them low, and the
 # synthesis stages go with it to guide the search, which believes nothing in them
+# The routed netlist keeps the logic of the start release's synthesis, which the new synthesis
+# laid out differently, so the start's stages guide the search as well.
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	python3 scripts/strip_scan_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(START_DIR)/synth_stages $(EQUIV_DIR)/in/start_stages
 	$(EQUIV_REF_CMD) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	$(EQUIV_CMD) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }

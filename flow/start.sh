@@ -63,5 +63,7 @@ for file in tmu.odb tmu.def tmu.v tmu.sdc tmu.spef tmu.gds spares.txt; do
   cp "$release_final/$file" "$out/"
 done
 cp "$tree/src/build/tmu/synth/tmu.synth.v" "$out/tmu.release.synth.v"
+rm -rf "$out/synth_stages"
+cp -r "$tree/src/build/tmu/synth/stages" "$out/synth_stages"
 cp "$tree/src/build/tmu/start/outline.txt" "$out/"
 echo "$commit" > "$out/commit.txt"
