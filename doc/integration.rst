@@ -620,7 +620,7 @@ timestamps, so two builds of the same geometry give the same file.
 The clock arrivals, the power and the IR drop given in these notes were
 measured on the release 1.1 database (run record: Release 1.1). The figures
 of the timing models under Views were read back from the release 1.0 models;
-the release 1.1 models read back within a few picoseconds of the same
+the release 1.1 and 1.2 models read back within a few picoseconds of the same
 differences (run record: Read-back of the hand-off timing views).
 
 Release 1.2 metal-only ECO

@@ -103,7 +103,11 @@ Known limits
 ------------
 
 Those of release 1.1 hold. Unused spare flops remain on no scan chain. The
-release 1.2 timing models were rebuilt but not read back.
+release 1.2 timing models were read back at SS, FF and TT with the same
+model-to-block differences as release 1.1 (run record: Read-back of the
+hand-off timing views, Release 1.2); the worst ``hrdata`` setup at the block
+fell from 267.6 to 207.1 ps at SS, on the address decode net that the patch
+tapped.
 
 Release 1.1
 ===========

@@ -215,6 +215,42 @@ control, as in release 1.1.
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS tmu: 31 passed; not applicable: antenna, levels, faults
 
+Run again on a new machine
+==========================
+
+The build folder of the runs above was lost with their machine, and the
+installed ``signoff`` is now version 1.6d. The release was run again from
+a fresh clone of commit 22ed8a9, whose layout sources equal b547818's (the
+later commits change the start's synthesis hints for the equivalence job and
+the records), with ``build/`` linked to an empty folder and the locked
+limits beside it:
+
+* ``make signoff SIGNOFF_FLAGS=--record`` took 41.8 minutes, ended in
+  ``SIGNOFF PASS tmu: 30 passed`` and passed the project's own checks
+  (``RESET X CHECK PASS``, SLVT 12.09%, placement, rules, scan shift, clock
+  report, per-layer GDS comparison). It rebuilt the same routed DEF
+  (6db1041c...) and GDS (3672ab4c...) as above, and wrote a
+  ``runs/signoff.csv`` equal to the committed one.
+* ``signoff run signoff/tmu.toml --release --out build/signoff/release`` on
+  that database took 26.4 minutes, with exit 0: ``SIGNOFF PASS tmu: 31
+  passed; not applicable: antenna, levels, faults``, the record check 22 of
+  22, every figure as in the tables of this record.
+
+The release 1.2 timing models were read back on this database at SS, FF and
+TT (run record: Read-back of the hand-off timing views, Release 1.2).
+
+CI
+==
+
+A trial of ``.ci/run`` on a clean clone of 22ed8a9 with an empty ``HOME``
+passed in 1,813 s (30.2 minutes), with the start built from the release 1.1
+commit in the history. An earlier trial, on a clone of 74fd66d, failed at
+the equivalence of the routed netlist after about 16 minutes: its search had
+no answer after 8 minutes without hints for the release 1.1 part of the
+netlist, and was ended. The start now keeps the release 1.1 synthesis stages
+and the equivalence job takes them as hints beside the new ones (2 minutes
+at 4 threads in a manual run).
+
 Frozen figures and layers
 =========================
 

@@ -51,3 +51,5 @@ spare_route_wires_attached,2026-12-26,960dfbf-dirty,spare_route,n/a,n/a,n/a,0,86
 release_1_2_partial,2026-12-26,1c43bc5,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
 release_1_2,2026-12-26,b547818,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
 release_1_2_release,2026-12-26,b547818,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
+release_1_2_rerun,2026-12-26,22ed8a9,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
+release_1_2_rerun_release,2026-12-26,22ed8a9,signoff,22.8,0.0,14.0,0,1092,13587.6,90574

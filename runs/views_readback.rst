@@ -269,3 +269,61 @@ the clock port driver. At FF the derated model minus the block lies between
 -11.7 and +1.5 ps over the groups, at TT between -16.6 and +6.7 ps. The three
 runs took about 4 s each and ended with exit 0. The read-back at TT is new
 with release 1.1. The arc-by-arc comparison of release 1.0 was not repeated.
+
+Release 1.2
+===========
+
+The views of release 1.2 were read back in the same way, on the database of
+a fresh clone of commit 22ed8a9, whose layout sources are those of the
+release commit b547818 (``make signoff`` rebuilt the release routed DEF,
+sha256 6db1041c..., and the GDS, 3672ab4c..., of run record Release 1.2),
+at SS, FF and TT, with the commands above and ``--corner`` set to each.
+The LEF abstract is the release 1.1 abstract byte for byte, so only the
+timing models are new. Slack in ps at SS, as in the tables above:
+
+=============  =====  =====  =====  =======  ==========  ==========  =============
+Group          Check  Block  Model  Derated  Difference  Block CRPR  By port
+=============  =====  =====  =====  =======  ==========  ==========  =============
+key_in         setup  104.7  106.5  106.5    +1.8        0.00        -2.7 to +2.0
+key_in         hold   68.1   72.8   72.8     +4.7        0.00        -0.0 to +7.0
+key_ready      setup  97.4   113.3  88.1     -9.3        8.77        -9.3 to -9.3
+key_ready      hold   149.0  164.4  141.9    -7.1        8.77        -7.1 to -7.1
+act_rd_req     setup  124.1  142.5  115.0    -9.1        8.77        -9.2 to -9.1
+act_rd_req     hold   141.0  156.1  134.0    -7.0        8.77        -7.2 to -7.0
+act_rd_ready   setup  99.3   101.8  101.8    +2.5        0.00        +2.5 to +2.5
+act_rd_ready   hold   59.0   59.9   59.9     +0.9        0.00        +0.9 to +0.9
+act_rdata      setup  65.4   67.5   67.5     +2.1        0.00        -4.6 to +2.4
+act_rdata      hold   34.6   43.7   43.7     +9.1        0.00        -0.1 to +11.6
+act_rdata_rdy  setup  133.4  151.3  124.3    -9.1        8.77        -9.1 to -9.1
+act_rdata_rdy  hold   205.3  223.6  198.1    -7.2        8.77        -7.2 to -7.2
+act_wr_req     setup  105.7  124.6  96.2     -9.5        8.77        -45.1 to -9.5
+act_wr_req     hold   97.2   90.8   72.0     -25.3       25.17       -42.3 to -7.1
+act_wr_ready   setup  32.5   34.5   34.5     +2.0        0.00        +2.0 to +2.0
+act_wr_ready   hold   47.5   48.3   48.3     +0.8        0.00        +0.8 to +0.8
+gather_out     setup  56.4   72.2   46.8     -9.6        8.77        -9.8 to -8.7
+gather_out     hold   104.5  117.4  97.2     -7.4        8.77        -7.5 to -6.9
+gather_ready   setup  47.2   49.3   49.3     +2.1        0.00        +2.1 to +2.1
+gather_ready   hold   70.9   71.0   71.0     +0.1        0.00        +0.1 to +0.1
+ahb_in         setup  296.7  297.6  297.6    +0.8        0.00        +0.5 to +1.3
+ahb_in         hold   40.6   41.0   41.0     +0.4        0.00        +0.4 to +1.2
+ahb_out        setup  207.1  233.9  198.5    -8.6        8.52        -14.3 to -8.1
+ahb_out        hold   144.7  142.7  131.4    -13.3       14.36       -13.3 to -7.4
+irq            setup  579.2  588.7  571.0    -8.2        8.52        -8.2 to -8.2
+irq            hold   158.2  162.8  150.6    -7.6        8.52        -7.6 to -7.6
+=============  =====  =====  =====  =======  ==========  ==========  =============
+
+The block's own slacks moved only where the spare cells changed the paths.
+``ahb_out`` setup fell from 267.6 ps in release 1.1 to 207.1 ps: its worst
+port is now ``hrdata[6]``, whose read path runs through the address decode
+net ``eco_net_041940``, one of the nets that the patch tapped for the
+IRQ_ENABLE read select. The tap's wire took the net's load to 10.5 fF and
+its slew to 178 ps at SS (block path report of this read-back).
+``hrdata[2]``, which the spares now drive, has 269.1 ps. ``irq`` moved to
+579.2 ps of setup (653.3 ps) and 158.2 ps of hold (146.6 ps), and
+``ahb_in`` to 296.7 ps of setup (297.7 ps; worst port ``hwdata[1]``) and
+40.6 ps of hold (43.6 ps; worst port ``hwdata[2]``, which now also feeds the
+spare flop's data). Every other group has the release 1.1 figures. The differences
+between derated model and block are those of release 1.1 to within 0.2 ps,
+with the same causes. At FF the derated model minus the block lies between
+-11.7 and +1.5 ps over the groups, at TT between -16.6 and +6.7 ps, as in
+release 1.1. The three runs ended with exit 0.
