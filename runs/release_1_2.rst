@@ -345,7 +345,25 @@ Open and unchecked
   proof before routing, sign-off's equiv and rtl checks and the gate-level
   simulation, not by a run of its own.
 * The shift mode was not searched for crossings, as in release 1.1.
-* Sign-off's DRC deck ran on 116 windows, as in release 1.1. Whether they
-  include the changed nets around the register block and the ``hrdata[25]``
-  pin was not determined; the router's own check of those nets left no
-  marker beside the notch-port ones.
+* Sign-off's DRC deck runs on a draw of 116 of the die's 578 windows. In
+  the release run's draw, wiring of 7 of the 31 changed nets lay in a drawn
+  window (two windows beside the register block). On the database of the
+  run on the new machine, ``signoff run signoff/tmu.toml --only drc --seed
+  1`` and ``--seed 2`` (each with its own ``--out``) drew other windows and
+  passed with 0 judged violations (89,928 and 87,974 markers in the rules
+  that stock blocks break too, not judged). Together the three draws put
+  wiring of 30 of the 31 changed nets, the spare flop's group among them,
+  in a checked window; ``net7883`` (x 323 to 329 um, y 2.3 um) lay in none.
+  The windows were read with ``scripts/drc_window_cover.py``, which takes a
+  window's extent from its cut layers and reports which nets' wire pieces
+  touch it; it does not say that a net's whole wiring was checked. It was
+  run from the clone's ``build/`` as ``drc_window_cover.py --def
+  tmu/final/tmu.def --nets runs/release_1_2_nets.txt`` with the three drc
+  folders, and seen to fail on a net list that names a net not in the DEF.
+
+::
+
+    signoff/release/drc: 116 windows; 7 of 31 nets touch one
+    signoff/drc_seed1/drc: 116 windows; 30 of 31 nets touch one
+    signoff/drc_seed2/drc: 116 windows; 26 of 31 nets touch one
+    drc_window_cover: 30 of 31 nets have wiring in a drawn window; not in any: net7883
