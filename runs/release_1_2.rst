@@ -357,7 +357,7 @@ Open and unchecked
   The windows were read with ``scripts/drc_window_cover.py``, which takes a
   window's extent from its cut layers and reports which nets' wire pieces
   touch it; it does not say that a net's whole wiring was checked. It was
-  run from the clone's ``build/`` as ``drc_window_cover.py --def
+  run from the clone's ``build/`` as ``$PYTHON_EXE drc_window_cover.py --def
   tmu/final/tmu.def --nets runs/release_1_2_nets.txt`` with the three drc
   folders, and seen to fail on a net list that names a net not in the DEF.
 
