@@ -51,7 +51,7 @@ VT_MIX_INPUTS ?= $(SYNTH_NETLIST)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
-SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) frozen-except-check final views
+SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) release-1-1-except-check frozen-except-check final views
 SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement gds-layers
 SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu/final/tmu.def
 
@@ -69,9 +69,9 @@ help:
 	@echo "         start spare-patch spare-route final views handoff layout-picture signoff-early ci signoff"
 	@echo "         frozen-except release-archive; floorplan place cts route eco are the release 1.0 flow"
 	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim gds-layers"
-	@echo "         frozen-except-check; planted faults: check-placement-bad clock-report-bad rules-report-bad"
-	@echo "         scan-shift-bad gds-layers-bad frozen-except-bad route-markers-bad start-bad spare-patch-bad"
-	@echo "         spare-table-bad"
+	@echo "         frozen-except-check release-1-1-except-check; planted faults: check-placement-bad"
+	@echo "         clock-report-bad rules-report-bad scan-shift-bad gds-layers-bad frozen-except-bad"
+	@echo "         release-1-1-except-bad route-markers-bad start-bad spare-patch-bad spare-table-bad"
 
 # content stamps
 # a stamp file is rewritten only when the hashes of its inputs or the command text change, so

@@ -259,7 +259,13 @@ pins, pin order, outline, placement, base layers and clock tree, and the
 layers M6 to M9 and V5 to V8. Its except list, written by ``make
 frozen-except`` from the patch's match list, holds the spare flop as the
 clock tree's new sink; the check reported no except name that matches no
-change.
+change. Release 1.1's list (504 removed gates and 7 added flop patterns)
+stands in its commit's configuration. Since the run on the new machine,
+``make release-1-1-except-check`` writes it again with that release's own
+script from the patch stage of the rebuilt start and fails on a
+difference: on the database of that run it passed, and
+``release-1-1-except-bad``, with one removed gate dropped from the patch
+stage's list, saw the check fail.
 
 .. list-table::
    :header-rows: 1
