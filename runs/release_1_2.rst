@@ -350,7 +350,9 @@ Open and unchecked
 * The testbench is the RTL's. The spare implementation is covered by the
   proof before routing, sign-off's equiv and rtl checks and the gate-level
   simulation, not by a run of its own.
-* The shift mode was not searched for crossings, as in release 1.1.
+* The shift mode was not searched for crossings, as in release 1.1: the
+  crossings check of the release run notes that a mode that only shifts
+  scan chains is not searched. The scan shift simulation runs every chain.
 * Sign-off's DRC deck runs on a draw of 116 of the die's 578 windows. In
   the release run's draw, wiring of 7 of the 31 changed nets lay in a drawn
   window (two windows beside the register block). On the database of the
