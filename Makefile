@@ -234,16 +234,39 @@ equiv: $(EQUIV_NETLIST)
 signoff-early: $(EARLY_INPUT) $(ECO_STAMP)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
+SIGNOFF_CI_CMD = signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+SIGNOFF_CI_LAYOUT_CMD = signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout
+
 signoff-ci: $(ECO_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+	$(SIGNOFF_CI_CMD)
 
 # the routed layout is judged on routing, slack and structure by sign-off, with its own folder
 signoff-ci-layout: $(ECO_STAMP)
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout
+	$(SIGNOFF_CI_LAYOUT_CMD)
 
-ci: model lint vtmix-test signoff-ci synth vtmix $(CI_FLOW_TARGETS) final equiv gds-layers gds-layers-bad \
-	check-placement check-placement-bad spare-table-bad \
-	clock-report rules-report scan-shift signoff-early signoff-ci-layout
+# CI: the flow to the routed layout, then the project's checks of it. Sign-off's checks of the
+# sources run beside the flow, and its checks of the routed layout beside the project's checks,
+# each with its own folder; they run outside make, so that no stamp is written twice at once.
+# Every part runs to its end, and any failure fails CI.
+CI_FLOW = synth vtmix $(CI_FLOW_TARGETS) final
+CI_LAYOUT = equiv gds-layers gds-layers-bad check-placement check-placement-bad spare-table-bad \
+	clock-report rules-report scan-shift signoff-early
+
+ci: model lint vtmix-test
+	@mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(SIGNOFF_CI_CMD) > $(BUILD)/signoff/ci.log 2>&1 & sources=$$!; \
+	$(MAKE) --no-print-directory $(CI_FLOW) || status=1; \
+	if [ $$status -eq 0 ]; then \
+	  $(SIGNOFF_CI_LAYOUT_CMD) > $(BUILD)/signoff/ci_layout.log 2>&1 & layout=$$!; \
+	  $(MAKE) --no-print-directory -k $(CI_LAYOUT) || status=1; \
+	  wait $$layout || status=1; \
+	  cat $(BUILD)/signoff/ci_layout.log; \
+	fi; \
+	wait $$sources || status=1; \
+	cat $(BUILD)/signoff/ci.log; \
+	if [ $$status -ne 0 ]; then echo "ci: FAIL (see the parts above)" >&2; fi; \
+	exit $$status
 
 # the project's own checks run even when the sign-off command fails, so every miss is listed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
