@@ -251,6 +251,16 @@ netlist, and was ended. The start now keeps the release 1.1 synthesis stages
 and the equivalence job takes them as hints beside the new ones (2 minutes
 at 4 threads in a manual run).
 
+With the except check of release 1.1 added, a trial on a clean clone of
+b3b04bb passed in 2,104 s (35.1 minutes), all parts in a row. CI now runs
+sign-off's checks of the sources (lock, design, bench, coverage, mutants)
+beside the flow, and its routing, slack and structure checks beside the
+project's checks of the routed layout, each in its own folder and outside
+make's stamps. A trial on a clean clone of f3c9030 with an empty ``HOME``
+passed in 1,199 s (20.0 minutes), every part and planted fault as before.
+``make ci`` with an unknown sign-off check and stand-in flow targets was
+seen to fail, with both sign-off parts' errors printed.
+
 Frozen figures and layers
 =========================
 
