@@ -4,21 +4,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 BUILD := build
-# changes after the freeze
-# The RTL and testbench of release 1.0 stay as they were frozen. Each later release is a set of
-# patches in eco/, which make applies to a copy of them in release order, and synthesis, the
-# testbench, the layout and sign-off all take that copy.
-ECO_RELEASES := release_1_1 release_1_2
-ECO_PATCHES := $(foreach release,$(ECO_RELEASES),$(sort $(wildcard eco/$(release)/*.patch)))
-ECO_SRC = $(BUILD)/eco/src
-ECO_STAMP = $(BUILD)/eco/applied.sha256
-ECO_BASE := $(sort $(shell find rtl tb model tests -type f)) design.json
 
-RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+RTL_FILES = $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := $(sort $(wildcard tb/models/fakeram*.sv))
 FUNC_SDC := constraints/tmu_func.sdc
-SIGNOFF_CONFIG := signoff/tmu.toml
-DESIGN_JSON = $(BUILD)/eco/design.json
+SIGNOFF_CONFIG := signoff/tmu_1g5.toml
+DESIGN_JSON = design.json
 
 SYNTH_DIR := $(BUILD)/tmu/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tmu.synth.v
@@ -32,7 +23,7 @@ PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_LIBS)/$(macro).lib)
 
 RESET_TB_TOP ?= tmu_reset_x_tb
-RESET_TB_FILES ?= $(ECO_SRC)/tb/$(RESET_TB_TOP).sv
+RESET_TB_FILES ?= tb/$(RESET_TB_TOP).sv
 
 include tools/tools.mk
 
@@ -45,6 +36,7 @@ floorplan place:
 	@exit 1
 endif
 -include scripts/scan.mk
+include flow/releases.mk
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 VT_MIX_INPUTS ?= $(SYNTH_NETLIST)
@@ -82,29 +74,13 @@ define stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
-# patched copy
-eco-src: $(ECO_STAMP)
-
-$(BUILD)/eco/inputs.sha256: FORCE
-	$(call stamp,$(ECO_BASE) $(ECO_PATCHES) scripts/eco_design.py,$(ECO_RELEASES))
-
-$(ECO_STAMP): $(BUILD)/eco/inputs.sha256
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { echo "eco-src: $$patch does not apply" >&2; exit 1; }; \
-	done
-	python3 scripts/eco_design.py $(ECO_SRC) $(DESIGN_JSON)
-	cp $(BUILD)/eco/inputs.sha256 $@
-
-# reference model, in the patched copy
-model: $(ECO_STAMP)
-	cd $(ECO_SRC) && python3 model/tmu_model.py --self-test
-	cd $(ECO_SRC) && python3 model/gen_cases.py --check
+# reference model
+model:
+	python3 model/tmu_model.py --self-test
+	python3 model/gen_cases.py --check
 	@mkdir -p $(MODEL_DIR)
-	python3 $(ECO_SRC)/model/gen_rnorm_table.py -o $(MODEL_DIR)/tmu_rnorm_table.sv
-	cmp $(ECO_SRC)/rtl/tmu_rnorm_table.sv $(MODEL_DIR)/tmu_rnorm_table.sv
+	python3 model/gen_rnorm_table.py -o $(MODEL_DIR)/tmu_rnorm_table.sv
+	cmp rtl/tmu_rnorm_table.sv $(MODEL_DIR)/tmu_rnorm_table.sv
 
 # clock gate model
 # sign-off brings its own models of kit cells, so lint and the local testbench run get a plain one
@@ -121,7 +97,7 @@ export ICG_MODEL
 # lint
 lint: $(LINT_DIR)/lint.ok
 
-$(LINT_DIR)/inputs.sha256: FORCE $(ECO_STAMP)
+$(LINT_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(MACRO_MODELS) Makefile,$(LINT_CMD))
 
 $(LINT_DIR)/lint.ok: $(LINT_DIR)/inputs.sha256
@@ -155,7 +131,7 @@ open(sys.argv[2] + "/period.txt", "w").write(str(design["clocks"][0]["period_ns"
 endef
 export BENCH_ARGUMENTS
 
-bench: $(ECO_STAMP)
+bench:
 	@test -f $(DESIGN_JSON) || { echo "$(DESIGN_JSON) is missing" >&2; exit 1; }
 	@mkdir -p $(BENCH_DIR)
 	printf '%s\n' "$$ICG_MODEL" > $(BENCH_DIR)/kit_cells.sv
@@ -178,7 +154,7 @@ bench: $(ECO_STAMP)
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE $(ECO_STAMP)
+$(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl /opt/signoff/sdc.tcl,$(SYNTH_CMD) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
@@ -207,7 +183,7 @@ vtmix-test:
 	fi
 
 # four-state reset simulation
-reset-sim: $(ECO_STAMP)
+reset-sim:
 	@mkdir -p $(RESET_SIM_DIR)
 	printf '%s\n' "$$ICG_MODEL" > $(RESET_SIM_DIR)/kit_cells.sv
 	$(RESET_SIM_CMD) > $(RESET_SIM_DIR)/sim.log 2>&1 || { tail -20 $(RESET_SIM_DIR)/sim.log; exit 1; }
@@ -231,17 +207,17 @@ equiv: $(EQUIV_NETLIST)
 	tail -3 $(EQUIV_DIR)/run.log
 
 # sign-off
-signoff-early: $(EARLY_INPUT) $(ECO_STAMP)
+signoff-early: $(EARLY_INPUT)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early
 
 SIGNOFF_CI_CMD = signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
 SIGNOFF_CI_LAYOUT_CMD = signoff run $(SIGNOFF_CONFIG) --only $(CI_LAYOUT_CHECKS) --out $(BUILD)/signoff/ci_layout
 
-signoff-ci: $(ECO_STAMP)
+signoff-ci:
 	$(SIGNOFF_CI_CMD)
 
 # the routed layout is judged on routing, slack and structure by sign-off, with its own folder
-signoff-ci-layout: $(ECO_STAMP)
+signoff-ci-layout:
 	$(SIGNOFF_CI_LAYOUT_CMD)
 
 # CI: the flow to the routed layout, then the project's checks of it. Sign-off's checks of the

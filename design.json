@@ -27,6 +27,7 @@
     "rtl/tmu_sim_compress.sv",
     "rtl/tmu_sim_lane.sv",
     "rtl/tmu_topr.sv",
+    "rtl/tmu_edge_count.sv",
     "rtl/tmu.sv"
   ],
   "inc": [],
@@ -78,7 +79,10 @@
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=handshakes +seed=3 +verilator+rand+reset+2 +verilator+seed+13",
       "+test=handshakes +seed=4",
-      "+test=regs"
+      "+test=regs",
+      "+test=threshold +seed=5",
+      "+test=eligible +seed=6",
+      "+test=key_irq +seed=7 +verilator+rand+reset+2 +verilator+seed+14"
     ],
     "timescale": "1ns/1ps"
   },

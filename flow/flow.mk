@@ -137,7 +137,7 @@ RELEASE_ARCHIVE = releases/release_1_1.tar.gz
 START_SOURCE ?= history
 START_TREE = $(dir $(FLOW_BUILD))release_1_1
 
-.PHONY: start start-bad release-archive
+.PHONY: start start-bad
 
 start: $(START_DIR)/$(DESIGN_NAME).def
 
@@ -162,11 +162,6 @@ start-bad: $(call when_missing,$(START_DIR)/$(DESIGN_NAME).def)
 	else \
 	  echo "start-bad: the changed start was not detected (exit $$status)" >&2; exit 1; \
 	fi
-
-# the release sources as an archive, for a checkout without history (START_SOURCE=archive)
-release-archive:
-	mkdir -p releases
-	git archive --format=tar.gz --prefix=$(basename $(basename $(notdir $(RELEASE_ARCHIVE))))/ $(RELEASE_COMMIT) > $(RELEASE_ARCHIVE)
 
 # spare-cell patch
 # The change is made of spare cells alone, found and joined by a script. The patched netlist

@@ -8,6 +8,20 @@ KEY_ELEMENTS = 128
 MAX_TOKENS = 256
 MAX_MERGE = 64
 
+THRESHOLD_RESET = 0x8000
+CAP_THRESHOLD = 1 << 24
+CAP_KEY_ERROR_IRQ = 1 << 25
+
+# IRQ_ENABLE bits, in the order of the STATUS bits that they enable
+IRQ_DONE = 1 << 0
+IRQ_ABORTED = 1 << 1
+IRQ_KEY_ERROR = 1 << 2
+
+STATUS_BUSY = 1 << 0
+STATUS_DONE = 1 << 2
+STATUS_ABORTED = 1 << 3
+STATUS_KEY_ERROR = 1 << 4
+
 BF16_NAN = 0x7FC0
 BF16_ONE = 0x3F80
 
@@ -63,9 +77,20 @@ def best_edges(keys, norms):
     return edges
 
 
-def merge_list(edges, r):
+def signed16(word):
+    word &= 0xFFFF
+    return word - 0x10000 if word & 0x8000 else word
+
+
+def eligible(edge, threshold):
+    return edge[0] >= signed16(threshold)
+
+
+def merge_list(edges, r, threshold=THRESHOLD_RESET):
+    """The first m = min(r, NA, E) eligible edges in selector order."""
     ordered = sorted(edges, key=lambda edge: (-edge[0], edge[1]))
-    return ordered[:min(r, len(edges))]
+    chosen = [edge for edge in ordered if eligible(edge, threshold)]
+    return chosen[:min(r, len(edges))]
 
 
 # bf16 arithmetic
@@ -155,9 +180,11 @@ def merge_element(x_a, x_b, w_a, w_b):
 # layers and runs
 
 class Layer:
-    def __init__(self, tokens, parity):
+    def __init__(self, tokens, parity, threshold):
         self.tokens = tokens
         self.parity = parity
+        self.threshold = threshold
+        self.eligible = 0
         self.keys = []
         self.edges = []
         self.pairs = []
@@ -176,26 +203,30 @@ class Tmu:
     def core_reset(self):
         self.parity = 0
 
-    def run(self, tokens, layers, r, new_seq, source):
-        """Process one run. source(layer_number, tokens) gives that layer's keys and activations."""
+    def run(self, tokens, layers, r, new_seq, source, threshold=THRESHOLD_RESET):
+        """Process one run. source(layer_number, tokens) gives that layer's keys and activations.
+
+        threshold is the copy of THRESHOLD taken at START, which holds for every layer of the run.
+        """
         assert 2 <= tokens <= MAX_TOKENS and 1 <= layers <= 255 and 0 <= r <= MAX_MERGE
+        assert 0 <= threshold <= 0xFFFF
         if new_seq:
             self.parity = 0
         results = []
         for number in range(layers):
             keys, act = source(number, tokens)
-            layer = self.layer(keys, act, r, new_seq and number == 0)
+            layer = self.layer(keys, act, r, new_seq and number == 0, threshold)
             results.append(layer)
             tokens = len(layer.gather)
             if tokens < 2:
                 break
         return results
 
-    def layer(self, keys, act, r, size_init):
+    def layer(self, keys, act, r, size_init, threshold=THRESHOLD_RESET):
         tokens = len(keys)
         current = self.sizes[self.parity]
         following = self.sizes[1 - self.parity]
-        layer = Layer(tokens, self.parity)
+        layer = Layer(tokens, self.parity, threshold)
         layer.keys = keys
 
         # keys
@@ -208,7 +239,8 @@ class Tmu:
 
         # similarity and selection
         layer.edges = best_edges(keys, norms)
-        selected = merge_list(layer.edges, r)
+        layer.eligible = sum(1 for edge in layer.edges if eligible(edge, threshold))
+        selected = merge_list(layer.edges, r, threshold)
 
         # merge in list order
         layer.act_before = [list(beats) for beats in act]
@@ -236,33 +268,79 @@ class Tmu:
 
 
 class Fabric:
-    """BUSY, DONE and RESULT as the register block shows them.
+    """STATUS, IRQ_ENABLE, RESULT, THRESHOLD and irq as the register block shows them.
 
     The core takes its own copy of the run configuration at START, so a fabric reset
-    never changes which layers run or what they compute. It clears DONE and RESULT,
-    and the run in progress then ends without setting them, while BUSY stays set
-    until its last layer has ended.
+    never changes which layers run or what they compute. It clears STATUS, IRQ_ENABLE
+    and RESULT and returns THRESHOLD to its reset value, and the run in progress then
+    ends without setting DONE, KEY_ERROR or RESULT, while BUSY stays set until its last
+    layer has ended. KEY_ERROR is reported only with DONE, at the end of a run.
     """
 
-    def __init__(self):
+    def __init__(self, lanes=6):
+        self.lanes = lanes
         self.busy = False
+        self.run_threshold = None
         self.fabric_reset()
 
     def fabric_reset(self):
         self.done = False
+        self.aborted = False
+        self.key_error = False
+        self.irq_enable = 0
         self.result = 0
         self.reporting = False
+        self.threshold = THRESHOLD_RESET
+
+    def cap(self):
+        return CAP_KEY_ERROR_IRQ | CAP_THRESHOLD | (MAX_TOKENS << 12) | (MAX_MERGE << 4) | self.lanes
+
+    def status(self):
+        return ((STATUS_BUSY if self.busy else 0) | (STATUS_DONE if self.done else 0)
+                | (STATUS_ABORTED if self.aborted else 0) | (STATUS_KEY_ERROR if self.key_error else 0))
+
+    def irq(self):
+        return bool((self.done and self.irq_enable & IRQ_DONE)
+                    or (self.aborted and self.irq_enable & IRQ_ABORTED)
+                    or (self.key_error and self.irq_enable & IRQ_KEY_ERROR))
+
+    def write_irq_enable(self, word):
+        """A plain write, accepted also while BUSY. Bits above KEY_ERROR are not stored."""
+        self.irq_enable = word & (IRQ_DONE | IRQ_ABORTED | IRQ_KEY_ERROR)
+
+    def write_status(self, word):
+        """DONE, ABORTED and KEY_ERROR are cleared where the written bit is 1."""
+        self.done = self.done and not word & STATUS_DONE
+        self.aborted = self.aborted and not word & STATUS_ABORTED
+        self.key_error = self.key_error and not word & STATUS_KEY_ERROR
+
+    def write_threshold(self, word):
+        """A checked write with no range check: refused while BUSY, with the register kept."""
+        if self.busy:
+            return False
+        self.threshold = word & 0xFFFF
+        return True
 
     def start(self):
         assert not self.busy
         self.busy = True
         self.reporting = True
+        self.run_threshold = self.threshold
 
-    def end_of_run(self, layers):
+    def end_of_run(self, layers, key_error=False):
+        """key_error tells that a layer of the run broke the key_last rule."""
         self.busy = False
         if self.reporting:
             self.done = True
+            self.key_error = self.key_error or key_error
             self.result = (len(layers) << 16) | len(layers[-1].gather)
+        self.reporting = False
+
+    def core_reset(self):
+        """rst_n alone: a run that this block started ends with ABORTED and reports nothing else."""
+        if self.reporting:
+            self.aborted = True
+        self.busy = False
         self.reporting = False
 
 
@@ -374,6 +452,144 @@ def self_test():
         ("BUSY across a fabric reset and after the run", (busy_after_reset, fabric.busy), (True, False)),
         ("DONE and RESULT after a run across a fabric reset", (fabric.done, fabric.result), (False, 0)),
         ("DONE and RESULT after a run of three layers", (reported.done, reported.result), (True, (3 << 16) | 3)),
+    ]
+
+    # threshold: signed compare, equal scores eligible, m = min(r, NA, E)
+    edges = [(100, 0, 0), (-5, 1, 0), (100, 2, 1), (-300, 3, 1), (7, 4, 0)]
+    numbers += [
+        ("every edge eligible at the reset value", merge_list(edges, 64),
+         [(100, 0, 0), (100, 2, 1), (7, 4, 0), (-5, 1, 0), (-300, 3, 1)]),
+        ("T equal to a score", merge_list(edges, 64, 100), [(100, 0, 0), (100, 2, 1)]),
+        ("T one above that score", merge_list(edges, 64, 101), []),
+        ("negative T compared signed", merge_list(edges, 64, 0xFFFB), [(100, 0, 0), (100, 2, 1), (7, 4, 0), (-5, 1, 0)]),
+        ("r below E", merge_list(edges, 1, 0xFFFB), [(100, 0, 0)]),
+        ("lowest score eligible at the reset value", eligible((-16515, 0, 0), THRESHOLD_RESET), True),
+    ]
+
+    # the layer's last edge (A token 1, score 11536) below T, so only A token 0 merges
+    two = [2] * KEY_ELEMENTS
+    three = [3] * 64 + [0] * 64
+    four = [[0x3F80] * 16, [0x4000] * 16, [0x4040] * 16, [0x4080] * 16]
+    last_below = Tmu().run(4, 1, 64, True, lambda number, tokens: ([low, low, two, three], four), 11537)[0]
+    last_equal = Tmu().run(4, 1, 64, True, lambda number, tokens: ([low, low, two, three], four), 11536)[0]
+    numbers += [
+        ("last edge of the layer", last_below.edges[-1], (11536, 1, 1)),
+        ("E and pairs with the last edge below T", (last_below.eligible, last_below.pairs), (1, [(0, 0, 1, 1)])),
+        ("gather with the last edge below T", last_below.gather, [(1, 2), (2, 1), (3, 1)]),
+        ("E and pairs with T at the last edge", (last_equal.eligible, len(last_equal.pairs)), (2, 2)),
+    ]
+
+    # no eligible edge in any layer: the run keeps N, as with r = 0
+    def pattern(number, tokens):
+        return [low, low, two, three, [0] * KEY_ELEMENTS, high][:tokens], [[0x3F80 + 3 * t] * 16 for t in range(tokens)]
+
+    closed = Tmu().run(6, 3, 64, True, pattern, 0x7FFF)
+    unmerged = Tmu().run(6, 3, 0, True, pattern)
+    numbers += [
+        ("N and E of each layer above every score", [(layer.tokens, layer.eligible) for layer in closed], [(6, 0)] * 3),
+        ("layers above every score equal to layers with r = 0",
+         [(layer.pairs, layer.gather, layer.act_after) for layer in closed] ==
+         [(layer.pairs, layer.gather, layer.act_after) for layer in unmerged], True),
+    ]
+
+    # THRESHOLD in the register block, and the copy that START takes
+    fabric = Fabric()
+    reset_value = fabric.threshold
+    written = fabric.write_threshold(0x12345)
+    read_back = fabric.threshold
+    fabric.start()
+    refused = not fabric.write_threshold(0x0001)
+    kept = fabric.threshold
+    fabric.fabric_reset()
+    copied = Tmu().run(6, 3, 64, True, pattern, fabric.run_threshold)
+    direct = Tmu().run(6, 3, 64, True, pattern, 0x2345)
+    numbers += [
+        ("THRESHOLD reset value and read-back", (reset_value, written, read_back), (0x8000, True, 0x2345)),
+        ("THRESHOLD write while BUSY", (refused, kept), (True, 0x2345)),
+        ("THRESHOLD and its copy after a fabric reset in a run", (fabric.threshold, fabric.run_threshold), (0x8000, 0x2345)),
+        ("T, N and m of each layer of a run across a fabric reset",
+         [(layer.threshold, layer.tokens, len(layer.pairs)) for layer in copied], [(0x2345, 6, 2), (0x2345, 4, 2), (0x2345, 2, 1)]),
+        ("layers of a run across a fabric reset equal to a run without one",
+         [(layer.pairs, layer.gather) for layer in copied] == [(layer.pairs, layer.gather) for layer in direct], True),
+    ]
+    words.append(("CAP at six lanes", fabric.cap(), 0x03100406))
+
+    # IRQ_ENABLE: three bits, writable while BUSY, cleared by a fabric reset
+    fabric = Fabric()
+    enable_reset = fabric.irq_enable
+    fabric.write_irq_enable(0xFFFFFFFF)
+    enable_all = fabric.irq_enable
+    fabric.write_irq_enable(0xFFFFFFF8)
+    enable_unused = fabric.irq_enable
+    fabric.start()
+    fabric.write_irq_enable(IRQ_KEY_ERROR)
+    enable_busy = fabric.irq_enable
+    fabric.fabric_reset()
+    numbers += [
+        ("IRQ_ENABLE reset, all ones, unused bits, write while BUSY, after a fabric reset",
+         (enable_reset, enable_all, enable_unused, enable_busy, fabric.irq_enable), (0, 7, 0, 4, 0)),
+    ]
+
+    # a key break in the first of 12 layers: KEY_ERROR and its interrupt come with DONE
+    def twelve(number, tokens):
+        return [same] * tokens, [[0x3F80 + t] * 16 for t in range(tokens)]
+
+    fabric = Fabric()
+    fabric.write_irq_enable(IRQ_KEY_ERROR)
+    fabric.start()
+    run_layers = Tmu().run(24, 12, 1, True, twelve)
+    before_end = (fabric.status(), fabric.irq())
+    fabric.end_of_run(run_layers, key_error=True)
+    at_end = (fabric.status(), fabric.irq())
+    fabric.write_status(STATUS_DONE)
+    done_cleared = (fabric.status(), fabric.irq())
+    fabric.write_status(STATUS_KEY_ERROR)
+    key_error_cleared = (fabric.status(), fabric.irq())
+    numbers += [
+        ("N of the last of 12 layers", (len(run_layers), run_layers[-1].tokens), (12, 13)),
+        ("STATUS and irq, KEY_ERROR enabled alone, before the end of a run with a key break",
+         before_end, (STATUS_BUSY, False)),
+        ("STATUS and irq at its end", at_end, (STATUS_DONE | STATUS_KEY_ERROR, True)),
+        ("STATUS and irq after DONE is cleared", done_cleared, (STATUS_KEY_ERROR, True)),
+        ("STATUS and irq after KEY_ERROR is cleared", key_error_cleared, (0, False)),
+    ]
+
+    # each enable with the flags of a run with a key break, of a clean run and of an aborted run
+    def flags(enable, key_error=False, aborted=False):
+        fabric = Fabric()
+        fabric.write_irq_enable(enable)
+        fabric.start()
+        if aborted:
+            fabric.core_reset()
+        else:
+            fabric.end_of_run(run_layers, key_error)
+        return fabric.irq()
+
+    numbers += [
+        ("irq after a key break, by IRQ_ENABLE 0 to 7",
+         [flags(enable, key_error=True) for enable in range(8)], [False, True, False, True, True, True, True, True]),
+        ("irq after a clean run, by IRQ_ENABLE 0 to 7",
+         [flags(enable) for enable in range(8)], [False, True, False, True, False, True, False, True]),
+        ("irq after a core reset in a run with a key break, by IRQ_ENABLE 0 to 7",
+         [flags(enable, key_error=True, aborted=True) for enable in range(8)],
+         [False, False, True, True, False, False, True, True]),
+    ]
+
+    # a fabric reset clears KEY_ERROR and the enable, and a run across it reports no key break
+    fabric = Fabric()
+    fabric.write_irq_enable(IRQ_KEY_ERROR)
+    fabric.start()
+    fabric.end_of_run(run_layers, key_error=True)
+    set_before = fabric.irq()
+    fabric.fabric_reset()
+    after_reset = (fabric.status(), fabric.irq_enable, fabric.irq())
+    fabric.start()
+    fabric.fabric_reset()
+    fabric.write_irq_enable(IRQ_KEY_ERROR)
+    fabric.end_of_run(run_layers, key_error=True)
+    numbers += [
+        ("irq, then STATUS, IRQ_ENABLE and irq after a fabric reset", (set_before, after_reset), (True, (0, 0, False))),
+        ("STATUS and irq after a run with a key break across a fabric reset", (fabric.status(), fabric.irq()), (0, False)),
     ]
 
     failures = 0

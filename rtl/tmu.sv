@@ -75,6 +75,7 @@ module tmu #(
   logic [4:0] shadow_beats;
   logic [7:0] shadow_layers;
   logic       shadow_new_seq;
+  logic [15:0] shadow_threshold;
   logic       core_busy;
   logic       core_done;
   logic       core_busy_fabric;
@@ -106,6 +107,7 @@ module tmu #(
     .shadow_beats     (shadow_beats),
     .shadow_layers    (shadow_layers),
     .shadow_new_seq   (shadow_new_seq),
+    .shadow_threshold (shadow_threshold),
     .core_busy        (core_busy_fabric),
     .core_done        (core_done_fabric),
     .core_in_reset    (core_in_reset_fabric),
@@ -132,6 +134,7 @@ module tmu #(
   logic [8:0] n_tokens;
   logic [6:0] merge_r;
   logic [4:0] merge_beats;
+  logic [15:0] threshold;
   logic       size_init;
   logic       key_start;
   logic       key_done;
@@ -150,6 +153,7 @@ module tmu #(
     .shadow_beats     (shadow_beats),
     .shadow_layers    (shadow_layers),
     .shadow_new_seq   (shadow_new_seq),
+    .shadow_threshold (shadow_threshold),
     .core_busy        (core_busy),
     .core_done        (core_done),
     .result_tokens    (result_tokens),
@@ -159,6 +163,7 @@ module tmu #(
     .n_tokens         (n_tokens),
     .merge_r          (merge_r),
     .merge_beats      (merge_beats),
+    .threshold        (threshold),
     .size_init        (size_init),
     .key_start        (key_start),
     .key_done         (key_done),
@@ -232,6 +237,7 @@ module tmu #(
   logic [15:0]        edge_score;
   logic [6:0]         edge_a;
   logic               edge_last;
+  logic               edge_eligible;
 
   tmu_sim_array #(
     .LANES (LANES)
@@ -241,6 +247,7 @@ module tmu #(
     .scan_en    (scan_en),
     .start      (similarity_start),
     .n_tokens   (n_tokens),
+    .threshold  (threshold),
     /* verilator lint_off PINCONNECTEMPTY */
     .busy       (),
     /* verilator lint_on PINCONNECTEMPTY */
@@ -262,7 +269,8 @@ module tmu #(
     /* verilator lint_off PINCONNECTEMPTY */
     .edge_b     (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .edge_last  (edge_last)
+    .edge_last  (edge_last),
+    .edge_eligible (edge_eligible)
   );
 
   // top-r selector
@@ -282,6 +290,18 @@ module tmu #(
     .list_ready (list_ready),
     .list_count (list_count),
     .list_a     (list_a)
+  );
+
+  // eligible edges, counted beside the selector
+  logic [6:0] eligible_count;
+
+  tmu_edge_count u_edge_count (
+    .clk            (clk),
+    .rst            (rst),
+    .clear          (topr_clear),
+    .edge_valid     (edge_valid),
+    .edge_eligible  (edge_eligible),
+    .eligible_count (eligible_count)
   );
 
   // merge engine
@@ -318,6 +338,7 @@ module tmu #(
     .list_ready      (list_ready),
     .list_count      (list_count),
     .list_a          (list_a),
+    .eligible_count  (eligible_count),
     /* verilator lint_off PINCONNECTEMPTY */
     .busy            (),
     /* verilator lint_on PINCONNECTEMPTY */

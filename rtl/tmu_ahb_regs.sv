@@ -24,6 +24,7 @@ module tmu_ahb_regs #(
   output logic [4:0]  shadow_beats,
   output logic [7:0]  shadow_layers,
   output logic        shadow_new_seq,
+  output logic [15:0] shadow_threshold,
 
   input  logic        core_busy,
   input  logic        core_done,
@@ -42,17 +43,21 @@ module tmu_ahb_regs #(
   localparam logic [3:0] REG_BEATS      = 4'd6;
   localparam logic [3:0] REG_LAYERS     = 4'd7;
   localparam logic [3:0] REG_RESULT     = 4'd8;
+  localparam logic [3:0] REG_THRESHOLD  = 4'd9;
 
   localparam logic [3:0]  CAP_LANES    = 4'(LANES);
   localparam logic [7:0]  CAP_MAX_R    = 8'd64;
   localparam logic [8:0]  CAP_MAX_N    = 9'd256;
+  localparam logic        CAP_THRESHOLD = 1'b1;
+  localparam logic        CAP_KEY_ERROR_IRQ = 1'b1;
 
   logic        busy;
-  logic [1:0]  irq_enable;
+  logic [2:0]  irq_enable;
   logic [8:0]  tokens;
   logic [6:0]  merge;
   logic [4:0]  beats;
   logic [7:0]  layers;
+  logic [15:0] threshold;
   logic        status_done;
   logic        status_aborted;
   logic        status_key_error;
@@ -68,7 +73,7 @@ module tmu_ahb_regs #(
   logic        early_error;
 
   assign address_phase = hsel & hready & htrans[1];
-  assign mapped = (haddr[11:6] == 6'd0) & (haddr[5:2] <= REG_RESULT);
+  assign mapped = (haddr[11:6] == 6'd0) & (haddr[5:2] <= REG_THRESHOLD);
   assign well_formed = mapped & (hsize == 3'd2) & (haddr[1:0] == 2'd0);
   assign read_only_target = (haddr[5:2] == REG_CAP) | (haddr[5:2] == REG_RESULT);
   assign early_error = ~well_formed | (hwrite & read_only_target);
@@ -77,7 +82,8 @@ module tmu_ahb_regs #(
                         | (haddr[5:2] == REG_TOKENS)
                         | (haddr[5:2] == REG_MERGE)
                         | (haddr[5:2] == REG_BEATS)
-                        | (haddr[5:2] == REG_LAYERS));
+                        | (haddr[5:2] == REG_LAYERS)
+                        | (haddr[5:2] == REG_THRESHOLD));
 
   // data phase state
   logic [3:0]  data_index;
@@ -167,12 +173,14 @@ module tmu_ahb_regs #(
       merge <= 7'd64;
       beats <= 5'd24;
       layers <= 8'd1;
+      threshold <= 16'h8000;
     end else if (write_accepted) begin
       case (data_index)
         REG_TOKENS: tokens <= hwdata[8:0];
         REG_MERGE:  merge <= hwdata[6:0];
         REG_BEATS:  beats <= hwdata[4:0];
         REG_LAYERS: layers <= hwdata[7:0];
+        REG_THRESHOLD: threshold <= hwdata[15:0];
         default: ;
       endcase
     end
@@ -180,9 +188,9 @@ module tmu_ahb_regs #(
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      irq_enable <= 2'b00;
+      irq_enable <= 3'b000;
     end else if (plain_write_phase & (data_index == REG_IRQ_ENABLE)) begin
-      irq_enable <= hwdata[1:0];
+      irq_enable <= hwdata[2:0];
     end
   end
 
@@ -194,6 +202,7 @@ module tmu_ahb_regs #(
       shadow_beats <= beats;
       shadow_layers <= layers;
       shadow_new_seq <= hwdata[1];
+      shadow_threshold <= threshold;
     end
   end
 
@@ -257,21 +266,24 @@ module tmu_ahb_regs #(
     end
   end
 
-  assign irq = (status_done & irq_enable[0]) | (status_aborted & irq_enable[1]);
+  assign irq = (status_done & irq_enable[0])
+             | (status_aborted & irq_enable[1])
+             | (status_key_error & irq_enable[2]);
 
   // read data
   always_comb begin
     hrdata = 32'd0;
     if (read_phase) begin
       case (data_index)
-        REG_CAP:        hrdata = {11'd0, CAP_MAX_N, CAP_MAX_R, CAP_LANES};
+        REG_CAP:        hrdata = {6'd0, CAP_KEY_ERROR_IRQ, CAP_THRESHOLD, 3'd0, CAP_MAX_N, CAP_MAX_R, CAP_LANES};
         REG_STATUS:     hrdata = {27'd0, status_key_error, status_aborted, status_done, core_in_reset, busy};
-        REG_IRQ_ENABLE: hrdata = {30'd0, irq_enable};
+        REG_IRQ_ENABLE: hrdata = {29'd0, irq_enable};
         REG_TOKENS:     hrdata = {23'd0, tokens};
         REG_MERGE:      hrdata = {25'd0, merge};
         REG_BEATS:      hrdata = {27'd0, beats};
         REG_LAYERS:     hrdata = {24'd0, layers};
         REG_RESULT:     hrdata = {8'd0, result_layers_q, 7'd0, result_tokens_q};
+        REG_THRESHOLD:  hrdata = {16'd0, threshold};
         default:        hrdata = 32'd0;
       endcase
     end

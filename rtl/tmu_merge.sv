@@ -8,6 +8,7 @@ module tmu_merge (
   input  logic             list_ready,
   input  logic [6:0]       list_count,
   input  logic [63:0][6:0] list_a,
+  input  logic [6:0]       eligible_count,
   output logic             busy,
   output logic             done,
   output logic [8:0]       n_out,
@@ -49,6 +50,7 @@ module tmu_merge (
   logic        running;
   logic        finished;
   logic        start;
+  logic [6:0]  pair_limit;
   logic [6:0]  pair_now;
   logic [6:0]  pair_count;
 
@@ -93,7 +95,8 @@ module tmu_merge (
 
   // layer start when the merge list is ready
   assign start = list_ready & ~running & ~finished;
-  assign pair_now = (r < list_count) ? r : list_count;
+  assign pair_limit = (r < list_count) ? r : list_count;
+  assign pair_now = (eligible_count < pair_limit) ? eligible_count : pair_limit;
 
   always_ff @(posedge clk) begin
     if (rst) begin

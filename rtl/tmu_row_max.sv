@@ -7,11 +7,13 @@ module tmu_row_max (
   input  logic        score_valid,
   input  logic [15:0] score,
   input  logic [6:0]  score_b,
+  input  logic [15:0] threshold,
   output logic        edge_valid,
   output logic [15:0] edge_score,
   output logic [6:0]  edge_a,
   output logic [6:0]  edge_b,
   output logic        edge_last,
+  output logic        edge_eligible,
   output logic        em_ce,
   output logic [7:0]  em_addr,
   output logic [31:0] em_wdata
@@ -19,10 +21,13 @@ module tmu_row_max (
 
   logic [15:0] best_score;
   logic [6:0]  best_b;
+  logic        best_eligible;
   logic [6:0]  row;
   logic        take;
   logic [15:0] next_score;
   logic [6:0]  next_b;
+  logic        score_eligible;
+  logic        next_eligible;
   logic        row_done;
 
   // ties keep the earlier, lower B index
@@ -31,10 +36,16 @@ module tmu_row_max (
   assign next_b = take ? score_b : best_b;
   assign row_done = score_valid & (score_b == last_b);
 
+  // each score is compared with the threshold beside the take compare, not after the take mux,
+  // so the path from the lanes stays as short as it was
+  assign score_eligible = $signed(score) >= $signed(threshold);
+  assign next_eligible = take ? score_eligible : best_eligible;
+
   always_ff @(posedge clk) begin
     if (score_valid) begin
       best_score <= next_score;
       best_b <= next_b;
+      best_eligible <= next_eligible;
     end
   end
 
@@ -63,6 +74,7 @@ module tmu_row_max (
       edge_score <= next_score;
       edge_a <= row;
       edge_b <= next_b;
+      edge_eligible <= next_eligible;
     end
   end
 

@@ -8,6 +8,7 @@ module tmu_sequencer (
   input  logic [4:0] shadow_beats,
   input  logic [7:0] shadow_layers,
   input  logic       shadow_new_seq,
+  input  logic [15:0] shadow_threshold,
   output logic       core_busy,
   output logic       core_done,
   output logic [8:0] result_tokens,
@@ -18,6 +19,7 @@ module tmu_sequencer (
   output logic [8:0] n_tokens,
   output logic [6:0] merge_r,
   output logic [4:0] merge_beats,
+  output logic [15:0] threshold,
   output logic       size_init,
 
   output logic       key_start,
@@ -133,6 +135,7 @@ module tmu_sequencer (
       run_layers <= shadow_layers;
       merge_r <= shadow_merge;
       merge_beats <= shadow_beats;
+      threshold <= shadow_threshold;
     end
   end
 

@@ -6,6 +6,7 @@ module tmu_sim_array #(
   input  logic                  scan_en,
   input  logic                  start,
   input  logic [8:0]            n_tokens,
+  input  logic [15:0]           threshold,
   output logic                  busy,
   output logic [3:0]            a_ce,
   output logic [7:0]            a_addr,
@@ -23,7 +24,8 @@ module tmu_sim_array #(
   output logic [15:0]           edge_score,
   output logic [6:0]            edge_a,
   output logic [6:0]            edge_b,
-  output logic                  edge_last
+  output logic                  edge_last,
+  output logic                  edge_eligible
 );
 
   // schedule copies: lane l requests from copy l, its read data returns three cycles later
@@ -266,11 +268,13 @@ module tmu_sim_array #(
     .score_valid (merged_valid),
     .score       (merged_score),
     .score_b     (merged_b),
+    .threshold   (threshold),
     .edge_valid  (edge_valid),
     .edge_score  (edge_score),
     .edge_a      (edge_a),
     .edge_b      (edge_b),
     .edge_last   (edge_last),
+    .edge_eligible (edge_eligible),
     .em_ce       (em_ce),
     .em_addr     (em_addr),
     .em_wdata    (em_wdata)

@@ -278,6 +278,15 @@ module tmu_tb;
       hclk_edges <= hclk_edges + 1;
   end
 
+  // status stream, in hclk edges from power-up
+  bit stream_watch = 0;
+  bit stream_key_break = 0;
+  longint hclk_count = 0;
+  longint stream_first_read = -1;
+  longint stream_done_read = -1;
+  longint stream_irq_high = -1;
+  int stream_missed = 0;
+
   // end of a run: DONE, irq and RESULT against the register traffic at the ports
   int active_layer = -1;
   int final_layer = -1;
@@ -289,14 +298,21 @@ module tmu_tb;
   bit busy_required = 0;
   bit done_forbidden = 0;
   int busy_seen_layer = -1;
-  logic [1:0] irq_enable_seen = '0;
+  logic [2:0] irq_enable_seen = '0;
+  bit key_error_allowed = 0;
+  bit run_key_break = 0;
+  bit status_read = 0;
   bit data_phase = 0;
   bit data_write = 0;
   logic [11:0] data_address = '0;
+  logic [15:0] threshold_register = THRESHOLD_RESET;
+  int threshold_writes = 0;
 
   always @(posedge clk) begin
     if (layer_checking && active_layer == final_layer && gather_valid && gather_ready && gather_last) begin
       done_allowed = 1;
+      if (run_key_break)
+        key_error_allowed = 1;
       busy_required = 0;
     end
   end
@@ -305,9 +321,15 @@ module tmu_tb;
     aborted_allowed = 1;
 
   always @(posedge hclk) begin
-    if (hresetn && hresetn_sampled && irq === 1'b1 &&
-        !(done_allowed && irq_enable_seen[0]) && !(aborted_allowed && irq_enable_seen[1]))
+    status_read = hready && data_phase && !data_write && !hresp && data_address == REG_STATUS;
+    if (hresetn && hresetn_sampled && irq === 1'b1 && !(done_allowed && irq_enable_seen[0]) &&
+        !(aborted_allowed && irq_enable_seen[1]) && !(key_error_allowed && irq_enable_seen[2]))
       bench_error($sformatf("irq high with IRQ_ENABLE 0x%0h before the run's last gather entry or a core reset", irq_enable_seen));
+
+    // irq is formed from STATUS and IRQ_ENABLE alone, so every STATUS read also judges irq
+    if (status_read && irq !== ((hrdata[STATUS_DONE] & irq_enable_seen[0]) | (hrdata[STATUS_ABORTED] & irq_enable_seen[1]) |
+                                (hrdata[STATUS_KEY_ERROR] & irq_enable_seen[2])))
+      bench_error($sformatf("irq %0d with STATUS 0x%08h and IRQ_ENABLE 0x%0h", irq, hrdata, irq_enable_seen));
 
     if (hready && data_phase) begin
       if (result_due) begin
@@ -317,19 +339,27 @@ module tmu_tb;
       end
       if (!hresp && data_write) begin
         if (data_address == REG_IRQ_ENABLE)
-          irq_enable_seen = hwdata[1:0];
+          irq_enable_seen = hwdata[2:0];
         if (data_address == REG_STATUS && hwdata[STATUS_DONE]) begin
           done_allowed = 0;
           done_seen = 0;
         end
         if (data_address == REG_STATUS && hwdata[STATUS_ABORTED])
           aborted_allowed = 0;
+        if (data_address == REG_STATUS && hwdata[STATUS_KEY_ERROR])
+          key_error_allowed = 0;
+        if (data_address == REG_THRESHOLD) begin
+          threshold_register = hwdata[15:0];
+          threshold_writes++;
+        end
       end
       if (!hresp && !data_write && data_address == REG_STATUS) begin
         if (hrdata[STATUS_DONE] && !done_allowed)
           bench_error($sformatf("STATUS 0x%08h: DONE set before the run's last gather entry was accepted", hrdata));
         if (hrdata[STATUS_ABORTED] && !aborted_allowed)
           bench_error($sformatf("STATUS 0x%08h: ABORTED set with no core reset", hrdata));
+        if (hrdata[STATUS_KEY_ERROR] && !key_error_allowed)
+          bench_error($sformatf("STATUS 0x%08h: KEY_ERROR set before the last gather entry of a run with a key break", hrdata));
         if (hrdata[STATUS_DONE] && !done_seen) begin
           done_seen = 1;
           result_due = 1;
@@ -340,10 +370,27 @@ module tmu_tb;
                                   hrdata, active_layer));
           busy_seen_layer = active_layer;
         end
-        if (done_forbidden && hrdata[STATUS_DONE])
-          bench_error($sformatf("STATUS 0x%08h: DONE set by a run across hresetn", hrdata));
+        if (done_forbidden && (hrdata[STATUS_DONE] || hrdata[STATUS_KEY_ERROR]))
+          bench_error($sformatf("STATUS 0x%08h: DONE or KEY_ERROR set by a run across hresetn", hrdata));
       end
     end
+
+    if (stream_watch) begin
+      if (status_read && stream_first_read < 0)
+        stream_first_read = hclk_count;
+      if (stream_first_read >= 0 && stream_done_read < 0) begin
+        if (!status_read)
+          stream_missed++;
+        else if (hrdata[STATUS_DONE])
+          stream_done_read = hclk_count;
+      end
+      if (status_read && hrdata[STATUS_KEY_ERROR] != (hrdata[STATUS_DONE] && stream_key_break))
+        bench_error($sformatf("STATUS 0x%08h: KEY_ERROR and DONE apart in a run %s a key break", hrdata,
+                              stream_key_break ? "with" : "without"));
+      if (irq === 1'b1 && stream_irq_high < 0)
+        stream_irq_high = hclk_count;
+    end
+    hclk_count++;
     if (hready) begin
       data_phase = hsel && htrans[1] && hsize == 3'd2 && haddr[1:0] == 2'b00;
       data_write = hwrite;
@@ -356,11 +403,14 @@ module tmu_tb;
       done_seen = 0;
       result_due = 0;
       irq_enable_seen = '0;
+      key_error_allowed = 0;
       data_phase = 0;
+      threshold_register = THRESHOLD_RESET;
     end
   end
 
   // case vectors
+  string cases_folder = "tests/cases";
   string case_name = "";
   int case_runs = 0;
   int case_layers = 0;
@@ -369,6 +419,8 @@ module tmu_tb;
   int run_beats [64];
   int run_layers [64];
   bit run_new_seq [64];
+  logic [15:0] run_threshold [64];
+  bit case_threshold = 0;
   int run_first_layer [64];
   int run_layer_count [64];
   int layer_tokens [256];
@@ -376,7 +428,7 @@ module tmu_tb;
   int lanes = 0;
 
   function automatic string case_file(string kind, int layer);
-    return $sformatf("tests/cases/%s/%s_%0d.hex", case_name, kind, layer);
+    return $sformatf("%s/%s/%s_%0d.hex", cases_folder, case_name, kind, layer);
   endfunction
 
   function automatic int minimum(int a, int b);
@@ -389,17 +441,33 @@ module tmu_tb;
     return {8'd0, 8'(run_layer_count[run]), 7'd0, 9'(layer_tokens[last] - layer_merged[last])};
   endfunction
 
+  // E of a layer, counted from its edge file against the run's T
+  function automatic int eligible_edges(int layer, int tokens, logic [15:0] threshold);
+    logic [31:0] edge_words [0:127];
+    int count;
+    if (!file_exists(case_file("edges", layer)))
+      bench_fatal($sformatf("case %s: missing edges_%0d.hex", case_name, layer));
+    $readmemh(case_file("edges", layer), edge_words, 0, (tokens + 1) / 2 - 1);
+    count = 0;
+    for (int a = 0; a < (tokens + 1) / 2; a++) begin
+      if ($signed(edge_words[a][31:16]) >= $signed(threshold))
+        count++;
+    end
+    return count;
+  endfunction
+
   function automatic void load_case(string name);
     logic [31:0] header [0:1];
     logic [31:0] run_words [0:127];
     logic [31:0] layer_words [0:255];
+    logic [31:0] threshold_words [0:63];
     string folder;
     int layer;
     int tokens;
     int merged;
 
     case_name = name;
-    folder = $sformatf("tests/cases/%s", name);
+    folder = $sformatf("%s/%s", cases_folder, name);
     foreach (run_words[index])
       run_words[index] = '0;
     foreach (layer_words[index])
@@ -414,6 +482,13 @@ module tmu_tb;
     $readmemh({folder, "/runs.hex"}, run_words, 0, 2 * case_runs - 1);
     $readmemh({folder, "/layers.hex"}, layer_words, 0, case_layers - 1);
 
+    // a case without threshold.hex runs at the reset value of THRESHOLD
+    foreach (threshold_words[index])
+      threshold_words[index] = {16'd0, THRESHOLD_RESET};
+    case_threshold = file_exists({folder, "/threshold.hex"});
+    if (case_threshold)
+      $readmemh({folder, "/threshold.hex"}, threshold_words, 0, case_runs - 1);
+
     // split the layers into runs as the sequencer must
     layer = 0;
     for (int run = 0; run < case_runs; run++) begin
@@ -422,6 +497,7 @@ module tmu_tb;
       run_beats[run] = int'(run_words[2 * run + 1][12:8]);
       run_layers[run] = int'(run_words[2 * run + 1][23:16]);
       run_new_seq[run] = run_words[2 * run + 1][24];
+      run_threshold[run] = threshold_words[run][15:0];
       run_first_layer[run] = layer;
       run_layer_count[run] = 0;
       tokens = run_tokens[run];
@@ -430,7 +506,7 @@ module tmu_tb;
           bench_fatal($sformatf("case %s: runs.hex asks for more layers than layers.hex holds", name));
         layer_tokens[layer] = int'(layer_words[layer][24:16]);
         layer_merged[layer] = int'(layer_words[layer][14:8]);
-        merged = minimum(run_merge[run], (tokens + 1) / 2);
+        merged = minimum(minimum(run_merge[run], (tokens + 1) / 2), eligible_edges(layer, tokens, run_threshold[run]));
         if (layer_tokens[layer] != tokens || layer_merged[layer] != merged)
           bench_fatal($sformatf("case %s layer %0d: layers.hex gives N %0d m %0d, the specification gives N %0d m %0d",
                                 name, layer, layer_tokens[layer], layer_merged[layer], tokens, merged));
@@ -456,6 +532,7 @@ module tmu_tb;
   bit figures = 0;
   int key_early_last = -1;
   bit key_missing_last = 0;
+  int key_break_index = 0;
   real start_time = 0.0;
 
   function automatic void set_backpressure(bit on);
@@ -512,7 +589,7 @@ module tmu_tb;
       @(posedge clk);
     end
     u_keys.load(case_file("keys", layer), layer_tokens[layer]);
-    if (layer == run_first_layer[run_of_layer(layer)]) begin
+    if (layer == run_first_layer[run_of_layer(layer)] + key_break_index) begin
       u_keys.early_last = key_early_last;
       u_keys.last_on_final = !key_missing_last;
     end
@@ -548,12 +625,23 @@ module tmu_tb;
     end
   endtask
 
-  task automatic check_register_values(int tokens, int merge, int beats, int layers);
+  task automatic check_register_values(int tokens, int merge, int beats, int layers, int threshold = -1);
     @(posedge hclk);
     u_ahb.read_expect(REG_TOKENS, tokens);
     u_ahb.read_expect(REG_MERGE, merge);
     u_ahb.read_expect(REG_BEATS, beats);
     u_ahb.read_expect(REG_LAYERS, layers);
+    if (threshold >= 0)
+      u_ahb.read_expect(REG_THRESHOLD, threshold);
+  endtask
+
+  // written only when the register holds another value, so that a case at the
+  // reset value makes the same bus traffic as before THRESHOLD existed
+  task automatic write_threshold(logic [15:0] value);
+    if (threshold_register == value)
+      return;
+    @(posedge hclk);
+    u_ahb.write(REG_THRESHOLD, {16'd0, value});
   endtask
 
   // runs and layers
@@ -572,8 +660,11 @@ module tmu_tb;
     layer = run_first_layer[run];
     final_layer = layer + run_layer_count[run] - 1;
     result_expected = expected_result(run);
-    if (mode != START_RETRY)
+    run_key_break = key_early_last >= 0 || key_missing_last;
+    if (mode != START_RETRY) begin
       write_config(run_tokens[run], run_merge[run], run_beats[run], run_layers[run]);
+      write_threshold(run_threshold[run]);
+    end
     setup_layer(layer);
     present_keys(layer);
     if (mode != START_RETRY)
@@ -594,6 +685,7 @@ module tmu_tb;
         list.push_back(u_ahb.transfer(1, REG_MERGE, run_merge[run] == 0 ? 1 : run_merge[run] - 1));
         list.push_back(u_ahb.transfer(1, REG_BEATS, run_beats[run] == 24 ? 1 : run_beats[run] + 1));
         list.push_back(u_ahb.transfer(1, REG_LAYERS, run_layers[run] + 1));
+        list.push_back(u_ahb.transfer(1, REG_THRESHOLD, {16'd0, ~run_threshold[run]}));
         list.push_back(u_ahb.transfer(1, REG_CTRL, start_word));
         u_ahb.run(list, results);
         start_time = results[0].finished;
@@ -628,14 +720,25 @@ module tmu_tb;
     if (!status[STATUS_BUSY])
       bench_error($sformatf("STATUS 0x%08h right after START, BUSY clear", status));
     if (mode == START_WITH_CONFIG)
-      check_register_values(run_tokens[run], run_merge[run], run_beats[run], run_layers[run]);
+      check_register_values(run_tokens[run], run_merge[run], run_beats[run], run_layers[run], run_threshold[run]);
   endtask
+
+  // last key beat accepted to first merge read request: the pass, F_SIM = 14 + ((NB - 1) mod L)
+  // and T_TAIL = 8. The count holds under back-pressure too, since no port handshake lies on it.
+  function automatic longint similarity_cycles_expected(int tokens);
+    int a_tokens;
+    int b_tokens;
+    a_tokens = (tokens + 1) / 2;
+    b_tokens = tokens / 2;
+    return longint'(a_tokens) * longint'((b_tokens + lanes - 1) / lanes) * 8 + 14 + (b_tokens - 1) % lanes + 8;
+  endfunction
 
   task automatic check_layer(int layer);
     int run;
     int tokens;
     int merged;
     int beats;
+    longint similarity;
     string label;
     run = run_of_layer(layer);
     tokens = layer_tokens[layer];
@@ -654,6 +757,10 @@ module tmu_tb;
       bench_error($sformatf("%s: %0d gather entries, expected %0d", label, u_gather.received, tokens - merged));
     if (u_act.compare(case_file("act_final", layer), label) != 0)
       bench_error($sformatf("%s: activation buffer differs from act_final_%0d", label, layer));
+    similarity = u_act.first_read_cycle - u_keys.last_cycle;
+    if (merged > 0 && similarity != similarity_cycles_expected(tokens))
+      bench_error($sformatf("%s: %0d cycles from the last key to the first read, the specification gives %0d",
+                            label, similarity, similarity_cycles_expected(tokens)));
     if (merged > 0)
       $display("%s: N %0d m %0d D %0d, %0d cycles from the last key to the first read, %0d cycles of merge", label,
                tokens, merged, 16 * beats, u_act.first_read_cycle - u_keys.last_cycle,
@@ -761,8 +868,8 @@ module tmu_tb;
     @(posedge hclk);
     u_ahb.read_expect(REG_RESULT, expected_result(run));
     @(posedge hclk);
-    if (irq !== irq_enable_seen[0])
-      bench_error($sformatf("irq %0d with DONE set and IRQ_ENABLE[0] %0d", irq, irq_enable_seen[0]));
+    if (irq !== (irq_enable_seen[0] | (key_error & irq_enable_seen[2])))
+      bench_error($sformatf("irq %0d with DONE set, KEY_ERROR %0d and IRQ_ENABLE 0x%0h", irq, key_error, irq_enable_seen));
     u_ahb.write(REG_STATUS, 32'h1C);
     u_ahb.read_expect(REG_STATUS, 32'h0);
     @(posedge hclk);
@@ -1021,12 +1128,12 @@ module tmu_tb;
   // hresetn alone in one layer of a run of several layers: every layer of the run
   // still runs and is checked, BUSY holds until the last one ends, and DONE and
   // RESULT stay as the reset left them
-  task automatic fabric_reset_in_layer(int index, bit in_merge);
+  task automatic fabric_reset_in_layer(string name, int index, bit in_merge);
     logic [31:0] status;
     int layer;
-    load_case("small");
+    load_case(name);
     if (run_layer_count[0] < 3 || index >= run_layer_count[0])
-      bench_fatal($sformatf("case small: %0d layers, layer %0d cannot take hresetn", run_layer_count[0], index));
+      bench_fatal($sformatf("case %s: %0d layers, layer %0d cannot take hresetn", name, run_layer_count[0], index));
     layer = run_first_layer[0] + index;
     u_act.clear();
     u_act.load(case_file("act_init", 0));
@@ -1051,6 +1158,8 @@ module tmu_tb;
       bench_error($sformatf("STATUS 0x%08h after a run that hresetn crossed in layer %0d, expected 0", status, layer));
     u_ahb.read_expect(REG_RESULT, 32'h0);
     u_ahb.read_expect(REG_IRQ_ENABLE, 32'h0);
+    if (case_threshold)
+      u_ahb.read_expect(REG_THRESHOLD, {16'd0, THRESHOLD_RESET});
     if (irq !== 1'b0)
       bench_error("irq high after a run across hresetn");
     done_forbidden = 0;
@@ -1135,8 +1244,8 @@ module tmu_tb;
 
     // fabric reset alone in the first and in a later layer of a run of three,
     // then a START that must run and report as usual
-    fabric_reset_in_layer(0, 0);
-    fabric_reset_in_layer(1, 1);
+    fabric_reset_in_layer("small", 0, 0);
+    fabric_reset_in_layer("small", 1, 1);
     run_case("small");
 
     // both resets together in the merge
@@ -1295,6 +1404,8 @@ module tmu_tb;
   endtask
 
   task automatic test_regs();
+    logic [31:0] threshold_values [8] = '{32'h0000_0000, 32'h0000_7FFF, 32'h0000_FFFF, 32'h0000_0001,
+                                          32'hFFFF_2000, 32'h0000_A5A5, 32'h0000_5A5A, 32'h0000_8000};
     logic [31:0] cap;
     logic [31:0] status;
     ahb_transfer_t list[$];
@@ -1305,7 +1416,7 @@ module tmu_tb;
     // reset values
     @(posedge hclk);
     u_ahb.read(REG_CAP, cap);
-    if (cap[31:4] != {11'd0, 9'd256, 8'd64})
+    if (cap[31:4] != {6'd0, 1'b1, 1'b1, 3'd0, 9'd256, 8'd64})
       bench_error($sformatf("CAP 0x%08h", cap));
     u_ahb.read_expect(REG_CTRL, 32'h0);
     u_ahb.read_expect(REG_STATUS, 32'h0);
@@ -1315,6 +1426,7 @@ module tmu_tb;
     u_ahb.read_expect(REG_BEATS, 32'd24);
     u_ahb.read_expect(REG_LAYERS, 32'd1);
     u_ahb.read_expect(REG_RESULT, 32'h0);
+    u_ahb.read_expect(REG_THRESHOLD, {16'd0, THRESHOLD_RESET});
 
     // legal values
     for (int value = 2; value <= 256; value = value * 2 + 1) begin
@@ -1339,9 +1451,17 @@ module tmu_tb;
       u_ahb.write(REG_LAYERS, value);
       u_ahb.read_expect(REG_LAYERS, value);
     end
-    for (int value = 0; value < 4; value++) begin
+    for (int value = 0; value < 8; value++) begin
       u_ahb.write(REG_IRQ_ENABLE, value);
       u_ahb.read_expect(REG_IRQ_ENABLE, value);
+    end
+    u_ahb.write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h7);
+
+    // every value of THRESHOLD is legal, and bits above T are not stored
+    foreach (threshold_values[index]) begin
+      u_ahb.write(REG_THRESHOLD, threshold_values[index]);
+      u_ahb.read_expect(REG_THRESHOLD, {16'd0, threshold_values[index][15:0]});
     end
 
     // out of range values keep the register
@@ -1363,7 +1483,7 @@ module tmu_tb;
     check_register_values(100, 10, 5, 7);
 
     // unmapped offsets and read-only registers
-    for (int offset = 'h24; offset < 'h1000; offset = offset * 2 + 4) begin
+    for (int offset = 'h28; offset < 'h1000; offset = offset * 2 + 4) begin
       u_ahb.write(12'(offset), 32'hFFFF_FFFF, 1);
       u_ahb.read(12'(offset), status, 1);
     end
@@ -1488,6 +1608,274 @@ module tmu_tb;
     run_case("sequence");
   endtask
 
+  task automatic test_threshold();
+    int writes;
+    bit seen;
+
+    // T at and one above every score of one key set, the last edge below T, T above every score,
+    // m changing from layer to layer and a second run with another T
+    @(posedge hclk);
+    u_ahb.read_expect(REG_THRESHOLD, {16'd0, THRESHOLD_RESET});
+    run_case("sweep");
+    run_case("last_edge");
+    run_case("above");
+    run_case("layers");
+
+    // a THRESHOLD write right after START is refused and the run keeps the T of its START
+    run_case_runs("layers", 0, 0, START_WITH_CONFIG);
+
+    // a core reset keeps THRESHOLD, and the next START takes it without a new write
+    core_reset_cycles = minimum_core_reset_cycles();
+    fork
+      core_reset_pulse(core_reset_cycles);
+      watch_core_reset(seen);
+    join
+    if (!seen)
+      bench_error("CORE_RESET never read as set");
+    wait_core_ready();
+    u_ahb.read_expect(REG_THRESHOLD, {16'd0, threshold_register});
+    writes = threshold_writes;
+    run_case("last_edge");
+    if (threshold_writes != writes)
+      bench_error("THRESHOLD written again after the core reset");
+
+    // hresetn in the merge of the second layer: THRESHOLD returns to its reset value while
+    // every later layer of the run keeps the T of its START
+    fabric_reset_in_layer("layers", 1, 1);
+
+    set_backpressure(1);
+    run_case("layers");
+    set_backpressure(0);
+
+    // back to the reset value
+    run_case("stall");
+  endtask
+
+  // E = 0, 1, 64 and 65 at N = 256
+  task automatic test_eligible();
+    run_case("eligible");
+  endtask
+
+  // one run with STATUS read in every hclk cycle until DONE
+  task automatic run_with_status_stream(int run, bit key_break);
+    ahb_transfer_t list[$];
+    ahb_result_t results[$];
+    logic [31:0] status;
+    logic [31:0] expected;
+    bit irq_due;
+
+    // the list outlasts every run here and is cut a few cycles after DONE has been read
+    for (int index = 0; index < 20000; index++)
+      list.push_back(u_ahb.transfer(0, REG_STATUS, 0));
+    start_run(run, START_PLAIN, 0);
+    stream_key_break = key_break;
+    stream_first_read = -1;
+    stream_done_read = -1;
+    stream_irq_high = -1;
+    stream_missed = 0;
+    stream_watch = 1;
+    fork
+      begin
+        @(posedge hclk);
+        u_ahb.run(list, results);
+      end
+      begin
+        check_layers(run);
+        arm_watchdog(2000.0, "DONE after the last layer of the run");
+        while (stream_done_read < 0)
+          @(posedge hclk);
+        repeat (4) @(posedge hclk);
+        u_ahb.cut_list = 1;
+      end
+    join
+    u_ahb.cut_list = 0;
+    stream_watch = 0;
+
+    irq_due = irq_enable_seen[0] || (key_break && irq_enable_seen[2]);
+    if (stream_missed != 0)
+      bench_error($sformatf("%0d hclk edges without a STATUS read between START and DONE", stream_missed));
+    if (irq_due && stream_irq_high != stream_done_read)
+      bench_error($sformatf("irq first high at hclk edge %0d, DONE first read at edge %0d, IRQ_ENABLE 0x%0h",
+                            stream_irq_high, stream_done_read, irq_enable_seen));
+    if (!irq_due && stream_irq_high >= 0)
+      bench_error($sformatf("irq high at hclk edge %0d in a run %s a key break, IRQ_ENABLE 0x%0h", stream_irq_high,
+                            key_break ? "with" : "without", irq_enable_seen));
+    $display("%s run %0d of %0d layers, key break %0d, IRQ_ENABLE 0x%0h: %0d STATUS reads, DONE first read at hclk edge %0d, irq first high at %0d",
+             case_name, run, run_layer_count[run], key_break, irq_enable_seen, results.size(), stream_done_read, stream_irq_high);
+
+    @(posedge hclk);
+    wait_status(32'h1, 32'h0, 200, "BUSY to clear at the end of the run", status);
+    expected = 32'h0;
+    expected[STATUS_DONE] = 1;
+    expected[STATUS_KEY_ERROR] = key_break;
+    if (status != expected)
+      bench_error($sformatf("%s run %0d: STATUS 0x%08h at the end, expected 0x%08h", case_name, run, status, expected));
+    u_ahb.read_expect(REG_RESULT, expected_result(run));
+  endtask
+
+  task automatic check_irq(bit expected, string what);
+    @(posedge hclk);
+    if (irq !== expected)
+      bench_error($sformatf("irq %0d %s, expected %0d", irq, what, expected));
+  endtask
+
+  task automatic test_key_irq();
+    logic [31:0] cap;
+    logic [31:0] status;
+    ahb_transfer_t list[$];
+    ahb_result_t results[$];
+    bit seen;
+
+    // CAP and IRQ_ENABLE bits
+    @(posedge hclk);
+    u_ahb.read(REG_CAP, cap);
+    if (!cap[CAP_KEY_ERROR_IRQ] || !cap[CAP_THRESHOLD])
+      bench_error($sformatf("CAP 0x%08h without bits 24 and 25", cap));
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h0);
+    u_ahb.write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h7);
+    u_ahb.write(REG_IRQ_ENABLE, 32'hFFFF_FFF8);
+    u_ahb.read_expect(REG_IRQ_ENABLE, 32'h0);
+
+    // key break in the first of twelve layers
+    load_case("key_error");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    u_ahb.write(REG_IRQ_ENABLE, 32'h4);
+    key_early_last = 5;
+    run_with_status_stream(0, 1);
+    key_early_last = -1;
+    u_ahb.write(REG_STATUS, 32'h4);
+    u_ahb.read_expect(REG_STATUS, 32'h10);
+    check_irq(1, "with KEY_ERROR and IRQ_ENABLE[2] after DONE was cleared");
+    u_ahb.write(REG_STATUS, 32'h10);
+    u_ahb.read_expect(REG_STATUS, 32'h0);
+    check_irq(0, "after KEY_ERROR was cleared");
+
+    // key break in the last layer, every enable
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    u_ahb.write(REG_IRQ_ENABLE, 32'h7);
+    key_missing_last = 1;
+    key_break_index = run_layer_count[0] - 1;
+    run_with_status_stream(0, 1);
+    key_missing_last = 0;
+    key_break_index = 0;
+    u_ahb.write(REG_STATUS, 32'h10);
+    u_ahb.read_expect(REG_STATUS, 32'h4);
+    check_irq(1, "with DONE and IRQ_ENABLE[0] after KEY_ERROR was cleared");
+    u_ahb.write(REG_STATUS, 32'h4);
+    u_ahb.read_expect(REG_STATUS, 32'h0);
+    check_irq(0, "after DONE and KEY_ERROR were cleared");
+
+    // run without a key break
+    load_case("n2");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    u_ahb.write(REG_IRQ_ENABLE, 32'h4);
+    run_with_status_stream(0, 0);
+    check_irq(0, "with DONE alone and IRQ_ENABLE[2]");
+    u_ahb.write(REG_STATUS, 32'h4);
+
+    // key-error interrupt disabled
+    load_case("small");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    u_ahb.write(REG_IRQ_ENABLE, 32'h3);
+    key_early_last = 0;
+    run_with_status_stream(0, 1);
+    key_early_last = -1;
+    u_ahb.write(REG_STATUS, 32'h4);
+    u_ahb.read_expect(REG_STATUS, 32'h10);
+    check_irq(0, "with KEY_ERROR set and IRQ_ENABLE[2] clear");
+
+    // enable after the flag, then hresetn
+    u_ahb.write(REG_IRQ_ENABLE, 32'h4);
+    u_ahb.read_expect(REG_STATUS, 32'h10);
+    check_irq(1, "after IRQ_ENABLE[2] was set with KEY_ERROR set");
+    fabric_reset_pulse(2);
+    list = {};
+    list.push_back(u_ahb.transfer(0, REG_IRQ_ENABLE, 0));
+    list.push_back(u_ahb.transfer(0, REG_STATUS, 0));
+    u_ahb.run(list, results);
+    if (results[0].error || results[0].rdata != 32'h0)
+      bench_error($sformatf("IRQ_ENABLE 0x%08h in the first transfer after hresetn, expected 0", results[0].rdata));
+    if (results[1].error || results[1].rdata != 32'h0)
+      bench_error($sformatf("STATUS 0x%08h in the second transfer after hresetn, expected 0", results[1].rdata));
+    check_irq(0, "after hresetn with KEY_ERROR and IRQ_ENABLE[2] set before it");
+
+    // core reset in a run with a key break
+    // KEY_ERROR is reported only at the end of a run, so the aborted run must leave it clear.
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    @(posedge hclk);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h4);
+    key_early_last = 3;
+    start_run(0, START_PLAIN);
+    key_early_last = -1;
+    arm_watchdog(layer_budget_ns(0), "core reset in a run with a key break");
+    while (!u_keys.done())
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    core_reset_cycles = minimum_core_reset_cycles();
+    fork
+      core_reset_pulse(core_reset_cycles);
+      watch_core_reset(seen);
+    join
+    if (!seen)
+      bench_error("CORE_RESET never read as set");
+    wait_core_ready();
+    u_ahb.read_expect(REG_STATUS, 32'h8);
+    check_irq(0, "with ABORTED and IRQ_ENABLE[2] alone");
+    u_ahb.write(REG_IRQ_ENABLE, 32'h6);
+    u_ahb.read_expect(REG_STATUS, 32'h8);
+    check_irq(1, "with ABORTED and IRQ_ENABLE[1]");
+    u_ahb.write(REG_STATUS, 32'h8);
+    u_ahb.read_expect(REG_STATUS, 32'h0);
+    check_irq(0, "after ABORTED was cleared");
+
+    // hresetn in a run with a key break
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    @(posedge hclk);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h4);
+    key_early_last = 5;
+    start_run(0, START_PLAIN);
+    key_early_last = -1;
+    fork
+      check_layers(0);
+      begin
+        while (active_layer != run_first_layer[0] + 1 || !u_keys.done())
+          @(posedge clk);
+        fabric_reset_pulse(2);
+        done_forbidden = 1;
+        list = {};
+        list.push_back(u_ahb.transfer(0, REG_IRQ_ENABLE, 0));
+        list.push_back(u_ahb.transfer(0, REG_STATUS, 0));
+        list.push_back(u_ahb.transfer(1, REG_IRQ_ENABLE, 32'h4));
+        list.push_back(u_ahb.transfer(0, REG_IRQ_ENABLE, 0));
+        u_ahb.run(list, results);
+        if (results[0].error || results[0].rdata != 32'h0)
+          bench_error($sformatf("IRQ_ENABLE 0x%08h in the first transfer after hresetn in a run, expected 0", results[0].rdata));
+        if (results[1].rdata != 32'h1)
+          bench_error($sformatf("STATUS 0x%08h after hresetn in a run, expected BUSY alone", results[1].rdata));
+        if (results[2].error || results[3].rdata != 32'h4)
+          bench_error($sformatf("IRQ_ENABLE write while BUSY: %s, read back 0x%08h", results[2].error ? "ERROR" : "OKAY",
+                                results[3].rdata));
+      end
+    join
+    wait_status(32'h1, 32'h0, 200, "BUSY to clear after the run that hresetn crossed", status);
+    if (status != 32'h0)
+      bench_error($sformatf("STATUS 0x%08h after a run with a key break across hresetn, expected 0", status));
+    u_ahb.read_expect(REG_RESULT, 32'h0);
+    check_irq(0, "after a run with a key break across hresetn");
+    done_forbidden = 0;
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
+
+    // full case afterwards
+    run_case("n2");
+  endtask
+
   // test mode with scan_en low: rst_n reaches the core without the synchronizer
   task automatic reset_in_test_mode();
     logic [31:0] status;
@@ -1608,6 +1996,8 @@ module tmu_tb;
       ;
     if ($value$plusargs("error_limit=%d", error_limit))
       ;
+    if ($value$plusargs("cases=%s", cases_folder))
+      ;
     hclk_offset_ns = 0.1 + 0.001 * real'((seed * 7919 + 331) % 1700);
     u_keys.random_state = 32'h9E37_79B9 ^ seed;
     u_act.random_state = 32'h85EB_CA6B ^ (seed << 4);
@@ -1622,6 +2012,9 @@ module tmu_tb;
       "resets": test_resets();
       "handshakes": test_handshakes();
       "regs": test_regs();
+      "threshold": test_threshold();
+      "eligible": test_eligible();
+      "key_irq": test_key_irq();
       default: bench_fatal({"unknown test ", test_name});
     endcase
 

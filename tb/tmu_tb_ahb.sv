@@ -18,6 +18,10 @@ module tmu_tb_ahb
   input  logic [31:0] hrdata
 );
 
+  // a list ends early once cut_list is set, after the transfer in its address phase, and
+  // returns fewer results
+  bit cut_list = 0;
+
   // other slave on the bus, used to insert wait states while tmu is not selected
   bit other_active = 0;
   int other_waits = 0;
@@ -38,7 +42,7 @@ module tmu_tb_ahb
   // a write whose value is checked takes one wait state before its response
   function automatic int checked_write(ahb_transfer_t transfer);
     bit value_register;
-    value_register = transfer.address inside {12'h004, 12'h010, 12'h014, 12'h018, 12'h01C};
+    value_register = transfer.address inside {12'h004, 12'h010, 12'h014, 12'h018, 12'h01C, 12'h024};
     return int'(transfer.select && transfer.write && transfer.trans[1] && transfer.size == 3'd2 && value_register);
   endfunction
 
@@ -125,6 +129,8 @@ module tmu_tb_ahb
             other_waits <= #(DRIVE_DELAY) current.waits;
           end
           address_index++;
+          if (cut_list)
+            count = address_index;
         end
         drive_address(address_index < count, list[address_index < count ? address_index : 0]);
       end

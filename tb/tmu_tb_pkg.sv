@@ -12,6 +12,11 @@ package tmu_tb_pkg;
   localparam logic [11:0] REG_BEATS      = 12'h018;
   localparam logic [11:0] REG_LAYERS     = 12'h01C;
   localparam logic [11:0] REG_RESULT     = 12'h020;
+  localparam logic [11:0] REG_THRESHOLD  = 12'h024;
+
+  localparam logic [15:0] THRESHOLD_RESET = 16'h8000;
+  localparam int CAP_THRESHOLD = 24;
+  localparam int CAP_KEY_ERROR_IRQ = 25;
 
   // status bits
   localparam int STATUS_BUSY       = 0;

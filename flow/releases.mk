@@ -1,0 +1,70 @@
+# earlier releases
+# Release 1.2 is the 1.35 GHz grade (level tmu). It is rebuilt from the release commit's own files,
+# not from this checkout's scripts, and its own make rebuilds releases 1.1 and 1.0 from the
+# archives that it holds. Its routed DEF must have the release checksum.
+RELEASE_1_2_COMMIT = b547818c99f7752a3ccad50dda044a1b2fa8cb03
+RELEASE_1_2_DEF_SHA256 = 6db1041c93faa0d8cf83de8a9eead5d3e3fd54e9b92c86cbafe6ee21713bf522
+RELEASE_1_2_ARCHIVE = releases/release_1_2.tar.gz
+RELEASE_SOURCE ?= history
+RELEASE_1_2_TREE = $(BUILD)/release_1_2
+RELEASE_1_2 = bash flow/release_tree.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2_DEF_SHA256) $(RELEASE_SOURCE) \
+	$(RELEASE_1_2_ARCHIVE) $(RELEASE_1_2_TREE)
+
+.PHONY: release-1-2 release-1-2-signoff release-1-2-bad release-archive
+
+# the routed database of release 1.2
+release-1-2:
+	$(RELEASE_1_2) final
+
+# level tmu signed off on it, with the release's own checks and hand-off set
+release-1-2-signoff:
+	$(RELEASE_1_2) signoff
+
+# a routed DEF with one cell moved by one site must fail the checksum
+release-1-2-bad: $(call when_missing,$(RELEASE_1_2_TREE)/src/build/tmu/final/tmu.def)
+	mkdir -p $(RELEASE_1_2_TREE)/bad
+	awk '!moved && /^    - [A-Za-z0-9_]+ [A-Za-z0-9_]+ \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$7 += 54; moved = 1 } { print }' \
+	  $(RELEASE_1_2_TREE)/src/build/tmu/final/tmu.def > $(RELEASE_1_2_TREE)/bad/tmu.def
+	status=0; python3 flow/release_check.py $(RELEASE_1_2_TREE)/bad/tmu.def $(RELEASE_1_2_DEF_SHA256) \
+	  > $(RELEASE_1_2_TREE)/bad/check.log 2>&1 || status=$$?; \
+	cat $(RELEASE_1_2_TREE)/bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: release' $(RELEASE_1_2_TREE)/bad/check.log; then \
+	  echo "release-1-2-bad: the changed database was detected"; \
+	else \
+	  echo "release-1-2-bad: the changed database was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+# the release sources as an archive, for a checkout without history (RELEASE_SOURCE=archive)
+release-archive:
+	mkdir -p releases
+	git archive --format=tar.gz --prefix=release_1_2/ $(RELEASE_1_2_COMMIT) > $(RELEASE_1_2_ARCHIVE)
+
+# source baseline of release 2.0
+# The sources are release 1.2's frozen sources with its two patches applied, as its own make
+# eco-src writes them.
+BASELINE_TREE = $(BUILD)/release_1_2_sources
+BASELINE_SOURCES = $(BASELINE_TREE)/src/build/eco/src
+
+.PHONY: baseline baseline-bad
+
+$(BASELINE_SOURCES)/design.json:
+	bash flow/release_tree.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2_DEF_SHA256) $(RELEASE_SOURCE) \
+	  $(RELEASE_1_2_ARCHIVE) $(BASELINE_TREE) eco-src
+
+baseline: $(BASELINE_SOURCES)/design.json
+	python3 scripts/baseline_check.py . $(BASELINE_SOURCES)
+
+# a copy of the sources with one line of one RTL file changed must fail
+baseline-bad: $(BASELINE_SOURCES)/design.json
+	rm -rf $(BASELINE_TREE)/bad
+	mkdir -p $(BASELINE_TREE)/bad/tests
+	cp -r rtl tb model design.json $(BASELINE_TREE)/bad/
+	cp -r tests/cases $(BASELINE_TREE)/bad/tests/
+	sed -i '0,/assign/s/assign/assign  /' $(BASELINE_TREE)/bad/rtl/tmu_row_max.sv
+	status=0; python3 scripts/baseline_check.py $(BASELINE_TREE)/bad $(BASELINE_SOURCES) > $(BASELINE_TREE)/bad.log 2>&1 || status=$$?; \
+	cat $(BASELINE_TREE)/bad.log; \
+	if [ $$status -eq 1 ] && grep -qx 'FAIL: baseline: differs: rtl/tmu_row_max.sv' $(BASELINE_TREE)/bad.log; then \
+	  echo "baseline-bad: the changed file was detected"; \
+	else \
+	  echo "baseline-bad: the changed file was not detected (exit $$status)" >&2; exit 1; \
+	fi
