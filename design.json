@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.7407,
-      "target_ns": 0.7407
+      "period_ns": 0.6666,
+      "target_ns": 0.6666
     },
     {
       "port": "hclk",

@@ -40,10 +40,12 @@ release-archive:
 	git archive --format=tar.gz --prefix=release_1_2/ $(RELEASE_1_2_COMMIT) > $(RELEASE_1_2_ARCHIVE)
 
 # source baseline of release 2.0
-# The sources are release 1.2's frozen sources with its two patches applied, as its own make
-# eco-src writes them.
+# The first commit of release 2.0 took release 1.2's frozen sources with its two patches applied,
+# as that release's own make eco-src writes them. Its files are compared with them file for file.
+BASELINE_COMMIT = 70800187aa90c4f76ab5eaa7825e846fdd604a20
 BASELINE_TREE = $(BUILD)/release_1_2_sources
 BASELINE_SOURCES = $(BASELINE_TREE)/src/build/eco/src
+BASELINE_CHECKOUT = $(BUILD)/baseline_commit
 
 .PHONY: baseline baseline-bad
 
@@ -51,15 +53,22 @@ $(BASELINE_SOURCES)/design.json:
 	bash flow/release_tree.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2_DEF_SHA256) $(RELEASE_SOURCE) \
 	  $(RELEASE_1_2_ARCHIVE) $(BASELINE_TREE) eco-src
 
-baseline: $(BASELINE_SOURCES)/design.json
-	python3 scripts/baseline_check.py . $(BASELINE_SOURCES)
+$(BASELINE_CHECKOUT)/design.json:
+	rm -rf $(BASELINE_CHECKOUT)
+	mkdir -p $(BASELINE_CHECKOUT)
+	git cat-file -e $(BASELINE_COMMIT)^{commit} 2>/dev/null \
+	  || { echo "baseline: commit $(BASELINE_COMMIT) is not in this checkout (no history)" >&2; exit 1; }
+	git archive $(BASELINE_COMMIT) rtl tb model tests/cases design.json | tar -x -C $(BASELINE_CHECKOUT)
+
+baseline: $(BASELINE_SOURCES)/design.json $(BASELINE_CHECKOUT)/design.json
+	python3 scripts/baseline_check.py $(BASELINE_CHECKOUT) $(BASELINE_SOURCES)
 
 # a copy of the sources with one line of one RTL file changed must fail
-baseline-bad: $(BASELINE_SOURCES)/design.json
+baseline-bad: $(BASELINE_SOURCES)/design.json $(BASELINE_CHECKOUT)/design.json
 	rm -rf $(BASELINE_TREE)/bad
 	mkdir -p $(BASELINE_TREE)/bad/tests
-	cp -r rtl tb model design.json $(BASELINE_TREE)/bad/
-	cp -r tests/cases $(BASELINE_TREE)/bad/tests/
+	cp -r $(addprefix $(BASELINE_CHECKOUT)/,rtl tb model design.json) $(BASELINE_TREE)/bad/
+	cp -r $(BASELINE_CHECKOUT)/tests/cases $(BASELINE_TREE)/bad/tests/
 	sed -i '0,/assign/s/assign/assign  /' $(BASELINE_TREE)/bad/rtl/tmu_row_max.sv
 	status=0; python3 scripts/baseline_check.py $(BASELINE_TREE)/bad $(BASELINE_SOURCES) > $(BASELINE_TREE)/bad.log 2>&1 || status=$$?; \
 	cat $(BASELINE_TREE)/bad.log; \
