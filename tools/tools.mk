@@ -54,13 +54,10 @@ coarse_cells: true
 clock: ['clk', 'hclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-hints: ['in/stages', 'in/start_stages']
+hints: ['in/stages']
 threads: $(TOOL_THREADS)
 budget_wall_s: 3600
 report_json: 'report.json'
 log_file: 'equiv.log'
 endef
 export EQUIV_JOB
-
-# two netlists register by register: the points that differ, and a proof
-NETLIST_EQUIV = python3 tools/equiv_netlists.py --eqcheck $(EQCHECK) --threads $(TOOL_THREADS) --libs $(EQUIV_LIBS)
