@@ -43,8 +43,8 @@ VT_MIX_INPUTS ?= $(SYNTH_NETLIST)
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
-SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) release-1-1-except-check frozen-except-check final views
-SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement gds-layers
+SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final views
+SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement
 SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu/final/tmu.def
 
 # equivalence runs in the real folder, since the checker refuses paths through a link
@@ -53,17 +53,16 @@ EQUIV_DIR = $(realpath $(BUILD))/tmu/equiv
 # the layout swaps cells between all three threshold flavours
 EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS))
 
-.PHONY: help eco-src model lint bench synth synth-units vtmix vtmix-test reset-sim equiv \
+.PHONY: help model lint bench synth synth-units vtmix vtmix-test reset-sim equiv \
 	floorplan place signoff-early signoff-ci signoff-ci-layout ci signoff FORCE
 
 help:
-	@echo "targets: eco-src model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
-	@echo "         start spare-patch spare-route final views handoff layout-picture signoff-early ci signoff"
-	@echo "         frozen-except release-archive; floorplan place cts route eco are the release 1.0 flow"
-	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim gds-layers"
-	@echo "         frozen-except-check release-1-1-except-check; planted faults: check-placement-bad"
-	@echo "         clock-report-bad rules-report-bad scan-shift-bad gds-layers-bad frozen-except-bad"
-	@echo "         release-1-1-except-bad route-markers-bad start-bad spare-patch-bad spare-table-bad"
+	@echo "targets: model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
+	@echo "         floorplan place cts route eco final views handoff layout-picture signoff-early ci signoff"
+	@echo "         release-1-2 release-1-2-signoff release-archive baseline"
+	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim"
+	@echo "         planted faults: check-placement-bad clock-report-bad rules-report-bad scan-shift-bad"
+	@echo "         route-markers-bad spare-table-bad release-1-2-bad baseline-bad"
 
 # content stamps
 # a stamp file is rewritten only when the hashes of its inputs or the command text change, so
@@ -193,14 +192,11 @@ reset-sim:
 # equivalence of the last netlist with the RTL
 # the scan outputs come off the copy of the netlist, since the RTL ties them low, and the
 # synthesis stages go with it to guide the search, which believes nothing in them
-# The routed netlist keeps the logic of the start release's synthesis, which the new synthesis
-# laid out differently, so the start's stages guide the search as well.
 equiv: $(EQUIV_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in
 	python3 scripts/strip_scan_outputs.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	cp -r $(START_DIR)/synth_stages $(EQUIV_DIR)/in/start_stages
 	$(EQUIV_REF_CMD) > $(EQUIV_DIR)/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
 	printf '%s\n' "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	$(EQUIV_CMD) > $(EQUIV_DIR)/run.log 2>&1 || { tail -20 $(EQUIV_DIR)/run.log; exit 1; }
@@ -225,7 +221,7 @@ signoff-ci-layout:
 # each with its own folder; they run outside make, so that no stamp is written twice at once.
 # Every part runs to its end, and any failure fails CI.
 CI_FLOW = synth vtmix $(CI_FLOW_TARGETS) final
-CI_LAYOUT = equiv gds-layers gds-layers-bad check-placement check-placement-bad spare-table-bad \
+CI_LAYOUT = equiv check-placement check-placement-bad spare-table-bad \
 	clock-report rules-report scan-shift signoff-early
 
 ci: model lint vtmix-test

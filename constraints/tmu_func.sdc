@@ -1,5 +1,5 @@
 # core clock
-set clk_period 740.7
+set clk_period 666.6
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 22 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

@@ -74,7 +74,7 @@ set_input_delay {*}$hclk_reference -min 0 -add_delay [get_ports scan_en]
 # clock domain crossings
 # clk and hclk stay asynchronous in this mode. the chains never cross between them, and the
 # functional crossings keep the bound of one core period that they have in the functional mode
-set crossing_bound 740.7
+set crossing_bound 666.6
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] $crossing_bound
 # no hold relation between asynchronous clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

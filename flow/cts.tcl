@@ -51,6 +51,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 source $::env(RULES_DIR)/padding.tcl
 detailed_placement
 check_placement -verbose
+
+# spare cells in the free sites, after the tree, since the tree builder stops at a dont_touch flop
+source $::env(FLOW_DIR)/spares.tcl
+check_placement -verbose
 global_connect
 
 estimate_parasitics -placement

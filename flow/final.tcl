@@ -1,6 +1,6 @@
 set stage_dir $::env(FLOW_BUILD)/final
 file mkdir $stage_dir
-set load_from $::env(FLOW_BUILD)/$::env(FINAL_FROM)/$::env(DESIGN_NAME).odb
+set load_from $::env(FLOW_BUILD)/eco/$::env(DESIGN_NAME).odb
 set tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/stage_report.tcl

@@ -8,9 +8,6 @@ PLACE_DIR = $(FLOW_BUILD)/place
 CTS_DIR = $(FLOW_BUILD)/cts
 ROUTE_DIR = $(FLOW_BUILD)/route
 ECO_DIR = $(FLOW_BUILD)/eco
-START_DIR = $(FLOW_BUILD)/start
-SPARE_PATCH_DIR = $(FLOW_BUILD)/spare_patch
-SPARE_ROUTE_DIR = $(FLOW_BUILD)/spare_route
 FINAL_DIR = $(FLOW_BUILD)/final
 STAGE_SCRIPTS = $(addprefix $(FLOW_DIR)/,load.tcl stage_report.tcl scan_enable.tcl)
 
@@ -48,7 +45,7 @@ $(PLACE_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC)
 cts: $(CTS_DIR)/$(DESIGN_NAME).odb
 
 $(CTS_DIR)/$(DESIGN_NAME).odb: $(PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
-    $(FLOW_DIR)/cts.tcl $(STAGE_SCRIPTS) $(CTS_HOOK)
+    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/spares.tcl $(STAGE_SCRIPTS) $(CTS_HOOK)
 	mkdir -p $(CTS_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	  || (tail -30 $(CTS_DIR)/cts.log; exit 1)
@@ -84,16 +81,18 @@ MODE_SDC_shift = $(SHIFT_SDC)
 final: $(FINAL_DIR)/$(DESIGN_NAME).gds $(foreach mode,$(SDC_MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc) \
     $(FINAL_DIR)/spares.txt
 
-# table of the spare cells for the hand-off, with the use of each spare that the patch took
-USED_SPARES = $(SPARE_PATCH_DIR)/used_spares.txt
+# table of the spare cells for the hand-off
+# A full layout places its spares free, so the list of used spares holds its comment line alone.
+USED_SPARES = $(FINAL_DIR)/used_spares.txt
+
+$(USED_SPARES): $(FINAL_DIR)/$(DESIGN_NAME).odb
+	echo "# spares used by a metal-only change: none in a new layout" > $@
 
 $(FINAL_DIR)/spares.txt: $(FINAL_DIR)/$(DESIGN_NAME).odb $(USED_SPARES) scripts/spare_table.py
 	python3 scripts/spare_table.py --def $(FINAL_DIR)/$(DESIGN_NAME).def --used-spares $(USED_SPARES) --out $@
 
-# the final stage takes the routed spare-cell database of release 1.2
-export FINAL_FROM = spare_route
-
-$(FINAL_DIR)/$(DESIGN_NAME).odb: $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/final.tcl $(STAGE_SCRIPTS)
+# the final stage takes the routed database after the shift-hold change
+$(FINAL_DIR)/$(DESIGN_NAME).odb: $(ECO_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/final.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(FINAL_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/final.tcl > $(FINAL_DIR)/final.log 2>&1 \
 	  || (tail -30 $(FINAL_DIR)/final.log; exit 1)
@@ -126,177 +125,6 @@ $(FINAL_DIR)/$(DESIGN_NAME)_%.sdc: $(FINAL_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $
 # also leave the final DEF newer than its GDS.
 when_missing = $(if $(wildcard $(1)),,$(1))
 
-# start database of release 1.2
-# Release 1.2 is a metal-only ECO on the routed database of release 1.1. That database is rebuilt
-# from the release 1.1 commit's own files, not from this checkout's scripts (its own make first
-# rebuilds release 1.0 from the archive that it holds), and its routed DEF must have the release
-# checksum before any later stage reads it.
-RELEASE_COMMIT = 17bc1c7f0844db41cf787a0a3e93afbcf9466abd
-RELEASE_DEF_SHA256 = 144ceeb694158fb48d64af222bbb8aaf8fd56a49c9467d86a1ce5fcde245acd8
-RELEASE_ARCHIVE = releases/release_1_1.tar.gz
-START_SOURCE ?= history
-START_TREE = $(dir $(FLOW_BUILD))release_1_1
-
-.PHONY: start start-bad
-
-start: $(START_DIR)/$(DESIGN_NAME).def
-
-$(START_DIR)/source.sha256: FORCE
-	$(call stamp,$(FLOW_DIR)/start.sh $(FLOW_DIR)/start_check.py,$(RELEASE_COMMIT) $(RELEASE_DEF_SHA256) $(RELEASE_ARCHIVE))
-
-$(START_DIR)/$(DESIGN_NAME).def: $(START_DIR)/source.sha256
-	bash $(FLOW_DIR)/start.sh $(RELEASE_COMMIT) $(RELEASE_DEF_SHA256) $(START_SOURCE) $(RELEASE_ARCHIVE) \
-	  $(START_TREE) $(START_DIR)
-
-# a start whose placement differs by one site must fail the check
-START_BAD_DIR = $(FLOW_BUILD)/start_bad
-start-bad: $(call when_missing,$(START_DIR)/$(DESIGN_NAME).def)
-	mkdir -p $(START_BAD_DIR)
-	awk '!moved && /^    - _[0-9_]+ [A-Za-z0-9_]+ \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$7 += 54; moved = 1 } { print }' \
-	  $(START_DIR)/$(DESIGN_NAME).def > $(START_BAD_DIR)/$(DESIGN_NAME).def
-	status=0; python3 $(FLOW_DIR)/start_check.py $(START_BAD_DIR)/$(DESIGN_NAME).def $(RELEASE_DEF_SHA256) \
-	  > $(START_BAD_DIR)/start_check.log 2>&1 || status=$$?; \
-	cat $(START_BAD_DIR)/start_check.log; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL: start' $(START_BAD_DIR)/start_check.log; then \
-	  echo "start-bad: the changed start was detected"; \
-	else \
-	  echo "start-bad: the changed start was not detected (exit $$status)" >&2; exit 1; \
-	fi
-
-# spare-cell patch
-# The change is made of spare cells alone, found and joined by a script. The patched netlist
-# must be proved equal to the new synthesis before routing, with the used spare flop matched to
-# its RTL register by a list that the patch writes.
-SPARE_EQUIV_DIR = $(realpath $(BUILD))/tmu/spare_patch
-export SPARE_TOP_LAYER = M5
-export SPARE_ROUTE_LAYERS = M1-M5
-SPARE_LAYERS = M1 M2 M3 M4 M5
-
-.PHONY: spare-patch spare-patch-bad spare-route
-
-spare-patch: $(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb
-
-$(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb: $(START_DIR)/$(DESIGN_NAME).def $(SYNTH_NETLIST) $(RULES_DIR)/rules.txt $(FLOW_DIR)/spare_patch.tcl \
-    $(FLOW_DIR)/load.tcl tools/equiv_netlists.py
-	mkdir -p $(SPARE_PATCH_DIR)
-	$(PNR_RUN) $(FLOW_DIR)/spare_patch.tcl > $(SPARE_PATCH_DIR)/spare_patch.log 2>&1 \
-	  || (tail -30 $(SPARE_PATCH_DIR)/spare_patch.log; exit 1)
-	grep '^spare patch:' $(SPARE_PATCH_DIR)/spare_patch.log
-	$(NETLIST_EQUIV) --mode proof --work $(SPARE_EQUIV_DIR)/proof --golden $(SYNTH_NETLIST) \
-	  --candidate $(SPARE_PATCH_DIR)/$(DESIGN_NAME).v --match $(SPARE_PATCH_DIR)/register_match.txt || { rm -f $@; exit 1; }
-
-# a wrong match (the used flop's entry naming the free flop of its group), an entry that matches
-# nothing and the unpatched netlist must each fail the proof
-spare-patch-bad: $(call when_missing,$(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb)
-	mkdir -p $(SPARE_PATCH_DIR)/bad
-	awk 'NR == 1 { print; next } { sub(/_flop_[0-9]+ /, "_flop_9 "); print }' $(SPARE_PATCH_DIR)/register_match.txt \
-	  > $(SPARE_PATCH_DIR)/bad/missing_match.txt
-	sed -E '/^#/! { s/_flop_0 /_flop_T /; s/_flop_1 /_flop_0 /; s/_flop_T /_flop_1 / }' $(SPARE_PATCH_DIR)/register_match.txt \
-	  > $(SPARE_PATCH_DIR)/bad/wrong_match.txt
-	for case in wrong_match:$(SPARE_PATCH_DIR)/$(DESIGN_NAME).v:$(SPARE_PATCH_DIR)/bad/wrong_match.txt \
-	    missing_match:$(SPARE_PATCH_DIR)/$(DESIGN_NAME).v:$(SPARE_PATCH_DIR)/bad/missing_match.txt \
-	    unpatched:$(START_DIR)/$(DESIGN_NAME).v:$(SPARE_PATCH_DIR)/register_match.txt; do \
-	  IFS=: read -r name candidate match <<< "$$case"; \
-	  status=0; $(NETLIST_EQUIV) --mode proof --work $(SPARE_EQUIV_DIR)/bad_$$name --golden $(SYNTH_NETLIST) \
-	    --candidate $$candidate --match $$match > $(SPARE_PATCH_DIR)/bad/$$name.log 2>&1 || status=$$?; \
-	  tail -2 $(SPARE_PATCH_DIR)/bad/$$name.log; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL: ' $(SPARE_PATCH_DIR)/bad/$$name.log; then \
-	    echo "spare-patch-bad: $$name was refused"; \
-	  else \
-	    echo "spare-patch-bad: $$name was not refused (exit $$status)" >&2; exit 1; \
-	  fi; \
-	done
-
-# spare-cell routing
-# Only the changed nets are routed, with every other net held as fixed wiring, and the routed
-# DEF must keep every other net's entry line for line.
-spare-route: $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb
-
-$(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb: $(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/spare_route.tcl \
-    $(FLOW_DIR)/rerouted_nets.py $(FLOW_DIR)/route_markers.py
-	mkdir -p $(SPARE_ROUTE_DIR)
-	rm -f $(SPARE_ROUTE_DIR)/drc.rpt
-	$(PNR_RUN) $(FLOW_DIR)/spare_route.tcl > $(SPARE_ROUTE_DIR)/spare_route.log 2>&1 \
-	  || (tail -30 $(SPARE_ROUTE_DIR)/spare_route.log; rm -f $@; exit 1)
-	grep '^spare route:' $(SPARE_ROUTE_DIR)/spare_route.log
-	python3 $(FLOW_DIR)/route_markers.py $(SPARE_ROUTE_DIR)/drc.rpt --def $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).def \
-	  --stage spare_route | tee -a $(SPARE_ROUTE_DIR)/spare_route.log || { rm -f $@; exit 1; }
-	python3 $(FLOW_DIR)/rerouted_nets.py $(SPARE_PATCH_DIR)/$(DESIGN_NAME).def $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).def \
-	  $(SPARE_PATCH_DIR)/changed_nets.txt --layers $(SPARE_LAYERS) --list $(SPARE_ROUTE_DIR)/rerouted_nets.txt \
-	  | tee -a $(SPARE_ROUTE_DIR)/spare_route.log || { rm -f $@; exit 1; }
-
-# except list of the sign-off configuration
-# It is written from the patch stage's match list, and a committed list that differs from it
-# stops the build.
-.PHONY: frozen-except frozen-except-check frozen-except-bad
-
-frozen-except: $(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb
-	python3 scripts/frozen_except.py $(SIGNOFF_CONFIG) $(SPARE_PATCH_DIR)/register_match.txt
-
-frozen-except-check: $(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb
-	python3 scripts/frozen_except.py --check $(SIGNOFF_CONFIG) $(SPARE_PATCH_DIR)/register_match.txt
-
-# a configuration whose list names another spare flop must fail the check
-FROZEN_BAD_DIR = $(FLOW_BUILD)/frozen_bad
-frozen-except-bad: $(call when_missing,$(SPARE_PATCH_DIR)/$(DESIGN_NAME).odb)
-	mkdir -p $(FROZEN_BAD_DIR)
-	sed -E 's/^(  "spare_[0-9]+_flop_)[0-9]+"/\19"/' $(SIGNOFF_CONFIG) > $(FROZEN_BAD_DIR)/config.toml
-	status=0; python3 scripts/frozen_except.py --check $(FROZEN_BAD_DIR)/config.toml $(SPARE_PATCH_DIR)/register_match.txt \
-	  > $(FROZEN_BAD_DIR)/check.log 2>&1 || status=$$?; \
-	cat $(FROZEN_BAD_DIR)/check.log; \
-	if [ $$status -eq 1 ] && grep -q 'is stale' $(FROZEN_BAD_DIR)/check.log; then \
-	  echo "frozen-except-bad: the stale list was detected"; \
-	else \
-	  echo "frozen-except-bad: the stale list was not detected (exit $$status)" >&2; exit 1; \
-	fi
-
-# except list of release 1.1
-# Release 1.1's configuration stands in its commit, with the list that its own script wrote from
-# its patch stage. The start tree holds that commit's files and that stage's output, so make
-# writes the list again with the release's own script and fails if the committed list differs;
-# the bad case drops one removed gate first and must fail.
-RELEASE_EXCEPT_DIR = $(FLOW_BUILD)/release_1_1_except
-.PHONY: release-1-1-except-check release-1-1-except-bad
-
-release-1-1-except-check: $(START_DIR)/$(DESIGN_NAME).def
-	bash scripts/release_except.sh $(START_TREE)/src $(RELEASE_EXCEPT_DIR)/check
-
-release-1-1-except-bad: $(call when_missing,$(START_DIR)/$(DESIGN_NAME).def)
-	status=0; bash scripts/release_except.sh $(START_TREE)/src $(RELEASE_EXCEPT_DIR)/bad drop-one \
-	  > $(RELEASE_EXCEPT_DIR)_bad.log 2>&1 || status=$$?; \
-	cat $(RELEASE_EXCEPT_DIR)_bad.log; \
-	if [ $$status -eq 1 ] && grep -q 'is stale' $(RELEASE_EXCEPT_DIR)_bad.log; then \
-	  echo "release-1-1-except-bad: the stale list was detected"; \
-	else \
-	  echo "release-1-1-except-bad: the stale list was not detected (exit $$status)" >&2; exit 1; \
-	fi
-
-# layers of the release 1.1 and 1.2 GDS
-# Only the masks of M1 to M5 and V1 to V4 may differ; every base layer and every layer above
-# must be equal.
-GDS_CHANGED_LAYERS = M1 M2 M3 M4 M5 V1 V2 V3 V4
-GDS_LAYER_NAMES = $(PLATFORM_DIR)/KLayout/asap7.lyp
-
-.PHONY: gds-layers gds-layers-bad
-
-gds-layers: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).gds)
-	python3 scripts/gds_layers.py $(START_DIR)/$(DESIGN_NAME).gds $(FINAL_DIR)/$(DESIGN_NAME).gds \
-	  --properties $(GDS_LAYER_NAMES) --allowed $(GDS_CHANGED_LAYERS) | tee $(FINAL_DIR)/gds_layers.txt
-
-# a copy of the final GDS with one box added on M6 must fail
-GDS_BAD_DIR = $(FLOW_BUILD)/gds_bad
-gds-layers-bad: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).gds)
-	mkdir -p $(GDS_BAD_DIR)
-	python3 tests/cases/gds_bad/plant_shape.py $(FINAL_DIR)/$(DESIGN_NAME).gds $(GDS_BAD_DIR)/$(DESIGN_NAME).gds
-	status=0; python3 scripts/gds_layers.py $(START_DIR)/$(DESIGN_NAME).gds $(GDS_BAD_DIR)/$(DESIGN_NAME).gds \
-	  --properties $(GDS_LAYER_NAMES) --allowed $(GDS_CHANGED_LAYERS) > $(GDS_BAD_DIR)/gds_layers.txt 2>&1 || status=$$?; \
-	tail -2 $(GDS_BAD_DIR)/gds_layers.txt; \
-	if [ $$status -eq 1 ] && grep -q '^FAIL: gds_layers: layers outside .*60/0 M6' $(GDS_BAD_DIR)/gds_layers.txt; then \
-	  echo "gds-layers-bad: the planted M6 shape was detected"; \
-	else \
-	  echo "gds-layers-bad: the planted M6 shape was not detected (exit $$status)" >&2; exit 1; \
-	fi
-
 CLOCK_REPORT_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 CLOCK_REPORT_PARASITICS ?= $(FINAL_DIR)/$(DESIGN_NAME).spef
 CLOCK_SKEW_LIMIT_PS ?= 60
@@ -310,7 +138,7 @@ clock-report: $(call when_missing,$(CLOCK_REPORT_DB))
 
 # a copy of the tree with a chain of buffers planted before one register must fail
 CLOCK_BAD_DIR = $(FLOW_BUILD)/clock_bad
-clock-report-bad: $(call when_missing,$(START_DIR)/$(DESIGN_NAME).odb)
+clock-report-bad: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb)
 	mkdir -p $(CLOCK_BAD_DIR)
 	CLOCK_BAD_DIR=$(CLOCK_BAD_DIR) $(PNR_RUN) tests/cases/clock_bad/plant_chain.tcl > $(CLOCK_BAD_DIR)/plant.log 2>&1 \
 	  || (tail -20 $(CLOCK_BAD_DIR)/plant.log; exit 1)
@@ -349,12 +177,12 @@ rules-report-bad: $(call when_missing,$(RULES_REPORT_DEF))
 
 # a copy of the router's report with a planted marker of another kind must fail
 ROUTE_MARKERS_BAD_DIR = $(FLOW_BUILD)/route_markers_bad
-route-markers-bad: $(call when_missing,$(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb)
+route-markers-bad: $(call when_missing,$(ROUTE_DIR)/$(DESIGN_NAME).odb)
 	mkdir -p $(ROUTE_MARKERS_BAD_DIR)
-	cp $(SPARE_ROUTE_DIR)/drc.rpt $(ROUTE_MARKERS_BAD_DIR)/drc.rpt
+	cp $(ROUTE_DIR)/drc.rpt $(ROUTE_MARKERS_BAD_DIR)/drc.rpt
 	printf 'violation type: Metal Spacing\n\tsrcs: net:key_data[0] net:key_data[1]\n\tbbox = (20.0000, 30.0000) - (20.0240, 30.0480) on Layer M2\n' \
 	  >> $(ROUTE_MARKERS_BAD_DIR)/drc.rpt
-	status=0; python3 $(FLOW_DIR)/route_markers.py $(ROUTE_MARKERS_BAD_DIR)/drc.rpt --def $(SPARE_ROUTE_DIR)/$(DESIGN_NAME).def \
+	status=0; python3 $(FLOW_DIR)/route_markers.py $(ROUTE_MARKERS_BAD_DIR)/drc.rpt --def $(ROUTE_DIR)/$(DESIGN_NAME).def \
 	  --stage route > $(ROUTE_MARKERS_BAD_DIR)/route_markers.log 2>&1 || status=$$?; \
 	cat $(ROUTE_MARKERS_BAD_DIR)/route_markers.log; \
 	if [ $$status -eq 1 ] && grep -q '^route markers: .*, 1 other$$' $(ROUTE_MARKERS_BAD_DIR)/route_markers.log; then \
@@ -363,16 +191,16 @@ route-markers-bad: $(call when_missing,$(SPARE_ROUTE_DIR)/$(DESIGN_NAME).odb)
 	  echo "route-markers-bad: the planted marker was not detected (exit $$status)" >&2; exit 1; \
 	fi
 
-# The placement of release 1.2 is release 1.1's, so the routed DEF is checked, with the chains
-# traced from the routed netlist and the outline of the start database.
-check-placement: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(FINAL_DIR)/scan_chains.txt
-	python3 scripts/check_placement.py --floorplan $(START_DIR)/outline.txt --def $(FINAL_DIR)/$(DESIGN_NAME).def \
+# placement check of the routed DEF, with the chains traced from the routed netlist and the
+# outline that the floorplan wrote
+check-placement: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(FINAL_DIR)/scan_chains.txt $(USED_SPARES)
+	python3 scripts/check_placement.py --floorplan $(FLOORPLAN_DIR)/outline.txt --def $(FINAL_DIR)/$(DESIGN_NAME).def \
 	  --chains $(FINAL_DIR)/scan_chains.txt --netlist $(SYNTH_NETLIST) --used-spares $(USED_SPARES)
 
-check-placement-bad: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(FINAL_DIR)/scan_chains.txt
+check-placement-bad: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(FINAL_DIR)/scan_chains.txt $(USED_SPARES)
 	mkdir -p $(FLOW_BUILD)/placement_bad
 	python3 tests/cases/placement_bad/break_placement.py tests/cases/placement_bad/faults.txt \
-	  $(FINAL_DIR)/$(DESIGN_NAME).def $(START_DIR)/outline.txt $(FINAL_DIR)/scan_chains.txt \
+	  $(FINAL_DIR)/$(DESIGN_NAME).def $(FLOORPLAN_DIR)/outline.txt $(FINAL_DIR)/scan_chains.txt \
 	  $(SYNTH_NETLIST) $(USED_SPARES) $(FLOW_BUILD)/placement_bad
 
 PICTURE_WIDTH ?= 900
@@ -385,9 +213,7 @@ layout-picture: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb)
 	python3 $(FLOW_DIR)/png_note.py $(FINAL_DIR)/layout.png doc/layout.png \
 	  "generated by make layout-picture (flow/picture.tcl, flow/reduce_picture.py)"
 
-EARLY_INPUT = $(SPARE_PATCH_DIR)/$(DESIGN_NAME).def
-CI_FLOW_TARGETS += start start-bad release-1-1-except-check release-1-1-except-bad spare-patch spare-patch-bad \
-	frozen-except-check frozen-except-bad spare-route route-markers-bad
+EARLY_INPUT = $(CTS_DIR)/$(DESIGN_NAME).def
 
 # hand-off views of the routed block
 # The timing models are written from constraints without the input drivers, because the model
@@ -439,3 +265,18 @@ handoff:
 	    printf '%s  %s  %s\n' "$$(sha256sum < $$file | cut -d' ' -f1)" "$$(stat -c %s $$file)" "$$file"; \
 	  done; } > manifest.txt
 	cat $(HANDOFF_DIR)/manifest.txt
+
+# the known hard paths of the core clock on a placed database, or a routed one with its SPEF
+HARD_PATHS_STAGE ?= $(PLACE_DIR)
+export HARD_PATHS_STAGE
+
+.PHONY: hard-paths
+hard-paths: $(call when_missing,$(HARD_PATHS_STAGE)/$(DESIGN_NAME).odb)
+	$(PNR_RUN) scripts/hard_paths.tcl > $(HARD_PATHS_STAGE)/hard_paths.rpt 2>&1 \
+	  || (tail -20 $(HARD_PATHS_STAGE)/hard_paths.rpt; exit 1)
+	grep '^hard path' $(HARD_PATHS_STAGE)/hard_paths.rpt
+
+# any layout script with the flow's settings, for reports while closing timing
+.PHONY: pnr-script
+pnr-script:
+	$(PNR_RUN) $(SCRIPT)

@@ -1,4 +1,4 @@
-set load_from $::env(FLOW_BUILD)/start/$::env(DESIGN_NAME).odb
+set load_from $::env(FLOW_BUILD)/final/$::env(DESIGN_NAME).odb
 set tree_built 1
 source $::env(FLOW_DIR)/load.tcl
 
