@@ -16,6 +16,41 @@ set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RULES_DIR)/padding.tcl
 source $::env(FLOW_DIR)/scan_enable.tcl
 
+# placement regions
+# The registers of the late port paths are held beside their pins, and their logic follows them:
+# the gather stream at the gather pins and the key handshake at the key pins, both on the left
+# edge between the bank groups, and the write request at the activation pins of the inside corner.
+# Each box is in um, and each region holds the registers that its patterns name.
+set placement_regions {
+  gather_stream {2.16 47.52 40.0 58.0}   {u_merge.u_stream.*}
+  key_handshake {2.16 58.0 40.0 82.0}    {u_key_norm.key_ready* u_key_norm.busy* u_key_norm.beat_count* u_key_norm.beat_valid* u_key_norm.key_error*}
+  write_request {168.0 62.0 205.0 84.78} {u_merge.u_request.*}
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach {name box patterns} $placement_regions {
+  set region [odb::dbRegion_create $block $name]
+  lassign $box x_low y_low x_high y_high
+  odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+    [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "place: region $name holds no register"
+  }
+  puts "place: region $name holds $members registers"
+}
+
 # first placement, only to order the scan chains
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) -skip_routability
 source $::env(FLOW_DIR)/scan_stitch.tcl
