@@ -12,8 +12,30 @@ activation buffer by size-weighted average, and streams the surviving tokens'
 indices and sizes to the next layer. The NPU carries two TMUs, one per
 transformer engine.
 
-The block is one hardened level, ``tmu``, on ASAP7, with the core clock
-``clk`` at 1.35 GHz (740.7 ps) and the fabric clock ``hclk`` at 533 MHz.
+The block is hardened flat on ASAP7 with the top module ``tmu``, in two
+speed grades of one function, with the same ports, registers and cycle
+counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sign-off level
+     - Core clock ``clk``
+     - Fabric clock ``hclk``
+   * - 1.2
+     - ``tmu``
+     - 1.35 GHz (740.7 ps)
+     - 533 MHz (1,876 ps)
+   * - 2.0
+     - ``tmu_1g5``
+     - 1.5 GHz (666.6 ps)
+     - 533 MHz (1,876 ps)
+
+Release 2.0 is laid out again from the RTL in release 1.2's outline, pins,
+pin order and M8 and M9 straps, so that it takes release 1.2's place in the
+SoC (Clocking and resets, Floorplan and sizing).
+
 Ports and registers are specified in the Mojarra-TMU interface specification,
 and the pin order and supplies in the integration notes. The reference model
 (``model/tmu_model.py``) is the executable form of the number formats below
@@ -254,6 +276,14 @@ size is not 1 by NEW_SEQ, it reads word ``t`` first. The two accesses fit in
 each token's eight beats, so the key stream is never held off by the
 normalizer at 1 beat per cycle.
 
+The 16 squares of a beat are registered and summed in carry-save form by
+4:2 levels, and the token accumulator does the one carry-propagate add. In
+release 1.2 the square register holds the 16 squares and the stage after it
+has three 4:2 levels. In release 2.0 the first 4:2 level (four groups of four
+squares) lies ahead of the square register, which then holds its four
+carry-save pairs, and the stage after it keeps two 4:2 levels. The number of
+stages, and so the normalizer's latency in cycles, is unchanged.
+
 ``key_last`` must accompany exactly the last beat of the layer (beat 7 of
 token ``N-1``). The normalizer always takes ``8 N`` beats. A ``key_last`` on
 any other beat, or a last beat without it, sets KEY_ERROR, reported when the
@@ -371,6 +401,12 @@ other norm and size memory, and writes the gather entries into the gather
 map, from which the gather stream sends them. The entry with ``gather_last``
 is sent only after every merge write of the layer has been accepted.
 
+Each survivor's size write into the other norm and size memory and its
+entry write into the gather map leave in the same cycle with the same chip
+enable, address and size. Release 1.2 holds these 25 bits twice, one
+register for each memory. Release 2.0 holds them once, and one register
+drives both memories' ports; no cycle changes.
+
 Register block and interrupt
 ----------------------------
 
@@ -397,7 +433,9 @@ need logic in the core clock domain and a new crossing.
 IRQ_ENABLE[2] and CAP[25], which reads 1, were added in release 1.2.
 IRQ_ENABLE keeps its write rules, so it is written with no wait state and no
 range check, also while BUSY is set. Bit 2 is reset by ``hresetn`` together
-with bits [1:0].
+with bits [1:0]. In release 2.0, laid out again from the RTL, bit 2 is a
+register of the synthesis like bits [1:0], and the spare-cell form below is
+that of release 1.2.
 
 Release 1.2 is a metal-only change of the release 1.1 database, so it adds
 no cell and changes only the M1 to M5 and V1 to V4 masks. IRQ_ENABLE[2] is
@@ -488,6 +526,14 @@ plus ``T_TAIL``, and the merge cycles as in the table. At the planned size the
 first is ``131,072 / L`` cycles and the second 48 cycles per merged pair, each
 within 5%.
 
+Both speed grades have the same cycle counts, and the tables of this section
+hold unchanged in release 2.0. Release 2.0 adds no register between the last
+key beat accepted and the first merge read request: the testbench checks
+``NA x ceil(NB/L) x 8 + F_SIM + T_TAIL`` exactly in every layer, which is
+22,528 + 15 + 8 = 22,551 cycles at N = 256 and L = 6, so a register there
+would fail every run (review row DR-28). Its two RTL changes keep their
+cycles (Key normalizer, Gather builder and stream).
+
 .. list-table::
    :header-rows: 1
 
@@ -523,6 +569,10 @@ within 5%.
      - layer turnaround in the sequencer
      - 3
 
+In release 2.0 ``Q_MERGE`` stays 7 and ``P_FIRST`` at most 25 cycles, as in
+release 1.2, since release 2.0 adds no register after the first merge read
+request either, and the merge count of the first table holds as it stands.
+
 Merge timing with re-reads
 --------------------------
 
@@ -555,6 +605,53 @@ The core clock ``clk`` drives the datapath, the sequencer and all SRAMs. The
 fabric clock ``hclk`` drives only the AHB-Lite register block, the fabric side
 of the crossings and ``irq``. The two clocks are asynchronous.
 
+``clk`` runs at 740.7 ps (1.35 GHz) in release 1.2 and at 666.6 ps
+(1.5 GHz) in release 2.0; ``hclk`` runs at 1,876 ps (533 MHz) in both. Setup
+is met at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation and
+22 ps of setup uncertainty on ``clk``, and hold at the fast corner (and at SS
+and TT) with 8 ps. Each port has a budget, the same share of its clock's
+period in both grades, counted from the mean clock arrival at the
+registers. The functional mode gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Share
+     - Release 2.0
+     - Release 1.2
+   * - key stream
+     - ``clk``
+     - 45%
+     - 300.0 ps
+     - 333.3 ps
+   * - activation ports
+     - ``clk``
+     - 35%
+     - 233.3 ps
+     - 259.2 ps
+   * - gather stream, ``test_mode``, ``scan_en``, scan chains 1 to 7
+     - ``clk``
+     - 50%
+     - 333.3 ps
+     - 370.4 ps
+   * - AHB-Lite, ``irq``, scan chain 0, ``scan_en``
+     - ``hclk``
+     - 50%
+     - 938 ps
+     - 938 ps
+   * - ``rst_n`` to its synchronizer, and the crossings between ``clk`` and
+       ``hclk`` (in the ``shift`` mode as well)
+     -
+     - one core period
+     - 666.6 ps
+     - 740.7 ps
+
+In the ``shift`` mode every port has half of the 100 MHz period, 5,000 ps,
+in both grades. The interface specification gives the ports and the
+integration notes the constraint files (Timing constraints).
+
 A START request crosses to the core through a two-flop synchronizer, and the
 configuration copy taken at START crosses with it as qualified data. The copy
 is stable while BUSY is set, because writes to it are refused with ERROR.
@@ -575,6 +672,15 @@ synchronously by the fabric and is used directly. The effects of each reset
 alone, the minimum reset lengths and the first access after a reset are
 specified in the interface specification (Resets).
 
+The minimum reset lengths are counted in clock cycles, not in time: ``rst_n``
+low for 16 ``clk`` and 8 ``hclk`` cycles, ``hresetn`` low for 2 ``hclk``
+cycles. What they cover, the two-stage synchronizer, the clock gates'
+latches and the crossing of the core's reset state to the fabric and back,
+is itself counted in cycles of those clocks, so the lengths hold unchanged
+at 666.6 ps. In time, 16 ``clk`` cycles are 10.7 ns at 666.6 ps (11.9 ns at
+740.7 ps) and 8 ``hclk`` cycles 15.0 ns, so the ``hclk`` term sets the
+shortest ``rst_n`` at 15.0 ns in both grades; ``hresetn`` needs 3.8 ns.
+
 Every unit has its own integrated clock gate behind a wrapper (key
 normalizer, similarity array, top-r selector, merge engine). Reset forces
 every gate's enable on, so gated flops see the synchronous reset, and the
@@ -590,6 +696,11 @@ Release 1.2 stitches the IRQ_ENABLE[2] flop into chain 0 as its last flop,
 ahead of ``scan_out[0]``. Every release 1.1 flop keeps its position in its
 chain, and chain 0 grows by one flop at its end. Unused spare flops are on
 no chain.
+
+Release 2.0 is a new layout, so its flow stitches the chains again, with
+chain 0 on ``hclk`` and chains 1 to 7 on ``clk`` as before. The hand-off
+chain description of each release gives its chains' order, length and
+polarity (Mojarra-TMU chip integration, Hand-off set).
 
 Floorplan and sizing
 ====================
@@ -688,6 +799,11 @@ The inside corner is where the lanes, the selector and the merge engine meet,
 and its channels and partial blockages are set from the first global-route
 congestion map.
 
+The regions above are the plan of release 1.0, which releases 1.1 and 1.2
+kept. Release 2.0 keeps the outline, the pins and the M8 and M9 straps, and
+places the macros, the placement regions, the grid below M8 and the clock
+tree again from its 1.5 GHz path and congestion reports.
+
 Sizing
 ------
 
@@ -724,4 +840,6 @@ synthesized netlist holds 85,026 cells and the routed block 97,126 instances
 Release 1.1 adds the merge threshold by ECO: its synthesis holds 78,386
 cells, and the routed block 90,574 instances, of which 884 are spare cells
 (runs/release_1_1.rst). Release 1.2 adds no cell, since its logic uses spare
-cells of release 1.1 (runs/release_1_2.rst).
+cells of release 1.1 (runs/release_1_2.rst). Release 2.0 keeps
+``LANES = 6`` and the cell ceiling of release 1.2, and removes the gather
+builder's 25 duplicate flops (Gather builder and stream).
