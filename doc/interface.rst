@@ -6,6 +6,11 @@ This document gives what is seen at the ports and registers of ``tmu``,
 fully enough to verify the block from it. The function and number formats are
 in the Mojarra-TMU design specification.
 
+It holds for both speed grades of the block, release 1.2 at 1.35 GHz and
+release 2.0 at 1.5 GHz, which are the same at every port and register, cycle
+for cycle; only the period of ``clk`` differs. The port budgets of both are
+given in the design specification (Clocking and resets).
+
 Ports
 =====
 
@@ -26,7 +31,8 @@ ready outputs may fall without a transfer.
      - in
      - 1
      - 
-     - core clock, 1.35 GHz
+     - core clock, 1.5 GHz (666.6 ps) in release 2.0, 1.35 GHz (740.7 ps)
+       in release 1.2
    * - ``rst_n``
      - in
      - 1
@@ -36,7 +42,7 @@ ready outputs may fall without a transfer.
      - in
      - 1
      - 
-     - fabric clock, 533 MHz, asynchronous to ``clk``
+     - fabric clock, 533 MHz (1,876 ps), asynchronous to ``clk``
    * - ``hresetn``
      - in
      - 1
@@ -166,7 +172,8 @@ transfers get a zero-wait OKAY response. A write to CTRL, TOKENS, MERGE,
 BEATS, LAYERS or THRESHOLD takes one wait state, in which the write is
 checked, and then completes with OKAY or the two-cycle ERROR response. The
 check needs ``hwdata``, which arrives in the data phase, and the port budgets
-leave no time for it within that cycle. Every other transfer completes with
+(half of the ``hclk`` period, 938 ps, in both speed grades) leave no time
+for it within that cycle. Every other transfer completes with
 no wait state, and an ERROR that the address phase decides starts at once.
 Bits outside the listed fields read as 0 and are ignored by writes. Offsets
 from 0x28 up are unmapped.
@@ -249,6 +256,13 @@ no effect. Writes to STATUS clear DONE, ABORTED and KEY_ERROR where the
 written bit is 1, also while BUSY. A write to IRQ_ENABLE has no wait state
 and no range check, and is accepted also while BUSY.
 
+No register encodes the clock or the release. CAP gives ``LANES``, the
+largest r and N and the bits of the features of releases 1.1 and 1.2, so
+release 2.0 reads CAP as release 1.2 does, 0x0310_0406 (``LANES`` 6, r 64,
+N 256, bits 24 and 25 set), and every register, field, reset value and rule
+above is that of release 1.2. Software cannot tell the two speed grades
+apart by its registers.
+
 Start and done
 --------------
 
@@ -330,6 +344,10 @@ Minimum lengths (both clocks running): ``rst_n`` low for at least 16 ``clk``
 cycles and 8 ``hclk`` cycles; ``hresetn`` low for at least 2 ``hclk`` cycles.
 The ``rst_n`` length covers the two-stage synchronizer, the clock gates' latches
 and the crossing of the core's reset state to the fabric and back.
+The lengths are counted in cycles and hold in both speed grades. In time,
+16 ``clk`` cycles are 10.7 ns at 666.6 ps (11.9 ns at 740.7 ps) and 8
+``hclk`` cycles 15.0 ns, so ``rst_n`` low for 15.0 ns meets both terms in
+either grade; ``hresetn`` low for 2 ``hclk`` cycles is 3.8 ns.
 
 First access after a reset: the register block accepts a transfer in the
 first ``hclk`` cycle after ``hresetn`` rises. The key stream is accepted only
