@@ -10,10 +10,15 @@ left corner of the die. The outline was derived from the netlist of the RTL
 freeze (85,026 synthesized cells at ``LANES = 6``, commit ce8a532) and is
 fixed from then on: the floorplan takes the die and core polygons below as
 fixed figures, so a new netlist moves neither the outline, the pins nor the
-power grid. Release 1.1 is made by an ECO on the routed database of release
-1.0 and keeps its outline, pins, power grid and macros (Release 1.1 ECO).
+M8 and M9 supply straps. Release 1.1 is made by an ECO on the routed
+database of release 1.0 and keeps its outline, pins, power grid and macros
+(Release 1.1 ECO).
 Release 1.2 is a metal-only change of the release 1.1 database, in which
 every cell keeps its master and place (Release 1.2 metal-only ECO).
+Release 2.0 is the 1.5 GHz speed grade, laid out again from the RTL in the
+same outline, pins, pin order and M8 and M9 straps, with the LEF abstract of
+release 1.2 byte for byte, so that it takes release 1.2's place (Release 2.0
+speed grade).
 
 Outline
 =======
@@ -103,10 +108,12 @@ the core clock tree is placed there, so the farthest sinks lie about 1.5 H
 away. ``rst_n``, which the controller shares, follows it. ``hclk`` enters
 on the bottom edge with the AHB-Lite ports.
 
-The clock trees give these arrivals at the registers of the routed database
-(release run; slow and fast from the clock report, typical from sign-off's
-mean arrival), counted from the clock port with the input driver of the
-constraints:
+The clock trees give these arrivals at the registers of the routed
+database of release 1.1, whose clock tree release 1.2 keeps (release run;
+slow and fast from the clock report, typical from sign-off's mean arrival),
+counted from the clock port with the input driver of the constraints. They
+are release 1.2's figures. Release 2.0 has its own clock tree, and its
+arrivals come from its run (Release 2.0 speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -127,6 +134,9 @@ constraints:
      - 87.2
      - 64.1
      - 50.9
+
+The limits hold in both speed grades: skew at most 60 ps and insertion
+delay at most 380 ps for ``clk`` at the slow corner.
 
 Other ports
 ===========
@@ -185,7 +195,9 @@ Supply
 ======
 
 The block has one supply, VDD, and ground, VSS. Their pins are the M9 straps
-of the grid.
+of the grid. The table gives the grid of releases 1.0 to 1.2. Release 2.0
+keeps the M8 and M9 rows and the pin straps as they stand, and designs its
+grid below M8 again, off the reserved tracks (Release 2.0 speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -356,6 +368,11 @@ interface specification (Resets) gives the register effects in full.
      -
      - Both sides return to idle, as after power-up.
 
+The minimum lengths are counted in cycles and hold in both speed grades;
+with both clocks running, ``rst_n`` low for 15.0 ns (8 ``hclk`` cycles,
+longer than 16 ``clk`` cycles at 666.6 or 740.7 ps) meets them (Mojarra-TMU
+design specification, Clocking and resets).
+
 During scan shift (``test_mode`` and ``scan_en`` high) both resets must be
 held high.
 
@@ -438,30 +455,51 @@ reference. Every ``-min`` delay is 0.
      - Ports
      - Clock
      - ``-max`` delay
+     - Release 2.0
+     - Release 1.2
    * - func
      - key stream
      - ``clk``
-     - 0.45 of the period, 333.3 ps
+     - 0.45 of the period
+     - 300.0 ps
+     - 333.3 ps
    * - func
      - activation ports
      - ``clk``
-     - 0.35 of the period, 259.2 ps
+     - 0.35 of the period
+     - 233.3 ps
+     - 259.2 ps
    * - func
      - gather stream, ``test_mode``, ``scan_en``, scan chains 1 to 7
      - ``clk``
-     - 0.50 of the period, 370.4 ps
+     - 0.50 of the period
+     - 333.3 ps
+     - 370.4 ps
    * - func
      - AHB-Lite, ``irq``, scan chain 0, ``scan_en``
      - ``hclk``
-     - 0.50 of the period, 938 ps
+     - 0.50 of the period
+     - 938 ps
+     - 938 ps
    * - func
      - ``rst_n``
      -
      - ``set_max_delay`` of one ``clk`` period without clock latency, no
        hold check
+     - 666.6 ps
+     - 740.7 ps
+   * - func, shift
+     - crossings between ``clk`` and ``hclk``, each way
+     -
+     - ``set_max_delay`` of one core period without clock latency, no
+       hold check
+     - 666.6 ps
+     - 740.7 ps
    * - shift
      - every port
      - ``clk`` or ``hclk`` at 100 MHz
+     - 0.50 of the period
+     - 5,000 ps
      - 5,000 ps
 
 Inputs are driven by ``BUFx2_ASAP7_75t_L``. The activation outputs carry
@@ -477,15 +515,19 @@ fixed.
 Power and IR drop
 =================
 
-Sign-off's power check runs the workload at 740.7 ps on ``clk`` and
-1,876 ps on ``hclk`` and annotates every pin with its activity. At the
-typical corner the block takes 180.1 mW, of which 133.8 mW is in the SRAMs,
-7.0 mW in the clock network and 3.2 mW is leakage. Leakage at the slow corner
-is several times higher.
+The figures of this section are those of release 1.2; release 2.0's power
+and IR drop are given under Release 2.0 speed grade.
 
-The grid was sized for the SRAMs at full access rate: 6.8 mW for each A
-bank and 5.3 mW for each B bank and small memory, which is 21.6 uA/um2 under
-the densest macros. Static drop with ideal supplies on every M9 pin strap is
+Sign-off's power check runs the workload at the ``clk`` period of the
+constraints and 1,876 ps on ``hclk`` and annotates every pin with its
+activity. At 740.7 ps and the typical corner release 1.2 takes 180.1 mW, of
+which 133.8 mW is in the SRAMs, 7.0 mW in the clock network and 3.2 mW is
+leakage. Leakage at the slow corner is several times higher.
+
+The grid of releases 1.0 to 1.2 was sized for the SRAMs at full access
+rate: 6.8 mW for each A bank and 5.3 mW for each B bank and small memory,
+which is 21.6 uA/um2 under the densest macros. Static drop with ideal
+supplies on every M9 pin strap is
 1.35% (9.4 mV) on VDD and 1.25% (8.8 mV) on VSS, both at B bank 5 near the
 bottom edge, against a limit of 2% per rail. The chip grid must reach every
 M9 strap of both rails, and its own drop comes on top of the block's.
@@ -544,10 +586,11 @@ that exemption, so an ECO that uses a spare flop must stitch it into a chain
 of its clock domain.
 
 The groups lie on a regular grid over the standard-cell area, in sites that
-were free after the release 1.1 logic was placed. The grid is twice as dense
-around the sequencer, the register block, the top-r selector, the merge
-control and the gather builder, where late changes are most likely. The
-spares make up about 1% of the placed instances. They keep to the
+were free after the release 1.1 logic was placed; release 2.0 places the
+same groups after its clock tree, every spare free. The grid is twice as
+dense around the sequencer, the register block, the top-r selector, the
+merge control and the gather builder, where late changes are most likely.
+The spares make up about 1% of the placed instances. They keep to the
 manufacturability rules like every other cell (one site of padding on each
 side of a cell with five or more signal pins, no wire on a reserved track),
 and none of them is an SLVT cell.
@@ -556,7 +599,7 @@ and none of them is an SLVT cell.
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Releases 1.1 and 1.2
    * - spare cells, tie cells included
      - 884 (68 of each group cell, 136 of INV, NAND2, NOR2 and scan flops)
    * - spare groups
@@ -617,8 +660,10 @@ timestamps, so two builds of the same geometry give the same file.
    * - nets rerouted
      - 5,487
 
-The clock arrivals, the power and the IR drop given in these notes were
-measured on the release 1.1 database (run record: Release 1.1). The figures
+The clock arrivals, the power and the IR drop given in these notes for
+release 1.2 were measured on the release 1.1 database (run record: Release
+1.1), and the release 1.2 run gave the same skew, insertion delay, power and
+IR drop (run record: Release 1.2). The figures
 of the timing models under Views were read back from the release 1.0 models;
 the release 1.1 and 1.2 models read back within a few picoseconds of the same
 differences (run record: Read-back of the hand-off timing views).
@@ -667,6 +712,95 @@ description (Hand-off set).
 The used spares, the length of chain 0, the nets rerouted and the slack of
 the release 1.2 database are given in the run record Release 1.2
 (``runs/release_1_2.rst``).
+
+Release 2.0 speed grade
+=======================
+
+Release 2.0 is the 1.5 GHz speed grade of the block, sign-off level
+``tmu_1g5``: the function of release 1.2, laid out again from the RTL with
+``clk`` at 666.6 ps. It is made to take release 1.2's place in a top with no
+change to the top's floorplan, routes or supply connection. Release 1.2
+(level ``tmu``, 1.35 GHz) stays as it was signed off.
+
+Drop-in terms
+-------------
+
+The following are release 1.2's in release 2.0:
+
+* the outline, with the die and core polygons of Outline;
+* every pin, with its layer, place and order (Activation ports, Other
+  ports);
+* the M8 and M9 straps, and the 36 VDD and 37 VSS pin straps on M9
+  (Supply);
+* the reserved tracks on M6 and M7, which carry no wire or via pad of the
+  block (Reserved tracks);
+* signals on M2 to M7, clock nets above the leaf buffers on M5 and M6, and
+  only the supply on M8 and M9 (Routing layers);
+* the manufacturability rules, each at zero violations: padding beside
+  cells with five or more signal pins, nothing on a reserved track, clock
+  trunks on M5 and M6; and SLVT cells at most 25% of the instances.
+
+The LEF abstract of release 2.0 is release 1.2's byte for byte, and so
+release 1.0's. Sign-off's rebuilt check compares the abstract written from
+the release 2.0 database with the committed one. The abstract carries the
+M8 straps as obstructions and the M9 straps as the VDD and VSS pins, so the
+grid of release 2.0 changes only below M8 (review row DR-31).
+
+The macro placement, the placement regions, the grid below M8 and the clock
+tree are designed again from the 1.5 GHz path and congestion reports, and
+every cell and wire below M8 is the new layout's. The spare-cell groups of
+release 1.1 are placed after the clock tree, all free, and IRQ_ENABLE[2] is
+a register of the synthesis. The chains are stitched again, so test
+patterns take their lengths, order and polarity from release 2.0's
+``scan_chains.txt``. The timing models, constraints, netlists, parasitics,
+GDS, spare table and chain description of the hand-off set are release
+2.0's own, and a top takes them with the block.
+
+Timing models at 1.5 GHz
+------------------------
+
+The timing models ``tmu_SS.lib``, ``tmu_TT.lib`` and ``tmu_FF.lib`` of
+release 2.0 are written by ``make views`` from its routed database with the
+constraints at 666.6 ps, one corner a session, and read back at SS, FF and
+TT into a top that holds nothing else, like the models of the earlier
+releases. The rules of Views hold for them: propagated clocks at the top,
+the block's derates on the macro's delay arcs, no clock reconvergence
+credit inside the block, and hold margin on small-driven inputs. The
+figures of the table under Views are those of the release 1.0 models, and
+release 2.0's come from its run. The top times the block with the
+release 2.0 models and ``tmu_func.sdc`` and ``tmu_shift.sdc`` at 666.6 ps
+(Timing constraints).
+
+Clock entry and arrivals
+------------------------
+
+``clk`` enters at the same pin as before, the first of the horizontal inner
+edge, 2 um from the inside corner, and ``hclk`` on the bottom edge with the
+AHB-Lite ports. The clock tree is built again for 666.6 ps within the same
+limits at the slow corner, skew at most 60 ps and insertion delay at most
+380 ps. The arrivals under Clock and reset entry are release 1.2's; release
+2.0's come from its run. The port delays count from the mean arrival at the
+registers, so a top reads them from the release 2.0 constraints and models,
+not from release 1.2's.
+
+Power and IR drop
+-----------------
+
+Power rises with the clock. Sign-off's power check runs the workload at
+666.6 ps on ``clk``, the period that sign-off hands the bench and the power
+workload, which must equal the constraints' period within 1% (review row
+DR-29), and at 1,876 ps on ``hclk``. The core clock domain switches 1.5/1.35
+times as often as in release 1.2, so release 2.0 takes more than release
+1.2's 180.1 mW; its figure comes from its run.
+
+The IR-drop analysis takes the macro power at the access rate of the faster
+clock, scaled by 1.5/1.35: 3.34 mW for each ``fakeram_256x128`` and 1.67 mW
+for each other macro, against 3.0 and 1.5 mW in release 1.2. The limit
+stays 2% of static drop per rail. Release 1.2 measured 1.35% on VDD and
+1.25% on VSS, so about 1.35% x 1.11 = 1.50% is expected on VDD at 1.5 GHz;
+the figures come from the release 2.0 run. The chip grid must reach every M9
+strap of both rails, as before, and its own drop comes on top of the
+block's.
 
 Hand-off set
 ============
