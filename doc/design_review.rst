@@ -310,3 +310,71 @@ interrupt, made as a metal-only change of the release 1.1 database.
        carry.
      - ``test=key_irq`` (a key break in the first layer of a multi-layer run,
        ``irq`` rising with DONE and not before)
+
+Release 2.0
+===========
+
+Rows DR-28 to DR-31 concern release 2.0: the 1.5 GHz speed grade, level
+``tmu_1g5``, laid out again from the RTL with ``clk`` at 666.6 ps as a
+drop-in for release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-28
+     - high
+     - The locked testbench checks the cycles from the last key beat
+       accepted to the first merge read request exactly in every layer,
+       ``NA x ceil(NB/L) x 8 + F_SIM + T_TAIL``, which is 22,528 + 15 + 8 =
+       22,551 at N = 256 and L = 6. A register added before a lane's
+       product register to meet 666.6 ps makes it 22,552, and the workload,
+       stall and every other run fail. A register added in the key
+       normalizer after the key phase does the same.
+     - No register is added on that path. Its timing is closed by moving
+       logic across existing registers (the key normalizer's first 4:2
+       level ahead of the square register), by restructuring, by placement
+       and by Vt. Registers may be added only after the first merge read
+       request, with the merge cycle ratio within 5%.
+     - every run of the locked testbench at 666.6 ps, and the side-by-side
+       simulation of each changed unit (``make side-by-side``, at least ten
+       million cycles)
+   * - DR-29
+     - high
+     - The ``design.json`` of release 1.2 gives ``clk`` 0.7407 ns, so
+       sign-off would hand every bench run 0.7407, and the power check,
+       which needs ``clk`` at the constraints' period within 1%, fails at
+       740.7 against 666.6 ps and takes IR drop with it.
+     - ``design.json`` sets the ``clk`` period and target to 0.6666 ns, the
+       one intended difference from release 1.2's sources before the
+       timing work.
+     - sign-off ``bench``, ``power`` and ``ir`` at level ``tmu_1g5``
+   * - DR-30
+     - high
+     - The configuration of level ``tmu`` read the design file that
+       ``make eco-src`` built from the ECO patches. The patches leave main, so its
+       checks would read release 2.0 sources against the release 1.2
+       netlist.
+     - Level ``tmu`` is rebuilt and signed off from the release 1.2 tree
+       that make extracts from commit b547818 or from its committed
+       archive, with that tree's own configuration, sources and flow.
+       Main's ``make signoff`` signs off ``tmu_1g5``.
+     - a rebuild of release 1.2 ending in SIGNOFF PASS at level ``tmu``
+       with its routed DEF checksum (``make release-1-2-signoff``)
+   * - DR-31
+     - medium
+     - The LEF abstract carries the M8 straps as obstructions and the M9
+       straps as VDD and VSS pin shapes on a 9.12 um pitch. A grid
+       designed again on M8 or M9 changes the LEF, fails the byte
+       comparison with release 1.2 and moves the SoC's supply connection.
+     - The M8 and M9 straps and the supply pins stay as release 1.2 has
+       them. The grid may change only below M8 and off the reserved tracks.
+       With the macro powers scaled by 1.5/1.35, static IR drop is expected
+       near 1.35% x 1.11 = 1.50%, within 2%.
+     - the LEF byte comparison with release 1.2 (sign-off ``rebuilt``), and
+       sign-off ``ir`` at level ``tmu_1g5``
