@@ -2,6 +2,124 @@
 Mojarra-TMU release notes
 ==========================
 
+Release 2.0
+===========
+
+Release 2.0 is the 1.5 GHz speed grade of the token merging unit, sign-off
+level ``tmu_1g5``: the function of release 1.2, laid out again from the RTL
+with the core clock ``clk`` at 666.6 ps. It keeps release 1.2's outline,
+pins and pin order, M8 and M9 straps and supply pins, reserved tracks and
+manufacturability rules, and its LEF abstract is release 1.2's byte for
+byte, so that a top takes it in place of release 1.2 (Mojarra-TMU chip
+integration, Release 2.0 speed grade). Release 1.2, level ``tmu`` at
+1.35 GHz, stays as it was signed off.
+
+What stays
+----------
+
+* The function, the ports, the registers and their reset values and rules,
+  and the interrupt are those of release 1.2. CAP reads 0x0310_0406 as in
+  release 1.2, since no register encodes the clock or the release
+  (Mojarra-TMU interface specification, Registers).
+* Every cycle count of the design specification holds. No register is added
+  from the last key beat accepted to the first merge read request, which
+  the testbench checks exactly in every layer, nor after it, so ``Q_MERGE``
+  stays 7 and ``P_FIRST`` at most 25 (Mojarra-TMU design specification,
+  Cycle counts).
+* ``hclk`` at 1,876 ps (533 MHz), asynchronous; the modes ``func`` and
+  ``shift``, with scan shift at 100 MHz on both clocks; the minimum reset
+  lengths, which are counted in cycles.
+* The goals of release 1.2: the die area of the L of release 1.0 (bounding
+  box 334.80 x 169.56 um, 56,768.7 um2), the cell ceiling, signal routing
+  on M2 to M7 and the supply on M8 and M9, similarity and merge cycle
+  ratios within 5%, a tail of 8 cycles (at most 14), core clock skew at
+  most 60 ps and insertion delay at most 380 ps at SS, zero violations of
+  padding, reserved tracks and clock trunks on M5 and M6, SLVT cells at most
+  25% of the instances, scan shift through every chain and the four-state
+  reset.
+
+What changes
+------------
+
+* Constraints: ``clk`` at 666.6 ps, setup at SS 0.63 V 100 C with 5% OCV
+  and 22 ps uncertainty, hold at FF (and SS, TT) with 8 ps. The port
+  budgets keep their shares of the shorter period: keys 300.0 ps,
+  activation ports 233.3 ps, gather 333.3 ps, AHB-Lite 938 ps, scan ports
+  half of their clock's period. The crossings are bounded to one core
+  period, 666.6 ps, in both modes, as is ``rst_n`` to its synchronizer.
+  ``design.json`` gives ``clk`` 0.6666 ns, so sign-off hands the bench and
+  the power workload the new period.
+* RTL, two changes with no change of cycles: the key normalizer's first
+  carry-save level of the 16 squares moves ahead of the square register,
+  and the stage after it keeps two 4:2 levels; the gather builder's 25
+  pairs of duplicate flops are removed, one register driving both
+  memories' ports (Mojarra-TMU design specification, Key normalizer,
+  Gather builder and stream).
+* Layout: a new layout from synthesis to the final stage in place of a
+  change of the release 1.2 database. The outline, the pins and their
+  order, and the M8 and M9 straps and supply pins are fixed; the macro
+  placement, the grid below M8, the placement regions and the clock tree
+  are designed again from the 1.5 GHz path and congestion reports. The
+  spare-cell groups of release 1.1 are placed after the clock tree, all
+  free, and IRQ_ENABLE[2] is a register of the synthesis.
+* The macro powers of the IR-drop analysis scale with the access rate by
+  1.5/1.35, to 3.34 mW for each ``fakeram_256x128`` and 1.67 mW for each
+  other macro; the limit stays 2% per rail.
+
+Compatibility
+-------------
+
+* Software sees no change and cannot tell the two grades apart by the
+  registers.
+* The LEF abstract is unchanged, so a top that holds release 1.2 keeps its
+  floorplan, its routes over the block and its supply connection. It must
+  take release 2.0's timing models, constraints and netlists, and clock the
+  block at 1.5 GHz.
+* Power rises with the clock (Mojarra-TMU chip integration, Release 2.0
+  speed grade).
+* The chains are stitched again in the new layout; test patterns take the
+  chain lengths, order and link polarity from release 2.0's
+  ``scan_chains.txt``.
+
+How it is made
+--------------
+
+* The source baseline is release 1.2's patched sources: ``rtl/``, ``tb/``,
+  ``model/``, ``tests/cases/`` and ``design.json`` are what release 1.2's
+  own ``make eco-src`` writes, and ``make baseline`` compares them file for
+  file (``make baseline-bad`` sees a changed file fail). The ECO patches of
+  releases 1.1 and 1.2 left main.
+* ``make signoff`` signs off ``tmu_1g5`` with ``signoff/tmu_1g5.toml`` and
+  its locked limits.
+* The first 1.5 GHz placement met timing within 7.4 ps (1.1% of the period)
+  before the clock tree, with 7.4% SLVT cells.
+
+Earlier releases
+----------------
+
+* Level ``tmu`` stays locked. Release 1.2 is rebuilt and signed off from
+  the release 1.2 tree that make extracts from its commit b547818, or from
+  the committed archive ``releases/release_1_2.tar.gz``
+  (``RELEASE_SOURCE=archive``, for a checkout without the history), with
+  that tree's own configuration, sources and flow. ``make release-1-2``
+  builds the routed database, and ``make release-1-2-signoff`` signs off
+  level ``tmu`` on it. The routed DEF must have the sha256
+  6db1041c93faa0d8cf83de8a9eead5d3e3fd54e9b92c86cbafe6ee21713bf522, and
+  ``make release-1-2-bad`` shows the check failing on a DEF with one cell
+  moved.
+* Releases 1.1 and 1.0 are rebuilt through that tree, from the archives
+  that it holds.
+
+Known limits
+------------
+
+Those of release 1.0 hold: the SRAM views are typical only, the timing
+models carry no derates on their clock-to-output arcs and give no clock
+reconvergence credit inside the block, and small tokens merge one pair
+every 12 cycles. The limits that came from the ECOs of releases 1.1 and 1.2
+(the gather builder's duplicate flops, the duplicated cone logic, the spare
+flop at the end of chain 0) do not apply to the new layout.
+
 Release 1.2
 ===========
 
