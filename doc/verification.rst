@@ -193,10 +193,12 @@ Runs
 ====
 
 Each line below is one entry of the bench's plusargs, to which sign-off adds
-``+period_ns=0.7407``. The ``+verilator+...`` arguments give the simulator's
-random initial state and are ignored elsewhere. ``+cases=DIR`` takes the cases
-from ``DIR`` instead of ``tests/cases``, which the build of a patched copy of
-the sources uses.
+``+period_ns`` with the ``clk`` period of ``design.json``: 0.6666 at level
+``tmu_1g5`` (release 2.0), 0.7407 at level ``tmu`` (release 1.2). The
+``+verilator+...`` arguments give the simulator's random initial state and
+are ignored elsewhere. ``+cases=DIR`` takes the cases from ``DIR`` instead of
+``tests/cases``, which the build of a patched copy of the sources of release
+1.2 uses.
 
 .. list-table::
    :header-rows: 1
