@@ -44,7 +44,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
 SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final views
-SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement
+SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement vt-units
 SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu/final/tmu.def
 
 # equivalence runs in the real folder, since the checker refuses paths through a link
@@ -171,6 +171,14 @@ $(SYNTH_DIR)/units/cells.txt: $(SYNTH_DIR)/inputs.sha256
 vtmix: $(VT_MIX_INPUTS)
 	for design in $(VT_MIX_INPUTS); do python3 scripts/vt_mix.py $$design; done
 
+# threshold-voltage mix by unit of the routed netlist
+VT_UNITS_NETLIST ?= $(BUILD)/tmu/final/tmu.v
+
+.PHONY: vt-units
+vt-units:
+	@test -s $(VT_UNITS_NETLIST) || { echo "no netlist $(VT_UNITS_NETLIST)" >&2; exit 1; }
+	python3 scripts/vt_units.py $(VT_UNITS_NETLIST) | tee $(dir $(VT_UNITS_NETLIST))vt_units.txt
+
 # the mix script must reject a netlist with a third of its cells in SLVT
 vtmix-test:
 	@mkdir -p $(SYNTH_DIR); status=0; python3 scripts/vt_mix.py tests/cases/vt_mix/slvt_heavy.v > $(SYNTH_DIR)/vt_mix_test.log 2>&1 || status=$$?; \
@@ -221,10 +229,10 @@ signoff-ci-layout:
 # each with its own folder; they run outside make, so that no stamp is written twice at once.
 # Every part runs to its end, and any failure fails CI.
 CI_FLOW = synth vtmix $(CI_FLOW_TARGETS) final
-CI_LAYOUT = equiv check-placement check-placement-bad spare-table-bad \
+CI_LAYOUT = equiv check-placement check-placement-bad spare-table-bad route-markers-bad \
 	clock-report rules-report scan-shift signoff-early
 
-ci: model lint vtmix-test
+ci: model lint vtmix-test baseline baseline-bad
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF_CI_CMD) > $(BUILD)/signoff/ci.log 2>&1 & sources=$$!; \

@@ -8,6 +8,7 @@ foreach lib $::env(SLOW_LIBS) {
   read_liberty $lib
 }
 read_db $stage_dir/$::env(DESIGN_NAME).odb
+set ::clock_tree_built [info exists ::env(HARD_PATHS_SPEF)]
 read_sdc $::env(FUNC_SDC)
 source $::env(SET_RC_TCL)
 if {[info exists ::env(HARD_PATHS_SPEF)]} {
