@@ -87,27 +87,19 @@ module tmu_gather_build (
   assign port_taken = track_valid[2];
 
   // size word {size, 16'h0000} and gather entry {size, 8'h00, token}
+  // the two memories take the same enable, address and size, so one register of each drives both
   always_ff @(posedge clk) begin
     if (rst) begin
-      no_ce <= 1'b0;
-      no_addr <= '0;
-      no_wdata[31:16] <= '0;
       gm_ce <= 1'b0;
       gm_addr <= '0;
       gm_wdata[31:16] <= '0;
       gm_wdata[7:0] <= '0;
     end else if (track_valid[2]) begin
-      no_ce <= 1'b1;
-      no_addr <= built_count[7:0];
-      no_wdata[31:16] <= nm_size;
       gm_ce <= 1'b1;
       gm_addr <= built_count[7:0];
       gm_wdata[31:16] <= nm_size;
       gm_wdata[7:0] <= track_token[2];
     end else begin
-      no_ce <= 1'b0;
-      no_addr <= '0;
-      no_wdata[31:16] <= '0;
       gm_ce <= 1'b0;
       gm_addr <= '0;
       gm_wdata[31:16] <= '0;
@@ -115,7 +107,9 @@ module tmu_gather_build (
     end
   end
 
-  assign no_wdata[15:0] = 16'h0000;
+  assign no_ce = gm_ce;
+  assign no_addr = gm_addr;
+  assign no_wdata = {gm_wdata[31:16], 16'h0000};
   assign gm_wdata[15:8] = 8'h00;
 
   always_ff @(posedge clk) begin
