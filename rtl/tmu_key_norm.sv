@@ -145,27 +145,11 @@ module tmu_key_norm (
     partial_end <= square_end;
   end
 
-  // squares
-  // bit 1 of a square is always zero, so it is not stored
-  logic [15:0][14:0] square_value;
-  logic [15:0][13:0] square;
-
-  always_comb begin
-    for (int i = 0; i < 16; i++) begin
-      square_value[i] = 15'($signed(beat_data[8*i +: 8]) * $signed(beat_data[8*i +: 8]));
-    end
-  end
-
-  always_ff @(posedge gclk) begin
-    for (int i = 0; i < 16; i++) begin
-      square[i] <= {square_value[i][14:2], square_value[i][0]};
-    end
-  end
-
-  // carry-save sum of the 16 squares
-  // the carry-propagate add is left to the token accumulator, which keeps this stage at six
-  // full-adder levels. every word in the tree is a sum of squares (at most 2^18), so no carry
-  // leaves bit 18
+  // squares and the first carry-save level
+  // the carry-propagate add is left to the token accumulator. the first level of the carry-save
+  // tree (four 4:2 compressors, two full-adder levels) follows the 8-bit squares ahead of the
+  // square register, which keeps the next stage at four full-adder levels. every word in the
+  // tree is a sum of squares (at most 2^18), so no carry leaves bit 18
   typedef struct packed {
     logic [18:0] sum;
     logic [18:0] carry;
@@ -184,20 +168,45 @@ module tmu_key_norm (
     return add_three(first.sum, first.carry, d);
   endfunction
 
+  logic [15:0][14:0] square_value;
   logic [15:0][18:0] square_word;
   carry_save_t [3:0] level_one;
-  carry_save_t [1:0] level_two;
-  carry_save_t       level_three;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      square_word[i] = {4'd0, square[i][13:1], 1'b0, square[i][0]};
+      square_value[i] = 15'($signed(beat_data[8*i +: 8]) * $signed(beat_data[8*i +: 8]));
+      square_word[i] = {4'd0, square_value[i]};
     end
     for (int g = 0; g < 4; g++) begin
       level_one[g] = add_four(square_word[4*g], square_word[4*g+1], square_word[4*g+2], square_word[4*g+3]);
     end
+  end
+
+  // a level-one pair sums four squares (at most 2^16), so neither word sets a bit above 15. the
+  // carry word never sets bit 0, which a carry leaves, nor bit 2, since bit 1 of every square is
+  // zero. those bits are not stored
+  logic [3:0][15:0] square_sum;
+  logic [3:0][13:0] square_carry;
+
+  always_ff @(posedge gclk) begin
+    for (int g = 0; g < 4; g++) begin
+      square_sum[g] <= level_one[g].sum[15:0];
+      square_carry[g] <= {level_one[g].carry[15:3], level_one[g].carry[1]};
+    end
+  end
+
+  // carry-save sum of the four level-one pairs
+  carry_save_t [3:0] square_pair;
+  carry_save_t [1:0] level_two;
+  carry_save_t       level_three;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      square_pair[g].sum = {3'd0, square_sum[g]};
+      square_pair[g].carry = {3'd0, square_carry[g][13:1], 1'b0, square_carry[g][0], 1'b0};
+    end
     for (int g = 0; g < 2; g++) begin
-      level_two[g] = add_four(level_one[2*g].sum, level_one[2*g].carry, level_one[2*g+1].sum, level_one[2*g+1].carry);
+      level_two[g] = add_four(square_pair[2*g].sum, square_pair[2*g].carry, square_pair[2*g+1].sum, square_pair[2*g+1].carry);
     end
     level_three = add_four(level_two[0].sum, level_two[0].carry, level_two[1].sum, level_two[1].carry);
   end
