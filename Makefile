@@ -36,6 +36,7 @@ floorplan place:
 	@exit 1
 endif
 -include scripts/scan.mk
+include scripts/side_by_side.mk
 include flow/releases.mk
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -59,10 +60,10 @@ EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/as
 help:
 	@echo "targets: model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
 	@echo "         floorplan place cts route eco final views handoff layout-picture signoff-early ci signoff"
-	@echo "         release-1-2 release-1-2-signoff release-archive baseline"
+	@echo "         release-1-2 release-1-2-signoff release-archive baseline side-by-side"
 	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim"
 	@echo "         planted faults: check-placement-bad clock-report-bad rules-report-bad scan-shift-bad"
-	@echo "         route-markers-bad spare-table-bad release-1-2-bad baseline-bad"
+	@echo "         route-markers-bad spare-table-bad release-1-2-bad baseline-bad side-by-side-bad"
 
 # content stamps
 # a stamp file is rewritten only when the hashes of its inputs or the command text change, so
