@@ -41,11 +41,18 @@ module tmu_merge_request (
   logic [4:0]       beat;
   logic             side;
   logic [8:0]       pending;
-  logic [8:0]       pending_after;
+  logic [8:0]       pending_less;
   logic             free;
-  logic             hazard_clear;
+  logic             can_issue;
+  logic             clear_hold;
+  logic             clear_take;
+  (* keep *) logic  issue_hold;
+  (* keep *) logic  issue_take;
   logic             issue;
+  logic             last_beat;
   logic             pop;
+  (* keep *) logic [8:0] pending_hold;
+  (* keep *) logic [8:0] pending_take;
 
   // B index fetch from the edge memory, one outstanding
   assign fetch_index = start ? 7'd0 : fetch_pair;
@@ -101,38 +108,61 @@ module tmu_merge_request (
   end
 
   // pair queue, two entries
+  // pop arrives late, so it selects last
   always_ff @(posedge clk) begin
     if (rst | start) begin
       queue_count <= '0;
+    end else if (pop) begin
+      queue_count <= queue_count + {1'b0, push} - 2'd1;
     end else begin
-      queue_count <= queue_count + {1'b0, push} - {1'b0, pop};
+      queue_count <= queue_count + {1'b0, push};
     end
   end
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      head_a <= next_a;
-      head_b <= next_b;
-      head_limit <= next_limit;
-    end
-    if (push & ((queue_count == 2'd0) | ((queue_count == 2'd1) & pop))) begin
-      head_a <= fetch_a;
-      head_b <= edge_b;
-      head_limit <= limit;
-    end
-    if (push & (queue_count == 2'd1) & ~pop) begin
-      next_a <= fetch_a;
-      next_b <= edge_b;
-      next_limit <= limit;
+      if (push & ~queue_count[1]) begin
+        head_a <= fetch_a;
+        head_b <= edge_b;
+        head_limit <= limit;
+      end else begin
+        head_a <= next_a;
+        head_b <= next_b;
+        head_limit <= next_limit;
+      end
+    end else begin
+      if (push & (queue_count == 2'd0)) begin
+        head_a <= fetch_a;
+        head_b <= edge_b;
+        head_limit <= limit;
+      end
+      if (push & (queue_count == 2'd1)) begin
+        next_a <= fetch_a;
+        next_b <= edge_b;
+        next_limit <= limit;
+      end
     end
   end
 
   // request order A0, B0, A1, B1 and so on, pairs back to back
   assign free = ~act_rd_valid | act_rd_ready;
-  assign pending_after = pending - {8'd0, write_accept};
-  assign hazard_clear = pending_after < {1'b0, head_limit};
-  assign issue = active & free & (pair != pair_count) & (queue_count != 2'd0) & (~side | hazard_clear);
-  assign pop = issue & side & (beat == beats - 5'd1);
+  assign can_issue = active & free & (pair != pair_count) & (queue_count != 2'd0);
+  assign last_beat = beat == beats - 5'd1;
+
+  // re-read hazard for both outcomes of the write port
+  // write_accept follows act_wr_ready, which arrives late, so the compares and sums are built
+  // from registers alone and the accept only selects between them at the end. The two outcomes
+  // are kept wires, because synthesis otherwise folds the select back into the compare.
+  assign pending_less = pending - 9'd1;
+  assign clear_hold = pending < {1'b0, head_limit};
+  assign clear_take = pending_less < {1'b0, head_limit};
+  assign issue_hold = can_issue & (~side | clear_hold);
+  assign issue_take = can_issue & (~side | clear_take);
+  assign pending_hold = pending + {8'd0, issue_hold & side};
+  assign pending_take = pending_less + {8'd0, issue_take & side};
+
+  assign issue = write_accept ? issue_take : issue_hold;
+  assign pop = write_accept ? (issue_take & side & last_beat) : (issue_hold & side & last_beat);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,7 +182,7 @@ module tmu_merge_request (
       side <= 1'b1;
       pending <= '0;
     end else begin
-      pending <= pending_after + {8'd0, issue & side};
+      pending <= write_accept ? pending_take : pending_hold;
       if (free) begin
         act_rd_valid <= issue;
         if (side) begin
@@ -164,8 +194,8 @@ module tmu_merge_request (
       if (issue) begin
         side <= ~side;
         if (side) begin
-          beat <= (beat == beats - 5'd1) ? 5'd0 : beat + 5'd1;
-          if (beat == beats - 5'd1) begin
+          beat <= last_beat ? 5'd0 : beat + 5'd1;
+          if (last_beat) begin
             pair <= pair + 7'd1;
           end
         end
