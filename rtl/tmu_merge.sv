@@ -194,6 +194,7 @@ module tmu_merge (
     .lane_clk        (lane_clk),
     .rst             (rst),
     .start           (start),
+    .start_pairs     (pair_now != 7'd0),
     .pair_count      (pair_count),
     .beats           (beats),
     .record_count    (record_count),

@@ -3,6 +3,7 @@ module tmu_merge_feed (
   input  logic        lane_clk,
   input  logic        rst,
   input  logic        start,
+  input  logic        start_pairs,
   input  logic [6:0]  pair_count,
   input  logic [4:0]  beats,
   input  logic [6:0]  record_count,
@@ -61,6 +62,7 @@ module tmu_merge_feed (
   logic        valid_total;
   logic [12:0] address_total;
   logic        valid_normal;
+  logic        valid_waiting;
   logic [12:0] address_normal;
 
   logic        lanes_on;
@@ -71,6 +73,8 @@ module tmu_merge_feed (
   logic        stall_next;
   logic [4:0]  write_beat;
   logic [6:0]  written_pairs;
+  logic        last_write;
+  logic        last_pair;
 
   // record fetch from the edge memory, one outstanding
   assign fetch_outstanding = |fetch_delay;
@@ -153,6 +157,7 @@ module tmu_merge_feed (
       valid_order <= 1'b0;
       valid_total <= 1'b0;
       valid_normal <= 1'b0;
+      valid_waiting <= 1'b0;
     end else begin
       valid_operand <= accept;
       valid_exact <= valid_operand;
@@ -160,6 +165,7 @@ module tmu_merge_feed (
       valid_order <= valid_product & side_product;
       valid_total <= valid_order;
       valid_normal <= valid_total;
+      valid_waiting <= valid_total;
     end
   end
 
@@ -179,12 +185,14 @@ module tmu_merge_feed (
   assign result_load = valid_normal;
 
   // write port, the lanes stop while a result waits behind a held write
-  assign stall = act_wr_valid & valid_normal;
+  // valid_waiting is a copy of valid_normal for the control below, so that the lane clock gate
+  // enable does not hang on the result load net of all eight lanes
+  assign stall = act_wr_valid & valid_waiting;
   assign advance = lanes_on & ~stall;
   assign lane_enable = rst | advance;
   assign write_accept = act_wr_valid & act_wr_ready;
-  assign write_valid_next = (act_wr_valid & ~act_wr_ready) | (advance & valid_normal);
-  assign valid_normal_next = advance ? valid_total : valid_normal;
+  assign write_valid_next = (act_wr_valid & ~act_wr_ready) | (advance & valid_waiting);
+  assign valid_normal_next = advance ? valid_total : valid_waiting;
   assign stall_next = write_valid_next & valid_normal_next;
 
   always_ff @(posedge clk) begin
@@ -204,6 +212,9 @@ module tmu_merge_feed (
   end
 
   // layer progress
+  assign last_write = write_beat == beats - 5'd1;
+  assign last_pair = written_pairs + 7'd1 == pair_count;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
@@ -214,7 +225,7 @@ module tmu_merge_feed (
       write_beat <= '0;
       written_pairs <= '0;
     end else if (write_accept) begin
-      if (write_beat == beats - 5'd1) begin
+      if (last_write) begin
         write_beat <= '0;
         written_pairs <= written_pairs + 7'd1;
       end else begin
@@ -223,7 +234,20 @@ module tmu_merge_feed (
     end
   end
 
-  assign writes_done = active & (written_pairs == pair_count);
+  // written_pairs == pair_count, registered
+  // the lane clock gate sits high in the clock tree, so the compare is made a cycle ahead to keep
+  // it out of the gate enable. pair_count is loaded only at start, and start_pairs tells whether
+  // the new count is zero.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      writes_done <= 1'b0;
+    end else if (start) begin
+      writes_done <= ~start_pairs;
+    end else if (write_accept & last_write) begin
+      writes_done <= active & last_pair;
+    end
+  end
+
   assign lanes_on = active & ~writes_done;
 
 endmodule
