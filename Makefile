@@ -233,7 +233,7 @@ CI_FLOW = synth vtmix $(CI_FLOW_TARGETS) final
 CI_LAYOUT = equiv check-placement check-placement-bad spare-table-bad route-markers-bad \
 	clock-report rules-report scan-shift signoff-early
 
-ci: model lint vtmix-test baseline baseline-bad
+ci: model lint vtmix-test baseline baseline-bad side-by-side side-by-side-bad
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF_CI_CMD) > $(BUILD)/signoff/ci.log 2>&1 & sources=$$!; \

@@ -81,6 +81,8 @@ export PLACE_DENSITY     = 0.70
 export PLACE_SEED        = 1
 export SLEW_MARGIN       = 10
 export SETUP_TARGET_PS   = -37
+# repair settings that go beyond OpenROAD's, kept in the tools folder
+export REPAIR_HOOK      ?= $(wildcard tools/hooks/repair.tcl)
 export WORST_PATHS       = 40
 
 # clock tree

@@ -79,6 +79,9 @@ report_worst_slack -max
 report_worst_slack -min
 
 # repair, setup first
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
 with_scan_enable_free {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }

@@ -37,7 +37,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/netlist.sha256 $(FUNC_SDC)
 place: $(PLACE_DIR)/$(DESIGN_NAME).odb
 
 $(PLACE_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
-    $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl scan_enable.tcl place_report.tcl)
+    $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl scan_enable.tcl place_report.tcl) $(REPAIR_HOOK)
 	mkdir -p $(PLACE_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || (tail -30 $(PLACE_DIR)/place.log; exit 1)
@@ -45,7 +45,7 @@ $(PLACE_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC)
 cts: $(CTS_DIR)/$(DESIGN_NAME).odb
 
 $(CTS_DIR)/$(DESIGN_NAME).odb: $(PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
-    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/spares.tcl $(STAGE_SCRIPTS) $(CTS_HOOK)
+    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/spares.tcl $(STAGE_SCRIPTS) $(CTS_HOOK) $(REPAIR_HOOK)
 	mkdir -p $(CTS_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	  || (tail -30 $(CTS_DIR)/cts.log; exit 1)
@@ -55,7 +55,7 @@ route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
 # Both routing stages end on the router's own report of the markers left: any marker other than
 # the short and end-of-line spacing of a notch-edge port against the notch fails the stage.
 $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_trunks.tcl \
-    $(FLOW_DIR)/route_markers.py $(STAGE_SCRIPTS) $(ROUTE_HOOK)
+    $(FLOW_DIR)/route_markers.py $(STAGE_SCRIPTS) $(ROUTE_HOOK) $(REPAIR_HOOK)
 	mkdir -p $(ROUTE_DIR)
 	rm -f $(ROUTE_DIR)/drc.rpt
 	$(PNR_RUN) $(FLOW_DIR)/route.tcl > $(ROUTE_DIR)/route.log 2>&1 \

@@ -56,6 +56,9 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED) 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 
 # timing-driven placement
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
 buffer_ports
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)

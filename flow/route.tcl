@@ -31,6 +31,9 @@ file mkdir $stage_dir/global
 write_stage_figures $stage_dir/global
 
 # repair on the global routes
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
 global_route -start_incremental
 with_scan_enable_free {
   repair_design -slew_margin $::env(SLEW_MARGIN)
