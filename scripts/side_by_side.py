@@ -2,10 +2,10 @@
 """Side-by-side simulation of changed units against the baseline commit.
 
 For each unit of the list (tests/side_by_side/units.toml) the old module is taken from the
-baseline commit and renamed with the suffix _old, and a Verilator harness instantiates the old
-and the new module with the same inputs. Reset is held for the flush, then the inputs are random,
-with occasional reset pulses, and every output (and each probe, an internal signal of both) is
-compared in every cycle after the flush. The run stops at the first mismatch and names the cycle,
+baseline commit and renamed with the suffix _old, as are the submodules of the list that changed
+since then, and a Verilator harness instantiates the old and the new module with the same inputs.
+Reset is held for the flush, then the inputs are random, with occasional reset pulses, and every
+output (and each probe, an internal signal of both) is compared in every cycle after the flush. The run stops at the first mismatch and names the cycle,
 the port and both values.
 
     side_by_side.py --units LIST --out FOLDER --kit-cells FILE [--bad] [--only MODULE]
@@ -24,7 +24,8 @@ import sys
 import tomllib
 
 HARNESS_MAIN = pathlib.Path(__file__).with_name("side_by_side_harness.cpp")
-PORT = re.compile(r"^(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)$")
+PORT = re.compile(r"^(input|output)\s+logic\s*((?:\[\d+:\d+\]\s*)*)(\w+)$")
+RANGE = re.compile(r"\[(\d+):(\d+)\]")
 BUILD_SECONDS = 900
 RUN_SECONDS = 900
 
@@ -58,10 +59,13 @@ def ports_of(text, module):
         match = PORT.match(entry)
         if match is None:
             raise CheckError(f"module {module}: cannot read the port '{entry}'")
-        direction, high, low, name = match.groups()
-        width = int(high) - int(low) + 1 if high is not None else 1
-        if high is not None and int(low) != 0:
-            raise CheckError(f"module {module}: port {name} does not start at bit 0")
+        direction, ranges, name = match.groups()
+        # a packed array port is driven and compared as one vector
+        width = 1
+        for high, low in RANGE.findall(ranges):
+            if int(low) != 0:
+                raise CheckError(f"module {module}: port {name} does not start at bit 0")
+            width *= int(high) + 1
         ports.append((direction, width, name))
     return ports
 
@@ -71,6 +75,15 @@ def rename_module(text, module, suffix):
     if count != 1:
         raise CheckError(f"module {module} is declared {count} times")
     return renamed
+
+
+def rename_instances(text, module, suffix):
+    """The text with every instance of module renamed with the suffix; also the number of instances."""
+    return re.subn(rf"^(\s*){module}(?=\s+(?:#|\w+\s*\())", rf"\g<1>{module}{suffix}", text, flags=re.M)
+
+
+def module_names(text):
+    return re.findall(r"^module\s+(\w+)", text, flags=re.M)
 
 
 def plant(text, bad):
@@ -144,6 +157,10 @@ def harness(unit, ports, config):
         connect("new"),
         "  );",
         "",
+    ]
+    if "model" in unit:
+        text += ["  // model of the unit's surroundings", unit["model"].rstrip(), ""]
+    text += [
         "  // reset held for the flush, then random inputs with reset pulses of 1 to 8 cycles",
         f"  int flush_left = {config['flush_cycles']};",
         "  int reset_left = 0;",
@@ -237,13 +254,33 @@ def check_unit(unit, config, args):
     for shared in unit.get("shared", []):
         if read(shared) != git_show(baseline, shared):
             raise CheckError(f"{shared} changed since {baseline}, so it cannot be shared")
+
+    # baseline modules of changed submodules, renamed for the old unit
+    old_parts = [old_text]
+    for changed in unit.get("changed", []):
+        part = git_show(baseline, changed)
+        if read(changed) == part:
+            print(f"note: {changed} is unchanged since {baseline}")
+        old_parts.append(part)
+    for changed in unit.get("changed", []):
+        for name in module_names(git_show(baseline, changed)):
+            instances = 0
+            for index, part in enumerate(old_parts):
+                if index == 0 or name not in module_names(part):
+                    old_parts[index], found = rename_instances(part, name, "_old")
+                    instances += found
+                else:
+                    old_parts[index] = rename_module(part, name, "_old")
+            if instances == 0:
+                raise CheckError(f"{module}: no instance of the changed submodule {name}")
+    old_text, old_submodules = old_parts[0], "".join(old_parts[1:])
     if args.bad:
         new_text = plant(new_text, unit["bad"])
     new_ports = ports_of(new_text, module)
     if ports_of(old_text, module) != new_ports:
         raise CheckError(f"{module}: the ports differ from those of {baseline}")
 
-    (folder / "old.sv").write_text(rename_module(old_text, module, "_old"))
+    (folder / "old.sv").write_text(rename_module(old_text, module, "_old") + old_submodules)
     (folder / "new.sv").write_text(new_text)
     (folder / "harness.sv").write_text(harness(unit, new_ports, config))
     include = pathlib.Path(config["include"])
@@ -258,6 +295,7 @@ def check_unit(unit, config, args):
         f"-I{include.parent.resolve()}", "-CFLAGS", "-O2",
         str(pathlib.Path(args.kit_cells).resolve()),
         *[str(pathlib.Path(shared).resolve()) for shared in unit.get("shared", [])],
+        *[str(pathlib.Path(changed).resolve()) for changed in unit.get("changed", [])],
         str((folder / "old.sv").resolve()), str((folder / "new.sv").resolve()),
         str((folder / "harness.sv").resolve()), str(HARNESS_MAIN.resolve()),
     ]
