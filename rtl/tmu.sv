@@ -57,6 +57,7 @@ module tmu #(
 
   // core reset
   logic rst;
+  logic rst_gate;
   logic rst_sync_n;
 
   tmu_reset_sync u_reset_sync (
@@ -64,6 +65,7 @@ module tmu #(
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst        (rst),
+    .rst_gate   (rst_gate),
     .rst_sync_n (rst_sync_n)
   );
 
@@ -193,6 +195,7 @@ module tmu #(
   tmu_key_norm u_key_norm (
     .clk       (clk),
     .rst       (rst),
+    .rst_gate  (rst_gate),
     .scan_en   (scan_en),
     .start     (key_start),
     .n_tokens  (n_tokens),
@@ -244,6 +247,7 @@ module tmu #(
   ) u_sim_array (
     .clk        (clk),
     .rst        (rst),
+    .rst_gate   (rst_gate),
     .scan_en    (scan_en),
     .start      (similarity_start),
     .n_tokens   (n_tokens),
@@ -281,6 +285,7 @@ module tmu #(
   tmu_topr u_topr (
     .clk        (clk),
     .rst        (rst),
+    .rst_gate   (rst_gate),
     .scan_en    (scan_en),
     .clear      (topr_clear),
     .edge_valid (edge_valid),
@@ -331,6 +336,7 @@ module tmu #(
   tmu_merge u_merge (
     .clk             (clk),
     .rst             (rst),
+    .rst_gate        (rst_gate),
     .scan_en         (scan_en),
     .n_tokens        (n_tokens),
     .r               (merge_r),

@@ -1,6 +1,7 @@
 module tmu_merge (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_gate,
   input  logic             scan_en,
   input  logic [8:0]       n_tokens,
   input  logic [6:0]       r,
@@ -193,6 +194,7 @@ module tmu_merge (
     .clk             (clk),
     .lane_clk        (lane_clk),
     .rst             (rst),
+    .rst_gate        (rst_gate),
     .start           (start),
     .start_pairs     (pair_now != 7'd0),
     .pair_count      (pair_count),

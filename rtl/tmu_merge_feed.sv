@@ -2,6 +2,7 @@ module tmu_merge_feed (
   input  logic        clk,
   input  logic        lane_clk,
   input  logic        rst,
+  input  logic        rst_gate,
   input  logic        start,
   input  logic        start_pairs,
   input  logic [6:0]  pair_count,
@@ -189,7 +190,7 @@ module tmu_merge_feed (
   // enable does not hang on the result load net of all eight lanes
   assign stall = act_wr_valid & valid_waiting;
   assign advance = lanes_on & ~stall;
-  assign lane_enable = rst | advance;
+  assign lane_enable = rst_gate | advance;
   assign write_accept = act_wr_valid & act_wr_ready;
   assign write_valid_next = (act_wr_valid & ~act_wr_ready) | (advance & valid_waiting);
   assign valid_normal_next = advance ? valid_total : valid_waiting;

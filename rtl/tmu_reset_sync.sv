@@ -3,6 +3,7 @@ module tmu_reset_sync (
   input  logic rst_n,
   input  logic test_mode,
   output logic rst,
+  output logic rst_gate,
   output logic rst_sync_n
 );
 
@@ -13,5 +14,18 @@ module tmu_reset_sync (
   );
 
   assign rst = test_mode ? ~rst_n : ~rst_sync_n;
+
+  // own synchronizer for the clock gate enables
+  // the synchronized reset reaches every register through a deep buffer tree, while the gates that
+  // it must force open sit at the root of the clock tree, so they take a copy of their own
+  logic gate_sync_n;
+
+  tmu_sync u_gate_sync (
+    .clk      (clk),
+    .data_in  (rst_n),
+    .data_out (gate_sync_n)
+  );
+
+  assign rst_gate = test_mode ? ~rst_n : ~gate_sync_n;
 
 endmodule

@@ -3,6 +3,7 @@ module tmu_sim_array #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_gate,
   input  logic                  scan_en,
   input  logic                  start,
   input  logic [8:0]            n_tokens,
@@ -36,7 +37,7 @@ module tmu_sim_array #(
 
   tmu_clock_gate u_gate (
     .clk         (clk),
-    .enable      (rst | start | busy),
+    .enable      (rst_gate | start | busy),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );

@@ -1,6 +1,7 @@
 module tmu_topr (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_gate,
   input  logic             scan_en,
   input  logic             clear,
   input  logic             edge_valid,
@@ -20,7 +21,7 @@ module tmu_topr (
 
   tmu_clock_gate u_gate (
     .clk         (clk),
-    .enable      (rst | clear | edge_valid),
+    .enable      (rst_gate | clear | edge_valid),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
