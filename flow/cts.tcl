@@ -31,43 +31,6 @@ foreach iterm [[$clock_port getNet] getITerms] {
     [format %.1f $distance] um from the clk pin"
 }
 
-# reset synchronizer on the root net
-# The synchronized reset fans out to every register and to every clock gate's enable, and the
-# gates sit next to the root, so its two flops take their clock through a leaf buffer of their
-# own on the root buffer's output, about 200 ps ahead of the other leaves, and stand beside it.
-set root_buffer ""
-foreach iterm [[$clock_port getNet] getITerms] {
-  if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-    set root_buffer [$iterm getInst]
-  }
-}
-if {$root_buffer eq ""} {
-  error "cts: the clk pin drives no root buffer"
-}
-set root_box [$root_buffer getBBox]
-set row_height [[$root_buffer getMaster] getHeight]
-set reset_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] clkbuf_reset_sync]
-set reset_clock [odb::dbNet_create $block clk_reset_sync]
-$reset_clock setSigType CLOCK
-[$reset_buffer findITerm A] connect [[$root_buffer findITerm Y] getNet]
-[$reset_buffer findITerm Y] connect $reset_clock
-$reset_buffer setLocation [$root_box xMin] [expr {[$root_box yMin] - $row_height}]
-$reset_buffer setPlacementStatus PLACED
-set reset_flops 0
-foreach inst [$block getInsts] {
-  if {[string match u_reset_sync.u_sync.stage_* [string map {\\ {}} [$inst getName]]]} {
-    set clock_pin [$inst findITerm CLK]
-    $clock_pin disconnect
-    $clock_pin connect $reset_clock
-    $inst setLocation [$root_box xMin] [expr {[$root_box yMin] - (2 + $reset_flops) * $row_height}]
-    incr reset_flops
-  }
-}
-if {$reset_flops != 2} {
-  error "cts: found $reset_flops flops of the reset synchronizer, not 2"
-}
-global_connect
-
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
@@ -86,6 +49,9 @@ with_scan_enable_free {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# slack beyond the margin back to slower threshold flavours, to hold the SLVT share
+repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 source $::env(RULES_DIR)/padding.tcl
