@@ -76,6 +76,10 @@ export SCAN_FABRIC_CLOCK = hclk
 export SCAN_CORE_CLOCK   = clk
 export SCAN_COLUMN_UM    = 5
 
+# spare cells
+# the 68 groups of release 1.1, so that a later metal-only change has the same capacity
+export SPARE_GROUPS      = 68
+
 # placement
 export PLACE_DENSITY     = 0.70
 export PLACE_SEED        = 1

@@ -45,7 +45,7 @@ $(PLACE_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC)
 cts: $(CTS_DIR)/$(DESIGN_NAME).odb
 
 $(CTS_DIR)/$(DESIGN_NAME).odb: $(PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
-    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/spares.tcl $(STAGE_SCRIPTS) $(CTS_HOOK) $(REPAIR_HOOK)
+    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/config.mk $(STAGE_SCRIPTS) $(CTS_HOOK) $(REPAIR_HOOK)
 	mkdir -p $(CTS_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	  || (tail -30 $(CTS_DIR)/cts.log; exit 1)

@@ -16,12 +16,13 @@ set spare_cells {
 }
 
 # units that get twice the density
-# Each is found by the register names of its instance prefix, less the excluded prefix.
+# Each is found by the register names of its instance prefix, less the excluded prefixes. The
+# gather stream stands in its own region at the gather pins and is left out of merge control.
 set dense_units {
   sequencer      u_sequencer.     {}
   registers      u_regs.          {}
   selector       u_topr.          {}
-  merge_control  u_merge.         u_merge.g_lane
+  merge_control  u_merge.         {u_merge.g_lane u_merge.u_stream}
   gather_builder u_merge.u_build. {}
 }
 
@@ -137,7 +138,13 @@ foreach {unit prefix exclude} $dense_units {
 foreach inst [$block getInsts] {
   set name [$inst getName]
   foreach {unit prefix exclude} $dense_units {
-    if {[string first $prefix $name] == 0 && ($exclude eq "" || [string first $exclude $name] != 0)} {
+    set excluded 0
+    foreach other $exclude {
+      if {[string first $other $name] == 0} {
+        set excluded 1
+      }
+    }
+    if {[string first $prefix $name] == 0 && !$excluded} {
       lassign [$inst getLocation] x y
       lappend xs($unit) $x
       lappend ys($unit) $y
@@ -208,8 +215,12 @@ proc grid_points {pitch} {
 
 # grid pitch
 # The pitch is searched in steps of one site, and the one whose group count comes
-# nearest the share of the placed cells is taken, the wider one on a tie.
+# nearest the share of the placed cells (or the count that SPARE_GROUPS sets) is taken, the wider
+# one on a tie.
 set target_groups [expr {max(1, round($spare_share * $base_cells / $group_size))}]
+if {[info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne ""} {
+  set target_groups $::env(SPARE_GROUPS)
+}
 set best_pitch 0
 set best_points {}
 for {set pitch [expr {20 * $row_height}]} {$pitch <= 300 * $row_height} {incr pitch $site_width} {

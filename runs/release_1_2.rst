@@ -289,14 +289,18 @@ stage's list, saw the check fail.
    * - base layers, M6 to M9, V5 to V8
      - 0 changes each
 
-``make gds-layers`` compared the release 1.1 and 1.2 GDS layer by layer::
+``make gds-layers`` compared the release 1.1 and 1.2 GDS layer by layer. The
+lines below are from the rebuild of release 1.2 from its commit in the release
+2.0 work (``make release-1-2-signoff``, whose routed DEF and GDS equal this
+run's); an earlier copy of this excerpt gave 33 and 242 added shapes on M1 and
+M2, which no run of this GDS prints::
 
-    19/0   M1 drawing  changed: 0 shapes removed, 33 added; placement of VIA_VIA12
-    20/0   M2 drawing  changed: 217 shapes removed, 242 added; placement of VIA_VIA12; ...
-    40/0   M4 drawing  changed: 39 shapes removed, 83 added; placement of VIA_VIA34; ...
-    50/0   M5 drawing  changed: 5 shapes removed, 27 added; placement of VIA_VIA45
-    55/0   V5 drawing  equal
-    60/0   M6 drawing  equal
+    19/0    M1 drawing       changed: 0 shapes removed, 28 added; placement of VIA_VIA12
+    20/0    M2 drawing       changed: 217 shapes removed, 240 added; placement of VIA_VIA12; placement of VIA_VIA23
+    40/0    M4 drawing       changed: 39 shapes removed, 83 added; placement of VIA_VIA34; placement of VIA_VIA45
+    50/0    M5 drawing       changed: 5 shapes removed, 27 added; placement of VIA_VIA45
+    55/0    V5 drawing       equal
+    60/0    M6 drawing       equal
     gds_layers: 775 placed cells differ, 9 of 42 layers changed
     gds_layers: only layers of M1 M2 M3 M4 M5 V1 V2 V3 V4 changed; every other layer is equal
 

@@ -53,3 +53,17 @@ release_1_2,2026-12-26,b547818,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
 release_1_2_release,2026-12-26,b547818,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
 release_1_2_rerun,2026-12-26,22ed8a9,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
 release_1_2_rerun_release,2026-12-26,22ed8a9,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
+first_1g5_synthesis,2026-12-26,80e3bb2,synthesis,-30,n/a,n/a,n/a,n/a,23894.1,80397
+first_1g5_layout,2026-12-26,80e3bb2,place,-7.4,-14.3,n/a,n/a,n/a,n/a,n/a
+first_1g5_layout,2026-12-26,80e3bb2,cts,-35.7,-1170.8,12.9,n/a,n/a,13445.3,90549
+regions_1g5,2026-12-26,3dac424,place,12.5,0.0,n/a,n/a,n/a,n/a,n/a
+regions_1g5,2026-12-26,3dac424,cts,20.1,0.0,15.0,n/a,n/a,13492.1,90660
+regions_1g5,2026-12-26,3dac424,final,-0.1,-0.1,13.9,0,1092,13657.7,91947
+rtl_units_1g5,2026-12-26,565fbf1,place,13.5,0.0,n/a,n/a,n/a,n/a,n/a
+rtl_units_1g5,2026-12-26,565fbf1,cts,-72.4,-13748.7,n/a,n/a,n/a,n/a,n/a
+repair_price_1g5,2026-12-26,391fbe9,place,11.4,0.0,n/a,n/a,n/a,n/a,n/a
+repair_price_1g5,2026-12-26,391fbe9,cts,13.5,0.0,15.0,n/a,n/a,n/a,n/a
+repair_price_1g5,2026-12-26,391fbe9,final,23.5,0.0,13.8,0,1092,13879.0,92420
+gate_reset_1g5,2026-12-26,1bbecf1,place,11.9,0.0,n/a,n/a,n/a,n/a,n/a
+gate_reset_1g5,2026-12-26,1bbecf1,cts,16.0,0.0,15.0,n/a,n/a,n/a,n/a
+gate_reset_1g5,2026-12-26,1bbecf1,final,14.7,0.0,13.5,0,1092,13544.7,91279
