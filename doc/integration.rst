@@ -746,9 +746,10 @@ the release 2.0 database with the committed one. The abstract carries the
 M8 straps as obstructions and the M9 straps as the VDD and VSS pins, so the
 grid of release 2.0 changes only below M8 (review row DR-31).
 
-The macro placement, the placement regions, the grid below M8 and the clock
-tree are designed again from the 1.5 GHz path and congestion reports, and
-every cell and wire below M8 is the new layout's. The spare-cell groups of
+Every cell and every wire below M8 is the new layout's. The 1.5 GHz path
+reports added four placement regions (Mojarra-TMU design specification,
+Floorplan and sizing); the congestion reports showed no overflow, so the
+macro placement and the grid below M8 are those of release 1.2. The spare-cell groups of
 release 1.1 are placed after the clock tree, all free, and IRQ_ENABLE[2] is
 a register of the synthesis. The chains are stitched again, so test
 patterns take their lengths, order and polarity from release 2.0's

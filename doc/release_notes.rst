@@ -49,17 +49,25 @@ What changes
   period, 666.6 ps, in both modes, as is ``rst_n`` to its synchronizer.
   ``design.json`` gives ``clk`` 0.6666 ns, so sign-off hands the bench and
   the power workload the new period.
-* RTL, two changes with no change of cycles: the key normalizer's first
+* RTL, with no change of cycles at any port: the key normalizer's first
   carry-save level of the 16 squares moves ahead of the square register,
   and the stage after it keeps two 4:2 levels; the gather builder's 25
   pairs of duplicate flops are removed, one register driving both
-  memories' ports (Mojarra-TMU design specification, Key normalizer,
-  Gather builder and stream).
+  memories' ports; the merge request selects with ``act_wr_ready`` last,
+  and the merge feed keeps the end of the pair's writes and a copy of the
+  lanes' valid bit in registers, for the lane clock gate's enable; the
+  clock gate enables take a second reset synchronizer of ``rst_n``
+  (Mojarra-TMU design specification, Key normalizer, Merge engine, Gather
+  builder and stream, Clocking and resets). Each changed unit ran side by
+  side with its release 1.2 version for 10,000,000 cycles (``make
+  side-by-side``).
 * Layout: a new layout from synthesis to the final stage in place of a
   change of the release 1.2 database. The outline, the pins and their
-  order, and the M8 and M9 straps and supply pins are fixed; the macro
-  placement, the grid below M8, the placement regions and the clock tree
-  are designed again from the 1.5 GHz path and congestion reports. The
+  order, and the M8 and M9 straps and supply pins are fixed. The 1.5 GHz
+  path reports added four placement regions (gather stream, key handshake,
+  write request, reset synchronizers); the congestion reports showed no
+  overflow, so the macro placement and the grid below M8 stay release
+  1.2's. The
   spare-cell groups of release 1.1 are placed after the clock tree, all
   free, and IRQ_ENABLE[2] is a register of the synthesis.
 * The macro powers of the IR-drop analysis scale with the access rate by

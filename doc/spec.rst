@@ -392,6 +392,18 @@ wait only while the write port is held off. For small tokens the same beat
 comes round again before its write has left, and the pair waits for it, as
 the cycle counts below state.
 
+Release 2.0 restructures two cones of the engine for the 666.6 ps clock, with
+no change of any cycle. The request forms its re-read check and its count of
+pending B reads for both outcomes of the write port, from registers alone,
+and ``act_wr_ready`` selects between them last, so the port reaches the
+request's registers through two or three gates after its 233.3 ps budget.
+The lane clock gate's enable no longer waits for the compare of the written
+pairs with the pair count: the feed keeps a ``writes_done`` register, loaded
+one cycle ahead, and a copy of the lanes' valid bit for the write-port
+control. Both registers are added after the first merge read request and
+hold the same values cycle for cycle as the logic that they replace, so
+``Q_MERGE`` and ``P_FIRST`` are unchanged.
+
 Gather builder and stream
 -------------------------
 
@@ -531,8 +543,9 @@ hold unchanged in release 2.0. Release 2.0 adds no register between the last
 key beat accepted and the first merge read request: the testbench checks
 ``NA x ceil(NB/L) x 8 + F_SIM + T_TAIL`` exactly in every layer, which is
 22,528 + 15 + 8 = 22,551 cycles at N = 256 and L = 6, so a register there
-would fail every run (review row DR-28). Its two RTL changes keep their
-cycles (Key normalizer, Gather builder and stream).
+would fail every run (review row DR-28). Its RTL changes keep every cycle at
+every port (Key normalizer, Merge engine, Gather builder and stream, Clocking
+and resets).
 
 .. list-table::
    :header-rows: 1
@@ -687,6 +700,18 @@ every gate's enable on, so gated flops see the synchronous reset, and the
 minimum ``rst_n`` length counts the gate's latch. The gates' test enable is
 ``scan_en``.
 
+In release 2.0 the gate enables take their reset from a second two-flop
+synchronizer of ``rst_n`` (``rst_gate``), beside the one whose output resets
+the registers (``rst``). The gates sit next to the clock root, about 230 ps
+of tree ahead of the registers, and the shared reset reached them through the
+buffer tree of every register's reset, 51 ps late at the slow corner. Both
+synchronizers sample ``rst_n`` on the same edges, so ``rst_gate`` equals
+``rst`` in every cycle. Only a change of ``rst_n`` within a flop's setup and
+hold window can resolve one cycle apart in the two, which the minimum reset
+length covers: the gates are forced open for at least all but one cycle of
+every reset, and a gated flop needs one. In ``test_mode`` both follow ``rst_n``
+directly.
+
 Scan is full. Chain 0 holds the ``hclk`` flops and chains 1 to 7 the ``clk``
 flops, so no chain crosses a domain and no lockup latches are needed. In the
 ``shift`` mode both clocks run at 100 MHz, and ``test_mode`` bypasses the
@@ -801,8 +826,32 @@ congestion map.
 
 The regions above are the plan of release 1.0, which releases 1.1 and 1.2
 kept. Release 2.0 keeps the outline, the pins and the M8 and M9 straps, and
-places the macros, the placement regions, the grid below M8 and the clock
-tree again from its 1.5 GHz path and congestion reports.
+lays out every cell again. Its path reports after the first 1.5 GHz clock
+tree put the registers of the late port paths far from their pins, so four
+placement regions hold them there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Registers
+   * - gather stream
+     - 2.16 to 40.0 by 47.52 to 58.0, at the gather pins
+     - ``u_merge.u_stream``
+   * - key handshake
+     - 2.16 to 40.0 by 58.0 to 82.0, at the key pins
+     - ``key_ready``, ``busy``, beat count and valid, key error
+   * - write request
+     - 168.0 to 205.0 by 62.0 to 84.78, at the activation corner
+     - ``u_merge.u_request``
+   * - reset synchronizers
+     - 160.0 to 167.4 by 76.0 to 84.78, beside ``rst_n`` and the clock root
+     - ``u_reset_sync``
+
+The global routes of release 2.0 have no overflow, so the macro placement
+and the grid below M8 stay those of release 1.2. The clock tree is built by
+the same script, with the gates' reset taken apart (Clocking and resets).
 
 Sizing
 ------
