@@ -5,8 +5,11 @@ For each unit of the list (tests/side_by_side/units.toml) the old module is take
 baseline commit and renamed with the suffix _old, as are the submodules of the list that changed
 since then, and a Verilator harness instantiates the old and the new module with the same inputs.
 Reset is held for the flush, then the inputs are random, with occasional reset pulses, and every
-output (and each probe, an internal signal of both) is compared in every cycle after the flush. The run stops at the first mismatch and names the cycle,
-the port and both values.
+output (and each probe, an internal signal of both) is compared in every cycle after the flush.
+Ports that only the new unit has are named in the list with an expression: an added input is
+driven by it, and an added output must equal it in every compared cycle. All other ports must be
+those of the baseline exactly. The run stops at the first mismatch and names the cycle, the port
+and both values.
 
     side_by_side.py --units LIST --out FOLDER --kit-cells FILE [--bad] [--only MODULE]
 
@@ -50,7 +53,7 @@ def read(path):
 
 def ports_of(text, module):
     """The (direction, width, name) of each port of an ANSI module header."""
-    header = re.search(rf"^module\s+{module}\s*\((.*?)\);", text, re.S | re.M)
+    header = re.search(rf"^module\s+{module}\s*(?:#\s*\(.*?\)\s*)?\((.*?)\);", text, re.S | re.M)
     if header is None:
         raise CheckError(f"no header of module {module}")
     ports = []
@@ -105,18 +108,24 @@ def random_value(width):
 def harness(unit, ports, config):
     """SV text of the harness: both units, the input drive and the compare."""
     module = unit["module"]
-    clock, reset = unit["clock"], unit["reset"]
-    inputs = [(width, name) for direction, width, name in ports if direction == "input" and name != clock]
-    outputs = [(width, name) for direction, width, name in ports if direction == "output"]
+    clock, reset = unit["clock"], unit.get("reset")
+    added = unit.get("added", {})
+    added_inputs = [(width, name) for direction, width, name in ports if direction == "input" and name in added]
+    added_outputs = [(width, name) for direction, width, name in ports if direction == "output" and name in added]
+    inputs = [(width, name) for direction, width, name in ports
+              if direction == "input" and name != clock and name not in added]
+    outputs = [(width, name) for direction, width, name in ports if direction == "output" and name not in added]
     drive = unit.get("inputs", {})
     flush = unit.get("flush", {})
     counts = unit.get("counts", {})
     probes = unit.get("probes", [])
     unknown = (set(drive) | set(flush)) - {name for _, name in inputs}
     if unknown:
-        raise CheckError(f"{module}: {sorted(unknown)} are not inputs of the unit")
-    if reset not in {name for _, name in inputs}:
+        raise CheckError(f"{module}: {sorted(unknown)} are not inputs of the unit that both units have")
+    if reset is not None and reset not in {name for _, name in inputs}:
         raise CheckError(f"{module}: reset {reset} is not an input of the unit")
+    parameters = ", ".join(f".{name} ({value})" for name, value in unit.get("parameters", {}).items())
+    parameters = f" #({parameters})" if parameters else ""
 
     def declare(width, name):
         return f"  logic [{width - 1}:0] {name};"
@@ -124,6 +133,9 @@ def harness(unit, ports, config):
     def connect(prefix):
         lines = [f"    .{name} ({name})" for _, name in [(1, clock)] + inputs]
         lines += [f"    .{name} ({prefix}_{name})" for _, name in outputs]
+        if prefix == "new":
+            lines += [f"    .{name} ({name})" for _, name in added_inputs]
+            lines += [f"    .{name} (new_{name})" for _, name in added_outputs]
         return ",\n".join(lines)
 
     def next_value(width, name):
@@ -147,13 +159,18 @@ def harness(unit, ports, config):
     text += ["", "  // outputs of the baseline unit and of the new one"]
     for width, name in outputs:
         text += [declare(width, f"old_{name}"), declare(width, f"new_{name}")]
+    if added_inputs or added_outputs:
+        text += ["", "  // ports of the new unit alone"]
+        for width, name in added_inputs:
+            text += [declare(width, name), f"  assign {name} = {width}'({added[name]});"]
+        text += [declare(width, f"new_{name}") for width, name in added_outputs]
     text += [
         "",
-        f"  {module}_old u_old (",
+        f"  {module}_old{parameters} u_old (",
         connect("old"),
         "  );",
         "",
-        f"  {module} u_new (",
+        f"  {module}{parameters} u_new (",
         connect("new"),
         "  );",
         "",
@@ -169,26 +186,27 @@ def harness(unit, ports, config):
         "  always @(negedge clk) begin",
         "    if (flush_left > 0) begin",
         "      flush_left <= flush_left - 1;",
-        f"      {reset} <= 1'b1;",
     ]
+    if reset is not None:
+        text.append(f"      {reset} <= 1'b1;")
     for width, name in inputs:
         if name == reset:
             continue
         value = f"{width}'({flush[name]})" if name in flush else next_value(width, name)
         text.append(f"      {name} <= {value};")
-    text += [
-        "    end else begin",
-        "      compare_on <= 1'b1;",
-        "      if (reset_left > 0) begin",
-        "        reset_left <= reset_left - 1;",
-        f"        {reset} <= 1'b1;",
-        f"      end else if ($urandom_range({unit['reset_every'] - 1}) == 0) begin",
-        "        reset_left <= $urandom_range(7);",
-        f"        {reset} <= 1'b1;",
-        "      end else begin",
-        f"        {reset} <= 1'b0;",
-        "      end",
-    ]
+    text += ["    end else begin", "      compare_on <= 1'b1;"]
+    if reset is not None:
+        text += [
+            "      if (reset_left > 0) begin",
+            "        reset_left <= reset_left - 1;",
+            f"        {reset} <= 1'b1;",
+            f"      end else if ($urandom_range({unit['reset_every'] - 1}) == 0) begin",
+            "        reset_left <= $urandom_range(7);",
+            f"        {reset} <= 1'b1;",
+            "      end else begin",
+            f"        {reset} <= 1'b0;",
+            "      end",
+        ]
     for width, name in inputs:
         if name == reset:
             continue
@@ -214,12 +232,14 @@ def harness(unit, ports, config):
         "    if (compare_on) begin",
         "      compared <= compared + 1;",
     ]
-    compares = [("port", name, f"old_{name}", f"new_{name}") for _, name in outputs]
-    compares += [("internal", name, f"u_old.{name}", f"u_new.{name}") for name in probes]
-    for kind, name, old, new in compares:
+    compares = [(f"port {name} old", f"old_{name}", f"new_{name}") for _, name in outputs]
+    compares += [(f"added port {name} expected", f"{width}'({added[name]})", f"new_{name}")
+                 for width, name in added_outputs]
+    compares += [(f"internal {name} old", f"u_old.{name}", f"u_new.{name}") for name in probes]
+    for label, old, new in compares:
         text += [
             f"      if ({old} != {new}) begin",
-            f"        $display(\"MISMATCH {module} cycle %0d {kind} {name} old %h new %h\", cycle, {old}, {new});",
+            f"        $display(\"MISMATCH {module} cycle %0d {label} %h new %h\", cycle, {old}, {new});",
             "        mismatch <= 1'b1;",
             "      end",
         ]
@@ -277,8 +297,18 @@ def check_unit(unit, config, args):
     if args.bad:
         new_text = plant(new_text, unit["bad"])
     new_ports = ports_of(new_text, module)
-    if ports_of(old_text, module) != new_ports:
-        raise CheckError(f"{module}: the ports differ from those of {baseline}")
+    old_ports = ports_of(old_text, module)
+    added = unit.get("added", {})
+    if not all(isinstance(value, str) for value in added.values()):
+        raise CheckError(f"{module}: each added port takes one SV expression")
+    not_new = set(added) - {name for _, _, name in new_ports if name != unit["clock"]}
+    if not_new:
+        raise CheckError(f"{module}: added {sorted(not_new)} are not ports of the new unit")
+    not_added = set(added) & {name for _, _, name in old_ports}
+    if not_added:
+        raise CheckError(f"{module}: added {sorted(not_added)} are ports of {baseline} as well")
+    if old_ports != [port for port in new_ports if port[2] not in added]:
+        raise CheckError(f"{module}: the ports other than those added differ from those of {baseline}")
 
     (folder / "old.sv").write_text(rename_module(old_text, module, "_old") + old_submodules)
     (folder / "new.sv").write_text(new_text)
