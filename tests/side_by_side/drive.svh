@@ -101,3 +101,14 @@ function automatic logic [6:0] merge_count(logic [8:0] tokens);
   end
   return count;
 endfunction
+
+// edge score of the selector: mostly any value, often one of a few near zero, so that scores tie,
+// and now and then the most negative or most positive score
+function automatic logic [15:0] selector_score();
+  case ($urandom_range(15))
+    0: return 16'h8000;
+    1: return 16'h7fff;
+    2, 3, 4, 5: return 16'($urandom_range(4) - 2);
+    default: return 16'($urandom);
+  endcase
+endfunction
