@@ -112,3 +112,25 @@ function automatic logic [15:0] selector_score();
     default: return 16'($urandom);
   endcase
 endfunction
+
+// merge threshold: mostly in the upper half of the score range, where the row maxima of random
+// keys and norm words lie, so that edges fall on both sides, and now and then near zero, the
+// lowest or the highest value
+function automatic logic [15:0] score_threshold();
+  case ($urandom_range(7))
+    0: return 16'h8000;
+    1: return 16'h7fff;
+    2: return 16'($urandom_range(4096) - 2048);
+    default: return 16'($urandom_range(32767, 8192));
+  endcase
+endfunction
+
+// read data of up to eight key banks: a bank that was read returns a new beat, as key_beat()
+// draws it, and the others hold their last beat like the macro
+function automatic logic [1023:0] bank_read(logic [7:0] read, logic [1023:0] held);
+  logic [1023:0] beats;
+  for (int i = 0; i < 8; i++) begin
+    beats[128*i +: 128] = read[i] ? key_beat() : held[128*i +: 128];
+  end
+  return beats;
+endfunction
