@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Side-by-side simulation of changed units against the baseline commit.
 
-For each unit of the list (tests/side_by_side/units.toml) the old module is taken from the
+For each unit of the list (tests/cases/side_by_side/units.toml) the old module is taken from the
 baseline commit and renamed with the suffix _old, as are the submodules of the list that changed
 since then, and a Verilator harness instantiates the old and the new module with the same inputs.
 Reset is held for the flush, then the inputs are random, with occasional reset pulses, and every

@@ -1,4 +1,4 @@
-// input functions of the side-by-side harness (tests/side_by_side/units.toml)
+// input functions of the side-by-side harness (tests/cases/side_by_side/units.toml)
 
 // token count of a layer: mostly short layers, so that layers end often, and now and then any
 // value of the port
