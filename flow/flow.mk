@@ -280,3 +280,16 @@ hard-paths: $(call when_missing,$(HARD_PATHS_STAGE)/$(DESIGN_NAME).odb)
 .PHONY: pnr-script
 pnr-script:
 	$(PNR_RUN) $(SCRIPT)
+
+# the timing models read back at each corner: the abstract as the only macro of a small top, timed
+# with its model, against the routed block timed with its own netlist and parasitics
+READBACK_DIR = $(FLOW_BUILD)/readback
+
+.PHONY: views-readback
+views-readback: $(call when_missing,$(VIEWS_DIR)/$(DESIGN_NAME)_SS.lib)
+	for corner in $(VIEW_CORNERS); do \
+	  PNR_RUN="$(PNR_RUN)" python3 scripts/readback/readback.py $(VIEWS_DIR) $(FINAL_DIR) \
+	    --out $(READBACK_DIR)/$$corner --corner $$corner > $(READBACK_DIR)_$$corner.log 2>&1 \
+	    || { tail -20 $(READBACK_DIR)_$$corner.log; exit 1; }; \
+	  tail -4 $(READBACK_DIR)_$$corner.log; \
+	done

@@ -67,3 +67,5 @@ repair_price_1g5,2026-12-26,391fbe9,final,23.5,0.0,13.8,0,1092,13879.0,92420
 gate_reset_1g5,2026-12-26,1bbecf1,place,11.9,0.0,n/a,n/a,n/a,n/a,n/a
 gate_reset_1g5,2026-12-26,1bbecf1,cts,16.0,0.0,15.0,n/a,n/a,n/a,n/a
 gate_reset_1g5,2026-12-26,1bbecf1,final,14.7,0.0,13.5,0,1092,13544.7,91279
+spare_groups_1g5,2026-12-26,a6e638f,final,17.5,0.0,13.2,0,1092,13580.8,91259
+first_1g5_signoff,2026-12-26,a6e638f,signoff,23.2,0.0,12.6,0,1092,13580.8,91259
