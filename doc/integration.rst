@@ -767,10 +767,13 @@ TT into a top that holds nothing else, like the models of the earlier
 releases. The rules of Views hold for them: propagated clocks at the top,
 the block's derates on the macro's delay arcs, no clock reconvergence
 credit inside the block, and hold margin on small-driven inputs. The
-figures of the table under Views are those of the release 1.0 models, and
-release 2.0's come from its run. The top times the block with the
-release 2.0 models and ``tmu_func.sdc`` and ``tmu_shift.sdc`` at 666.6 ps
-(Timing constraints).
+figures of the table under Views are those of the release 1.0 models. For
+release 2.0, ``make views-readback`` times each port group in the top with
+the model and in the block with its own netlist and parasitics, at each
+corner; the model-to-block differences are of the same kind and size as
+release 1.2's (run record: Release 2.0, Views). The top times the block with
+the release 2.0 models and ``tmu_func.sdc`` and ``tmu_shift.sdc`` at 666.6
+ps (Timing constraints).
 
 Clock entry and arrivals
 ------------------------
@@ -779,10 +782,40 @@ Clock entry and arrivals
 edge, 2 um from the inside corner, and ``hclk`` on the bottom edge with the
 AHB-Lite ports. The clock tree is built again for 666.6 ps within the same
 limits at the slow corner, skew at most 60 ps and insertion delay at most
-380 ps. The arrivals under Clock and reset entry are release 1.2's; release
-2.0's come from its run. The port delays count from the mean arrival at the
-registers, so a top reads them from the release 2.0 constraints and models,
-not from release 1.2's.
+380 ps. The arrivals under Clock and reset entry are release 1.2's. Release
+2.0's routed database gives these arrivals at the registers (sign-off's mean
+arrival, and the project's clock report over every sink, SRAM clock pins
+included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean arrival
+     - ``clk`` sinks
+     - ``clk`` skew
+     - ``hclk`` mean arrival
+   * - SS
+     - 286.6 ps
+     - 280.9 to 300.6 ps
+     - 19.7 ps
+     - 95.6 ps
+   * - TT
+     - 211.8 ps
+     - not reported
+     - not reported
+     - 69.7 ps
+   * - FF
+     - 169.4 ps
+     - 159.4 to 181.6 ps
+     - 22.2 ps
+     - 54.6 ps
+
+The insertion delay at the slow corner is 323.7 ps, the SRAM clock pins
+arrive at 283.1 to 293.4 ps (SS), and every register on a port path lies
+within 15.6 ps of the mean. The port delays count from the mean arrival at
+the registers, so a top reads them from the release 2.0 constraints and
+models, not from release 1.2's.
 
 Power and IR drop
 -----------------
@@ -791,15 +824,17 @@ Power rises with the clock. Sign-off's power check runs the workload at
 666.6 ps on ``clk``, the period that sign-off hands the bench and the power
 workload, which must equal the constraints' period within 1% (review row
 DR-29), and at 1,876 ps on ``hclk``. The core clock domain switches 1.5/1.35
-times as often as in release 1.2, so release 2.0 takes more than release
-1.2's 180.1 mW; its figure comes from its run.
+times as often as in release 1.2: release 2.0 takes 200.3 mW on the
+workload at TT, of which 148.6 mW in the SRAMs (an estimate, since their
+views are typical only), against release 1.2's 180.1 mW.
 
 The IR-drop analysis takes the macro power at the access rate of the faster
 clock, scaled by 1.5/1.35: 3.34 mW for each ``fakeram_256x128`` and 1.67 mW
 for each other macro, against 3.0 and 1.5 mW in release 1.2. The limit
 stays 2% of static drop per rail. Release 1.2 measured 1.35% on VDD and
-1.25% on VSS, so about 1.35% x 1.11 = 1.50% is expected on VDD at 1.5 GHz;
-the figures come from the release 2.0 run. The chip grid must reach every M9
+1.25% on VSS; release 2.0 measures 1.50% on VDD (10.5 mV, at B bank 5) and
+1.39% on VSS, near the 1.35% x 1.11 that the scaling predicts. The chip grid
+must reach every M9
 strap of both rails, as before, and its own drop comes on top of the
 block's.
 

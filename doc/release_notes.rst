@@ -102,6 +102,42 @@ How it is made
 * The first 1.5 GHz placement met timing within 7.4 ps (1.1% of the period)
   before the clock tree, with 7.4% SLVT cells.
 
+Figures
+-------
+
+From the release run of each (run records Release 1.2 and Release 2.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (740.7 ps)
+     - Release 2.0 (666.6 ps)
+   * - setup slack, SS, func
+     - +22.8 ps
+     - +23.2 ps
+   * - hold slack, FF
+     - +14.0 ps
+     - +12.6 ps
+   * - power, workload
+     - 180.1 mW
+     - 200.3 mW
+   * - static IR drop, VDD and VSS
+     - 1.35%, 1.25%
+     - 1.50%, 1.39%
+   * - cells, synthesized and placed
+     - 78,311 and 90,574
+     - 80,244 and 91,259
+   * - SLVT share
+     - 12.09%
+     - 10.80%
+   * - wire length
+     - 680,831 um
+     - 728,296 um
+   * - core-clock skew and insertion, SS
+     - 34.7 ps, 327.0 ps
+     - 19.7 ps, 323.7 ps
+
 Earlier releases
 ----------------
 
@@ -126,7 +162,9 @@ models carry no derates on their clock-to-output arcs and give no clock
 reconvergence credit inside the block, and small tokens merge one pair
 every 12 cycles. The limits that came from the ECOs of releases 1.1 and 1.2
 (the gather builder's duplicate flops, the duplicated cone logic, the spare
-flop at the end of chain 0) do not apply to the new layout.
+flop at the end of chain 0) do not apply to the new layout. Mutant 16 of the
+sequencer still survives (29 of 30 caught, 28 of 30 by the locked bench
+alone), with the argument of the verification plan.
 
 Release 1.2
 ===========

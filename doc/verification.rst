@@ -552,6 +552,30 @@ of the weight divider as in release 1.1. Neither draw placed a mutant in the
 logic that release 1.2 changed, which the faults of the previous section
 cover instead.
 
+Release 2.0
+===========
+
+Release 2.0 runs the testbench of release 1.2 unchanged, as a locked copy,
+at 666.6 ps. Every run passes, with the same cycle figures (22,551 similarity
+cycles and 3,103 merge cycles in the workload run, a tail of 8 cycles in
+every layer). On the release 2.0 RTL coverage reached 100% of lines and
+branches; the draw caught 29 of 30 mutants over all modules (28 of 30 by the
+locked bench alone) and 20 of 20 in control logic, and mutant 16 survived as
+above.
+
+The testbench cannot add a run for the RTL changes of release 2.0, since it
+is locked. Each changed unit therefore ran side by side with its release 1.2
+version (``make side-by-side``), with the same random inputs, shaped by each
+unit's protocol, for 10,000,000 cycles after a flush of its pipelines, and
+every output compared in every cycle. The units are the key normalizer, the
+gather builder, the merge request, the merge engine (which holds the changed
+merge feed), the selector, the similarity array and the reset synchronizer,
+whose new output ``rst_gate`` is compared with ``rst``. Each unit's list of
+events (starts, merged pairs, re-read waits, scores, inserts, resets) must
+be reached in the run, and ``make side-by-side-bad`` plants a one-bit change
+in a copy of each unit and sees it reported. The top module ``tmu``, whose
+change is wiring alone, runs in every testbench run but not side by side.
+
 Limits
 ======
 
