@@ -5,9 +5,9 @@ Release 2.0
 Release 2.0 is the 1.5 GHz speed grade of the block, level ``tmu_1g5``: the
 function of release 1.2, laid out again from the RTL with ``clk`` at 666.6
 ps in release 1.2's outline, pins, pin order and M8 and M9 straps. It is
-commit RELEASE_COMMIT. A fresh clone of it, with ``build/`` linked to an empty
+commit 00c45e3. A fresh clone of it, with ``build/`` linked to an empty
 folder and the locked limits beside it, ran ``make signoff
-SIGNOFF_FLAGS=--record`` once, in RELEASE_MINUTES minutes, and then, on the
+SIGNOFF_FLAGS=--record`` once, in 45.4 minutes, and then, on the
 same database, the release run ``signoff run signoff/tmu_1g5.toml
 --release``.
 
@@ -32,7 +32,10 @@ Path of the run
        notch-port ones; +17.5 ps setup and +13.2 ps hold by the layout
        tool's own timing
    * - sign-off
-     - SIGNOFF_LINE
+     - ``SIGNOFF PASS tmu_1g5: 29 passed; not applicable: frozen, antenna,
+       levels, faults, record`` (record writes the figures); reset check,
+       Vt mix, scan shift, clock report, rules report and placement check
+       pass; hand-off set written
    * - release run
      - RELEASE_LINE
 
@@ -172,6 +175,42 @@ the registers that they feed):
    * - all
      - 90,574, 12.09%
      - 91,259, 10.80%
+
+Sign-off report
+===============
+
+Lines of the ``make signoff`` run's report (the release run's are below the
+table of the path of the run)::
+
+    PASS  bench        16 of 16 items passed
+    PASS  coverage     4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 16 (all): rtl/tmu_sequencer.sv:96: the case match for 'if (merge_done) begin' stuck at 1, in the logic of u_sequencer.core_done
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    figures: ... power_mw=200.31 period_ns=0.6666 setup_slack_ns=0.023204 hold_slack_ns=0.012612 ...
+    SIGNOFF PASS tmu_1g5: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The hand-off set's manifest lists 19 files, among them::
+
+    c07181122bb4952efa51330eb97cd6f6d2d8fd103fe9811a4275a40aec9ebbb6  149302338  tmu.gds
+    e14392cd7c02d1b812fda0c774e6dd9e781d77e06a5d6fa5f9b4c8b579229e56  236582  tmu.lef
+
+CI
+==
+
+A trial of ``.ci/run`` on a clean clone of commit 1b931c2 (layout sources
+equal to 00c45e3's) with an empty ``HOME`` passed in 27.2 minutes, while the
+sign-off of this run took most of the machine beside it; alone it takes
+less. Its parts: the baseline check and its planted fault, sign-off's lock,
+design, bench, coverage and mutants checks (5 passed), the seven side-by-side
+units and their planted changes, the flow to the final stage, equivalence of
+the routed netlist (``Verdict: EQUIVALENT (exit 0)``), the placement, clock,
+rules and scan shift checks with the planted faults of placement, spare
+table and router markers, the early check on the clock-tree DEF, and
+sign-off's routing, slack and structure checks on the routed DEF.
 
 Release 1.2 rebuilt
 ===================

@@ -69,3 +69,5 @@ gate_reset_1g5,2026-12-26,1bbecf1,cts,16.0,0.0,15.0,n/a,n/a,n/a,n/a
 gate_reset_1g5,2026-12-26,1bbecf1,final,14.7,0.0,13.5,0,1092,13544.7,91279
 spare_groups_1g5,2026-12-26,a6e638f,final,17.5,0.0,13.2,0,1092,13580.8,91259
 first_1g5_signoff,2026-12-26,a6e638f,signoff,23.2,0.0,12.6,0,1092,13580.8,91259
+release_2_0,2026-12-26,00c45e3,signoff,23.2,0.0,12.6,0,1092,13580.8,91259
+release_1_2_rebuilt,2026-12-26,b547818,signoff,22.8,0.0,14.0,0,1092,13587.6,90574

@@ -19,3 +19,23 @@ tmu,similarity_cycle_ratio,1.0323
 tmu,synth_cells,78311
 tmu,timed_endpoints,61263
 tmu,wire_length_um,680831
+tmu_1g5,bench_lanes,6
+tmu_1g5,bench_merge_cycles,3103
+tmu_1g5,bench_merged_pairs,64
+tmu_1g5,bench_pass_overhead_cycles,23
+tmu_1g5,bench_similarity_cycles,22551
+tmu_1g5,cell_area_um2,13580.8
+tmu_1g5,core_area_um2,54608.5
+tmu_1g5,die_area_um2,56768.7
+tmu_1g5,excepted_endpoints,282
+tmu_1g5,exceptions,16
+tmu_1g5,hold_slack_ns,0.012612
+tmu_1g5,max_delays_ns,0.6666
+tmu_1g5,merge_cycle_ratio,1.01009
+tmu_1g5,period_ns,0.6666
+tmu_1g5,power_mw,200.311
+tmu_1g5,setup_slack_ns,0.023204
+tmu_1g5,similarity_cycle_ratio,1.0323
+tmu_1g5,synth_cells,80244
+tmu_1g5,timed_endpoints,60761
+tmu_1g5,wire_length_um,728296

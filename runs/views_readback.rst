@@ -327,3 +327,25 @@ between derated model and block are those of release 1.1 to within 0.2 ps,
 with the same causes. At FF the derated model minus the block lies between
 -11.7 and +1.5 ps over the groups, at TT between -16.6 and +6.7 ps, as in
 release 1.1. The three runs ended with exit 0.
+
+Release 2.0
+===========
+
+The views of release 2.0 were read back at SS, FF and TT on the database of
+its release run (``make views-readback`` in the fresh clone of commit
+00c45e3), with the abstract, equal to release 1.2's byte for byte, and the
+models written at 666.6 ps. The three runs ended with exit 0. The derated
+model minus the block lies between -10.4 and +11.3 ps over the groups at SS,
+between -6.8 and +2.0 ps at FF and between -8.0 and +7.8 ps at TT, against
+-11.7 to +1.5 ps (FF) and -16.6 to +6.7 ps (TT) in release 1.2. The causes
+are those above: the clock-to-output arcs without derates, the clock
+reconvergence credit that the model cannot give, and the drivers. The
+largest positive difference is ``act_rdata`` hold at SS (+11.3 ps), where
+the model reads 11.3 ps more hold slack than the block, as the known limit
+for small-driven inputs states. The worst groups at SS (slack in ps)::
+
+    group          side  check  timed  block  model  derated  model-block  derated-block
+    act_rdata      from  hold     257   52.7   64.0     64.0        +11.3          +11.3
+    act_wr_req     to    hold     270   55.7   67.4     49.0        +11.8           -6.6
+    gather_ready   from  setup      1   25.0   27.4     27.4         +2.4           +2.4
+    ahb_out        to    setup     28  377.7  394.9    367.2        +17.2          -10.4
