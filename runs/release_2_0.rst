@@ -37,7 +37,11 @@ Path of the run
        Vt mix, scan shift, clock report, rules report and placement check
        pass; hand-off set written
    * - release run
-     - RELEASE_LINE
+     - ``SIGNOFF PASS tmu_1g5: 30 passed; not applicable: frozen, antenna,
+       levels, faults`` in 27.1 minutes, with lock and record passing; at
+       the release the extra bench does not count, so mutants are 28 of 30
+       (survivors 16 and 24, the test-mode chip enable that only the bound
+       SRAM assertion catches) and 20 of 20
 
 The path from the release 1.2 sources to this database, with the failing
 paths of each layout and their causes, is in ``runs/first_1g5_layout.rst``.
