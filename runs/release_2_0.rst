@@ -207,8 +207,9 @@ CI
 
 A trial of ``.ci/run`` on a clean clone of commit 1b931c2 (layout sources
 equal to 00c45e3's) with an empty ``HOME`` passed in 27.2 minutes, while the
-sign-off of this run took most of the machine beside it; alone it takes
-less. Its parts: the baseline check and its planted fault, sign-off's lock,
+sign-off of this run took most of the machine beside it. A second trial, on
+a clean clone of commit b459202 with the machine to itself, passed in 16.4
+minutes (exit 0). Its parts: the baseline check and its planted fault, sign-off's lock,
 design, bench, coverage and mutants checks (5 passed), the seven side-by-side
 units and their planted changes, the flow to the final stage, equivalence of
 the routed netlist (``Verdict: EQUIVALENT (exit 0)``), the placement, clock,
