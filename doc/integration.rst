@@ -196,8 +196,10 @@ Supply
 
 The block has one supply, VDD, and ground, VSS. Their pins are the M9 straps
 of the grid. The table gives the grid of releases 1.0 to 1.2. Release 2.0
-keeps the M8 and M9 rows and the pin straps as they stand, and designs its
-grid below M8 again, off the reserved tracks (Release 2.0 speed grade).
+keeps the M8 and M9 rows and the pin straps as they stand. Its grid below M8
+could have been designed again, off the reserved tracks, but its drop of
+1.50% on VDD with the scaled macro powers left no reason to, so it is the
+same grid, built by the same script (Release 2.0 speed grade).
 
 .. list-table::
    :header-rows: 1
@@ -531,6 +533,8 @@ supplies on every M9 pin strap is
 1.35% (9.4 mV) on VDD and 1.25% (8.8 mV) on VSS, both at B bank 5 near the
 bottom edge, against a limit of 2% per rail. The chip grid must reach every
 M9 strap of both rails, and its own drop comes on top of the block's.
+Release 2.0 is analysed with 3.34 and 1.67 mW per macro and drops 1.50% on
+VDD and 1.39% on VSS on the same grid (Release 2.0 speed grade).
 
 SRAM views
 ==========
@@ -590,7 +594,9 @@ were free after the release 1.1 logic was placed; release 2.0 places the
 same groups after its clock tree, every spare free. The grid is twice as
 dense around the sequencer, the register block, the top-r selector, the
 merge control and the gather builder, where late changes are most likely.
-The spares make up about 1% of the placed instances. They keep to the
+The spares make up about 1% of the placed instances: 68 groups, 884 cells,
+in release 1.1 on a 22 um grid with 38 groups in the dense regions, and in
+release 2.0 on a 22.6 um grid with 41 groups there. They keep to the
 manufacturability rules like every other cell (one site of padding on each
 side of a cell with five or more signal pins, no wire on a reserved track),
 and none of them is an SLVT cell.

@@ -891,4 +891,6 @@ cells, and the routed block 90,574 instances, of which 884 are spare cells
 (runs/release_1_1.rst). Release 1.2 adds no cell, since its logic uses spare
 cells of release 1.1 (runs/release_1_2.rst). Release 2.0 keeps
 ``LANES = 6`` and the cell ceiling of release 1.2, and removes the gather
-builder's 25 duplicate flops (Gather builder and stream).
+builder's 25 duplicate flops (Gather builder and stream). Its synthesis holds
+80,244 cells by sign-off's count, 14,085 of them registers, and the routed
+block 91,259 instances, of which 884 are spare cells (runs/release_2_0.rst).
