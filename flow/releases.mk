@@ -10,7 +10,17 @@ RELEASE_1_2_TREE = $(BUILD)/release_1_2
 RELEASE_1_2 = bash flow/release_tree.sh $(RELEASE_1_2_COMMIT) $(RELEASE_1_2_DEF_SHA256) $(RELEASE_SOURCE) \
 	$(RELEASE_1_2_ARCHIVE) $(RELEASE_1_2_TREE)
 
-.PHONY: release-1-2 release-1-2-signoff release-1-2-bad release-archive
+# Release 2.0 is the 1.5 GHz grade in the full outline (level tmu_1g5). This tree's RTL changed
+# for release 3.0, so release 2.0 is rebuilt from its last commit in the same way.
+RELEASE_2_0_COMMIT = 216c0e46ff336768390c3fb55be4ba1a33690c43
+RELEASE_2_0_DEF_SHA256 = e29ed68fb409b1cfe3c16a81757fed4560526ecd12617714b66b1b62e067d27f
+RELEASE_2_0_ARCHIVE = releases/release_2_0.tar.gz
+RELEASE_2_0_TREE = $(BUILD)/release_2_0
+RELEASE_2_0 = bash flow/release_tree.sh $(RELEASE_2_0_COMMIT) $(RELEASE_2_0_DEF_SHA256) $(RELEASE_SOURCE) \
+	$(RELEASE_2_0_ARCHIVE) $(RELEASE_2_0_TREE)
+
+.PHONY: release-1-2 release-1-2-signoff release-1-2-bad release-2-0 release-2-0-signoff release-2-0-bad \
+	release-archive
 
 # the routed database of release 1.2
 release-1-2:
@@ -34,10 +44,33 @@ release-1-2-bad: $(call when_missing,$(RELEASE_1_2_TREE)/src/build/tmu/final/tmu
 	  echo "release-1-2-bad: the changed database was not detected (exit $$status)" >&2; exit 1; \
 	fi
 
-# the release sources as an archive, for a checkout without history (RELEASE_SOURCE=archive)
+# the routed database of release 2.0
+release-2-0:
+	$(RELEASE_2_0) final
+
+# level tmu_1g5 signed off on it, with the release's own checks and hand-off set
+release-2-0-signoff:
+	$(RELEASE_2_0) signoff
+
+# a routed DEF with one cell moved by one site must fail the checksum
+release-2-0-bad: $(call when_missing,$(RELEASE_2_0_TREE)/src/build/tmu/final/tmu.def)
+	mkdir -p $(RELEASE_2_0_TREE)/bad
+	awk '!moved && /^    - [A-Za-z0-9_]+ [A-Za-z0-9_]+ \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$7 += 54; moved = 1 } { print }' \
+	  $(RELEASE_2_0_TREE)/src/build/tmu/final/tmu.def > $(RELEASE_2_0_TREE)/bad/tmu.def
+	status=0; python3 flow/release_check.py $(RELEASE_2_0_TREE)/bad/tmu.def $(RELEASE_2_0_DEF_SHA256) \
+	  > $(RELEASE_2_0_TREE)/bad/check.log 2>&1 || status=$$?; \
+	cat $(RELEASE_2_0_TREE)/bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: release' $(RELEASE_2_0_TREE)/bad/check.log; then \
+	  echo "release-2-0-bad: the changed database was detected"; \
+	else \
+	  echo "release-2-0-bad: the changed database was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+# the release sources as archives, for a checkout without history (RELEASE_SOURCE=archive)
 release-archive:
 	mkdir -p releases
 	git archive --format=tar.gz --prefix=release_1_2/ $(RELEASE_1_2_COMMIT) > $(RELEASE_1_2_ARCHIVE)
+	git archive --format=tar.gz --prefix=release_2_0/ $(RELEASE_2_0_COMMIT) > $(RELEASE_2_0_ARCHIVE)
 
 # source baseline of release 2.0
 # The first commit of release 2.0 took release 1.2's frozen sources with its two patches applied,
