@@ -1,10 +1,10 @@
 # design and kit
 export DESIGN_NAME       = tmu
 export PLATFORM_DIR      = $(FLOW_HOME)/platforms/asap7
-export SYNTH_NETLIST    ?= build/tmu/synth/tmu.synth.v
+export SYNTH_NETLIST    ?= build/tmu_compact/synth/tmu.synth.v
 export FUNC_SDC         ?= constraints/tmu_func.sdc
 export SHIFT_SDC        ?= constraints/tmu_shift.sdc
-export FLOW_BUILD       ?= build/tmu
+export FLOW_BUILD       ?= build/tmu_compact
 export NUM_CORES        ?= 4
 
 export TECH_LEF          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -39,10 +39,11 @@ export CLOCK_TRUNK_LAYERS = M5-M6
 export SUPPLY_LAYERS     = M8 M9
 
 # floorplan
-# The outline was derived from the RTL freeze netlist at 62% starting utilization on a 2:1 L
-# core and has been fixed since, so that the pins and the grid no longer move with the netlist.
-export CORE_WIDTH        = 330.48
-export CORE_HEIGHT       = 165.24
+# The compact outline is the specification's sizing at 70% starting utilization on a 2:1 L core,
+# H = sqrt(24,302.8 / (0.70 x 1.5)) rounded down to an even number of rows. It was fixed when its
+# first full pass routed.
+export CORE_WIDTH        = 303.48
+export CORE_HEIGHT       = 151.74
 export CORE_MARGIN       = 2.16
 export MACRO_HALO        = 1.08
 export MACRO_GAP         = 2.16
@@ -57,6 +58,9 @@ export GATHER_MEM_PATTERN = *gather_map*
 export NORM_MEM_PATTERN  = *norm_memory*
 export PIN_LAYER_HOR     = M4
 export PIN_LAYER_VER     = M5
+# The 166 key and gather pins do not fit on M4 between the bank groups at three tracks a pin, so
+# they alternate between M4 and M6, one pin of each in every reserved period of M6.
+export STREAM_PIN_LAYERS = M4 M6
 export PIN_CORNER_GAP    = 2.0
 export PIN_LENGTH        = 0.192
 export TAP_DISTANCE      = 25

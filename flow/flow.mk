@@ -1,5 +1,5 @@
 FLOW_DIR ?= flow
-FLOW_BUILD ?= build/tmu
+FLOW_BUILD ?= build/tmu_compact
 include $(FLOW_DIR)/config.mk
 export FLOW_DIR FLOW_BUILD
 

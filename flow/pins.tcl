@@ -88,8 +88,63 @@ place_pin_row [interleave act_rdata act_wr_data 128 255] $hor $die_notch_x -1 \
 # key and gather streams on the left edge between the bank groups
 set gather_ports [concat gather_valid gather_ready gather_last [bus gather_data]]
 set key_ports [concat key_valid key_ready key_last [bus key_data]]
-place_pin_row [concat $gather_ports $key_ports] $hor 0 1 \
-  [expr {$b_top + $halo}] [expr {$a_bottom - $halo}]
+
+# Pins alternate between the two layers in one ascending row. Each reserved period of the upper
+# layer takes one pin on its last track, which neither the reserved track nor a strap of the grid
+# uses, and one on the lower layer's track nearest the middle of the period.
+lassign $::env(STREAM_PIN_LAYERS) lower_name upper_name
+source $::env(RULES_DIR)/reserved.tcl
+foreach reserved $reserved_tracks {
+  lassign $reserved layer_name axis first period_pitch
+  if {$layer_name eq $upper_name} {
+    set upper_first $first
+    set upper_period $period_pitch
+  }
+}
+set tech [ord::get_db_tech]
+set upper_track [expr {double([[$tech findLayer $upper_name] getPitchY]) / $dbu}]
+set lower_track [expr {double([[$tech findLayer $lower_name] getPitchY]) / $dbu}]
+lassign [[$block findTrackGrid [$tech findLayer $lower_name]] getGridPatternY 0] lower_origin
+set lower_origin [expr {double($lower_origin) / $dbu}]
+set stream_ports [concat $gather_ports $key_ports]
+set periods [expr {([llength $stream_ports] + 1) / 2}]
+set band_middle [expr {($b_top + $a_bottom) / 2}]
+set period_low [expr {$band_middle - $periods * $upper_period / 2}]
+set period [expr {int(ceil(($period_low - $upper_first) / $upper_period))}]
+set lower_pins {}
+set upper_pins {}
+set index 0
+foreach port $stream_ports {
+  set upper_y [expr {$upper_first + $period * $upper_period + 3 * $upper_track}]
+  if {$index % 2 == 0} {
+    set middle [expr {$upper_y - $upper_period / 2}]
+    set y [expr {$lower_origin + round(($middle - $lower_origin) / $lower_track) * $lower_track}]
+    set layer_name $lower_name
+    lappend lower_pins $y
+  } else {
+    set y $upper_y
+    set layer_name $upper_name
+    lappend upper_pins $y
+    incr period
+  }
+  set width [expr {double([[$tech findLayer $layer_name] getWidth]) / $dbu}]
+  set length $::env(PIN_LENGTH)
+  place_pin -pin_name $port -layer $layer_name -location [list [um [expr {$length / 2}]] [um $y]] \
+    -pin_size [list [um $length] [um $width]]
+  lappend placed_ports $port
+  incr index
+}
+
+# the row may reach into the halos, which keep cells out but not wires, and stays two tracks of
+# the lower layer off the macros' edges
+set band_low [expr {$b_top + 2 * $lower_track}]
+set band_high [expr {$a_bottom - 2 * $lower_track}]
+if {[lindex $lower_pins 0] < $band_low || [lindex $upper_pins end] > $band_high} {
+  error "pins: the stream row from [um [lindex $lower_pins 0]] to [um [lindex $upper_pins end]] leaves the band between the bank groups"
+}
+puts "pins: [llength $lower_pins] on $lower_name and [llength $upper_pins] on $upper_name from\
+  [lindex $stream_ports 0] at [um [lindex $lower_pins 0]] to [lindex $stream_ports end] at [um [lindex $upper_pins end]],\
+  one pair every [um $upper_period]"
 
 # test and AHB-Lite on the bottom edge right of the B banks
 set test_ports [concat test_mode scan_en [bus scan_in] [bus scan_out]]

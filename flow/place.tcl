@@ -18,16 +18,16 @@ source $::env(FLOW_DIR)/scan_enable.tcl
 
 # placement regions
 # The registers of the late port paths are held beside their pins, and their logic follows them:
-# the gather stream at the gather pins and the key handshake at the key pins, both on the left
-# edge between the bank groups, and the write request at the activation pins of the inside corner.
-# The reset synchronizer stands at the inside corner too, beside rst_n and the root of the clock
-# tree, where the clock gates whose enables it forces on are placed.
+# the gather stream and the key handshake in the band between the bank groups on the left edge,
+# and the write request under the notch's horizontal edge by the inside corner. The reset
+# synchronizer stands at the inside corner too, beside rst_n and the root of the clock tree,
+# where the clock gates whose enables it forces on are placed.
 # Each box is in um, and each region holds the registers that its patterns name.
 set placement_regions {
-  gather_stream {2.16 47.52 40.0 58.0}   {u_merge.u_stream.*}
-  key_handshake {2.16 58.0 40.0 82.0}    {u_key_norm.key_ready* u_key_norm.busy* u_key_norm.beat_count* u_key_norm.beat_valid* u_key_norm.key_error*}
-  write_request {168.0 62.0 205.0 84.78} {u_merge.u_request.*}
-  reset_sync    {160.0 76.0 167.4 84.78} {u_reset_sync.*}
+  gather_stream {2.16 47.52 44.0 56.0}    {u_merge.u_stream.*}
+  key_handshake {2.16 56.0 44.0 69.84}    {u_key_norm.key_ready* u_key_norm.busy* u_key_norm.beat_count* u_key_norm.beat_valid* u_key_norm.key_error*}
+  write_request {154.5 55.25 191.5 78.03} {u_merge.u_request.*}
+  reset_sync    {146.5 69.25 153.9 78.03} {u_reset_sync.*}
 }
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -311,7 +311,14 @@ foreach point $points {
     for {set index 0} {$index < $count} {incr index} {
       set site [nearest_site $spare_master($kind) $px $py]
       if {$site eq ""} {
-        error "spares: no free site within [expr {double($reach_limit) / $dbu}] um of ($px, $py) for $group_name"
+        # a point in a channel between memories, whose window their buffers fill, reaches a
+        # whole pitch
+        set reach_limit $pitch
+        set site [nearest_site $spare_master($kind) $px $py]
+        set reach_limit [expr {$pitch / 2}]
+      }
+      if {$site eq ""} {
+        error "spares: no free site within [expr {double($pitch) / $dbu}] um of ($px, $py) for $group_name"
       }
       lassign $site distance x y orient
       set inst [odb::dbInst_create $block $spare_master($kind) ${group_name}_${kind}_$index]

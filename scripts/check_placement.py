@@ -11,8 +11,8 @@ from spare_table import SpareListError, read_used_spares
 
 # targets of the outline, the rules and the scan plan
 TARGETS = {
-    "CORE_WIDTH": "330.48",
-    "CORE_HEIGHT": "165.24",
+    "CORE_WIDTH": "303.48",
+    "CORE_HEIGHT": "151.74",
     "CORE_MARGIN": "2.16",
     "SIGNAL_LAYERS": "M2-M7",
     "CLOCK_TRUNK_LAYERS": "M5-M6",
@@ -23,8 +23,9 @@ TARGETS = {
     "PAD_SITES": "1",
     "SCAN_CHAINS": "8",
 }
-# the outline holds the netlist at no more than the 62% it was derived at
-UTILIZATION_LIMIT = 0.63
+# the compact outline holds the netlist between the 66% ceiling of its growth and the 70% aim
+UTILIZATION_RANGE = (0.66, 0.71)
+PIN_LAYERS = {"M4", "M5", "M6"}
 SLVT_SHARE = 0.25
 CORNER_REACH_UM = 20.0
 A_MASTER = "fakeram_256x128"
@@ -308,8 +309,8 @@ def main():
             cell_area += area
     check(not unknown, f"netlist: cells without a LEF: {sorted(unknown)[:5]}")
     start = (cell_area + macro_area) / l_area
-    check(start <= UTILIZATION_LIMIT,
-          f"utilization: start {start:.4f} on the fixed L core, above {UTILIZATION_LIMIT}")
+    low, high = UTILIZATION_RANGE
+    check(low <= start <= high, f"utilization: start {start:.4f} on the fixed L core, outside {low} to {high}")
 
     # macros
     macros = {name: c for name, c in design["components"].items()
@@ -423,8 +424,15 @@ def main():
             continue
         pin_layers.add(pin.get("layer"))
         position[plain] = (um(pin["x"]), um(pin["y"]))
-    check(pin_layers <= {setting("PIN_LAYER_HOR"), setting("PIN_LAYER_VER")},
-          f"pins: signal pins on layers {sorted(pin_layers)}")
+    check(pin_layers <= PIN_LAYERS, f"pins: signal pins on layers {sorted(pin_layers)}")
+    # the key and gather pins alternate between their layers up the left edge
+    layer_of = {unescape(name): pin.get("layer") for name, pin in pins.items()}
+    stream_layers = setting("STREAM_PIN_LAYERS").split()
+    stream = sorted((position[n][1], n) for n in position if n.startswith(("key_", "gather_")))
+    for index, (_, name) in enumerate(stream):
+        layer = layer_of.get(name)
+        expected = stream_layers[index % len(stream_layers)]
+        check(layer == expected, f"pins: {name} is on {layer}, not {expected} as its place in the stream row gives")
 
     def on_edge(name, axis, value, low=None, high=None):
         if name not in position:
