@@ -36,6 +36,13 @@ VERILATE = $(POPPY) verilate
 RESET_SIM_CMD = $(POPPY) sim --top $(RESET_TB_TOP) --seed 1 --threads $(TOOL_THREADS) \
 	$(RESET_SIM_DIR)/kit_cells.sv $(MACRO_MODELS) $(RTL_FILES) $(RESET_TB_FILES)
 
+# reset offset simulation, every seed of a lanes file on one compile
+# $(1) holds lanes.txt and gets the results, $(2) is the design, $(3) the bind file of the offset model.
+# A run takes about 1.75 cores at one thread, so two side by side stay within four.
+RESET_OFFSET_JOBS ?= 2
+RESET_OFFSET_CMD = $(POPPY) batch --plain --top tmu_reset_offset_tb --threads 1 -j $(RESET_OFFSET_JOBS) --timeout 600 \
+	--lanes $(1)/lanes.txt --out $(1)/run $(RESET_OFFSET_DIR)/kit_cells.sv $(MACRO_MODELS) $(2) $(RESET_OFFSET_TB_FILES) $(3)
+
 # equivalence of a netlist with the RTL
 # the reference holds the RTL as word-level cells, and the job reads its inputs one folder below
 EQUIV_REF_CMD = $(GATESYN) ref --top tmu $(addprefix --lib ,$(EQUIV_LIBS)) --threads $(TOOL_THREADS) \
