@@ -378,3 +378,35 @@ drop-in for release 1.2.
        near 1.35% x 1.11 = 1.50%, within 2%.
      - the LEF byte comparison with release 1.2 (sign-off ``rebuilt``), and
        sign-off ``ir`` at level ``tmu_1g5``
+
+Release 2.0, read after its release
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-32
+     - medium
+     - ``rst`` and ``rst_gate`` came from two synchronizers of ``rst_n``,
+       each with a first stage of its own, so an edge of ``rst_n`` near a
+       ``clk`` edge could resolve a cycle apart in the two, in either order.
+       With ``rst_gate`` first at an assertion, while the merge lanes were
+       stalled by write back-pressure, the forced lane clock gate moved the
+       lanes one step with ``rst`` still low. ``act_wr_addr`` and
+       ``act_wr_data`` changed at the edge at which ``rst`` rose and
+       ``act_wr_valid`` fell. The reset offset simulation found this at 13 of
+       715 offset edges in 1,600 resets, all of them assertions with the
+       lanes stalled, and every layer after those resets still matched the
+       model.
+     - One first stage feeds the second stages of both ``rst`` and
+       ``rst_gate``, so the two change in the same cycle.
+     - ``make reset-offset`` (4,000 resets in 16 seeds, ``rst`` and
+       ``rst_gate`` apart in no cycle), and ``make reset-offset-bad``, in
+       which release 2.0's synchronizer must fail on the merge lanes (48 hold
+       errors in 4 seeds of 250 resets)

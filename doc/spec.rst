@@ -700,17 +700,51 @@ every gate's enable on, so gated flops see the synchronous reset, and the
 minimum ``rst_n`` length counts the gate's latch. The gates' test enable is
 ``scan_en``.
 
-In release 2.0 the gate enables take their reset from a second two-flop
-synchronizer of ``rst_n`` (``rst_gate``), beside the one whose output resets
-the registers (``rst``). The gates sit next to the clock root, about 230 ps
-of tree ahead of the registers, and the shared reset reached them through the
-buffer tree of every register's reset, 51 ps late at the slow corner. Both
-synchronizers sample ``rst_n`` on the same edges, so ``rst_gate`` equals
-``rst`` in every cycle. Only a change of ``rst_n`` within a flop's setup and
-hold window can resolve one cycle apart in the two, which the minimum reset
-length covers: the gates are forced open for at least all but one cycle of
-every reset, and a gated flop needs one. In ``test_mode`` both follow ``rst_n``
+From release 2.0 on, the gate enables take their reset from a copy of their
+own (``rst_gate``), beside the one that resets the registers (``rst``). The
+gates sit next to the clock root, about 230 ps of tree ahead of the
+registers, and the shared reset reached them through the buffer tree of every
+register's reset, 51 ps late at the slow corner. In release 3.0 one first
+stage samples ``rst_n`` and feeds two second stages, one for ``rst`` and one
+for ``rst_gate``. The two change in the same cycle, and the gates are forced
+open in every cycle of a reset. In ``test_mode`` both follow ``rst_n``
 directly.
+
+Release 2.0 took ``rst_gate`` from a second two-flop synchronizer of
+``rst_n``. A change of ``rst_n`` within the setup and hold window of the two
+first stages could resolve a cycle later in one of them than in the other, so
+``rst`` and ``rst_gate`` could rise or fall up to one cycle apart, in either
+order. The table gives what the gated units did in that cycle, from the
+RTL and from the reset offset simulation (Mojarra-TMU verification plan,
+Reset offset).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``rst_n``
+     - Key normalizer, similarity array, top-r selector
+     - Merge lanes
+   * - assertion, ``rst_gate`` first
+     - held, because their registers change only on their own enables
+     - held, except when stalled by write back-pressure (``act_wr_valid``
+       high, ``act_wr_ready`` low). The stalled lanes advanced one step,
+       because their pipeline registers have no enable other than the gate.
+       ``act_wr_addr`` and ``act_wr_data`` changed at the edge at which
+       ``rst`` rose and ``act_wr_valid`` fell, so no write was taken, and
+       every layer after the reset matched the model.
+   * - assertion, ``rst`` first
+     - reset at once when running, otherwise one cycle later, behind the
+       closed gate
+     - the same
+   * - release, ``rst_gate`` first
+     - idle, holding their reset values
+     - idle
+   * - release, ``rst`` first
+     - idle, holding their reset values
+     - idle
+
+With ``rst`` first at an assertion the offset cost a gated flop one cycle of
+its reset, which the minimum reset length covers.
 
 Scan is full. Chain 0 holds the ``hclk`` flops and chains 1 to 7 the ``clk``
 flops, so no chain crosses a domain and no lockup latches are needed. In the

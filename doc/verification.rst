@@ -576,6 +576,68 @@ be reached in the run, and ``make side-by-side-bad`` plants a one-bit change
 in a copy of each unit and sees it reported. The top module ``tmu``, whose
 change is wiring alone, runs in every testbench run but not side by side.
 
+Reset offset
+============
+
+The reset offset simulation (``tmu_reset_offset_tb``) drives the design
+with the agents of the testbench and applies ``rst_n`` many times at its
+minimum length, 23 ``clk`` cycles at 666.6 ps, at random points of the
+``clk`` cycle. A model bound to each first stage of the reset synchronizer
+lets that stage take an edge of ``rst_n`` one ``clk`` edge late, with a
+probability of one half drawn from the seed for each stage and edge. It
+forces the flop of the RTL for that cycle, so the synchronizer under test is
+the design's own. ``+reset_offset=0`` turns the model off.
+
+The resets come in groups of five: with the core idle, in the key phase, in
+the similarity pass, in the merge, and in the merge while a write is held by
+``act_wr_ready`` low with a result waiting behind it. Back-pressure is drawn
+for each reset, and for the fifth it holds ``act_wr_ready`` low 95% of the
+time. A whole run follows every reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - the key normalizer, the similarity array and its lanes, the top-r
+       selector and the merge lanes keep their state at an edge at which
+       ``rst_gate`` is high, ``rst`` low and their own enable low
+     - every ``clk`` edge
+   * - registers with a reset hold their reset values once both resets
+       have fallen
+     - every release
+   * - ``rst`` and ``rst_gate`` follow ``rst_n`` after two or three ``clk``
+       edges, and no handshake output is high while ``rst`` is
+     - every ``clk`` edge
+   * - every layer of the run after a reset against the model's files, as in
+       the testbench, and ABORTED after a reset in a run
+     - every reset
+   * - each first stage late at some edges of ``rst_n`` but not at all of
+       them, and ``rst`` and ``rst_gate`` each three edges behind ``rst_n``
+       at least once at assertion and at release
+     - end of run
+   * - ``rst`` equals ``rst_gate``
+     - every ``clk`` cycle (``make reset-offset``)
+
+``make reset-offset`` runs 16 seeds of 250 resets on the RTL and requires a
+pass line from every run. On the release 3.0 RTL all 4,000 resets passed and
+9,105 layers matched the model. The single first stage resolved 3,990 of
+8,016 edges of ``rst_n`` late, ``rst`` and ``rst_gate`` changed together at
+every assertion and release, and the merge lanes were stalled at 767
+assertions. No cycle had ``rst_gate`` high and ``rst`` low, so the hold
+checks had nothing to judge on this RTL.
+
+``make reset-offset-bad`` runs two faulty copies of the RTL, which must
+fail. The first has release 2.0's synchronizer, with two first stages that
+the model draws apart, and must fail on the merge lanes alone. In 4 seeds of
+250 resets ``rst_gate`` came first at 253 assertions and 230 releases, and
+each of the 48 assertions among them with the merge lanes stalled gave a hold
+error of the merge lanes, while the other units held at every such edge. The
+second adds a selector that takes its else arm without ``edge_valid``, and
+must fail on the selector, which it did 13 times before the error limit
+ended the run. Both targets together take about 1.5 minutes on two runs
+side by side.
+
 Limits
 ======
 
