@@ -37,6 +37,7 @@ floorplan place:
 endif
 -include scripts/scan.mk
 include scripts/side_by_side.mk
+include scripts/reset_offset.mk
 include flow/releases.mk
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -60,10 +61,12 @@ EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/as
 help:
 	@echo "targets: model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
 	@echo "         floorplan place cts route eco final views handoff layout-picture signoff-early ci signoff"
-	@echo "         release-1-2 release-1-2-signoff release-archive baseline side-by-side"
-	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim"
+	@echo "         release-1-2 release-1-2-signoff release-2-0 release-2-0-signoff release-archive"
+	@echo "         baseline side-by-side"
+	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim reset-offset"
 	@echo "         planted faults: check-placement-bad clock-report-bad rules-report-bad scan-shift-bad"
-	@echo "         route-markers-bad spare-table-bad release-1-2-bad baseline-bad side-by-side-bad"
+	@echo "         route-markers-bad spare-table-bad release-1-2-bad release-2-0-bad baseline-bad"
+	@echo "         side-by-side-bad reset-offset-bad"
 
 # content stamps
 # a stamp file is rewritten only when the hashes of its inputs or the command text change, so
@@ -238,7 +241,7 @@ ci: model lint vtmix-test baseline baseline-bad
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF_CI_CMD) > $(BUILD)/signoff/ci.log 2>&1 & sources=$$!; \
-	$(MAKE) --no-print-directory side-by-side side-by-side-bad > $(BUILD)/side_by_side.log 2>&1 & units=$$!; \
+	$(MAKE) --no-print-directory side-by-side side-by-side-bad reset-offset reset-offset-bad > $(BUILD)/side_by_side.log 2>&1 & units=$$!; \
 	$(MAKE) --no-print-directory $(CI_FLOW) || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  $(SIGNOFF_CI_LAYOUT_CMD) > $(BUILD)/signoff/ci_layout.log 2>&1 & layout=$$!; \
@@ -247,7 +250,7 @@ ci: model lint vtmix-test baseline baseline-bad
 	  cat $(BUILD)/signoff/ci_layout.log; \
 	fi; \
 	wait $$units || status=1; \
-	grep -E '^(side-by-side|MISMATCH|FAIL)' $(BUILD)/side_by_side.log || tail -20 $(BUILD)/side_by_side.log; \
+	grep -E '^(side-by-side|MISMATCH|FAIL|reset offset|ERROR)' $(BUILD)/side_by_side.log || tail -20 $(BUILD)/side_by_side.log; \
 	wait $$sources || status=1; \
 	cat $(BUILD)/signoff/ci.log; \
 	if [ $$status -ne 0 ]; then echo "ci: FAIL (see the parts above)" >&2; fi; \
