@@ -45,7 +45,7 @@ report_worst_slack -min
 if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
   source $::env(REPAIR_HOOK)
 }
-with_scan_enable_free {
+with_mode_ports_free {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

@@ -66,7 +66,7 @@ buffer_ports
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 estimate_parasitics -placement
-with_scan_enable_free {
+with_mode_ports_free {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
 

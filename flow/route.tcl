@@ -35,7 +35,7 @@ if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
   source $::env(REPAIR_HOOK)
 }
 global_route -start_incremental
-with_scan_enable_free {
+with_mode_ports_free {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -70,7 +70,7 @@ write_spef $stage_dir/$::env(DESIGN_NAME).spef
 read_spef $stage_dir/$::env(DESIGN_NAME).spef
 report_worst_slack -min
 global_route -start_incremental
-with_scan_enable_free {
+with_mode_ports_free {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)

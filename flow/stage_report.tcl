@@ -28,7 +28,7 @@ proc write_stage_figures {stage_dir} {
   report_clock_skew > $stage_dir/clock_skew.rpt
   report_clock_skew -hold >> $stage_dir/clock_skew.rpt
   report_clock_latency > $stage_dir/clock_latency.rpt
-  with_scan_enable_free {
+  with_mode_ports_free {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/electrical.rpt
   }
 }
