@@ -7,25 +7,35 @@ module tmu_reset_sync (
   output logic rst_sync_n
 );
 
-  // two-flop synchronizer of rst_n with a second stage of its own for the clock gate enables
-  // The synchronized reset reaches every register through a deep buffer tree, while the gates that
-  // it must force open sit at the root of the clock tree, so they take a copy of their own. Both
-  // copies sample one first stage, so that rst and rst_gate change in the same cycle: with two
-  // first stages an rst_n edge near a clk edge can resolve a cycle apart in the two, and the merge
-  // lanes then advance under write back-pressure in the cycle before rst rises.
-  logic stage_first;
-  logic stage_second;
-  logic gate_stage_second;
+  tmu_sync u_sync (
+    .clk      (clk),
+    .data_in  (rst_n),
+    .data_out (rst_sync_n)
+  );
 
-  // no reset: the chain only tracks its input
+  assign rst = test_mode ? ~rst_n : ~rst_sync_n;
+
+  // own synchronizer for the clock gate enables
+  // the synchronized reset reaches every register through a deep buffer tree, while the gates that
+  // it must force open sit at the root of the clock tree, so they take a copy of their own
+  logic gate_sync_n;
+
+  tmu_sync u_gate_sync (
+    .clk      (clk),
+    .data_in  (rst_n),
+    .data_out (gate_sync_n)
+  );
+
+  // one more cycle on assertion
+  // The two synchronizers can resolve an rst_n edge a cycle apart. rst_gate must never rise before
+  // rst, or a merge lane stalled by write back-pressure would advance with rst still low, so it
+  // rises a cycle after its synchronizer and falls with it.
+  logic gate_sync_late_n;
+
   always_ff @(posedge clk) begin
-    stage_first <= rst_n;
-    stage_second <= stage_first;
-    gate_stage_second <= stage_first;
+    gate_sync_late_n <= gate_sync_n;
   end
 
-  assign rst_sync_n = stage_second;
-  assign rst = test_mode ? ~rst_n : ~stage_second;
-  assign rst_gate = test_mode ? ~rst_n : ~gate_stage_second;
+  assign rst_gate = test_mode ? ~rst_n : ~(gate_sync_n | gate_sync_late_n);
 
 endmodule
