@@ -71,3 +71,8 @@ spare_groups_1g5,2026-12-26,a6e638f,final,17.5,0.0,13.2,0,1092,13580.8,91259
 first_1g5_signoff,2026-12-26,a6e638f,signoff,23.2,0.0,12.6,0,1092,13580.8,91259
 release_2_0,2026-12-26,00c45e3,signoff,23.2,0.0,12.6,0,1092,13580.8,91259
 release_1_2_rebuilt,2026-12-26,b547818,signoff,22.8,0.0,14.0,0,1092,13587.6,90574
+release_2_0_rebuilt,2026-12-26,216c0e4,final,n/a,n/a,n/a,0,1092,n/a,n/a
+first_compact_70,2026-12-26,216c0e4-dirty,final,11.0,0.0,8.9,0,1092,13665.4,93083
+compact_one_first_stage,2026-12-26,fcd0a07,final,20.2,0.0,13.7,0,1092,13779.8,92546
+compact_mode_ports_slew,2026-12-26,0f4e1f7,final,20.4,0.0,13.8,0,1092,13781.6,92576
+compact_gate_assertion_delay,2026-12-26,ce01eb5,final,10.9,0.0,11.0,0,1092,13661.6,92884
