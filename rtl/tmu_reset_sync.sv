@@ -26,16 +26,10 @@ module tmu_reset_sync (
     .data_out (gate_sync_n)
   );
 
-  // one more cycle on assertion
-  // The two synchronizers can resolve an rst_n edge a cycle apart. rst_gate must never rise before
-  // rst, or a merge lane stalled by write back-pressure would advance with rst still low, so it
-  // rises a cycle after its synchronizer and falls with it.
-  logic gate_sync_late_n;
-
-  always_ff @(posedge clk) begin
-    gate_sync_late_n <= gate_sync_n;
-  end
-
-  assign rst_gate = test_mode ? ~rst_n : ~(gate_sync_n | gate_sync_late_n);
+  // both synchronizers asserted
+  // The two can resolve an rst_n edge a cycle apart. rst_gate must never be high while rst is low,
+  // or a merge lane stalled by write back-pressure would advance under a forced gate, so it is
+  // asserted only while both are.
+  assign rst_gate = test_mode ? ~rst_n : ~(gate_sync_n | rst_sync_n);
 
 endmodule
