@@ -2,7 +2,7 @@
 
 package tmu_offset_pkg;
 
-  // first stages of the reset synchronizer
+  // first stages of the reset synchronizers
   int stage_edges[string];
   int stage_late[string];
   int late_total = 0;

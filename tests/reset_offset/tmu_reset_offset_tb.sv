@@ -280,22 +280,29 @@ module tmu_reset_offset_tb;
                 dut.u_merge.u_feed.valid_waiting})
   );
 
-  // the core reset at the ports: rst and rst_gate each follow rst_n after two or three clk edges,
-  // and no handshake output is high while rst is
+  // the core reset at the ports
+  // rst and rst_gate follow rst_n after two or three clk edges, rst_gate is never high while rst
+  // is low, and no handshake output is high while rst is
+  localparam int SYNC_EDGES = 2;
+
   int edges_since_fall = 0;
   int edges_since_rise = 1000;
   int resolve_fall_rst = 0;
   int resolve_fall_gate = 0;
   int resolve_rise_rst = 0;
   int resolve_rise_gate = 0;
-  int assertion_order [3];
-  int release_order [3];
+  int assertion_order [5];
+  int release_order [5];
   bit assertion_counted = 1;
   bit release_counted = 1;
   int rst_late_assertions = 0;
   int rst_late_releases = 0;
   int gate_late_assertions = 0;
   int gate_late_releases = 0;
+  longint gate_alone_assertion_cycles = 0;
+  longint gate_alone_release_cycles = 0;
+  longint rst_alone_assertion_cycles = 0;
+  longint rst_alone_release_cycles = 0;
 
   always @(negedge rst_n)
     edges_since_fall = 0;
@@ -303,92 +310,135 @@ module tmu_reset_offset_tb;
   always @(posedge rst_n)
     edges_since_rise = 0;
 
-  function automatic string reset_window_error(string name, logic value);
+  // reset timing faults
+  // Only the first fault of each kind is an error and the rest are counted, since release 2.0's
+  // synchronizer breaks them at many resets and would reach the error limit before the hold checks.
+  int timing_faults [string];
+
+  function automatic void timing_fault(string kind, string text);
+    if (!timing_faults.exists(kind)) begin
+      timing_faults[kind] = 0;
+      bench_error(text);
+    end
+    timing_faults[kind]++;
+  endfunction
+
+  function automatic void check_window(string name, logic value);
     if (!rst_n) begin
-      if (edges_since_fall >= 4 && value !== 1'b1)
-        return $sformatf("%s low %0d clk edges after rst_n fell", name, edges_since_fall);
-      if (edges_since_fall <= 2 && edges_since_rise >= 4 && value !== 1'b0)
-        return $sformatf("%s high %0d clk edges after rst_n fell", name, edges_since_fall);
+      if (edges_since_fall >= SYNC_EDGES + 2 && value !== 1'b1)
+        timing_fault({name, " late at assertion"}, $sformatf("%s low %0d clk edges after rst_n fell", name, edges_since_fall));
+      if (edges_since_fall <= SYNC_EDGES && edges_since_rise >= SYNC_EDGES + 2 && value !== 1'b0)
+        timing_fault({name, " early at assertion"}, $sformatf("%s high %0d clk edges after rst_n fell", name, edges_since_fall));
     end
     else begin
-      if (edges_since_rise <= 2 && value !== 1'b1)
-        return $sformatf("%s low %0d clk edges after rst_n rose", name, edges_since_rise);
-      if (edges_since_rise >= 4 && value !== 1'b0)
-        return $sformatf("%s high %0d clk edges after rst_n rose", name, edges_since_rise);
+      if (edges_since_rise <= SYNC_EDGES && value !== 1'b1)
+        timing_fault({name, " early at release"}, $sformatf("%s low %0d clk edges after rst_n rose", name, edges_since_rise));
+      if (edges_since_rise >= SYNC_EDGES + 2 && value !== 1'b0)
+        timing_fault({name, " late at release"}, $sformatf("%s high %0d clk edges after rst_n rose", name, edges_since_rise));
     end
-    return "";
+  endfunction
+
+  // rst_gate against rst in clk edges, 2 or more ahead to 2 or more behind
+  function automatic int order_bin(int difference);
+    return difference < -2 ? 0 : (difference > 2 ? 4 : difference + 2);
+  endfunction
+
+  function automatic string order_text(int difference);
+    if (difference == 0)
+      return "together with rst";
+    return $sformatf("%0d clk edge%s %s rst", difference < 0 ? -difference : difference, (difference == 1 || difference == -1) ? "" : "s",
+                     difference < 0 ? "ahead of" : "behind");
   endfunction
 
   always @(posedge clk) begin
-    string text;
+    int difference;
     if (!rst_n)
       edges_since_fall++;
     else
       edges_since_rise++;
 
     if (clocks_on && cycle > 4) begin
-      text = reset_window_error("rst", dut.rst);
-      if (text != "")
-        bench_error(text);
-      text = reset_window_error("rst_gate", dut.rst_gate);
-      if (text != "")
-        bench_error(text);
+      check_window("rst", dut.rst);
+      check_window("rst_gate", dut.rst_gate);
       if (dut.rst === 1'b1 && (key_ready || act_rd_valid || act_rdata_ready || act_wr_valid || gather_valid))
         bench_error($sformatf("handshake output high in core reset: key_ready %0d act_rd_valid %0d act_rdata_ready %0d act_wr_valid %0d gather_valid %0d",
                               key_ready, act_rd_valid, act_rdata_ready, act_wr_valid, gather_valid));
       if ($isunknown({key_ready, act_rd_valid, act_rdata_ready, act_wr_valid, gather_valid}))
         bench_error("unknown handshake output");
+
+      // cycles in which the two resets differ
+      if (dut.rst_gate === 1'b1 && dut.rst === 1'b0) begin
+        if (!rst_n) begin
+          gate_alone_assertion_cycles++;
+          timing_fault("rst_gate alone at assertion", $sformatf("rst_gate high with rst low %0d clk edges after rst_n fell",
+                                                                edges_since_fall));
+        end
+        else begin
+          gate_alone_release_cycles++;
+          timing_fault("rst_gate alone at release", $sformatf("rst_gate high with rst low %0d clk edges after rst_n rose",
+                                                              edges_since_rise));
+        end
+      end
+      if (dut.rst === 1'b1 && dut.rst_gate === 1'b0) begin
+        if (!rst_n)
+          rst_alone_assertion_cycles++;
+        else
+          rst_alone_release_cycles++;
+      end
     end
 
     // order of the two resets at each edge of rst_n
     if (!rst_n && dut.rst === 1'b1 && resolve_fall_rst == 0) begin
       resolve_fall_rst = edges_since_fall;
-      rst_late_assertions += int'(edges_since_fall > 3);
+      rst_late_assertions += int'(edges_since_fall > SYNC_EDGES + 1);
     end
     if (!rst_n && dut.rst_gate === 1'b1 && resolve_fall_gate == 0) begin
       resolve_fall_gate = edges_since_fall;
-      gate_late_assertions += int'(edges_since_fall > 3);
+      gate_late_assertions += int'(edges_since_fall > SYNC_EDGES + 1);
     end
     if (rst_n && dut.rst === 1'b0 && resolve_rise_rst == 0) begin
       resolve_rise_rst = edges_since_rise;
-      rst_late_releases += int'(edges_since_rise > 3);
+      rst_late_releases += int'(edges_since_rise > SYNC_EDGES + 1);
     end
     if (rst_n && dut.rst_gate === 1'b0 && resolve_rise_gate == 0) begin
       resolve_rise_gate = edges_since_rise;
-      gate_late_releases += int'(edges_since_rise > 3);
+      gate_late_releases += int'(edges_since_rise > SYNC_EDGES + 1);
     end
     if (!rst_n && !assertion_counted && dut.rst === 1'b1 && dut.rst_gate === 1'b1) begin
-      assertion_order[resolve_fall_rst == resolve_fall_gate ? 0 : (resolve_fall_gate < resolve_fall_rst ? 1 : 2)]++;
+      difference = resolve_fall_gate - resolve_fall_rst;
+      assertion_order[order_bin(difference)]++;
+      if (difference < 0 || difference > 1)
+        timing_fault("rst_gate order at assertion", $sformatf("rst_gate rose %s, expected together or 1 clk edge behind",
+                                                              order_text(difference)));
       assertion_counted = 1;
     end
     if (rst_n && !release_counted && dut.rst === 1'b0 && dut.rst_gate === 1'b0) begin
-      release_order[resolve_rise_rst == resolve_rise_gate ? 0 : (resolve_rise_gate < resolve_rise_rst ? 1 : 2)]++;
+      difference = resolve_rise_gate - resolve_rise_rst;
+      release_order[order_bin(difference)]++;
+      if (difference < -1 || difference > 0)
+        timing_fault("rst_gate order at release", $sformatf("rst_gate fell %s, expected together or 1 clk edge ahead",
+                                                            order_text(difference)));
       release_counted = 1;
     end
   end
 
-  // rst against rst_gate in every cycle
-  longint apart_cycles = 0;
-
-  always @(posedge clk)
-    if (clocks_on && cycle > 4 && dut.rst !== dut.rst_gate)
-      apart_cycles++;
-
-  // merge lanes at the first edge of an assertion with the gates forced open
+  // merge lanes at the first edge of an assertion with rst or rst_gate high
   // A write held by act_wr_ready low, with the next result waiting behind it, is the stall in
   // which release 2.0's lanes advanced when rst_gate came a cycle ahead of rst.
   int late_at_fall = 0;
-  bit gate_edge_seen = 1;
+  bit reset_edge_seen = 1;
   int stalled_assertions = 0;
   int stalled_late_assertions = 0;
+  int stalled_rst_first = 0;
   int stalled_gate_first = 0;
 
   always @(posedge clk) begin
-    if (!rst_n && !gate_edge_seen && dut.rst_gate === 1'b1) begin
-      gate_edge_seen = 1;
+    if (!rst_n && !reset_edge_seen && (dut.rst === 1'b1 || dut.rst_gate === 1'b1)) begin
+      reset_edge_seen = 1;
       if (dut.u_merge.u_feed.stall === 1'b1) begin
         stalled_assertions++;
         stalled_late_assertions += int'(late_total != late_at_fall);
+        stalled_rst_first += int'(dut.rst_gate !== 1'b1);
         stalled_gate_first += int'(dut.rst !== 1'b1);
       end
     end
@@ -614,7 +664,7 @@ module tmu_reset_offset_tb;
     fall = $realtime;
     rst_n = 0;
     late_at_fall = late_total;
-    gate_edge_seen = 0;
+    reset_edge_seen = 0;
     resolve_fall_rst = 0;
     resolve_fall_gate = 0;
     assertion_counted = 0;
@@ -775,41 +825,55 @@ module tmu_reset_offset_tb;
 
     $display("resets by phase: idle %0d, keys %0d, similarity %0d, merge %0d, %0d of them with back-pressure, %0d behind a stalled write",
              phase_resets[0], phase_resets[1], phase_resets[2], phase_resets[3], backpressure_resets, write_stall_resets);
-    $display("rst_gate against rst at assertion: together %0d, early %0d, late %0d", assertion_order[0], assertion_order[1],
-             assertion_order[2]);
-    $display("rst_gate against rst at release: together %0d, early %0d, late %0d", release_order[0], release_order[1],
-             release_order[2]);
+    $display("rst_gate against rst at assertion: 2 or more ahead %0d, 1 ahead %0d, together %0d, 1 behind %0d, 2 or more behind %0d",
+             assertion_order[0], assertion_order[1], assertion_order[2], assertion_order[3], assertion_order[4]);
+    $display("rst_gate against rst at release: 2 or more ahead %0d, 1 ahead %0d, together %0d, 1 behind %0d, 2 or more behind %0d",
+             release_order[0], release_order[1], release_order[2], release_order[3], release_order[4]);
+    $display("rst_gate high with rst low in %0d clk cycles at assertions and %0d at releases", gate_alone_assertion_cycles,
+             gate_alone_release_cycles);
+    $display("rst high with rst_gate low in %0d clk cycles at assertions and %0d at releases", rst_alone_assertion_cycles,
+             rst_alone_release_cycles);
     foreach (units[index])
-      $display("%s: %0d offset edges held, %0d offset edges with its own enable, %0d releases checked", units[index],
+      $display("%s: hold check armed at %0d clk edges, %0d more with its own enable, %0d releases checked", units[index],
                unit_count(offset_edges, units[index]), unit_count(active_edges, units[index]),
                unit_count(releases_checked, units[index]));
-    $display("rst after three clk edges at %0d assertions and %0d releases, rst_gate at %0d and %0d",
+    $display("rst after three clk edges at %0d assertions and %0d releases, rst_gate at %0d assertions and %0d releases",
              rst_late_assertions, rst_late_releases, gate_late_assertions, gate_late_releases);
     foreach (stage_edges[name])
       $display("first stage %s: %0d edges of rst_n, %0d resolved a cycle late", name, stage_edges[name], stage_late[name]);
-    $display("merge lanes stalled at the first forced edge of %0d assertions, %0d of them with a first stage late, %0d with rst_gate ahead of rst",
-             stalled_assertions, stalled_late_assertions, stalled_gate_first);
-    $display("rst and rst_gate apart in %0d clk cycles", apart_cycles);
+    $display("merge lanes stalled at the first reset edge of %0d assertions, %0d of them with a first stage late, %0d with rst ahead of rst_gate, %0d with rst_gate ahead of rst",
+             stalled_assertions, stalled_late_assertions, stalled_rst_first, stalled_gate_first);
+    foreach (timing_faults[kind])
+      $display("reset timing fault, %s: %0d times", kind, timing_faults[kind]);
     $display("%0d layers checked after %0d resets", layers_checked, resets_done);
 
-    // the model must have reached the flops of the RTL
+    // the model must have reached the flops of the RTL and drawn the two resets apart
     if (offset_on) begin
-      if (stage_edges.num() == 0)
-        bench_error("no first stage of the reset synchronizer is under the offset model");
+      if (stage_edges.num() != 2)
+        bench_error($sformatf("%0d first stages of the reset synchronizers under the offset model, expected 2", stage_edges.num()));
       foreach (stage_edges[name])
         if (stage_late[name] == 0 || stage_late[name] == stage_edges[name])
           bench_error($sformatf("first stage %s resolved %0d of %0d edges late, expected some but not all", name,
                                 stage_late[name], stage_edges[name]));
-      if (rst_late_assertions == 0 || rst_late_releases == 0 || gate_late_assertions == 0 || gate_late_releases == 0)
-        bench_error("offset model on, but rst or rst_gate never took three clk edges");
+      if (rst_late_assertions == 0 || rst_late_releases == 0)
+        bench_error("rst never took three clk edges at an assertion or at a release, with the offset model on");
+      if (gate_late_assertions == 0 || gate_late_releases == 0)
+        bench_error("rst_gate never took three clk edges at an assertion or at a release, with the offset model on");
+      if (rst_alone_assertion_cycles == 0 || rst_alone_release_cycles == 0)
+        bench_error("rst never high with rst_gate low at an assertion or at a release, with the offset model on");
     end
-    else if (late_total != 0) begin
-      bench_error($sformatf("offset model off, but %0d first-stage edges resolved late", late_total));
+    else begin
+      if (late_total != 0)
+        bench_error($sformatf("offset model off, but %0d first-stage edges resolved late", late_total));
+      if (rst_alone_assertion_cycles + rst_alone_release_cycles != 0)
+        bench_error($sformatf("offset model off, but rst high with rst_gate low in %0d clk cycles",
+                              rst_alone_assertion_cycles + rst_alone_release_cycles));
     end
 
     if (error_count == 0)
-      $display("RESET OFFSET PASS: seed %0d, %0d resets, %0d first-stage edges late, %0d stalled-merge assertions, rst and rst_gate apart in %0d cycles",
-               seed, resets_done, late_total, stalled_assertions, apart_cycles);
+      $display("RESET OFFSET PASS: seed %0d, %0d resets, %0d first-stage edges late, %0d stalled-merge assertions, rst_gate high with rst low in %0d cycles, rst high with rst_gate low in %0d cycles at assertions and %0d at releases",
+               seed, resets_done, late_total, stalled_assertions, gate_alone_assertion_cycles + gate_alone_release_cycles,
+               rst_alone_assertion_cycles, rst_alone_release_cycles);
     else
       $error("RESET OFFSET FAIL: seed %0d, %0d errors", seed, error_count);
     $finish;
