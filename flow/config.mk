@@ -110,6 +110,7 @@ export ROUTE_HOOK       ?= $(wildcard tools/hooks/route.tcl)
 export ROUTE_SETUP_LIMIT = -15
 export ROUTE_SEED        = 1
 export ROUTE_HOLD_MARGIN = 5
+export ROUTE_SETUP_MARGIN = 5
 
 # engineering change
 export SHIFT_HOLD_MARGIN = 5

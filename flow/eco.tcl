@@ -5,6 +5,11 @@ set tree_built 1
 set load_sdc $::env(SHIFT_SDC)
 source $::env(FLOW_DIR)/load.tcl
 
+set late_hold_options {}
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+  source $::env(REPAIR_HOOK)
+}
+
 source $::env(FLOW_DIR)/clock_trunks.tcl
 set clock_trunk_nets [clock_trunk_nets {clk hclk}]
 if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
@@ -19,9 +24,13 @@ remove_fillers
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$::env(DESIGN_NAME).spef
 read_spef $stage_dir/$::env(DESIGN_NAME).spef
+# The port delays take their reference pins from the tree as it is timed when the constraints are
+# read, so they are read again on the extracted wires, as sign-off reads them.
+read_sdc $load_sdc
+set_propagated_clock [all_clocks]
 report_worst_slack -min
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN) {*}$late_hold_options
 source $::env(RULES_DIR)/padding.tcl
 detailed_placement
 check_placement -verbose

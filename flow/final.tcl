@@ -17,6 +17,10 @@ write_sdc $stage_dir/$::env(DESIGN_NAME).sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$::env(DESIGN_NAME).spef
 read_spef $stage_dir/$::env(DESIGN_NAME).spef
+# The port delays take their reference pins from the tree as it is timed when the constraints are
+# read, so they are read again on the extracted wires, as sign-off reads them.
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 
 report_worst_slack -max
 report_worst_slack -min

@@ -66,7 +66,7 @@ $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/route
 eco: $(ECO_DIR)/$(DESIGN_NAME).odb
 
 $(ECO_DIR)/$(DESIGN_NAME).odb: $(ROUTE_DIR)/$(DESIGN_NAME).odb $(SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/clock_trunks.tcl \
-    $(FLOW_DIR)/route_markers.py $(STAGE_SCRIPTS) $(ROUTE_HOOK)
+    $(FLOW_DIR)/route_markers.py $(STAGE_SCRIPTS) $(ROUTE_HOOK) $(REPAIR_HOOK)
 	mkdir -p $(ECO_DIR)
 	rm -f $(ECO_DIR)/drc.rpt
 	$(PNR_RUN) $(FLOW_DIR)/eco.tcl > $(ECO_DIR)/eco.log 2>&1 \

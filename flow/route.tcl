@@ -31,6 +31,8 @@ file mkdir $stage_dir/global
 write_stage_figures $stage_dir/global
 
 # repair on the global routes
+# late_hold_options holds the tool's options for the hold repairs on extracted wires
+set late_hold_options {}
 if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
   source $::env(REPAIR_HOOK)
 }
@@ -68,12 +70,34 @@ if {$antenna_count > 0} {
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$::env(DESIGN_NAME).spef
 read_spef $stage_dir/$::env(DESIGN_NAME).spef
+# The port delays take their reference pins from the tree as it is timed when the constraints are
+# read, so they are read again on the extracted wires, as sign-off reads them.
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -min
 global_route -start_incremental
 with_mode_ports_free {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN) {*}$late_hold_options
+source $::env(RULES_DIR)/padding.tcl
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $stage_dir/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
+
+# setup on the extracted wires of the repaired nets
+# The hold buffers above are timed on estimated wires until they are routed, and the gather
+# stream's input paths carry hold buffers from the tree already, so setup is repaired once more on
+# the extracted routes.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $stage_dir/$::env(DESIGN_NAME).spef
+read_spef $stage_dir/$::env(DESIGN_NAME).spef
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 source $::env(RULES_DIR)/padding.tcl
 detailed_placement
 check_placement -verbose
