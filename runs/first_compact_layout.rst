@@ -42,12 +42,26 @@ extracted wires at the final stage. Hold is at the fast corner. Each run used
      - no overflow
      - +20.4, +13.8
      - 1,092, as run 1
-   * - 4 (commit ce01eb5, RTL freeze 3.0)
+   * - 4 (commit ce01eb5)
      - two synchronizers, ``rst_gate`` a cycle late on assertion, 80,421 cells
      - +12.8
      - +12.9, hold +14.9
      - no overflow, +15.4
      - +10.9, +11.0
+     - 1,092, as run 1
+   * - 5 (commit d6cdea0, RTL freeze 3.0)
+     - two synchronizers, ``rst_gate`` while both are asserted, 80,416 cells
+     - +12.0
+     - +7.0, hold +14.9
+     - no overflow, +14.4
+     - -12.7, +12.0 (sign-off: -4.0 ps at 4 ends)
+     - 1,092, as run 1
+   * - 6 (commit 78909ed)
+     - as run 5
+     - +12.0
+     - +7.0, hold +14.9
+     - no overflow, +14.4
+     - +13.1, +10.1
      - 1,092, as run 1
 
 Outline
@@ -98,9 +112,37 @@ record, which were not yet written for the level, and the crossings::
 
 The check is right: a first stage that is still settling can resolve
 differently in two second stages, which is the offset that the shared stage
-was meant to remove. Run 4 keeps release 2.0's two synchronizers and holds
-``rst_gate`` back a cycle on assertion, so that it never rises before
-``rst`` (Mojarra-TMU design specification, Clocking and resets).
+was meant to remove. Run 4 kept release 2.0's two synchronizers and held
+``rst_gate`` back a cycle on assertion, so that it never rose before
+``rst``. Its layout met every sign-off check that was run on it (slack,
+electrical, crossings, structure), but the testbench's selector checker,
+which expects the selector to clear at every edge with ``rst`` high, failed
+in six of the twelve runs: an idle selector's gate stayed closed for that
+cycle. Run 5 asserts ``rst_gate`` only while both synchronizers are
+asserted, so it is never high while ``rst`` is low and equals ``rst``
+whenever the two resolve together (Mojarra-TMU design specification,
+Clocking and resets).
+
+Setup at the gather stream's input
+==================================
+
+Run 5 ended with a setup miss on the paths from ``gather_ready`` to the
+gather stream's registers, which sign-off measured too::
+
+    fail setup/func/SS: -0.004017 ns (at least 0), gather_ready to u_merge.u_stream.buffer_count[0]$_DFF_P_/D; 4 of 30050 endpoints miss, by 0.006822 ns in all
+
+The routed database of the routing stage met these paths by 13.1 ps. Two
+causes took the rest. The shift-hold stage found no hold miss under the scan
+shift constraints, but the layout tool padded 60 ends that met hold narrowly
+and downsized the ``gather_ready`` input buffer from ``BUFx6f_ASAP7_75t_SL``
+to ``BUFx2_ASAP7_75t_R``; that stage cannot see functional setup. And the
+port delays take their reference from the clock tree as it is timed when the
+constraints are read, before the extracted wires, so the stages after
+extraction timed the ports against another reference than sign-off does.
+Run 6 reads the constraints again after each extraction, repairs setup once
+more on the extracted routes after the last hold repair, and lets the hold
+repairs on extracted wires mend only the ends that miss. Its final stage
+reports setup +13.1 ps and hold +10.1 ps.
 
 Sign-off checks between the runs
 ================================

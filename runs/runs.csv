@@ -76,3 +76,5 @@ first_compact_70,2026-12-26,216c0e4-dirty,final,11.0,0.0,8.9,0,1092,13665.4,9308
 compact_one_first_stage,2026-12-26,fcd0a07,final,20.2,0.0,13.7,0,1092,13779.8,92546
 compact_mode_ports_slew,2026-12-26,0f4e1f7,final,20.4,0.0,13.8,0,1092,13781.6,92576
 compact_gate_assertion_delay,2026-12-26,ce01eb5,final,10.9,0.0,11.0,0,1092,13661.6,92884
+compact_gate_both_asserted,2026-12-26,d6cdea0,final,-12.7,-93.4,12.0,0,1092,13647.8,92371
+compact_constraints_after_extraction,2026-12-26,78909ed,final,13.1,0.0,10.1,0,1092,13632.4,92172
