@@ -404,9 +404,121 @@ Release 2.0, read after its release
        715 offset edges in 1,600 resets, all of them assertions with the
        lanes stalled, and every layer after those resets still matched the
        model.
-     - One first stage feeds the second stages of both ``rst`` and
-       ``rst_gate``, so the two change in the same cycle.
-     - ``make reset-offset`` (4,000 resets in 16 seeds, ``rst`` and
-       ``rst_gate`` apart in no cycle), and ``make reset-offset-bad``, in
-       which release 2.0's synchronizer must fail on the merge lanes (48 hold
-       errors in 4 seeds of 250 resets)
+     - The two synchronizers stay, because the first stage of a
+       synchronizer may feed only one flop, and ``rst_gate`` is asserted
+       only while both synchronized resets are asserted. It is never high
+       while ``rst`` is low, rises with ``rst`` or one cycle after it, and
+       falls with ``rst`` or one cycle before it (Mojarra-TMU design
+       specification, Clocking and resets). One first stage feeding both
+       second stages was refused by the crossing check of sign-off, and
+       ``rst_gate`` held back a cycle on assertion failed six runs of the
+       locked testbench on its selector checker.
+     - ``make reset-offset`` (4,000 resets in 16 seeds, no cycle with
+       ``rst_gate`` high and ``rst`` low, so the hold checks never armed,
+       and ``rst`` high with ``rst_gate`` low in 1,019 cycles at assertions
+       and 1,001 at releases), ``make reset-offset-bad``, in which release
+       2.0's synchronizer must fail on the merge lanes (48 hold errors in 4
+       seeds of 250 resets) and on ``rst_gate`` high with ``rst`` low (253
+       assertions and 285 releases), and the 12 runs of the locked
+       testbench
+
+Release 3.0 change review
+=========================
+
+Rows DR-33 to DR-37 concern release 3.0, the compact derivative of the
+1.5 GHz grade at level ``tmu_compact``, laid out in a smaller L with an
+abstract of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-33
+     - high
+     - The requirements size the outline at 62% starting utilization and
+       already call that crowded. At 70% the cells of release 2.0's
+       netlist take about 53% of the 21,737 um2 left beside the macros,
+       against 41% of 28,156 um2 in release 2.0, before scan, hold
+       buffers, repair and padding are added. The plan had no way back if
+       that outline failed to route.
+     - Releases 1.0 to 2.0 keep their 62% outline. The derivative is a new
+       product with an outline of its own, in which every limit of
+       ``tmu_1g5`` holds. The first floorplan takes the 70% outline, which
+       grows only when a placement or global-route report fails, by the
+       fewest row pairs that close it, and never past the 66% outline
+       (51,095.3 um2). The locked limits cap the die bounding box at
+       51,100 um2.
+     - first placement and global route of the 70% outline (no overflow
+       after the router's iterations, setup slack +13.6 ps at SS once
+       placed), which needed no growth,
+       sign-off at level ``tmu_compact``, and the run record First layouts
+       of the compact L
+   * - DR-34
+     - medium
+     - A die goal of at most 48,040 um2 left the 70% outline one site of
+       margin, so it could not grow. On the left edge the 166 key and
+       gather pins at three M4 tracks a pin (0.144 um) need 23.9 um, and
+       the plan counted 24.5 um between the A and B banks. The layout
+       leaves 22.37 um, since the plan left out the 2.16 um gap of the B
+       rows.
+     - The die ceiling moved to the 66% outline (51,100 um2). The key and
+       gather pins alternate between M4 and M6, one pair in each reserved
+       period of M6 and off its reserved and strap tracks.
+     - ``make check-placement``, sign-off on the compact database, and no
+       router marker on the left edge
+   * - DR-35
+     - medium
+     - If CI does not route level ``tmu_1g5``, the routed DEF checksum of
+       release 2.0 is never computed, and if it does not route
+       ``tmu_compact``, the level under work is never routed in CI.
+     - CI routes both levels and checks release 2.0's checksum. When that
+       does not finish in about 30 minutes, or when the RTL changes,
+       ``tmu_1g5`` is rebuilt from the release 2.0 commit with its
+       checksum and CI routes ``tmu_compact``. The RTL changed (DR-32), so
+       the second case applies. ``make release-2-0`` rebuilt ``tmu_1g5``
+       from commit 216c0e4 with its checksum ``e29ed68f...``.
+     - ``make release-2-0`` and ``make release-2-0-bad`` (one cell moved
+       by one site must fail), and the CI trial of release 3.0 (run record
+       Release 3.0, CI)
+   * - DR-36
+     - medium
+     - One tree serves both levels, so an RTL change made for the compact
+       layout reaches ``tmu_1g5`` as well. Its rebuilt DEF then differs
+       from the release checksum, and ``make signoff`` would have to close
+       a full-outline part that nobody ships.
+     - With the first RTL change after release 2.0, ``tmu_1g5`` is rebuilt
+       from the release 2.0 commit, as level ``tmu`` is from the release
+       1.2 commit (DR-30), and main's RTL serves ``tmu_compact`` alone.
+       This was done with the reset synchronizer change, and main's
+       ``make signoff`` now signs off ``tmu_compact``.
+     - the rebuild of release 2.0 from its commit with its checksum
+       (``make release-2-0``)
+   * - DR-37
+     - low
+     - Three statements of the plan were wrong. Set right, they read as
+       follows. The vertical notch edge of the 70% outline still holds its
+       256 pins at 0.288 um over its full length. Release 2.0 leaves
+       28,156 um2 beside the macros. Release 1.0's outline was sized from a
+       larger netlist than release 2.0's (12,459 against 11,502.0 um2 of
+       cells).
+     - Corrected in the plan. The layout keeps 2.0 um free at each end of
+       the vertical notch edge, so its pins take 0.240 um there.
+     - none needed
+
+Four further concerns were raised and not shown to fail. IR drop was
+expected to rise as the outline shrank, but the compact layout drops 1.50% on
+VDD and 1.40% on VSS at release 2.0's strap pitch, worst at the bottom-row B
+banks, which stand where they stood in release 2.0. The smaller notch bounds
+the activation-buffer controller, and its size is given to that neighbor in
+the integration notes (Mojarra-TMU chip integration, Release 3.0 compact
+derivative). The view sets of releases 2.0 and 3.0 share the cell name
+``tmu``; release 3.0's manifest names its release, and release 2.0's set
+is told apart by its tree and its outline (Mojarra-TMU chip integration,
+View sets). The region of the similarity
+lanes shrank with the outline, and the lanes needed no placement region of
+their own, because the global route had no overflow.

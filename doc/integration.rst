@@ -18,7 +18,10 @@ every cell keeps its master and place (Release 1.2 metal-only ECO).
 Release 2.0 is the 1.5 GHz speed grade, laid out again from the RTL in the
 same outline, pins, pin order and M8 and M9 straps, with the LEF abstract of
 release 1.2 byte for byte, so that it takes release 1.2's place (Release 2.0
-speed grade).
+speed grade). Release 3.0 is the 1.5 GHz grade in a smaller L of the same
+shape, with an abstract of its own, for a new SoC floorplan. Where its
+outline, pins, grid or figures differ from those given for releases 1.0 to
+2.0, Release 3.0 compact derivative gives them.
 
 Outline
 =======
@@ -254,8 +257,9 @@ Views
 =====
 
 The hand-off views are written by ``make views`` from the routed database in
-``build/tmu/final`` (``tmu.odb``, with its ``tmu.sdc`` and ``tmu.spef``) into
-``build/tmu/views``. The target reads the database that is there and runs the
+``build/tmu_compact/final`` (``tmu.odb``, with its ``tmu.sdc`` and
+``tmu.spef``) into ``build/tmu_compact/views``; a release tree writes its own
+under ``build/tmu``. The target reads the database that is there and runs the
 layout only where it is missing.
 
 .. list-table::
@@ -596,7 +600,8 @@ dense around the sequencer, the register block, the top-r selector, the
 merge control and the gather builder, where late changes are most likely.
 The spares make up about 1% of the placed instances: 68 groups, 884 cells,
 in release 1.1 on a 22 um grid with 38 groups in the dense regions, and in
-release 2.0 on a 22.6 um grid with 41 groups there. They keep to the
+release 2.0 on a 22.6 um grid with 41 groups there, and in release 3.0 on a
+18.468 um grid over the compact outline with 35 there. They keep to the
 manufacturability rules like every other cell (one site of padding on each
 side of a cell with five or more signal pins, no wire on a reserved track),
 and none of them is an SLVT cell.
@@ -844,12 +849,225 @@ must reach every M9
 strap of both rails, as before, and its own drop comes on top of the
 block's.
 
+Release 3.0 compact derivative
+==============================
+
+Release 3.0 is a compact derivative of the 1.5 GHz grade, sign-off level
+``tmu_compact``. It has the function, clocks, pins and pin order of release
+2.0 in a smaller L of the same shape. Release 2.0 stays the full-outline
+1.5 GHz part and release 1.2 the 1.35 GHz part.
+
+Not a drop-in
+-------------
+
+The outline, the pin positions and the supply straps of release 3.0 are new,
+and so is its LEF abstract. A top built for release 2.0 cannot take it, and
+it is meant for a new SoC floorplan. The following are release 2.0's:
+
+* the function, the registers and the cycle counts
+* the clocks, with ``clk`` at 666.6 ps, and the port budgets of Timing
+  constraints
+* every pin's edge and order, and the layer of every pin other than the key
+  and gather pins
+* the reserved tracks on M6 and M7 (Reserved tracks)
+* the routing layers (Routing layers) and the manufacturability rules
+
+The timing models, constraints, netlists, parasitics, GDS, spare table and
+chain description are release 3.0's own. Its chains are stitched again, so
+test patterns take their lengths, order and polarity from release 3.0's
+``scan_chains.txt``.
+
+Outline and notch
+-----------------
+
+The core margin is 2.16 um on every edge, as before. The outline is sized in
+the design specification (Release 3.0 compact outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core W x H
+     - 303.48 x 151.74 um
+   * - L core area
+     - 34,537.5 um2
+   * - die polygon
+     - (0, 0) (307.80, 0) (307.80, 80.19) (156.06, 80.19) (156.06, 156.06) (0, 156.06)
+   * - core polygon
+     - (2.16, 2.16) (305.64, 2.16) (305.64, 78.03) (153.90, 78.03) (153.90, 153.90) (2.16, 153.90)
+   * - inside corner of the die
+     - (156.06, 80.19)
+   * - die bounding box
+     - 307.80 x 156.06 um, 48,035.3 um2, 15.4% less than release 2.0's
+       334.80 x 169.56 um
+
+The notch left for the activation-buffer controller is 151.74 x 75.87 um,
+from x = 156.06 to 307.80 and from y = 80.19 to 156.06, against 165.24 x
+82.62 um beside releases 1.0 to 2.0. The controller must fit it, and abuts
+its two inner edges as before.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+     - First pin
+     - Pitch
+     - Release 2.0 pitch
+   * - notch's horizontal inner edge (y = 80.19), from the inside corner
+     - M5
+     - ``clk``, ``rst_n``, ``act_rd_valid``, ``act_rd_ready``, ``act_rd_addr[0]`` to ``[12]``,
+       ``act_rdata_valid``, ``act_rdata_ready``, ``act_wr_valid``, ``act_wr_ready``,
+       ``act_wr_addr[0]`` to ``[12]``
+     - x = 158.076
+     - 0.192 um
+     - 0.192 um
+   * - notch's horizontal inner edge (y = 80.19), from the inside corner
+     - M5
+     - ``act_rdata[0]``, ``act_wr_data[0]``, ``act_rdata[1]``, ``act_wr_data[1]``, ... ``act_wr_data[127]``
+     - x = 164.796
+     - 0.528 um
+     - 0.576 um
+   * - notch's vertical inner edge (x = 156.06), from the inside corner
+     - M4
+     - ``act_rdata[128]``, ``act_wr_data[128]``, ... ``act_rdata[255]``, ``act_wr_data[255]``
+     - y = 82.236
+     - 0.240 um
+     - 0.288 um
+   * - left edge (x = 0), between the B and A banks, upwards
+     - M4 and M6 in turn, M4 first
+     - ``gather_valid``, ``gather_ready``, ``gather_last``, ``gather_data[0]`` to ``[31]``,
+       ``key_valid``, ``key_ready``, ``key_last``, ``key_data[0]`` to ``[127]``
+     - y = 48.204
+     - a pair every 0.256 um
+     - 0.192 um, M4 only
+   * - bottom edge (y = 0), right of the B banks, to the right
+     - M5
+     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``,
+       ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``, ``hburst``,
+       ``hprot``, ``hready``, ``haddr``, ``hwdata``, ``hreadyout``, ``hresp``, ``hrdata``, ``irq``
+     - x = 184.476
+     - 1.056 um
+     - 1.296 um
+
+Pin n of a row lies at the first pin plus n times the pitch, except on the
+left edge. There the M6 pin of pair n lies at y = 48.336 + 0.256 n, on the
+last track of a reserved period of M6, and the M4 pin of the pair on the M4
+track nearest the middle of that period, so the M4 pins are not evenly
+spaced. The row ends with ``key_data[127]`` on M6 at y = 69.328. Every pin
+is 0.192 um long, reaches from the die edge into the block and has the
+minimum width of its layer, 0.032 um on M6.
+
+Supply
+------
+
+The grid is derived again for the compact outline and keeps the layers,
+widths and pitches of Supply (Mojarra-TMU design specification, Release 3.0
+compact outline). Its M8 and M9 straps lie over the smaller L, so their
+places differ from release 2.0's. The supply pins are the M9 straps, 33 VDD
+and 34 VSS pin shapes, and the SoC grid must reach every one of them from
+above.
+
+Clock entry and arrivals
+------------------------
+
+``clk`` enters at the first pin of the notch's horizontal inner edge, 2 um
+from the inside corner, where the root of its tree is placed. ``hclk``
+enters on the bottom edge with the AHB-Lite ports. The tree is built again
+for the compact outline within the limits of Clock and reset entry. The
+project's clock report over every sink gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion delay
+     - ``clk`` skew
+     - Release 2.0 insertion delay
+   * - SS
+     - 310.8 ps
+     - 25.7 ps
+     - 323.7 ps
+   * - FF
+     - 191.7 ps
+     - 26.8 ps
+     - 194.8 ps
+
+Sign-off of the release database gives the mean arrivals at the registers,
+from which the port delays count: ``clk`` at 265.8 ps (SS), 198.5 ps (TT)
+and 160.4 ps (FF), ``hclk`` at 90.9, 66.5 and 52.3 ps. Every register on a
+port path lies within 18.3 ps of the mean (limit 33.3 ps), and the SRAM
+clock pins arrive at 263.9 to 275.0 ps at SS. A top reads the port delays
+from release 3.0's constraints and timing models, which are written from
+its routed database under the rules of Views. Read back at each corner, the
+derated models lie within -9.7 to +7.5 ps of the block at SS, -5.8 to +5.6
+ps at FF and -7.1 to +6.7 ps at TT (``make views-readback``).
+
+Power and IR drop
+-----------------
+
+The workload of the testbench at 666.6 ps draws 201.4 mW in release 3.0
+(200.3 mW in release 2.0), of which 148.6 mW are the SRAMs' and an estimate,
+since their views are typical only (run record Release 3.0).
+
+The IR-drop analysis takes the cells at the workload power and the macros at
+release 2.0's figures, 3.34 mW for each ``fakeram_256x128`` and 1.67 mW for
+each other macro. Release 3.0 drops 1.50% on VDD and 1.40% on VSS, worst at
+B bank 5 near the bottom edge, against the limit of 2% per rail. The chip
+grid's own drop comes on top of the block's.
+
+View sets
+---------
+
+Every view set names the cell ``tmu``, so the compact and the full outline
+share one cell name. The manifest of release 3.0's hand-off set names its
+release and level. Release 2.0's set is written by its own commit's flow,
+whose manifest names neither, so it is told by the folder that it is built
+in and by its abstract's size (334.80 x 169.56 um against 307.80 x 156.06
+um). Two sets must never be put in one library, since a top would then read
+one release's abstract with another's timing models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Level
+     - Built by
+     - Hand-off set
+   * - 3.0
+     - ``tmu_compact``
+     - ``make signoff`` or ``make handoff`` in this tree
+     - ``build/tmu_compact/handoff/``
+   * - 2.0
+     - ``tmu_1g5``
+     - ``make release-2-0-signoff``
+     - ``build/release_2_0/src/build/tmu/handoff/``
+   * - 1.2
+     - ``tmu``
+     - ``make release-1-2-signoff``
+     - ``build/release_1_2/src/build/tmu/handoff/``
+
+The RTL and the flow of this tree serve release 3.0 alone. Release 2.0 is
+rebuilt by ``make release-2-0`` from its last commit, 216c0e4, or in a
+checkout without history from the committed archive of that commit
+(``RELEASE_SOURCE=archive``), with the release's own flow. Its routed DEF
+must have the release checksum (``e29ed68f...``). Then
+``make release-2-0-signoff`` signs off level ``tmu_1g5`` on it and writes
+its hand-off set. Release 1.2 is rebuilt in the same way from commit b547818
+(``make release-1-2``, ``make release-1-2-signoff``).
+
 Hand-off set
 ============
 
 ``make handoff`` copies the hand-off set from the routed database of
-``make final`` into ``build/tmu/handoff/``, and ``make signoff`` builds it
-after its checks. ``manifest.txt`` lists every file with its size and SHA-256.
+``make final`` into ``build/tmu_compact/handoff/``, and ``make signoff``
+builds it after its checks. ``manifest.txt`` lists every file with its size
+and SHA-256, and names the release (View sets).
 
 .. list-table::
    :header-rows: 1
@@ -862,9 +1080,11 @@ after its checks. ``manifest.txt`` lists every file with its size and SHA-256.
    * - ``tmu.v``, ``tmu_physical.v``
      - the scan-inserted netlist, without and with the fill and tap cells
    * - ``tmu.lef``
-     - the abstract (Views), also committed under ``views/``
+     - the abstract (Views), also committed under ``views/`` for the release
+       that this tree builds
    * - ``tmu_SS.lib``, ``tmu_TT.lib``, ``tmu_FF.lib``
-     - the timing models (Views), also committed under ``views/``
+     - the timing models (Views), also committed under ``views/`` for the
+       release that this tree builds
    * - ``tmu.spef``
      - parasitics of the routed database
    * - ``tmu_func.sdc``, ``tmu_shift.sdc``

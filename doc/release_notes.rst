@@ -2,6 +2,135 @@
 Mojarra-TMU release notes
 ==========================
 
+Release 3.0
+===========
+
+Release 3.0 is a compact derivative of the 1.5 GHz grade, sign-off level
+``tmu_compact``: the function, clocks, pins and pin order of release 2.0 in
+a smaller L of the same shape, laid out again from the RTL with ``clk`` at
+666.6 ps. Its die's bounding box is 307.80 x 156.06 um (48,035.3 um2), 15.4%
+below release 2.0's. Its LEF abstract is new, so it is meant for a new SoC
+floorplan and is not a drop-in for release 2.0 (Mojarra-TMU chip
+integration, Release 3.0 compact derivative). Releases 2.0 and 1.2 stay as
+they were signed off.
+
+What stays
+----------
+
+* The function, the ports and their order, the registers and their reset
+  values, CAP (0x0310_0406), the interrupt and every cycle count of release
+  2.0, with ``Q_MERGE`` 7 and ``P_FIRST`` at most 25.
+* The clocks, modes, constraints and port budgets of release 2.0, and every
+  limit of level ``tmu_1g5``: setup and hold in both modes at every corner,
+  skew and insertion delay, IR drop within 2% with the macros at 3.34 and
+  1.67 mW, zero violations of padding, reserved tracks and clock trunks, the
+  SLVT share, both cycle ratios, the tail of 8 cycles, coverage and mutants.
+* The macro arrangement, the channels, the grid's layers, widths and
+  pitches, the clock root at the inside corner and the 68 spare groups of
+  release 1.1.
+
+What changes
+------------
+
+* The outline: the specification's sizing at 70% starting utilization,
+  core 303.48 x 151.74 um (Mojarra-TMU design specification, Release 3.0
+  compact outline). It placed, routed globally without overflow and routed
+  in its first full pass, so it did not grow. Level ``tmu_compact`` adds a
+  die-area ceiling of 51,100 um2.
+* Pins keep their edges, order and interleave at new pitches. The 166 key
+  and gather pins alternate between M4 and M6, since three M4 tracks a pin no
+  longer fit between the bank groups; the M6 pins lie off the reserved and
+  strap tracks.
+* The notch left for the activation-buffer controller is 151.74 x 75.87 um.
+* RTL: the reset synchronizer asserts the clock gates' reset ``rst_gate``
+  only while both of its synchronizers are asserted, so that it is never
+  high while ``rst`` is low. In release 2.0 the two synchronizers could
+  resolve an ``rst_n`` edge a cycle apart, and a merge lane stalled by write
+  back-pressure then advanced with ``rst`` still low; nothing reached the
+  ports (review row DR-32). A reset offset simulation covers it (``make
+  reset-offset``).
+* The slew repair of the flow lifts the case analysis of ``test_mode`` as
+  well as ``scan_en``, since sign-off checks slew on its tree.
+* A spare group whose grid point falls in a memory channel reaches a whole
+  pitch for a free site.
+
+Compatibility
+-------------
+
+* Software sees no change, and cannot tell releases 2.0 and 3.0 apart by
+  the registers.
+* A top takes release 3.0's LEF abstract, timing models, constraints,
+  netlists and scan chain description. The views of every release name the
+  cell ``tmu``, so the view sets of two releases must never go into one
+  library; the release 3.0 manifest names its release.
+* The neighbor's notch is smaller, and the pins along its two edges move to
+  the new pitches.
+
+How it is made
+--------------
+
+* This tree's RTL and flow serve ``tmu_compact`` alone, since its RTL
+  changed. ``make signoff`` signs off ``tmu_compact`` with
+  ``signoff/tmu_compact.toml`` and its locked limits.
+* Release 2.0 (level ``tmu_1g5``) is rebuilt from its last commit 216c0e4,
+  or from ``releases/release_2_0.tar.gz``, with its own flow, and kept only
+  with its routed DEF checksum e29ed68f...; ``make release-2-0`` reproduced
+  it. ``make release-2-0-signoff`` signs it off, ``make release-2-0-bad``
+  shows the checksum failing on a moved cell.
+
+Figures
+-------
+
+From the release run of each (run records Release 2.0 and Release 3.0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Release 3.0
+   * - die bounding box
+     - 334.80 x 169.56 um, 56,768.7 um2
+     - 307.80 x 156.06 um, 48,035.3 um2
+   * - L core, starting utilization
+     - 40,956.4 um2, 59.3%
+     - 34,537.5 um2, 70.4%
+   * - setup slack, SS, func
+     - +23.2 ps
+     - +18.6 ps
+   * - hold slack, FF
+     - +12.6 ps
+     - +6.1 ps
+   * - power, workload
+     - 200.3 mW
+     - 201.4 mW
+   * - static IR drop, VDD and VSS
+     - 1.50%, 1.39%
+     - 1.50%, 1.40%
+   * - cells, synthesized and placed
+     - 80,244 and 91,259
+     - 80,392 and 92,172
+   * - SLVT share
+     - 10.80%
+     - 11.26%
+   * - wire length
+     - 728,296 um
+     - 751,602 um
+   * - global-route overflow, router markers
+     - none, 1,092 at the notch ports
+     - none, 1,092 at the notch ports
+   * - core-clock skew and insertion, SS
+     - 19.7 ps, 323.7 ps
+     - 25.7 ps, 310.8 ps
+
+Known limits
+------------
+
+Those of release 2.0 hold. The reset offset simulation adds whole cycles at
+a first stage of the reset synchronizer, and no check covers a first stage
+that settles late within a cycle. Hold at FF is met by 6.1 ps, against 12.6
+ps in release 2.0.
+
 Release 2.0
 ===========
 
@@ -97,8 +226,9 @@ How it is made
   own ``make eco-src`` writes, and ``make baseline`` compares them file for
   file (``make baseline-bad`` sees a changed file fail). The ECO patches of
   releases 1.1 and 1.2 left main.
-* ``make signoff`` signs off ``tmu_1g5`` with ``signoff/tmu_1g5.toml`` and
-  its locked limits.
+* ``make signoff`` signed off ``tmu_1g5`` with ``signoff/tmu_1g5.toml`` and
+  its locked limits; since release 3.0 the release 2.0 tree does so
+  (``make release-2-0-signoff``).
 * The first 1.5 GHz placement met timing within 7.4 ps (1.1% of the period)
   before the clock tree, with 7.4% SLVT cells.
 

@@ -13,8 +13,8 @@ indices and sizes to the next layer. The NPU carries two TMUs, one per
 transformer engine.
 
 The block is hardened flat on ASAP7 with the top module ``tmu``, in two
-speed grades of one function, with the same ports, registers and cycle
-counts:
+speed grades of one function and a compact derivative of the faster grade,
+with the same ports, registers and cycle counts:
 
 .. list-table::
    :header-rows: 1
@@ -31,10 +31,16 @@ counts:
      - ``tmu_1g5``
      - 1.5 GHz (666.6 ps)
      - 533 MHz (1,876 ps)
+   * - 3.0
+     - ``tmu_compact``
+     - 1.5 GHz (666.6 ps)
+     - 533 MHz (1,876 ps)
 
 Release 2.0 is laid out again from the RTL in release 1.2's outline, pins,
 pin order and M8 and M9 straps, so that it takes release 1.2's place in the
-SoC (Clocking and resets, Floorplan and sizing).
+SoC (Clocking and resets, Floorplan and sizing). Release 3.0 is release
+2.0's grade in a smaller L of the same shape, with its own abstract, for a
+new SoC floorplan (Release 3.0 compact outline).
 
 Ports and registers are specified in the Mojarra-TMU interface specification,
 and the pin order and supplies in the integration notes. The reference model
@@ -545,7 +551,8 @@ key beat accepted and the first merge read request: the testbench checks
 22,528 + 15 + 8 = 22,551 cycles at N = 256 and L = 6, so a register there
 would fail every run (review row DR-28). Its RTL changes keep every cycle at
 every port (Key normalizer, Merge engine, Gather builder and stream, Clocking
-and resets).
+and resets). The only RTL change of release 3.0 is in the reset
+synchronizer (Clocking and resets, review row DR-32).
 
 .. list-table::
    :header-rows: 1
@@ -619,10 +626,10 @@ fabric clock ``hclk`` drives only the AHB-Lite register block, the fabric side
 of the crossings and ``irq``. The two clocks are asynchronous.
 
 ``clk`` runs at 740.7 ps (1.35 GHz) in release 1.2 and at 666.6 ps
-(1.5 GHz) in release 2.0; ``hclk`` runs at 1,876 ps (533 MHz) in both. Setup
-is met at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation and
-22 ps of setup uncertainty on ``clk``, and hold at the fast corner (and at SS
-and TT) with 8 ps. Each port has a budget, the same share of its clock's
+(1.5 GHz) in releases 2.0 and 3.0, and ``hclk`` at 1,876 ps (533 MHz) in all
+of them. Setup is met at the slow corner (SS, 0.63 V, 100 C) with 5%
+on-chip variation and 22 ps of setup uncertainty on ``clk``, and hold at the
+fast corner (and at SS and TT) with 8 ps. Each port has a budget, the same share of its clock's
 period in both grades, counted from the mean clock arrival at the
 registers. The functional mode gives:
 
@@ -704,19 +711,78 @@ From release 2.0 on, the gate enables take their reset from a copy of their
 own (``rst_gate``), beside the one that resets the registers (``rst``). The
 gates sit next to the clock root, about 230 ps of tree ahead of the
 registers, and the shared reset reached them through the buffer tree of every
-register's reset, 51 ps late at the slow corner. In release 3.0 one first
-stage samples ``rst_n`` and feeds two second stages, one for ``rst`` and one
-for ``rst_gate``. The two change in the same cycle, and the gates are forced
-open in every cycle of a reset. In ``test_mode`` both follow ``rst_n``
-directly.
+register's reset, 51 ps late at the slow corner. Each copy has a two-flop
+synchronizer of its own (``u_sync`` for ``rst``, ``u_gate_sync`` for the
+gates), because the first stage of a synchronizer may feed only one flop. A
+metastable first stage that fed two second stages could resolve differently
+in each.
 
-Release 2.0 took ``rst_gate`` from a second two-flop synchronizer of
-``rst_n``. A change of ``rst_n`` within the setup and hold window of the two
-first stages could resolve a cycle later in one of them than in the other, so
-``rst`` and ``rst_gate`` could rise or fall up to one cycle apart, in either
-order. The table gives what the gated units did in that cycle, from the
-RTL and from the reset offset simulation (Mojarra-TMU verification plan,
-Reset offset).
+A change of ``rst_n`` within the setup and hold window of the two first
+stages can be taken a cycle later by one of them than by the other. Release
+3.0 therefore asserts ``rst_gate`` only while both synchronized resets are
+asserted, so it is never high while ``rst`` is low. When both first stages
+take an edge of ``rst_n`` at the same ``clk`` edge, ``rst_gate`` equals
+``rst`` in every cycle, as in release 2.0. In ``test_mode`` both follow
+``rst_n`` directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Rises, ``clk`` edges after ``rst_n`` falls
+     - Falls, ``clk`` edges after ``rst_n`` rises
+   * - ``rst``
+     - 2 or 3
+     - 2 or 3
+   * - ``rst_gate``
+     - 2 or 3, with ``rst`` or one cycle after it
+     - 2 or 3, with ``rst`` or one cycle before it
+
+At each edge of ``rst_n`` there is thus at most one cycle in which ``rst``
+is high and ``rst_gate`` low. The gated units do the following in it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Key normalizer, similarity array, top-r selector
+     - Merge lanes
+   * - assertion, ``rst_gate`` one cycle after ``rst``
+     - reset at once when running, since their own enable keeps the gate
+       open. A unit whose own enable is off misses that reset cycle behind
+       its closed gate and is reset a cycle later, when ``rst_gate`` rises.
+     - reset at once when advancing. Lanes stalled by write back-pressure
+       (``act_wr_valid`` high, ``act_wr_ready`` low) have no enable of their
+       own and hold behind the closed gate. The first edge of ``rst`` clears
+       the merge feed's ``active`` flag, so they stay closed until
+       ``rst_gate`` rises a cycle later and resets them. ``act_wr_valid`` at
+       the port is low while ``rst`` is high, so no write is taken.
+   * - release, ``rst_gate`` one cycle before ``rst``
+     - idle, holding their reset values behind the closed gate
+     - idle, holding their reset values behind the closed gate
+
+The top-r selector's gate opens for ``clear``, an edge or ``rst_gate``, and
+its registers reset on ``rst``. Since ``rst_gate`` is high only while
+``rst`` is, the arm of its update with neither clear nor an edge can no
+longer be clocked.
+
+A gated flop needs one cycle with ``rst`` and ``rst_gate`` both high. With
+``rst_n`` low for the minimum of 16 ``clk`` cycles, ``rst`` and ``rst_gate``
+each rise at most three ``clk`` edges after ``rst_n`` falls and fall no
+sooner than two edges after it rises, so each is high for at least 15
+cycles. Because ``rst_gate`` is high only while ``rst`` is, the two are both
+high in at least 15 cycles, as in release 2.0.
+
+Two other fixes were tried for release 3.0 and dropped. One first stage
+feeding both second stages was refused by the crossing check of sign-off.
+Holding ``rst_gate`` back a cycle on assertion failed the selector checker of
+the locked testbench, which expects the selector to clear at every edge at
+which ``rst`` is high.
+
+Release 2.0 took ``rst_gate`` straight from its synchronizer, so ``rst`` and
+``rst_gate`` could rise or fall up to one cycle apart, in either order. The
+table gives what the gated units did in that cycle, from the RTL and from the
+reset offset simulation (Mojarra-TMU verification plan, Reset offset).
 
 .. list-table::
    :header-rows: 1
@@ -742,9 +808,6 @@ Reset offset).
    * - release, ``rst`` first
      - idle, holding their reset values
      - idle
-
-With ``rst`` first at an assertion the offset cost a gated flop one cycle of
-its reset, which the minimum reset length covers.
 
 Scan is full. Chain 0 holds the ``hclk`` flops and chains 1 to 7 the ``clk``
 flops, so no chain crosses a domain and no lockup latches are needed. In the
@@ -928,3 +991,261 @@ cells of release 1.1 (runs/release_1_2.rst). Release 2.0 keeps
 builder's 25 duplicate flops (Gather builder and stream). Its synthesis holds
 80,244 cells by sign-off's count, 14,085 of them registers, and the routed
 block 91,259 instances, of which 884 are spare cells (runs/release_2_0.rst).
+
+Release 3.0 compact outline
+===========================
+
+Release 3.0 (sign-off level ``tmu_compact``) is the 1.5 GHz grade of release
+2.0 laid out in a smaller L of the same shape. Its function, clocks, pins and
+pin order are release 2.0's. The outline, the pin positions and the supply
+straps are new, and with them the LEF abstract, so release 3.0 does not take
+release 2.0's place in a top and is meant for a new SoC floorplan. Every
+limit of ``tmu_1g5`` holds at ``tmu_compact``, which adds a ceiling of
+51,100 um2 on the die's bounding box. The RTL and the flow of this tree
+serve ``tmu_compact`` alone. Releases 2.0 and 1.2 are rebuilt from their own
+commits (Mojarra-TMU chip integration, Release 3.0 compact derivative).
+
+Sizing
+------
+
+The outline is sized by the formula of Outline with a starting utilization
+``u`` of 70% in place of 62%. Release 2.0's netlist holds 11,502.0 um2 of
+standard cells, which with the 12,800.8 um2 of the 24 macros gives
+
+::
+
+    H = sqrt(24,302.8 / (u x 1.5)),  W = 2 H
+
+``H`` is rounded down to an even number of 0.27 um rows, so the utilization
+never falls below ``u``. Release 2.0's outline and the two outlines of
+release 3.0 compare as follows, with release 2.0's netlist in each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Utilization
+     - ``H``, um (rows)
+     - ``W``, um (sites)
+     - L core (um2)
+     - Die bounding box (um2)
+     - Room beside the macros (um2)
+   * - release 2.0
+     - 59.3%
+     - 165.24 (612)
+     - 330.48 (6,120)
+     - 40,956.4
+     - 56,768.7
+     - 28,156
+   * - 70% aim
+     - 70.4%
+     - 151.74 (562)
+     - 303.48 (5,620)
+     - 34,537.5
+     - 48,035.3
+     - 21,737
+   * - 66% ceiling
+     - 66.1%
+     - 156.60 (580)
+     - 313.20 (5,800)
+     - 36,785.3
+     - 51,095.3
+     - 23,984
+
+The first floorplan takes the 70% outline. The outline may grow only when a
+placement or global-route report of it fails, and then by the fewest pairs
+of rows that close it, with ``W = 2 H`` kept, up to the 66% outline and not
+beyond. The die-area ceiling of ``tmu_compact`` admits the 66% outline and
+nothing larger (review row DR-33).
+
+The outline did not grow. The first floorplan of the 70% outline placed with
+13.6 ps of setup slack at SS with ideal clocks, and its global route ended
+with no overflow. Its first full pass routed with no router marker beyond
+the 1,092 markers of the notch-edge ports that release 2.0 also has, a short
+and an end-of-line spacing of each such port against the notch obstruction.
+The outline was fixed from that pass. Its die bounding box is 15.4% smaller
+than release 2.0's, and the integration notes give its polygons. With
+release 3.0's netlist (11,511.5 um2 of cells) the starting utilization is
+70.39%.
+
+The floorplan takes the core of 303.48 x 151.74 um as fixed figures. In
+this tree the placement check holds the compact L in place of release 2.0's
+and fails when the core differs from it, when the starting utilization lies
+outside 0.66 to 0.71, or when a pin lies on a layer other than M4, M5 and
+M6.
+
+Macros
+------
+
+The macros keep release 2.0's arrangement and orientations, placed from the
+data flow, and are never turned. Each channel between two facing macros is
+sized for five hold buffers on every input and a capture register on every
+output of both macros, filled to 60%. Positions are in um from the lower
+left corner of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Channel (um)
+   * - A banks
+     - two facing pairs against the top edge of the left half, x 2.16 to
+       83.57, bottom at y 69.89
+     - 6.156
+   * - B banks
+     - four column pairs of two rows along the bottom edge, x 2.16 to
+       183.36, top of the upper row at y 47.52
+     - 10.206
+   * - norm and size memories, edge memory, gather map
+     - beside the inside corner, x 187.81 to 232.30, bottom at y 15.98, top
+       20 um below the notch's horizontal edge to leave a band for the merge
+       engine
+     - 4.428
+
+The band on the left edge between the B and A banks is 22.37 um tall.
+
+Pins
+----
+
+Every pin keeps its edge, its order and its place in the read and write
+interleave of release 2.0. The 34 control pins begin
+2.0 um from the inside corner at four M5 tracks a pin, and the data bits of
+the horizontal notch edge follow one such pitch after the last of them. The
+vertical notch edge also begins 2.0 um from the inside corner, and the
+bottom row begins right of the B banks. Each of these three rows is spread
+at the widest whole number of tracks of its layer that fits between its
+first pin and a point 2.0 um short of the end of its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Layer
+     - Tracks a pin
+     - Release 2.0
+   * - ``clk``, ``rst_n`` and the activation control pins, notch's
+       horizontal edge
+     - M5
+     - 4, kept
+     - 4
+   * - ``act_rdata`` and ``act_wr_data`` bits 0 to 127, notch's horizontal
+       edge
+     - M5
+     - 11
+     - 12
+   * - ``act_rdata`` and ``act_wr_data`` bits 128 to 255, notch's vertical
+       edge
+     - M4
+     - 5
+     - 6
+   * - test and AHB-Lite pins, bottom edge
+     - M5
+     - 22
+     - 27
+
+Over its full length the vertical notch edge would still hold its 256 pins
+at release 2.0's six tracks, but not once 2.0 um are kept free at each end.
+
+The 166 key and gather pins of the left edge alternate between M4 and M6, in
+release 2.0's order, with one pair in every 0.256 um reserved period of M6.
+The M6 pin lies on the last track of its period, which neither the reserved
+track nor a single-track strap of the grid uses, and the M4 pin on the M4
+track nearest the middle of the period. The row is centred in the band
+between the bank groups and keeps two M4 tracks off the macro edges. At
+three M4 tracks a pin (0.144 um) the row would need 23.9 um, more than the
+band holds (review row DR-34). The integration notes give the first pin and
+pitch of every row (Mojarra-TMU chip integration, Release 3.0 compact
+derivative).
+
+Placement regions
+-----------------
+
+The registers of the late port paths are held beside their pins, as in
+release 2.0, in boxes that follow the pins of the compact outline. The
+gather stream and the key handshake stand in the band between the bank
+groups on the left edge and the write request under the notch's horizontal
+edge. The reset synchronizer stands at the inside corner, beside ``rst_n``
+and the clock root, where the clock gates whose enables it forces on are
+placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Registers
+   * - gather stream
+     - 2.16 to 44.0 by 47.52 to 56.0
+     - ``u_merge.u_stream``
+   * - key handshake
+     - 2.16 to 44.0 by 56.0 to 69.84
+     - ``key_ready``, ``busy``, beat count and valid, key error
+   * - write request
+     - 154.5 to 191.5 by 55.25 to 78.03
+     - ``u_merge.u_request``
+   * - reset synchronizer
+     - 146.5 to 153.9 by 69.25 to 78.03
+     - ``u_reset_sync``
+
+The first global-route congestion map of the 70% outline had no overflow
+after the router's own iterations. Its tightest gcell lay at (153.9, 9.1) um,
+on the pin edge of the fourth B bank column facing its channel, at 122% of
+what detailed routing can fill, and 6.3% of the die stood above 100%. The
+later layouts put their tightest gcells at the pin edges of the B bank
+columns too, with 5% to 8% of the die above 100% (run record First layouts
+of the compact L). Detailed routing cleared these gcells, so no channel was
+widened and no partial blockage was added.
+
+Power grid
+----------
+
+The grid is derived for the compact outline by the grid script, in the same
+way as the grid of releases 1.0 to 2.0, from the load density of the
+densest SRAM at full access rate (21.56 uA/um2) and a share of the drop for
+each stage. The derivation rests on that density and not on the outline, and
+it gives the widths and pitches of release 2.0's grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - rails
+   * - M5
+     - 0.12 um wide at a pitch of 2.64 um
+   * - M6, M7
+     - single-track straps beside each reserved track at a pitch of 2.56 um
+   * - V7
+     - arrays of 18 rows of cuts between the M7 and M8 straps
+   * - M8, M9
+     - 1.44 um wide at a pitch of 9.12 um, offset 2.0 um
+   * - M9
+     - supply pins, 33 VDD and 34 VSS pin shapes
+
+Sign-off's IR check on the compact layout, with the cells at the workload
+power and the macros at 3.34 and 1.67 mW, gives a static drop of 1.50% on
+VDD and 1.40% on VSS, within the 2% limit with a margin of 0.5 points. Scaling release 2.0's
+drop with the area had predicted 1.77 to 1.94%. The worst drop lies at the
+supply pins of the bottom-row B banks (``g_b_bank[5]`` at (83.3, 13.0) um),
+which stand where they stood in release 2.0, so the drop did not follow the
+outline and the straps were not made denser.
+
+Clock tree
+----------
+
+``clk`` is the pin nearest the inside corner on the notch's horizontal edge,
+and the root of its tree is placed at the inside corner, as in release 2.0.
+The clock trunks run on M5 and M6. The integration notes give the insertion
+delay and skew (Mojarra-TMU chip integration, Release 3.0 compact
+derivative).
+
+Spare cells
+-----------
+
+The 68 spare groups of release 1.1, 884 cells of the same types, are placed
+after the clock tree, all free, on a grid of 18.468 um pitch over the compact
+outline, 35 of them in the dense regions (release 3.0 database). A grid point that falls in a
+memory channel, which the channel's hold buffers fill, takes the nearest
+free site within a whole pitch instead of half a pitch.

@@ -193,8 +193,9 @@ Runs
 ====
 
 Each line below is one entry of the bench's plusargs, to which sign-off adds
-``+period_ns`` with the ``clk`` period of ``design.json``: 0.6666 at level
-``tmu_1g5`` (release 2.0), 0.7407 at level ``tmu`` (release 1.2). The
+``+period_ns`` with the ``clk`` period of ``design.json``: 0.6666 at levels
+``tmu_compact`` (release 3.0) and ``tmu_1g5`` (release 2.0), 0.7407 at level
+``tmu`` (release 1.2). The
 ``+verilator+...`` arguments give the simulator's random initial state and
 are ignored elsewhere. ``+cases=DIR`` takes the cases from ``DIR`` instead of
 ``tests/cases``, which the build of a patched copy of the sources of release
@@ -582,11 +583,13 @@ Reset offset
 The reset offset simulation (``tmu_reset_offset_tb``) drives the design
 with the agents of the testbench and applies ``rst_n`` many times at its
 minimum length, 23 ``clk`` cycles at 666.6 ps, at random points of the
-``clk`` cycle. A model bound to each first stage of the reset synchronizer
-lets that stage take an edge of ``rst_n`` one ``clk`` edge late, with a
-probability of one half drawn from the seed for each stage and edge. It
-forces the flop of the RTL for that cycle, so the synchronizer under test is
-the design's own. ``+reset_offset=0`` turns the model off.
+``clk`` cycle. A model bound to the first stage of each of the two reset
+synchronizers (``u_reset_sync.u_sync`` for ``rst`` and
+``u_reset_sync.u_gate_sync`` for ``rst_gate``) lets that stage take an edge
+of ``rst_n`` one ``clk`` edge late, with a probability of one half drawn from
+the seed for each stage and edge. It forces the flop of the RTL for that
+cycle, so the synchronizers under test are the design's own.
+``+reset_offset=0`` turns the model off.
 
 The resets come in groups of five: with the core idle, in the key phase, in
 the similarity pass, in the merge, and in the merge while a write is held by
@@ -599,6 +602,17 @@ time. A whole run follows every reset.
 
    * - Check
      - When
+   * - ``rst`` and ``rst_gate`` follow ``rst_n`` after two or three ``clk``
+       edges
+     - every ``clk`` edge
+   * - ``rst_gate`` is never high while ``rst`` is low, at an assertion or
+       at a release
+     - every ``clk`` edge
+   * - ``rst_gate`` rises with ``rst`` or one cycle after it, and falls
+       with ``rst`` or one cycle before it
+     - every reset
+   * - no handshake output is high while ``rst`` is
+     - every ``clk`` edge
    * - the key normalizer, the similarity array and its lanes, the top-r
        selector and the merge lanes keep their state at an edge at which
        ``rst_gate`` is high, ``rst`` low and their own enable low
@@ -606,37 +620,70 @@ time. A whole run follows every reset.
    * - registers with a reset hold their reset values once both resets
        have fallen
      - every release
-   * - ``rst`` and ``rst_gate`` follow ``rst_n`` after two or three ``clk``
-       edges, and no handshake output is high while ``rst`` is
-     - every ``clk`` edge
    * - every layer of the run after a reset against the model's files, as in
        the testbench, and ABORTED after a reset in a run
      - every reset
    * - each first stage late at some edges of ``rst_n`` but not at all of
-       them, and ``rst`` and ``rst_gate`` each three edges behind ``rst_n``
-       at least once at assertion and at release
+       them, ``rst`` and ``rst_gate`` each three edges behind ``rst_n`` at
+       least once at assertion and at release, and ``rst`` high with
+       ``rst_gate`` low in at least one cycle at assertion and at release
      - end of run
-   * - ``rst`` equals ``rst_gate``
-     - every ``clk`` cycle (``make reset-offset``)
+   * - with the model off, no first stage late and ``rst_gate`` equal to
+       ``rst`` in every cycle
+     - end of run
+
+On the release 3.0 RTL no edge has ``rst_gate`` high and ``rst`` low, so the
+hold checks never arm there. The release 2.0 copy below shows that they work.
+
+Each kind of fault of the order and timing of ``rst`` and ``rst_gate`` is
+reported as an error once and counted after that, because release 2.0's
+synchronizer breaks them at many resets and reporting each would use up the
+error limit before the hold checks.
 
 ``make reset-offset`` runs 16 seeds of 250 resets on the RTL and requires a
 pass line from every run. On the release 3.0 RTL all 4,000 resets passed and
-9,105 layers matched the model. The single first stage resolved 3,990 of
-8,016 edges of ``rst_n`` late, ``rst`` and ``rst_gate`` changed together at
-every assertion and release, and the merge lanes were stalled at 767
-assertions. No cycle had ``rst_gate`` high and ``rst`` low, so the hold
-checks had nothing to judge on this RTL.
+9,105 layers matched the model. The two first stages resolved 7,986 of
+16,032 edges of ``rst_n`` late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge of ``rst_n``
+     - ``rst_gate`` with ``rst``
+     - ``rst_gate`` one cycle after ``rst``
+     - ``rst_gate`` one cycle before ``rst``
+     - Cycles with ``rst`` high and ``rst_gate`` low
+   * - assertion
+     - 2,981
+     - 1,019
+     - 0
+     - 1,019
+   * - release
+     - 3,005
+     - 0
+     - 995
+     - 1,001
+
+The 1,001 cycles at releases include 6 at the 16 power-up releases. No
+cycle had ``rst_gate`` high and ``rst`` low. The merge lanes were stalled at
+the first reset edge of 767 assertions, and at 188 of them ``rst`` came a
+cycle ahead of ``rst_gate``. The lanes held their reset values at each of
+these releases, and the runs after them matched the model.
 
 ``make reset-offset-bad`` runs two faulty copies of the RTL, which must
-fail. The first has release 2.0's synchronizer, with two first stages that
-the model draws apart, and must fail on the merge lanes alone. In 4 seeds of
-250 resets ``rst_gate`` came first at 253 assertions and 230 releases, and
-each of the 48 assertions among them with the merge lanes stalled gave a hold
+fail. The first has release 2.0's synchronizer, whose ``rst_gate`` can rise
+a cycle before ``rst`` and fall a cycle after it, and must fail on the merge
+lanes, on ``rst_gate`` high with ``rst`` low and on the order of the two. It
+runs with an error limit of 200, so every seed reaches its end. In 4 seeds
+of 250 resets ``rst_gate`` rose first at 253 assertions and fell last at 285
+releases. Each unit's hold check armed at those of the 538 edges at which
+its own enable was low (477 for the merge lanes, 537 for the selector). Each
+of the 48 assertions among them with the merge lanes stalled gave a hold
 error of the merge lanes, while the other units held at every such edge. The
-second adds a selector that takes its else arm without ``edge_valid``, and
-must fail on the selector, which it did 13 times before the error limit
-ended the run. Both targets together take about 1.5 minutes on two runs
-side by side.
+second copy adds a selector that takes its else arm without ``edge_valid``,
+and must fail on the selector, which gave 10 hold errors before the error
+limit ended the run. ``make reset-offset`` takes about 40 seconds and ``make
+reset-offset-bad`` about 20, with two runs side by side.
 
 Limits
 ======
