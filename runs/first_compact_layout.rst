@@ -4,7 +4,7 @@ First layouts of the compact L
 
 The compact derivative was first laid out in the 70% outline (core 303.48 x
 151.74 um, die bounding box 48,035.3 um2) with release 2.0's netlist, then
-with release 3.0's, whose reset synchronizer has one first stage. Setup slack
+with the netlists of the reset synchronizer variants of release 3.0. Setup slack
 is at the slow corner (SS, 0.63 V, 100 C) with scan flops, clock gates, 5%
 OCV and 22 ps of setup uncertainty in, from the layout tool's own timing:
 ideal clocks at placement, the built tree with estimated wires after it,

@@ -39,3 +39,23 @@ tmu_1g5,similarity_cycle_ratio,1.0323
 tmu_1g5,synth_cells,80244
 tmu_1g5,timed_endpoints,60761
 tmu_1g5,wire_length_um,728296
+tmu_compact,bench_lanes,6
+tmu_compact,bench_merge_cycles,3103
+tmu_compact,bench_merged_pairs,64
+tmu_compact,bench_pass_overhead_cycles,23
+tmu_compact,bench_similarity_cycles,22551
+tmu_compact,cell_area_um2,13632.4
+tmu_compact,core_area_um2,46050.1
+tmu_compact,die_area_um2,48035.3
+tmu_compact,excepted_endpoints,284
+tmu_compact,exceptions,16
+tmu_compact,hold_slack_ns,0.006056
+tmu_compact,max_delays_ns,0.6666
+tmu_compact,merge_cycle_ratio,1.01009
+tmu_compact,period_ns,0.6666
+tmu_compact,power_mw,201.394
+tmu_compact,setup_slack_ns,0.018556
+tmu_compact,similarity_cycle_ratio,1.0323
+tmu_compact,synth_cells,80392
+tmu_compact,timed_endpoints,60762
+tmu_compact,wire_length_um,751602
