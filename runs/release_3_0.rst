@@ -210,7 +210,13 @@ Release 2.0 rebuilt
 ``make release-2-0`` extracted commit 216c0e4 into ``build/release_2_0/``
 and ran its own ``make final``; the routed DEF has release 2.0's sha256
 e29ed68f...d27f. ``make release-2-0-bad`` moved one cell and saw the check
-fail. ``make release-2-0-signoff`` was not run in this release.
+fail. ``make release-2-0-signoff`` then ran that tree's ``make signoff`` in
+26.7 minutes, exit 0, with the checksum equal::
+
+    release: build/release_2_0/src/build/tmu/final/tmu.def has the release sha256 e29ed68fb409b1cfe3c16a81757fed4560526ecd12617714b66b1b62e067d27f
+    SIGNOFF PASS tmu_1g5: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock is not applicable in the tree, which has no locked limits beside it.
 
 CI
 ==
@@ -231,7 +237,6 @@ change documents and records only.
 Not checked
 ===========
 
-Level ``tmu_1g5`` was not signed off again on its rebuilt database, and
-level ``tmu`` was not rebuilt. No first stage of the reset synchronizer that
+Level ``tmu`` (release 1.2) was not rebuilt in this release. No first stage of the reset synchronizer that
 settles late within a cycle is modelled (the reset offset simulation adds
 whole cycles).

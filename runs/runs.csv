@@ -79,3 +79,4 @@ compact_gate_assertion_delay,2026-12-26,ce01eb5,final,10.9,0.0,11.0,0,1092,13661
 compact_gate_both_asserted,2026-12-26,d6cdea0,final,-12.7,-93.4,12.0,0,1092,13647.8,92371
 compact_constraints_after_extraction,2026-12-26,78909ed,final,13.1,0.0,10.1,0,1092,13632.4,92172
 release_3_0,2026-12-26,09de83f,signoff,18.6,0.0,6.1,0,1092,13632.4,92172
+release_2_0_rebuilt_signoff,2026-12-26,216c0e4,signoff,23.2,0.0,12.6,0,1092,13580.8,91259
