@@ -8,16 +8,16 @@ BUILD := build
 RTL_FILES = $(sort $(wildcard rtl/*.sv))
 MACRO_MODELS := $(sort $(wildcard tb/models/fakeram*.sv))
 FUNC_SDC := constraints/tmu_func.sdc
-SIGNOFF_CONFIG := signoff/tmu_compact.toml
+SIGNOFF_CONFIG := signoff/tmu_compact_lp.toml
 DESIGN_JSON = design.json
 
-SYNTH_DIR := $(BUILD)/tmu_compact/synth
+SYNTH_DIR := $(BUILD)/tmu_compact_lp/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/tmu.synth.v
-LINT_DIR := $(BUILD)/tmu_compact/lint
-BENCH_DIR := $(BUILD)/tmu_compact/bench
-MODEL_DIR := $(BUILD)/tmu_compact/model
-RESET_SIM_DIR := $(BUILD)/tmu_compact/reset_sim
-EQUIV_NETLIST ?= $(BUILD)/tmu_compact/final/tmu.v
+LINT_DIR := $(BUILD)/tmu_compact_lp/lint
+BENCH_DIR := $(BUILD)/tmu_compact_lp/bench
+MODEL_DIR := $(BUILD)/tmu_compact_lp/model
+RESET_SIM_DIR := $(BUILD)/tmu_compact_lp/reset_sim
+EQUIV_NETLIST ?= $(BUILD)/tmu_compact_lp/final/tmu.v
 
 PLATFORM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS := $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_LIBS)/$(macro).lib)
@@ -46,12 +46,13 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
 SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final views
-SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement vt-units
-SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu_compact/final/tmu.def
+SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement vt-units lef-check
+SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu_compact_lp/final/tmu.def
+SIGNOFF_LEF ?= views/tmu.lef $(BUILD)/tmu_compact_lp/views/tmu.lef
 
 # equivalence runs in the real folder, since the checker refuses paths through a link
 $(shell mkdir -p $(BUILD))
-EQUIV_DIR = $(realpath $(BUILD))/tmu_compact/equiv
+EQUIV_DIR = $(realpath $(BUILD))/tmu_compact_lp/equiv
 # the layout swaps cells between all three threshold flavours
 EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) $(MACRO_LIBS))
 
@@ -61,11 +62,13 @@ EQUIV_LIBS = $(realpath $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_LIBS)/as
 help:
 	@echo "targets: model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
 	@echo "         floorplan place cts route eco final views handoff layout-picture signoff-early ci signoff"
-	@echo "         release-1-2 release-1-2-signoff release-2-0 release-2-0-signoff release-archive"
+	@echo "         release-1-2 release-1-2-signoff release-2-0 release-2-0-signoff release-3-0 release-3-0-signoff"
+	@echo "         release-archive"
 	@echo "         baseline side-by-side"
-	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim reset-offset"
+	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim reset-offset lef-check"
 	@echo "         planted faults: check-placement-bad clock-report-bad rules-report-bad scan-shift-bad"
-	@echo "         route-markers-bad spare-table-bad release-1-2-bad release-2-0-bad baseline-bad"
+	@echo "         route-markers-bad spare-table-bad release-1-2-bad release-2-0-bad release-3-0-bad baseline-bad"
+	@echo "         lef-check-bad"
 	@echo "         side-by-side-bad reset-offset-bad"
 
 # content stamps
@@ -176,7 +179,7 @@ vtmix: $(VT_MIX_INPUTS)
 	for design in $(VT_MIX_INPUTS); do python3 scripts/vt_mix.py $$design; done
 
 # threshold-voltage mix by unit of the routed netlist
-VT_UNITS_NETLIST ?= $(BUILD)/tmu_compact/final/tmu.v
+VT_UNITS_NETLIST ?= $(BUILD)/tmu_compact_lp/final/tmu.v
 
 .PHONY: vt-units
 vt-units:
@@ -237,7 +240,7 @@ CI_FLOW = synth vtmix $(CI_FLOW_TARGETS) final
 CI_LAYOUT = equiv check-placement check-placement-bad spare-table-bad route-markers-bad \
 	clock-report rules-report scan-shift signoff-early
 
-ci: model lint vtmix-test baseline baseline-bad
+ci: model lint vtmix-test baseline baseline-bad lef-check lef-check-bad
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF_CI_CMD) > $(BUILD)/signoff/ci.log 2>&1 & sources=$$!; \
@@ -261,7 +264,7 @@ ci: model lint vtmix-test baseline baseline-bad
 signoff: $(SIGNOFF_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k reset-sim vtmix VT_MIX_INPUTS="$(SIGNOFF_VT_MIX)" $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) -k reset-sim vtmix VT_MIX_INPUTS="$(SIGNOFF_VT_MIX)" LEF_CHECK_FILES="$(SIGNOFF_LEF)" $(SIGNOFF_SCRIPTS) || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

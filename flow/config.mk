@@ -1,10 +1,10 @@
 # design and kit
 export DESIGN_NAME       = tmu
 export PLATFORM_DIR      = $(FLOW_HOME)/platforms/asap7
-export SYNTH_NETLIST    ?= build/tmu_compact/synth/tmu.synth.v
+export SYNTH_NETLIST    ?= build/tmu_compact_lp/synth/tmu.synth.v
 export FUNC_SDC         ?= constraints/tmu_func.sdc
 export SHIFT_SDC        ?= constraints/tmu_shift.sdc
-export FLOW_BUILD       ?= build/tmu_compact
+export FLOW_BUILD       ?= build/tmu_compact_lp
 export NUM_CORES        ?= 4
 
 export TECH_LEF          = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# release_tree.sh COMMIT DEF_SHA256 SOURCE ARCHIVE TREE TARGET
+# release_tree.sh COMMIT DEF_SHA256 SOURCE ARCHIVE TREE TARGET [LEVEL]
 # Rebuilds a release from the release commit's own files, in a tree of its own under the build
 # folder, with make TARGET of that tree, and keeps the result only if its routed DEF has the
 # release checksum. A tree that already holds the same commit is built again in place, so that
-# its own make redoes only what changed.
+# its own make redoes only what changed. LEVEL names the release's build folder (default tmu).
 set -euo pipefail
 commit=$1
 def_sha256=$2
@@ -11,6 +11,7 @@ source=$3
 archive=$4
 tree=$5
 target=$6
+level=${7:-tmu}
 prefix=$(basename "$archive" .tar.gz)
 here=$(pwd)
 
@@ -68,7 +69,7 @@ if [ "$target" = eco-src ]; then
 fi
 
 # checksum of the routed DEF, whatever the make ended in
-python3 "$here/flow/release_check.py" "$tree/src/build/tmu/final/tmu.def" "$def_sha256"
+python3 "$here/flow/release_check.py" "$tree/src/build/$level/final/tmu.def" "$def_sha256"
 if [ "$status" -ne 0 ]; then
   tail -30 "$tree/$target.log"
   exit 1

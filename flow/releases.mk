@@ -19,8 +19,17 @@ RELEASE_2_0_TREE = $(BUILD)/release_2_0
 RELEASE_2_0 = bash flow/release_tree.sh $(RELEASE_2_0_COMMIT) $(RELEASE_2_0_DEF_SHA256) $(RELEASE_SOURCE) \
 	$(RELEASE_2_0_ARCHIVE) $(RELEASE_2_0_TREE)
 
+# Release 3.0 is the compact part (level tmu_compact). This tree's RTL changed for release 3.1, so
+# release 3.0 is rebuilt from its last commit in the same way, with its own build folder.
+RELEASE_3_0_COMMIT = 343858cf09925bf6a16a4cdd3015f2f0097e1d2a
+RELEASE_3_0_DEF_SHA256 = 6940575d4a03bf8150a42cbba635288747620fd37795fa34490272c00b990f67
+RELEASE_3_0_ARCHIVE = releases/release_3_0.tar.gz
+RELEASE_3_0_TREE = $(BUILD)/release_3_0
+RELEASE_3_0 = bash flow/release_tree.sh $(RELEASE_3_0_COMMIT) $(RELEASE_3_0_DEF_SHA256) $(RELEASE_SOURCE) \
+	$(RELEASE_3_0_ARCHIVE) $(RELEASE_3_0_TREE)
+
 .PHONY: release-1-2 release-1-2-signoff release-1-2-bad release-2-0 release-2-0-signoff release-2-0-bad \
-	release-archive
+	release-3-0 release-3-0-signoff release-3-0-bad release-archive
 
 # the routed database of release 1.2
 release-1-2:
@@ -66,11 +75,34 @@ release-2-0-bad: $(call when_missing,$(RELEASE_2_0_TREE)/src/build/tmu/final/tmu
 	  echo "release-2-0-bad: the changed database was not detected (exit $$status)" >&2; exit 1; \
 	fi
 
+# the routed database of release 3.0
+release-3-0:
+	$(RELEASE_3_0) final tmu_compact
+
+# level tmu_compact signed off on it, with the release's own checks and hand-off set
+release-3-0-signoff:
+	$(RELEASE_3_0) signoff tmu_compact
+
+# a routed DEF with one cell moved by one site must fail the checksum
+release-3-0-bad: $(call when_missing,$(RELEASE_3_0_TREE)/src/build/tmu_compact/final/tmu.def)
+	mkdir -p $(RELEASE_3_0_TREE)/bad
+	awk '!moved && /^    - [A-Za-z0-9_]+ [A-Za-z0-9_]+ \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$7 += 54; moved = 1 } { print }' \
+	  $(RELEASE_3_0_TREE)/src/build/tmu_compact/final/tmu.def > $(RELEASE_3_0_TREE)/bad/tmu.def
+	status=0; python3 flow/release_check.py $(RELEASE_3_0_TREE)/bad/tmu.def $(RELEASE_3_0_DEF_SHA256) \
+	  > $(RELEASE_3_0_TREE)/bad/check.log 2>&1 || status=$$?; \
+	cat $(RELEASE_3_0_TREE)/bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: release' $(RELEASE_3_0_TREE)/bad/check.log; then \
+	  echo "release-3-0-bad: the changed database was detected"; \
+	else \
+	  echo "release-3-0-bad: the changed database was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
 # the release sources as archives, for a checkout without history (RELEASE_SOURCE=archive)
 release-archive:
 	mkdir -p releases
 	git archive --format=tar.gz --prefix=release_1_2/ $(RELEASE_1_2_COMMIT) > $(RELEASE_1_2_ARCHIVE)
 	git archive --format=tar.gz --prefix=release_2_0/ $(RELEASE_2_0_COMMIT) > $(RELEASE_2_0_ARCHIVE)
+	git archive --format=tar.gz --prefix=release_3_0/ $(RELEASE_3_0_COMMIT) > $(RELEASE_3_0_ARCHIVE)
 
 # source baseline of release 2.0
 # The first commit of release 2.0 took release 1.2's frozen sources with its two patches applied,
@@ -109,4 +141,27 @@ baseline-bad: $(BASELINE_SOURCES)/design.json $(BASELINE_CHECKOUT)/design.json
 	  echo "baseline-bad: the changed file was detected"; \
 	else \
 	  echo "baseline-bad: the changed file was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+# abstract of release 3.0
+# Release 3.1 takes release 3.0's place in the SoC floorplan, so its LEF abstract must be release
+# 3.0's byte for byte: the committed copy in CI, and the one built from the routed database in
+# make signoff. lef-check-bad changes one coordinate in a copy, which must fail.
+RELEASE_3_0_LEF_SHA256 = 9627b4fadc1af943aed800fa8462dbed4717e5cb083b5dab3c426213090dfccc
+LEF_CHECK_FILES ?= views/tmu.lef
+
+.PHONY: lef-check lef-check-bad
+lef-check:
+	for file in $(LEF_CHECK_FILES); do python3 flow/release_check.py $$file $(RELEASE_3_0_LEF_SHA256); done
+
+lef-check-bad:
+	mkdir -p $(BUILD)/lef_check_bad
+	awk '!moved && /^ *RECT / { $$2 = $$2 + 0.001; moved = 1 } { print }' views/tmu.lef > $(BUILD)/lef_check_bad/tmu.lef
+	status=0; python3 flow/release_check.py $(BUILD)/lef_check_bad/tmu.lef $(RELEASE_3_0_LEF_SHA256) \
+	  > $(BUILD)/lef_check_bad/check.log 2>&1 || status=$$?; \
+	cat $(BUILD)/lef_check_bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: release' $(BUILD)/lef_check_bad/check.log; then \
+	  echo "lef-check-bad: the changed abstract was detected"; \
+	else \
+	  echo "lef-check-bad: the changed abstract was not detected (exit $$status)" >&2; exit 1; \
 	fi
