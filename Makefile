@@ -38,6 +38,7 @@ endif
 -include scripts/scan.mk
 include scripts/side_by_side.mk
 include scripts/reset_offset.mk
+include scripts/power.mk
 include flow/releases.mk
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -265,6 +266,7 @@ signoff: $(SIGNOFF_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k reset-sim vtmix VT_MIX_INPUTS="$(SIGNOFF_VT_MIX)" LEF_CHECK_FILES="$(SIGNOFF_LEF)" $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) -k power-breakdown power-breakdown-bad || status=1; \
 	$(MAKE) handoff || status=1; \
 	exit $$status
 

@@ -74,12 +74,8 @@ def read_netlist(path):
     return cells
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    arguments = parser.parse_args()
-    cells = read_netlist(arguments.netlist)
-
+def units_of(cells):
+    """The unit of every cell of a netlist from read_netlist."""
     loads = collections.defaultdict(list)
     for name, (_, _, pins) in cells.items():
         for pin, net in pins:
@@ -123,6 +119,17 @@ def main():
     for name in cells:
         if name not in unit:
             unit[name] = forward(name)
+
+    return unit
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    arguments = parser.parse_args()
+    cells = read_netlist(arguments.netlist)
+
+    unit = units_of(cells)
 
     table = collections.defaultdict(collections.Counter)
     for name, (base, flavor, _) in cells.items():
