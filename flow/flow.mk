@@ -134,7 +134,7 @@ export CLOCK_REPORT_CLOCK = clk
 
 clock-report: $(call when_missing,$(CLOCK_REPORT_DB))
 	mkdir -p $(FINAL_DIR)
-	$(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FINAL_DIR)/clock_report.log | grep -E '^(corner|slow|fast|FAIL|clock report)'
+	$(PNR_RUN) scripts/clock_report.tcl 2>&1 | tee $(FINAL_DIR)/clock_report.log | grep -E '^(corner|slow|fast|gated|FAIL|clock report)'
 
 # a copy of the tree with a chain of buffers planted before one register must fail
 CLOCK_BAD_DIR = $(FLOW_BUILD)/clock_bad

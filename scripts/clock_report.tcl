@@ -71,6 +71,7 @@ foreach corner {slow fast} {
     }
     lassign $times early late
     set latency [expr {($early + $late) / 2.0}]
+    set sink_latency($corner,[string map {\\ {}} [get_full_name [$pin instance]]]) $latency
     incr count
     if {[get_property [$pin instance] ref_name] in $::env(MACRO_MASTERS)} {
       incr macros
@@ -113,6 +114,74 @@ foreach corner {slow fast} {
     puts [format "%-6s SRAM clock pins from %.1f to %.1f ps" $corner $macro_low $macro_high]
   }
   unset -nocomplain insertion macro_low macro_high
+}
+
+# gated branches
+# Each clock gate heads the branch of the sinks behind it: its place, the sinks that it clocks
+# through buffers alone, the clock's arrival at the gate and the latency of those sinks.
+puts [format "gated %-44s %8s %8s %6s %6s %9s %9s %9s" gate x_um y_um flops srams gate_ps sink_min sink_max]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [[ord::get_db_block] getInsts]] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set flops 0
+  set srams 0
+  set low ""
+  set high ""
+  set level {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend level [$iterm getNet]
+    }
+  }
+  while {$level ne {}} {
+    set next {}
+    foreach net $level {
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set sink [$iterm getInst]
+        set master_name [[$sink getMaster] getName]
+        if {[regexp {^(BUF|INV|CKINV)} $master_name]} {
+          foreach output [$sink getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+          continue
+        }
+        set sink_name [string map {\\ {}} [$sink getName]]
+        if {[info exists sink_latency(slow,$sink_name)]} {
+          set latency $sink_latency(slow,$sink_name)
+          if {$master_name in $::env(MACRO_MASTERS)} {
+            incr srams
+          } else {
+            incr flops
+          }
+          if {$low eq "" || $latency < $low} {
+            set low $latency
+          }
+          if {$high eq "" || $latency > $high} {
+            set high $latency
+          }
+        }
+      }
+    }
+    set level $next
+  }
+  set gate_times [arrival [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/CLK"] slow $clock_name]
+  set gate_at [expr {$gate_times eq {} ? "-" : [format %.1f [expr {([lindex $gate_times 0] + [lindex $gate_times 1]) / 2.0}]]}]
+  lassign [$inst getLocation] x y
+  if {$low eq ""} {
+    lappend failures "gate [$inst getName] clocks no timed sink"
+    set low 0.0
+    set high 0.0
+  }
+  puts [format "gated %-44s %8.2f %8.2f %6d %6d %9s %9.1f %9.1f" [string range [$inst getName] end-43 end] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $flops $srams $gate_at $low $high]
 }
 
 # clock-path slew
