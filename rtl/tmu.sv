@@ -133,6 +133,7 @@ module tmu #(
 
   // sequencer
   logic       parity;
+  logic       next_parity;
   logic [8:0] n_tokens;
   logic [6:0] merge_r;
   logic [4:0] merge_beats;
@@ -162,6 +163,7 @@ module tmu #(
     .result_layers    (result_layers),
     .result_key_error (result_key_error),
     .parity           (parity),
+    .next_parity      (next_parity),
     .n_tokens         (n_tokens),
     .merge_r          (merge_r),
     .merge_beats      (merge_beats),
@@ -178,15 +180,15 @@ module tmu #(
 
   // key normalizer
   logic           key_ready_unit;
-  logic [3:0]     key_norm_a_ce;
+  logic [3:0]     key_norm_a_request;
   logic           key_norm_a_we;
   logic [7:0]     key_norm_a_addr;
   logic [127:0]   key_norm_a_wdata;
-  logic [15:0]    key_norm_b_ce;
+  logic [7:0]     key_norm_b_request;
   logic           key_norm_b_we;
   logic [6:0]     key_norm_b_addr;
   logic [127:0]   key_norm_b_wdata;
-  logic           key_norm_nm_ce;
+  logic           key_norm_nm_request;
   logic           key_norm_nm_we;
   logic [7:0]     key_norm_nm_addr;
   logic [31:0]    key_norm_nm_wdata;
@@ -209,15 +211,24 @@ module tmu #(
     .key_ready (key_ready_unit),
     .key_data  (key_data),
     .key_last  (key_last),
-    .a_ce      (key_norm_a_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .a_ce      (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .a_request (key_norm_a_request),
     .a_we      (key_norm_a_we),
     .a_addr    (key_norm_a_addr),
     .a_wdata   (key_norm_a_wdata),
-    .b_ce      (key_norm_b_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .b_ce      (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .b_request (key_norm_b_request),
     .b_we      (key_norm_b_we),
     .b_addr    (key_norm_b_addr),
     .b_wdata   (key_norm_b_wdata),
-    .nm_ce     (key_norm_nm_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .nm_ce     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .nm_request (key_norm_nm_request),
     .nm_we     (key_norm_nm_we),
     .nm_addr   (key_norm_nm_addr),
     .nm_wdata  (key_norm_nm_wdata),
@@ -225,15 +236,16 @@ module tmu #(
   );
 
   // similarity array
-  logic [3:0]         sim_a_ce;
+  logic [3:0]         sim_a_request;
   logic [7:0]         sim_a_addr;
   logic [3:0][127:0]  a_rdata;
-  logic [7:0]         sim_bp_ce;
+  logic [7:0]         sim_bp_request;
   logic [7:0][6:0]    sim_bp_addr;
   logic [7:0][127:0]  bp_rdata;
-  logic               sim_nm_ce;
+  logic               sim_nm_request;
   logic [7:0]         sim_nm_addr;
   logic               sim_em_ce;
+  logic               sim_em_request;
   logic [7:0]         sim_em_addr;
   logic [31:0]        sim_em_wdata;
   logic               edge_valid;
@@ -255,16 +267,26 @@ module tmu #(
     /* verilator lint_off PINCONNECTEMPTY */
     .busy       (),
     /* verilator lint_on PINCONNECTEMPTY */
-    .a_ce       (sim_a_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .a_ce       (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .a_request  (sim_a_request),
     .a_addr     (sim_a_addr),
     .a_rdata    (a_rdata),
-    .bp_ce      (sim_bp_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .bp_ce      (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .bp_request (sim_bp_request),
     .bp_addr    (sim_bp_addr),
     .bp_rdata   (bp_rdata),
-    .nm_ce      (sim_nm_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .nm_ce      (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .nm_request (sim_nm_request),
     .nm_addr    (sim_nm_addr),
     .nm_rdata   (current_nm_rdata),
     .em_ce      (sim_em_ce),
+    .em_request (sim_em_request),
     .em_addr    (sim_em_addr),
     .em_wdata   (sim_em_wdata),
     .edge_valid (edge_valid),
@@ -314,20 +336,20 @@ module tmu #(
   logic         act_rdata_ready_unit;
   logic         act_wr_valid_unit;
   logic         gather_valid_unit;
-  logic         merge_em_ce;
+  logic         merge_em_request;
   logic         merge_em_we;
   logic [7:0]   merge_em_addr;
   logic [31:0]  merge_em_wdata;
   logic [31:0]  em_rdata;
-  logic         merge_nm_ce;
+  logic         merge_nm_request;
   logic         merge_nm_we;
   logic [7:0]   merge_nm_addr;
   logic [31:0]  merge_nm_wdata;
-  logic         merge_no_ce;
+  logic         merge_no_request;
   logic         merge_no_we;
   logic [7:0]   merge_no_addr;
   logic [31:0]  merge_no_wdata;
-  logic         gm_ce;
+  logic         gm_request;
   logic         gm_we;
   logic [7:0]   gm_addr;
   logic [31:0]  gm_wdata;
@@ -364,21 +386,33 @@ module tmu #(
     .gather_ready    (gather_ready),
     .gather_data     (gather_data),
     .gather_last     (gather_last),
-    .em_ce           (merge_em_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .em_ce           (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .em_request      (merge_em_request),
     .em_we           (merge_em_we),
     .em_addr         (merge_em_addr),
     .em_wdata        (merge_em_wdata),
     .em_rdata        (em_rdata),
-    .nm_ce           (merge_nm_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .nm_ce           (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .nm_request      (merge_nm_request),
     .nm_we           (merge_nm_we),
     .nm_addr         (merge_nm_addr),
     .nm_wdata        (merge_nm_wdata),
     .nm_rdata        (current_nm_rdata),
-    .no_ce           (merge_no_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .no_ce           (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .no_request      (merge_no_request),
     .no_we           (merge_no_we),
     .no_addr         (merge_no_addr),
     .no_wdata        (merge_no_wdata),
-    .gm_ce           (gm_ce),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .gm_ce           (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .gm_request      (gm_request),
     .gm_we           (gm_we),
     .gm_addr         (gm_addr),
     .gm_wdata        (gm_wdata),
@@ -394,16 +428,17 @@ module tmu #(
 
   // A key banks
   for (genvar bank = 0; bank < 4; bank++) begin : g_a_bank
-    logic a_ce;
+    logic a_request;
     logic [7:0] a_addr;
 
-    assign a_ce = key_norm_a_ce[bank] | sim_a_ce[bank];
+    assign a_request = key_norm_a_request[bank] | sim_a_request[bank];
     assign a_addr = key_norm_a_addr | sim_a_addr;
 
     tmu_sram_a u_sram (
       .clk       (clk),
       .test_mode (test_mode),
-      .ce        (a_ce),
+      .scan_en   (scan_en),
+      .request   (a_request),
       .we        (key_norm_a_we),
       .addr      (a_addr),
       .wdata     (key_norm_a_wdata),
@@ -411,32 +446,33 @@ module tmu #(
     );
   end
 
-  // B key banks, bank 2p holds the low half of bank pair p
-  for (genvar bank = 0; bank < 16; bank++) begin : g_b_bank
-    logic b_ce;
+  // B key bank pairs, bank 2p in the low half of pair p
+  for (genvar pair = 0; pair < 8; pair++) begin : g_b_bank
+    logic b_request;
     logic [6:0] b_addr;
 
-    assign b_ce = key_norm_b_ce[bank] | sim_bp_ce[bank / 2];
-    assign b_addr = key_norm_b_addr | sim_bp_addr[bank / 2];
+    assign b_request = key_norm_b_request[pair] | sim_bp_request[pair];
+    assign b_addr = key_norm_b_addr | sim_bp_addr[pair];
 
     tmu_sram_b u_sram (
       .clk       (clk),
       .test_mode (test_mode),
-      .ce        (b_ce),
+      .scan_en   (scan_en),
+      .request   (b_request),
       .we        (key_norm_b_we),
       .addr      (b_addr),
-      .wdata     (key_norm_b_wdata[64 * (bank % 2) +: 64]),
-      .rdata     (bp_rdata[bank / 2][64 * (bank % 2) +: 64])
+      .wdata     (key_norm_b_wdata),
+      .rdata     (bp_rdata[pair])
     );
   end
 
   // edge memory
-  logic        em_ce;
+  logic        em_request;
   logic        em_we;
   logic [7:0]  em_addr;
   logic [31:0] em_wdata;
 
-  assign em_ce = sim_em_ce | merge_em_ce;
+  assign em_request = sim_em_request | merge_em_request;
   assign em_we = sim_em_ce | merge_em_we;
   assign em_addr = sim_em_addr | merge_em_addr;
   assign em_wdata = sim_em_wdata | merge_em_wdata;
@@ -444,7 +480,8 @@ module tmu #(
   tmu_sram_w u_edge_memory (
     .clk       (clk),
     .test_mode (test_mode),
-    .ce        (em_ce),
+    .scan_en   (scan_en),
+    .request   (em_request),
     .we        (em_we),
     .addr      (em_addr),
     .wdata     (em_wdata),
@@ -455,7 +492,8 @@ module tmu #(
   tmu_sram_w u_gather_map (
     .clk       (clk),
     .test_mode (test_mode),
-    .ce        (gm_ce),
+    .scan_en   (scan_en),
+    .request   (gm_request),
     .we        (gm_we),
     .addr      (gm_addr),
     .wdata     (gm_wdata),
@@ -463,27 +501,28 @@ module tmu #(
   );
 
   // norm and size memories, memory p is the current one in a layer of parity p
-  logic        current_ce;
+  // requests take next_parity, since the wrappers register them a cycle ahead of the addresses
+  logic        current_request;
   logic        current_we;
   logic [7:0]  current_addr;
   logic [31:0] current_wdata;
-  logic [1:0]  nm_ce;
+  logic [1:0]  nm_request;
   logic [1:0]  nm_we;
   logic [1:0][7:0]  nm_addr;
   logic [1:0][31:0] nm_wdata;
   logic [1:0][31:0] nm_rdata;
 
-  assign current_ce = key_norm_nm_ce | sim_nm_ce | merge_nm_ce;
+  assign current_request = key_norm_nm_request | sim_nm_request | merge_nm_request;
   assign current_we = key_norm_nm_we | merge_nm_we;
   assign current_addr = key_norm_nm_addr | sim_nm_addr | merge_nm_addr;
   assign current_wdata = key_norm_nm_wdata | merge_nm_wdata;
 
-  assign nm_ce[0] = (current_ce & ~parity) | (merge_no_ce & parity);
+  assign nm_request[0] = (current_request & ~next_parity) | (merge_no_request & next_parity);
   assign nm_we[0] = (current_we & ~parity) | (merge_no_we & parity);
   assign nm_addr[0] = (current_addr & {8{~parity}}) | (merge_no_addr & {8{parity}});
   assign nm_wdata[0] = (current_wdata & {32{~parity}}) | (merge_no_wdata & {32{parity}});
 
-  assign nm_ce[1] = (current_ce & parity) | (merge_no_ce & ~parity);
+  assign nm_request[1] = (current_request & next_parity) | (merge_no_request & ~next_parity);
   assign nm_we[1] = (current_we & parity) | (merge_no_we & ~parity);
   assign nm_addr[1] = (current_addr & {8{parity}}) | (merge_no_addr & {8{~parity}});
   assign nm_wdata[1] = (current_wdata & {32{parity}}) | (merge_no_wdata & {32{~parity}});
@@ -494,7 +533,8 @@ module tmu #(
     tmu_sram_w u_sram (
       .clk       (clk),
       .test_mode (test_mode),
-      .ce        (nm_ce[memory]),
+      .scan_en   (scan_en),
+      .request   (nm_request[memory]),
       .we        (nm_we[memory]),
       .addr      (nm_addr[memory]),
       .wdata     (nm_wdata[memory]),

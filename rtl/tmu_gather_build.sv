@@ -7,12 +7,15 @@ module tmu_gather_build (
   input  logic [6:0]  mark_index,
   input  logic        sizes_done,
   output logic        nm_ce,
+  output logic        nm_request,
   output logic [7:0]  nm_addr,
   input  logic [15:0] nm_size,
   output logic        no_ce,
+  output logic        no_request,
   output logic [7:0]  no_addr,
   output logic [31:0] no_wdata,
   output logic        gm_ce,
+  output logic        gm_request,
   output logic [7:0]  gm_addr,
   output logic [31:0] gm_wdata,
   output logic        port_taken,
@@ -61,6 +64,8 @@ module tmu_gather_build (
     end
   end
 
+  assign nm_request = ~rst & read;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       nm_ce <= 1'b0;
@@ -85,6 +90,7 @@ module tmu_gather_build (
 
   // next layer's size and gather entry at the compacted index
   assign port_taken = track_valid[2];
+  assign gm_request = ~rst & track_valid[2];
 
   // size word {size, 16'h0000} and gather entry {size, 8'h00, token}
   // the two memories take the same enable, address and size, so one register of each drives both
@@ -108,6 +114,7 @@ module tmu_gather_build (
   end
 
   assign no_ce = gm_ce;
+  assign no_request = gm_request;
   assign no_addr = gm_addr;
   assign no_wdata = {gm_wdata[31:16], 16'h0000};
   assign gm_wdata[15:8] = 8'h00;

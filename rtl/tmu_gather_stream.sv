@@ -7,6 +7,7 @@ module tmu_gather_stream (
   input  logic        port_taken,
   input  logic        writes_done,
   output logic        gm_ce,
+  output logic        gm_request,
   output logic [7:0]  gm_addr,
   input  logic [31:0] gm_rdata,
   output logic        gather_valid,
@@ -34,6 +35,8 @@ module tmu_gather_stream (
   // gather map reads in free port cycles, at most four entries held or in flight
   assign in_flight = {2'd0, track_valid[0]} + {2'd0, track_valid[1]} + {2'd0, track_valid[2]};
   assign read = active & (read_index != entry_count) & (read_index < built_count) & ~port_taken & (buffer_count + in_flight < 3'd4);
+
+  assign gm_request = ~rst & read;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -14,14 +14,17 @@ module tmu_key_norm (
   input  logic [127:0] key_data,
   input  logic         key_last,
   output logic [3:0]   a_ce,
+  output logic [3:0]   a_request,
   output logic         a_we,
   output logic [7:0]   a_addr,
   output logic [127:0] a_wdata,
   output logic [15:0]  b_ce,
+  output logic [7:0]   b_request,
   output logic         b_we,
   output logic [6:0]   b_addr,
   output logic [127:0] b_wdata,
   output logic         nm_ce,
+  output logic         nm_request,
   output logic         nm_we,
   output logic [7:0]   nm_addr,
   output logic [31:0]  nm_wdata,
@@ -29,10 +32,13 @@ module tmu_key_norm (
 );
 
   logic gclk;
+  logic gate_enable;
+
+  assign gate_enable = rst_gate | start | busy;
 
   tmu_clock_gate u_gate (
     .clk         (clk),
-    .enable      (rst_gate | start | busy),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
@@ -61,6 +67,8 @@ module tmu_key_norm (
   logic         at_last;
   logic         before_last;
   logic         final_accept;
+  logic         beat_valid_update;
+  logic [10:0]  beat_count_update;
 
   assign accept = key_valid & key_ready;
   assign beat_token = beat_count[10:3];
@@ -81,29 +89,30 @@ module tmu_key_norm (
       busy <= 1'b0;
       key_ready <= 1'b0;
       key_error <= 1'b0;
-      beat_valid <= 1'b0;
-      beat_count <= '0;
     end else if (start) begin
       busy <= 1'b1;
       key_ready <= 1'b1;
       key_error <= 1'b0;
-      beat_valid <= 1'b0;
-      beat_count <= '0;
     end else begin
-      beat_valid <= accept;
       if (done) begin
         busy <= 1'b0;
       end
       if (final_accept) begin
         key_ready <= 1'b0;
       end
-      if (beat_valid) begin
-        beat_count <= beat_count + 11'd1;
-        if (beat_last != at_last) begin
-          key_error <= 1'b1;
-        end
+      if (beat_valid & (beat_last != at_last)) begin
+        key_error <= 1'b1;
       end
     end
+  end
+
+  // beat registers, also decoded ahead for the bank requests
+  assign beat_valid_update = ~rst & ~start & accept;
+  assign beat_count_update = (rst | start) ? 11'd0 : beat_count + 11'(beat_valid);
+
+  always_ff @(posedge gclk) begin
+    beat_valid <= beat_valid_update;
+    beat_count <= beat_count_update;
   end
 
   // key bank writes
@@ -120,6 +129,19 @@ module tmu_key_norm (
   assign b_we = beat_is_b;
   assign b_addr = beat_is_b ? beat_token[7:1] : 7'h00;
   assign b_wdata = beat_is_b ? beat_data : '0;
+
+  // bank requests from the next beat registers
+  logic        beat_valid_next;
+  logic [10:0] beat_count_next;
+  logic        next_is_a;
+  logic        next_is_b;
+
+  assign beat_valid_next = gate_enable ? beat_valid_update : beat_valid;
+  assign beat_count_next = gate_enable ? beat_count_update : beat_count;
+  assign next_is_a = beat_valid_next & ~beat_count_next[3];
+  assign next_is_b = beat_valid_next & beat_count_next[3];
+  assign a_request = next_is_a ? 4'(4'b0001 << beat_count_next[1:0]) : 4'b0000;
+  assign b_request = next_is_b ? 8'(8'b1 << beat_count_next[2:0]) : 8'h00;
 
   // beat pipeline flags
   logic square_valid;
@@ -312,6 +334,10 @@ module tmu_key_norm (
   logic       read_wait1;
   logic       read_wait2;
   logic       read_wait3;
+  logic       nm_select;
+
+  assign nm_select = shift_valid | read_pending;
+  assign nm_request = gate_enable ? ~rst & nm_select : nm_ce;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -347,7 +373,7 @@ module tmu_key_norm (
       read_wait2 <= 1'b0;
       read_wait3 <= 1'b0;
     end else begin
-      nm_ce <= shift_valid | read_pending;
+      nm_ce <= nm_select;
       nm_we <= shift_valid;
       write_last <= shift_valid & (write_token == last_token);
       done <= write_last;

@@ -28,20 +28,24 @@ module tmu_merge (
   output logic [31:0]      gather_data,
   output logic             gather_last,
   output logic             em_ce,
+  output logic             em_request,
   output logic             em_we,
   output logic [7:0]       em_addr,
   output logic [31:0]      em_wdata,
   input  logic [31:0]      em_rdata,
   output logic             nm_ce,
+  output logic             nm_request,
   output logic             nm_we,
   output logic [7:0]       nm_addr,
   output logic [31:0]      nm_wdata,
   input  logic [31:0]      nm_rdata,
   output logic             no_ce,
+  output logic             no_request,
   output logic             no_we,
   output logic [7:0]       no_addr,
   output logic [31:0]      no_wdata,
   output logic             gm_ce,
+  output logic             gm_request,
   output logic             gm_we,
   output logic [7:0]       gm_addr,
   output logic [31:0]      gm_wdata,
@@ -68,15 +72,19 @@ module tmu_merge (
   logic        record_grant;
 
   logic        size_nm_ce;
+  logic        size_nm_request;
   logic        size_nm_we;
   logic [7:0]  size_nm_addr;
   logic [31:0] size_nm_wdata;
   logic        build_nm_ce;
+  logic        build_nm_request;
   logic [7:0]  build_nm_addr;
   logic        build_gm_ce;
+  logic        build_gm_request;
   logic [7:0]  build_gm_addr;
   logic [31:0] build_gm_wdata;
   logic        stream_gm_ce;
+  logic        stream_gm_request;
   logic [7:0]  stream_gm_addr;
 
   logic        mark_valid;
@@ -126,6 +134,7 @@ module tmu_merge (
   assign fetch_grant = fetch_request;
   assign size_grant = size_request & ~fetch_request;
   assign record_grant = record_request & ~fetch_request & ~size_request;
+  assign em_request = ~rst & (fetch_request | size_request | record_request);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -180,6 +189,7 @@ module tmu_merge (
     .edge_grant   (size_grant),
     .edge_b       (em_rdata[6:0]),
     .nm_ce        (size_nm_ce),
+    .nm_request   (size_nm_request),
     .nm_we        (size_nm_we),
     .nm_addr      (size_nm_addr),
     .nm_wdata     (size_nm_wdata),
@@ -247,12 +257,15 @@ module tmu_merge (
     .mark_index  (mark_index),
     .sizes_done  (sizes_done),
     .nm_ce       (build_nm_ce),
+    .nm_request  (build_nm_request),
     .nm_addr     (build_nm_addr),
     .nm_size     (nm_rdata[31:16]),
     .no_ce       (no_ce),
+    .no_request  (no_request),
     .no_addr     (no_addr),
     .no_wdata    (no_wdata),
     .gm_ce       (build_gm_ce),
+    .gm_request  (build_gm_request),
     .gm_addr     (build_gm_addr),
     .gm_wdata    (build_gm_wdata),
     .port_taken  (port_taken),
@@ -270,6 +283,7 @@ module tmu_merge (
     .port_taken   (port_taken),
     .writes_done  (writes_done),
     .gm_ce        (stream_gm_ce),
+    .gm_request   (stream_gm_request),
     .gm_addr      (stream_gm_addr),
     .gm_rdata     (gm_rdata),
     .gather_valid (gather_valid),
@@ -281,10 +295,12 @@ module tmu_merge (
 
   // the size pass and the walk never overlap, nor do builder writes and stream reads
   assign nm_ce = size_nm_ce | build_nm_ce;
+  assign nm_request = size_nm_request | build_nm_request;
   assign nm_we = size_nm_we;
   assign nm_addr = size_nm_addr | build_nm_addr;
   assign nm_wdata = size_nm_wdata;
   assign gm_ce = build_gm_ce | stream_gm_ce;
+  assign gm_request = build_gm_request | stream_gm_request;
   assign gm_we = build_gm_ce;
   assign gm_addr = build_gm_addr | stream_gm_addr;
   assign gm_wdata = build_gm_wdata;

@@ -11,6 +11,7 @@ module tmu_merge_size (
   input  logic             edge_grant,
   input  logic [6:0]       edge_b,
   output logic             nm_ce,
+  output logic             nm_request,
   output logic             nm_we,
   output logic [7:0]       nm_addr,
   output logic [31:0]      nm_wdata,
@@ -109,6 +110,8 @@ module tmu_merge_size (
   end
 
   // size memory port
+  assign nm_request = ~rst & (edge_take | (state == TAKE_A) | (state == TAKE_B));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       nm_ce <= 1'b0;

@@ -1,5 +1,6 @@
 module tmu_row_max (
   input  logic        clk,
+  input  logic        clock_enable,
   input  logic        rst,
   input  logic        clear,
   input  logic [6:0]  last_a,
@@ -15,6 +16,7 @@ module tmu_row_max (
   output logic        edge_last,
   output logic        edge_eligible,
   output logic        em_ce,
+  output logic        em_request,
   output logic [7:0]  em_addr,
   output logic [31:0] em_wdata
 );
@@ -56,6 +58,9 @@ module tmu_row_max (
       row <= row + 7'd1;
     end
   end
+
+  // clk is gated by clock_enable outside
+  assign em_request = clock_enable ? ~rst & row_done : em_ce;
 
   always_ff @(posedge clk) begin
     if (rst) begin

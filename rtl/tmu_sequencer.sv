@@ -16,6 +16,7 @@ module tmu_sequencer (
   output logic       result_key_error,
 
   output logic       parity,
+  output logic       next_parity,
   output logic [8:0] n_tokens,
   output logic [6:0] merge_r,
   output logic [4:0] merge_beats,
@@ -116,6 +117,16 @@ module tmu_sequencer (
           end
         end
       endcase
+    end
+  end
+
+  // parity at the next edge, for the memory requests
+  always_comb begin
+    next_parity = parity;
+    if (rst | (run_start & shadow_new_seq)) begin
+      next_parity = 1'b0;
+    end else if ((state == STATE_LAYER) & merge_done) begin
+      next_parity = ~parity;
     end
   end
 

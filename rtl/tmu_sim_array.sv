@@ -10,15 +10,19 @@ module tmu_sim_array #(
   input  logic [15:0]           threshold,
   output logic                  busy,
   output logic [3:0]            a_ce,
+  output logic [3:0]            a_request,
   output logic [7:0]            a_addr,
   input  logic [3:0][127:0]     a_rdata,
   output logic [7:0]            bp_ce,
+  output logic [7:0]            bp_request,
   output logic [7:0][6:0]       bp_addr,
   input  logic [7:0][127:0]     bp_rdata,
   output logic                  nm_ce,
+  output logic                  nm_request,
   output logic [7:0]            nm_addr,
   input  logic [31:0]           nm_rdata,
   output logic                  em_ce,
+  output logic                  em_request,
   output logic [7:0]            em_addr,
   output logic [31:0]           em_wdata,
   output logic                  edge_valid,
@@ -34,10 +38,13 @@ module tmu_sim_array #(
   localparam int READ_DELAY = 3;
 
   logic gclk;
+  logic gate_enable;
+
+  assign gate_enable = rst_gate | start | busy;
 
   tmu_clock_gate u_gate (
     .clk         (clk),
-    .enable      (rst_gate | start | busy),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gclk)
   );
@@ -119,11 +126,16 @@ module tmu_sim_array #(
   end
 
   // A key reads
+  logic [3:0] a_select;
+
+  assign a_select = run ? 4'(4'b0001 << step_chunk[1:0]) : 4'b0000;
+  assign a_request = gate_enable ? (rst ? 4'b0000 : a_select) : a_ce;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       a_ce <= '0;
     end else begin
-      a_ce <= run ? 4'(4'b0001 << step_chunk[1:0]) : 4'b0000;
+      a_ce <= a_select;
     end
   end
 
@@ -154,6 +166,8 @@ module tmu_sim_array #(
     end
   end
 
+  assign bp_request = gate_enable ? (rst ? 8'h00 : pair_ce) : bp_ce;
+
   always_ff @(posedge gclk) begin
     if (rst) begin
       bp_ce <= '0;
@@ -172,17 +186,20 @@ module tmu_sim_array #(
   logic       norm_a_read;
   logic [2:0] norm_a_wait;
   logic [15:0] norm_a;
+  logic        norm_select;
 
   assign norm_b_token = 7'(step_base + 8'(step_chunk));
   assign norm_b_read = run & (step_chunk < 3'(LANES)) & (9'(step_base) + 9'(step_chunk) < 9'(count_b));
   assign norm_a_read = run & (step_chunk == 3'd6) & round_last & (step_a != last_a);
+  assign norm_select = start | norm_a_read | norm_b_read;
+  assign nm_request = gate_enable ? ~rst & norm_select : nm_ce;
 
   always_ff @(posedge gclk) begin
     if (rst) begin
       nm_ce <= 1'b0;
       norm_a_wait <= '0;
     end else begin
-      nm_ce <= start | norm_a_read | norm_b_read;
+      nm_ce <= norm_select;
       norm_a_wait <= {norm_a_wait[1:0], start | norm_a_read};
     end
   end
@@ -262,6 +279,7 @@ module tmu_sim_array #(
 
   tmu_row_max u_row_max (
     .clk         (gclk),
+    .clock_enable (gate_enable),
     .rst         (rst),
     .clear       (start),
     .last_a      (last_a),
@@ -277,6 +295,7 @@ module tmu_sim_array #(
     .edge_last   (edge_last),
     .edge_eligible (edge_eligible),
     .em_ce       (em_ce),
+    .em_request  (em_request),
     .em_addr     (em_addr),
     .em_wdata    (em_wdata)
   );

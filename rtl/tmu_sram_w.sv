@@ -1,21 +1,36 @@
 module tmu_sram_w (
   input  logic        clk,
   input  logic        test_mode,
-  input  logic        ce,
+  input  logic        scan_en,
+  input  logic        request,
   input  logic        we,
   input  logic [7:0]  addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata
 );
 
+  logic        ce;
   logic        macro_ce;
+  logic        macro_clk;
   logic [31:0] macro_rdata;
   logic        read_pending;
+  logic        read_clk;
+
+  always_ff @(posedge clk) begin
+    ce <= request;
+  end
 
   assign macro_ce = ce & ~test_mode;
 
+  tmu_clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (we),
     .addr_in (addr),
@@ -28,10 +43,15 @@ module tmu_sram_w (
     read_pending <= macro_ce & ~we;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      rdata <= macro_rdata;
-    end
+  tmu_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule
