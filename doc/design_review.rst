@@ -522,3 +522,68 @@ is told apart by its tree and its outline (Mojarra-TMU chip integration,
 View sets). The region of the similarity
 lanes shrank with the outline, and the lanes needed no placement region of
 their own, because the global route had no overflow.
+
+Release 3.1 change review
+=========================
+
+Rows DR-38 to DR-40 concern release 3.1, the compact part with its power
+recovered at level ``tmu_compact_lp``, which keeps release 3.0's abstract.
+The figures of the failing cases come from release 3.0's sign-off run, read
+by ``make power-breakdown`` (``runs/power_3_0.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-38
+     - high
+     - The standard-cell goal of 50.0 mW needs 2.8 mW less than release
+       3.0's 52.8 mW. The macro clock gates save nothing there, because
+       their saving is in the macro power, and they add gates and request
+       registers. A plan that rested the rest on one step of 2 to 4 mW
+       could miss the goal by about 1 mW.
+     - The candidates were measured from release 3.0's per-instance power:
+       the read-data registers of the wrappers on the free-running clock
+       (1,688 flops, 3.99 mW), the free-running registers of merge control
+       (1,035 flops, 1.86 mW), the similarity array's gate, open in 74% of
+       the workload's cycles over 6,109 flops (14.7 mW), and the tree's
+       leaves under closed gates. Each is taken.
+     - ``make power-breakdown`` on the sign-off runs of releases 3.0 and
+       3.1; the sign-off goal ``cell_power_mw``
+   * - DR-39
+     - high
+     - The total goal of 160 mW is met by the views' clock-pin energy alone.
+       The views charge 96.9 mW for every edge at the macro clock pins,
+       and gates at the measured duties would save 55.8 mW of it, against
+       41.4 mW needed. A compiler SRAM spends most of that energy only when
+       it is enabled. With a gate at each macro
+       clock pin, the branch up to the gate still toggles in every cycle,
+       so on silicon only the standard-cell steps would save power.
+     - One gate a macro or B bank pair (16) heads the macro's branch, so
+       the branch below it stops as well. The standard-cell goal carries
+       the saving that does not rest on the views, and every power figure
+       of releases 3.0 and 3.1 has a second figure beside it, with the
+       clock-pin energy charged only in the cycles with the chip enable
+       high.
+     - ``make clock-report`` (gated branches); the second total of ``make
+       power-breakdown`` for both releases
+   * - DR-40
+     - medium
+     - A proof that a gate is enabled whenever its chip enable is holds by
+       construction once both come from one register, so it tests nothing.
+       A read-data gate enabled by the request register passes the macro's
+       own edge and captures the previous word. A gate stuck open, or a
+       macro gate's test enable stuck high, changes only the power and
+       passes every run of the locked testbench.
+     - A checker in the extra bench holds each gate to its exact cycles: a
+       macro gate in its access cycles, a read-data gate in the cycle after
+       each read, a group gate in the cycles of its load enable. It fails
+       on a read-data gate a cycle early and on a gate stuck open. Macro
+       gates have no flop behind them, so their test enable is tied low.
+     - the gate checker and ``make gate-check-bad``; ``make side-by-side``
+       of the changed units against release 3.0

@@ -29,7 +29,8 @@ CLOCK_PIN_POWER = re.compile(r"pin\(clk\)\s*\{.*?internal_power\(\)\s*\{(.*?)\n\
 POWER_VALUES = re.compile(r"(rise|fall)_power\([^)]*\)\s*\{[^}]*?values\s*\(\s*\"([^\"]+)\"", re.S)
 CELL_NAME = re.compile(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", re.M)
 FIGURES = ["power_mw", "macro_power_mw", "sequential_power_mw", "combinational_power_mw",
-           "clock_power_mw", "leakage_power_mw", "period_clk_ns"]
+           "clock_power_mw", "leakage_power_mw"]
+WORKLOAD_PERIOD = re.compile(r"runs clk at ([0-9.]+) ns")
 THROUGH = ("BUF", "INV", "CKINV", "HB")
 
 
@@ -53,6 +54,15 @@ def read_figures(run):
     missing = [name for name in FIGURES if not isinstance(figures.get(name), (int, float))]
     if missing:
         raise InputError(f"{run / 'report.json'}: missing figures {', '.join(missing)}")
+    # the clock period that the workload ran at, from the power check's own item
+    try:
+        items = report["checks"]["power"]["items"]
+    except (KeyError, TypeError):
+        raise InputError(f"{run / 'report.json'}: no power check")
+    periods = [WORKLOAD_PERIOD.search(item.get("text", "")) for item in items if item.get("name") == "period/clk"]
+    if len(periods) != 1 or periods[0] is None:
+        raise InputError(f"{run / 'report.json'}: the power check gives no workload period of clk")
+    figures["period_clk_ns"] = float(periods[0].group(1))
     return figures
 
 
