@@ -150,6 +150,8 @@ module tmu #(
   tmu_sequencer u_sequencer (
     .clk              (clk),
     .rst              (rst),
+    .rst_gate         (rst_gate),
+    .scan_en          (scan_en),
     .run_request      (run_request_core),
     .shadow_tokens    (shadow_tokens),
     .shadow_merge     (shadow_merge),

@@ -1,6 +1,8 @@
 module tmu_gather_build (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_gate,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [8:0]  n_tokens,
   input  logic        mark_valid,
@@ -32,10 +34,22 @@ module tmu_gather_build (
   logic [2:0][7:0] track_token;
 
   // merged A tokens
-  always_ff @(posedge clk) begin
+  logic merged_load;
+  logic merged_clk;
+
+  assign merged_load = start | mark_valid;
+
+  tmu_clock_gate u_merged_gate (
+    .clk         (clk),
+    .enable      (merged_load),
+    .test_enable (scan_en),
+    .gated_clk   (merged_clk)
+  );
+
+  always_ff @(posedge merged_clk) begin
     if (start) begin
       merged <= '0;
-    end else if (mark_valid) begin
+    end else begin
       merged[mark_index] <= 1'b1;
     end
   end
@@ -44,21 +58,40 @@ module tmu_gather_build (
   assign survivor = token[0] | ~merged[token[7:1]];
   assign read = walking & (token != n_tokens) & survivor;
 
+  // walk position
+  logic token_load;
+  logic token_clk;
+
+  assign token_load = rst_gate | start | (walking & (token != n_tokens));
+
+  tmu_clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (token_load),
+    .test_enable (scan_en),
+    .gated_clk   (token_clk)
+  );
+
+  always_ff @(posedge token_clk) begin
+    if (rst) begin
+      token <= '0;
+    end else if (start) begin
+      token <= '0;
+    end else begin
+      token <= token + 9'd1;
+    end
+  end
+
   // the walk ends for good at N, because the token count changes for the next layer
   always_ff @(posedge clk) begin
     if (rst) begin
       walking <= 1'b0;
       walked <= 1'b0;
-      token <= '0;
     end else if (start) begin
       walking <= 1'b0;
       walked <= 1'b0;
-      token <= '0;
     end else if (~walking) begin
       walking <= sizes_done & ~walked;
-    end else if (token != n_tokens) begin
-      token <= token + 9'd1;
-    end else begin
+    end else if (token == n_tokens) begin
       walking <= 1'b0;
       walked <= 1'b1;
     end
@@ -119,10 +152,22 @@ module tmu_gather_build (
   assign no_wdata = {gm_wdata[31:16], 16'h0000};
   assign gm_wdata[15:8] = 8'h00;
 
-  always_ff @(posedge clk) begin
+  logic built_load;
+  logic built_clk;
+
+  assign built_load = rst_gate | start | track_valid[2];
+
+  tmu_clock_gate u_built_gate (
+    .clk         (clk),
+    .enable      (built_load),
+    .test_enable (scan_en),
+    .gated_clk   (built_clk)
+  );
+
+  always_ff @(posedge built_clk) begin
     if (rst | start) begin
       built_count <= '0;
-    end else if (track_valid[2]) begin
+    end else begin
       built_count <= built_count + 9'd1;
     end
   end

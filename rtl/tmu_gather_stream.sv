@@ -1,6 +1,8 @@
 module tmu_gather_stream (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_gate,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [8:0]  entry_count,
   input  logic [8:0]  built_count,
@@ -50,13 +52,29 @@ module tmu_gather_stream (
 
   always_ff @(posedge clk) begin
     if (rst | start) begin
-      read_index <= '0;
       track_valid <= '0;
     end else begin
       track_valid <= {track_valid[1:0], read};
-      if (read) begin
-        read_index <= read_index + 9'd1;
-      end
+    end
+  end
+
+  logic read_index_load;
+  logic read_index_clk;
+
+  assign read_index_load = rst_gate | start | read;
+
+  tmu_clock_gate u_read_index_gate (
+    .clk         (clk),
+    .enable      (read_index_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_index_clk)
+  );
+
+  always_ff @(posedge read_index_clk) begin
+    if (rst | start) begin
+      read_index <= '0;
+    end else begin
+      read_index <= read_index + 9'd1;
     end
   end
 
@@ -82,10 +100,20 @@ module tmu_gather_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_push) begin
-      buffer[buffer_tail] <= gm_rdata;
-    end
+  logic buffer_load;
+  logic buffer_clk;
+
+  assign buffer_load = buffer_push;
+
+  tmu_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer[buffer_tail] <= gm_rdata;
   end
 
   // the last entry waits for every merge write of the layer

@@ -123,12 +123,29 @@ module tmu_merge (
 
   assign busy = running;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      pair_count <= pair_now;
-      n_out <= n_tokens - {2'd0, pair_now};
-    end
+  // layer counts
+  logic layer_load;
+  logic layer_clk;
+
+  assign layer_load = start;
+
+  tmu_clock_gate u_layer_gate (
+    .clk         (clk),
+    .enable      (layer_load),
+    .test_enable (scan_en),
+    .gated_clk   (layer_clk)
+  );
+
+  always_ff @(posedge layer_clk) begin
+    pair_count <= pair_now;
+    n_out <= n_tokens - {2'd0, pair_now};
   end
+
+  // start_pairs reads the three registers instead of pair_now, which is zero exactly when one of
+  // them is. The term reaches the merged token map's gate enable through the edge memory grant.
+  logic start_pairs;
+
+  assign start_pairs = (eligible_count != 7'd0) & (r != 7'd0) & (list_count != 7'd0);
 
   // edge memory: B index fetch, then size pass, then weight records
   assign fetch_grant = fetch_request;
@@ -161,8 +178,9 @@ module tmu_merge (
   tmu_merge_request u_request (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .start         (start),
-    .start_pairs   (pair_now != 7'd0),
+    .start_pairs   (start_pairs),
     .pair_count    (pair_count),
     .beats         (beats),
     .list_a        (list_a),
@@ -179,6 +197,7 @@ module tmu_merge (
   tmu_merge_size u_size (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .start        (start),
     .pair_count   (pair_count),
     .list_a       (list_a),
@@ -206,7 +225,7 @@ module tmu_merge (
     .rst             (rst),
     .rst_gate        (rst_gate),
     .start           (start),
-    .start_pairs     (pair_now != 7'd0),
+    .start_pairs     (start_pairs),
     .pair_count      (pair_count),
     .beats           (beats),
     .record_count    (record_count),
@@ -251,6 +270,8 @@ module tmu_merge (
   tmu_gather_build u_build (
     .clk         (clk),
     .rst         (rst),
+    .rst_gate    (rst_gate),
+    .scan_en     (scan_en),
     .start       (start),
     .n_tokens    (n_tokens),
     .mark_valid  (mark_valid),
@@ -277,6 +298,8 @@ module tmu_merge (
   tmu_gather_stream u_stream (
     .clk          (clk),
     .rst          (rst),
+    .rst_gate     (rst_gate),
+    .scan_en      (scan_en),
     .start        (start),
     .entry_count  (n_out),
     .built_count  (built_count),

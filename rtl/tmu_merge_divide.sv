@@ -1,6 +1,7 @@
 module tmu_merge_divide (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [15:0] size_a,
   input  logic [15:0] size_b,
@@ -40,10 +41,51 @@ module tmu_merge_divide (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      divisor <= {1'b0, size_a} + {1'b0, size_b};
-    end
+  // stage clocks
+  logic operand_load;
+  logic operand_clk;
+  logic shift_load;
+  logic shift_clk;
+  logic aligned_load;
+  logic aligned_clk;
+  logic quotient_load;
+  logic quotient_clk;
+
+  assign operand_load = start;
+  assign shift_load = (step == 4'd1) | (step == 4'd3);
+  assign aligned_load = step == 4'd2;
+  assign quotient_load = step >= 4'd3;
+
+  tmu_clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  tmu_clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (shift_load),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clk)
+  );
+
+  tmu_clock_gate u_aligned_gate (
+    .clk         (clk),
+    .enable      (aligned_load),
+    .test_enable (scan_en),
+    .gated_clk   (aligned_clk)
+  );
+
+  tmu_clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (quotient_load),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    divisor <= {1'b0, size_a} + {1'b0, size_b};
   end
 
   always_comb begin
@@ -71,22 +113,29 @@ module tmu_merge_divide (
     assign doubled[w] = {remainder[w][16:0], 1'b0};
     assign difference[w] = doubled[w] - {1'b0, divisor};
 
-    always_ff @(posedge clk) begin
-      if (start) begin
-        numerator[w] <= {1'b0, (w == 0) ? size_a : size_b};
-        empty[w] <= ((w == 0) ? size_a : size_b) == 16'd0;
-      end
+    always_ff @(posedge operand_clk) begin
+      numerator[w] <= {1'b0, (w == 0) ? size_a : size_b};
+      empty[w] <= ((w == 0) ? size_a : size_b) == 16'd0;
+    end
+
+    always_ff @(posedge shift_clk) begin
       if (step == 4'd1) begin
         shift[w] <= numerator_zeros[w] - divisor_zeros;
       end
-      if (step == 4'd2) begin
-        aligned[w] <= numerator[w] << shift[w];
+      if ((step == 4'd3) & aligned_difference[w][17]) begin
+        shift[w] <= shift[w] + 5'd1;
       end
+    end
+
+    always_ff @(posedge aligned_clk) begin
+      aligned[w] <= numerator[w] << shift[w];
+    end
+
+    always_ff @(posedge quotient_clk) begin
       if (step == 4'd3) begin
         quotient[w] <= 7'd0;
         if (aligned_difference[w][17]) begin
           remainder[w] <= twice_difference[w];
-          shift[w] <= shift[w] + 5'd1;
         end else begin
           remainder[w] <= aligned_difference[w];
         end

@@ -1,6 +1,7 @@
 module tmu_merge_request (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             start,
   input  logic             start_pairs,
   input  logic [6:0]       pair_count,
@@ -101,10 +102,20 @@ module tmu_merge_request (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      history <= {history[5:0], edge_b};
-    end
+  logic history_load;
+  logic history_clk;
+
+  assign history_load = push;
+
+  tmu_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (history_load),
+    .test_enable (scan_en),
+    .gated_clk   (history_clk)
+  );
+
+  always_ff @(posedge history_clk) begin
+    history <= {history[5:0], edge_b};
   end
 
   // pair queue, two entries

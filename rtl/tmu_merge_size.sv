@@ -1,6 +1,7 @@
 module tmu_merge_size (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             start,
   input  logic [6:0]       pair_count,
   input  logic [63:0][6:0] list_a,
@@ -99,14 +100,35 @@ module tmu_merge_size (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == TAKE_A) begin
-      pair_b <= edge_b;
-      size_a <= nm_rdata[31:16];
-    end
-    if (state == TAKE_B) begin
-      size_b <= nm_rdata[31:16];
-    end
+  logic take_a_load;
+  logic take_a_clk;
+  logic take_b_load;
+  logic take_b_clk;
+
+  assign take_a_load = state == TAKE_A;
+  assign take_b_load = state == TAKE_B;
+
+  tmu_clock_gate u_take_a_gate (
+    .clk         (clk),
+    .enable      (take_a_load),
+    .test_enable (scan_en),
+    .gated_clk   (take_a_clk)
+  );
+
+  tmu_clock_gate u_take_b_gate (
+    .clk         (clk),
+    .enable      (take_b_load),
+    .test_enable (scan_en),
+    .gated_clk   (take_b_clk)
+  );
+
+  always_ff @(posedge take_a_clk) begin
+    pair_b <= edge_b;
+    size_a <= nm_rdata[31:16];
+  end
+
+  always_ff @(posedge take_b_clk) begin
+    size_b <= nm_rdata[31:16];
   end
 
   // size memory port
@@ -150,6 +172,7 @@ module tmu_merge_size (
   tmu_merge_divide u_divide (
     .clk      (clk),
     .rst      (rst),
+    .scan_en  (scan_en),
     .start    (divide_start),
     .size_a   (size_a),
     .size_b   (size_b),
@@ -181,9 +204,22 @@ module tmu_merge_size (
     if (divide_start) begin
       divide_b <= pair_b;
     end
-    if (divide_active & ~divide_busy & ~record_pending) begin
-      record_word <= {code_a, code_b, divide_b, 1'b1};
-    end
+  end
+
+  logic record_load;
+  logic record_clk;
+
+  assign record_load = divide_active & ~divide_busy & ~record_pending;
+
+  tmu_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_word <= {code_a, code_b, divide_b, 1'b1};
   end
 
 endmodule

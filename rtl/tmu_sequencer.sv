@@ -1,6 +1,8 @@
 module tmu_sequencer (
   input  logic       clk,
   input  logic       rst,
+  input  logic       rst_gate,
+  input  logic       scan_en,
 
   input  logic       run_request,
   input  logic [8:0] shadow_tokens,
@@ -131,32 +133,62 @@ module tmu_sequencer (
   end
 
   // run configuration and token count of the current layer
-  always_ff @(posedge clk) begin
+  logic tokens_load;
+  logic tokens_clk;
+  logic config_load;
+  logic config_clk;
+
+  assign tokens_load = rst_gate | run_start | ((state == STATE_LAYER) & merge_done);
+  assign config_load = run_start;
+
+  tmu_clock_gate u_tokens_gate (
+    .clk         (clk),
+    .enable      (tokens_load),
+    .test_enable (scan_en),
+    .gated_clk   (tokens_clk)
+  );
+
+  tmu_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_load),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge tokens_clk) begin
     if (rst) begin
       n_tokens <= 9'd0;
     end else if (run_start) begin
       n_tokens <= shadow_tokens;
-    end else if ((state == STATE_LAYER) & merge_done) begin
+    end else begin
       n_tokens <= merge_n_out;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run_start) begin
-      run_layers <= shadow_layers;
-      merge_r <= shadow_merge;
-      merge_beats <= shadow_beats;
-      threshold <= shadow_threshold;
-    end
+  always_ff @(posedge config_clk) begin
+    run_layers <= shadow_layers;
+    merge_r <= shadow_merge;
+    merge_beats <= shadow_beats;
+    threshold <= shadow_threshold;
   end
 
   // the result has no reset, so it stays stable while the fabric samples it during a core reset
-  always_ff @(posedge clk) begin
-    if ((state == STATE_LAYER) & merge_done & run_end) begin
-      result_tokens <= merge_n_out;
-      result_layers <= layers_next;
-      result_key_error <= key_error_seen;
-    end
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = (state == STATE_LAYER) & merge_done & run_end;
+
+  tmu_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_tokens <= merge_n_out;
+    result_layers <= layers_next;
+    result_key_error <= key_error_seen;
   end
 
 endmodule
