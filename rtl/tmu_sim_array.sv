@@ -247,6 +247,7 @@ module tmu_sim_array #(
     tmu_sim_lane u_lane (
       .clk         (gclk),
       .rst         (rst),
+      .scan_en     (scan_en),
       .b_chunk     (b_chunk),
       .chunk_valid (chunk_valid),
       .chunk_first (chain_chunk[l+READ_DELAY] == 3'd0),

@@ -1,6 +1,7 @@
 module tmu_sim_lane (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic [127:0] b_chunk,
   input  logic         chunk_valid,
   input  logic         chunk_first,
@@ -295,6 +296,8 @@ module tmu_sim_lane (
   logic [1:0][22:0] sum_pair;
   logic [22:0]      dot;
   logic             dot_valid;
+  logic             dot_load;
+  logic             dot_clk;
 
   always_ff @(posedge clk) begin
     if (product_valid & product_last) begin
@@ -312,7 +315,16 @@ module tmu_sim_lane (
     .rows_out (sum_pair)
   );
 
-  always_ff @(posedge clk) begin
+  assign dot_load = sum_done;
+
+  tmu_clock_gate u_dot_gate (
+    .clk         (clk),
+    .enable      (dot_load),
+    .test_enable (scan_en),
+    .gated_clk   (dot_clk)
+  );
+
+  always_ff @(posedge dot_clk) begin
     dot <= sum_pair[0] + sum_pair[1];
   end
 
@@ -331,6 +343,8 @@ module tmu_sim_lane (
   logic [5:0][45:0]  scale_partial;
   logic [5:0][45:0]  scale_held;
   logic              scale_valid;
+  logic              scale_load;
+  logic              scale_clk;
 
   assign dot_offset = {~dot[22], dot[21:0]};
 
@@ -351,10 +365,19 @@ module tmu_sim_lane (
     .rows_out (scale_partial)
   );
 
+  assign scale_load = dot_valid;
+
+  tmu_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (scale_load),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
   for (genvar r = 0; r < 6; r++) begin : scale_row
     for (genvar b = 0; b < 46; b++) begin : scale_bit
       if (SCALE_LIVE[r][b]) begin : held
-        always_ff @(posedge clk) begin
+        always_ff @(posedge scale_clk) begin
           scale_held[r][b] <= scale_partial[r][b];
         end
       end else begin : zero
@@ -375,6 +398,8 @@ module tmu_sim_lane (
   logic [1:0][45:0] product_pair;
   logic [1:0][45:0] product_pair_held;
   logic             pair_valid;
+  logic             pair_load;
+  logic             pair_clk;
 
   tmu_sim_compress #(
     .ROWS  (6),
@@ -385,10 +410,19 @@ module tmu_sim_lane (
     .rows_out (product_pair)
   );
 
+  assign pair_load = scale_valid;
+
+  tmu_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
   for (genvar r = 0; r < 2; r++) begin : pair_row
     for (genvar b = 0; b < 46; b++) begin : pair_bit
       if (PAIR_LIVE[r][b]) begin : held
-        always_ff @(posedge clk) begin
+        always_ff @(posedge pair_clk) begin
           product_pair_held[r][b] <= product_pair[r][b];
         end
       end else begin : zero
@@ -407,10 +441,20 @@ module tmu_sim_lane (
 
   // score, the shift drops at least ten bits
   logic [35:0] scaled_top;
+  logic        score_load;
+  logic        score_clk;
 
   assign scaled_top = 36'((product_pair_held[0] + product_pair_held[1]) >> 10);
+  assign score_load = pair_valid;
 
-  always_ff @(posedge clk) begin
+  tmu_clock_gate u_score_gate (
+    .clk         (clk),
+    .enable      (score_load),
+    .test_enable (scan_en),
+    .gated_clk   (score_clk)
+  );
+
+  always_ff @(posedge score_clk) begin
     score <= 16'(scaled_top >> scale_shift);
     score_b <= round_b;
   end
