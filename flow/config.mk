@@ -96,6 +96,7 @@ export WORST_PATHS       = 40
 # clock tree
 # options of the tree builder that go beyond OpenROAD's, kept in the tools folder
 export CTS_HOOK         ?= $(wildcard tools/hooks/cts.tcl)
+export CLOCK_GATE_CELL   = ICGx2_ASAP7_75t_R
 export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_L
 export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW      = 30

@@ -5,6 +5,21 @@ set tree_built 0
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/stage_report.tcl
 
+# clock gates
+# Each gate is sized up to the x2 gate before the tree is built. An x1 gate behind which a small
+# group sits left that group up to 90 ps later than the rest of the tree (skew 49 ps, against 34
+# with x2 gates and 38 with x3, by the tree builder's own count).
+set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+set sized 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getMaster] ne $gate_master} {
+    $inst swapMaster $gate_master
+    incr sized
+  }
+}
+puts "cts: $sized clock gates sized to $::env(CLOCK_GATE_CELL)"
+detailed_placement
+
 # tree
 # The SRAM clock pins stay on the net: the tree builder takes them as register sinks and
 # balances them with the registers around them, which scripts/clock_report.tcl confirms.
