@@ -39,6 +39,7 @@ endif
 include scripts/side_by_side.mk
 include scripts/reset_offset.mk
 include scripts/power.mk
+include scripts/gate_check.mk
 include flow/releases.mk
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -67,9 +68,10 @@ help:
 	@echo "         release-archive"
 	@echo "         baseline side-by-side"
 	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim reset-offset lef-check"
+	@echo "         power-breakdown power-breakdown-3-0"
 	@echo "         planted faults: check-placement-bad clock-report-bad rules-report-bad scan-shift-bad"
 	@echo "         route-markers-bad spare-table-bad release-1-2-bad release-2-0-bad release-3-0-bad baseline-bad"
-	@echo "         lef-check-bad"
+	@echo "         lef-check-bad gate-check-bad power-breakdown-bad"
 	@echo "         side-by-side-bad reset-offset-bad"
 
 # content stamps
@@ -245,7 +247,7 @@ ci: model lint vtmix-test baseline baseline-bad lef-check lef-check-bad
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF_CI_CMD) > $(BUILD)/signoff/ci.log 2>&1 & sources=$$!; \
-	$(MAKE) --no-print-directory side-by-side side-by-side-bad reset-offset reset-offset-bad > $(BUILD)/side_by_side.log 2>&1 & units=$$!; \
+	$(MAKE) --no-print-directory side-by-side side-by-side-bad reset-offset reset-offset-bad gate-check-bad > $(BUILD)/side_by_side.log 2>&1 & units=$$!; \
 	$(MAKE) --no-print-directory $(CI_FLOW) || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  $(SIGNOFF_CI_LAYOUT_CMD) > $(BUILD)/signoff/ci_layout.log 2>&1 & layout=$$!; \
@@ -254,7 +256,7 @@ ci: model lint vtmix-test baseline baseline-bad lef-check lef-check-bad
 	  cat $(BUILD)/signoff/ci_layout.log; \
 	fi; \
 	wait $$units || status=1; \
-	grep -E '^(side-by-side|MISMATCH|FAIL|reset offset|ERROR)' $(BUILD)/side_by_side.log || tail -20 $(BUILD)/side_by_side.log; \
+	grep -E '^(side-by-side|MISMATCH|FAIL|reset offset|gate check|ERROR)' $(BUILD)/side_by_side.log || tail -20 $(BUILD)/side_by_side.log; \
 	wait $$sources || status=1; \
 	cat $(BUILD)/signoff/ci.log; \
 	if [ $$status -ne 0 ]; then echo "ci: FAIL (see the parts above)" >&2; fi; \

@@ -7,11 +7,14 @@ since then, and a Verilator harness instantiates the old and the new module with
 Reset is held for the flush, then the inputs are random, with occasional reset pulses, and every
 output (and each probe, an internal signal of both) is compared in every cycle after the flush.
 Ports that only the new unit has are named in the list with an expression: an added input is
-driven by it, and an added output must equal it in every compared cycle. All other ports must be
-those of the baseline exactly. The run stops at the first mismatch and names the cycle, the port
-and both values.
+driven by it, and an added output must equal it in every compared cycle, or in the next one. An
+input of the new unit may lead an input of the baseline by a cycle, and a shim of the list may
+stand for the baseline module. All other ports must be those of the baseline exactly. The run
+stops at the first mismatch and names the cycle, the port and both values.
 
-    side_by_side.py --units LIST --out FOLDER --kit-cells FILE [--bad] [--only MODULE]
+    side_by_side.py --units LIST --out FOLDER --kit-cells FILE [--bad] [--only MODULE] [--threads N] [--jobs N]
+
+Up to --jobs units are built and run at once, with --threads shared among them.
 
 With --bad each unit is checked against a copy of the new unit with the list's one-bit change
 planted in it, and passes only when the mismatch is reported. A unit that cannot be checked
@@ -19,11 +22,13 @@ planted in it, and passes only when the mismatch is reported. A unit that cannot
 """
 
 import argparse
+import concurrent.futures
 import pathlib
 import re
 import shutil
 import subprocess
 import sys
+import time
 import tomllib
 
 HARNESS_MAIN = pathlib.Path(__file__).with_name("side_by_side_harness.cpp")
@@ -105,33 +110,66 @@ def random_value(width):
     return f"{width}'({{{', '.join(['$urandom'] * words)}}})"
 
 
-def harness(unit, ports, config):
+def added_rule(module, name, rule):
+    """An added port's rule as (expression, cycle lead, exception); an added input driven like the
+    inputs of both has the rule {} and no expression."""
+    if isinstance(rule, str):
+        return rule, 0, None
+    if rule == {}:
+        return None, 0, None
+    if isinstance(rule, dict) and isinstance(rule.get("next"), str) and set(rule) <= {"next", "except"}:
+        return rule["next"], 1, rule.get("except")
+    raise CheckError(f"{module}: added port {name} takes one SV expression, or a table with next and except")
+
+
+def probe_paths(module, probe):
+    """The (old, new) paths of a probe, the same name in both or a table of the two."""
+    if isinstance(probe, str):
+        return probe, probe
+    if isinstance(probe, dict) and set(probe) == {"old", "new"}:
+        return probe["old"], probe["new"]
+    raise CheckError(f"{module}: a probe is a name or a table with old and new")
+
+
+def harness(unit, ports, old_ports, config):
     """SV text of the harness: both units, the input drive and the compare."""
     module = unit["module"]
     clock, reset = unit["clock"], unit.get("reset")
     added = unit.get("added", {})
-    added_inputs = [(width, name) for direction, width, name in ports if direction == "input" and name in added]
+    leads = unit.get("leads", {})
+    old_widths = {name: width for _, width, name in old_ports}
+    driven = {name for name, rule in added.items() if rule == {}}
+    new_alone = driven | set(leads)
+    added_inputs = [(width, name) for direction, width, name in ports
+                    if direction == "input" and name in added and name not in driven]
     added_outputs = [(width, name) for direction, width, name in ports if direction == "output" and name in added]
     inputs = [(width, name) for direction, width, name in ports
-              if direction == "input" and name != clock and name not in added]
+              if direction == "input" and name != clock and (name not in added or name in driven)]
     outputs = [(width, name) for direction, width, name in ports if direction == "output" and name not in added]
+    led = [(width, name, leads[name]) for width, name in inputs if name in leads]
     drive = unit.get("inputs", {})
     flush = unit.get("flush", {})
     counts = unit.get("counts", {})
-    probes = unit.get("probes", [])
+    probes = [probe_paths(module, probe) for probe in unit.get("probes", [])]
     unknown = (set(drive) | set(flush)) - {name for _, name in inputs}
     if unknown:
         raise CheckError(f"{module}: {sorted(unknown)} are not inputs of the unit that both units have")
     if reset is not None and reset not in {name for _, name in inputs}:
         raise CheckError(f"{module}: reset {reset} is not an input of the unit")
+    for width, name, old_name in led:
+        if old_widths.get(old_name) != width:
+            raise CheckError(f"{module}: {name} and the baseline's {old_name} differ in width")
     parameters = ", ".join(f".{name} ({value})" for name, value in unit.get("parameters", {}).items())
     parameters = f" #({parameters})" if parameters else ""
+    old_module = unit["shim"]["module"] if "shim" in unit else f"{module}_old"
 
     def declare(width, name):
         return f"  logic [{width - 1}:0] {name};"
 
     def connect(prefix):
-        lines = [f"    .{name} ({name})" for _, name in [(1, clock)] + inputs]
+        lines = [f"    .{name} ({name})" for _, name in [(1, clock)] + inputs if prefix == "new" or name not in new_alone]
+        if prefix == "old":
+            lines += [f"    .{old_name} ({old_name})" for _, _, old_name in led]
         lines += [f"    .{name} ({prefix}_{name})" for _, name in outputs]
         if prefix == "new":
             lines += [f"    .{name} ({name})" for _, name in added_inputs]
@@ -156,6 +194,11 @@ def harness(unit, ports, config):
         "  // inputs of both units",
     ]
     text += [declare(width, name) for width, name in inputs]
+    text += [f"  assign {name} = {width}'({drive[name]['assign']});" for width, name in inputs
+             if "assign" in drive.get(name, {})]
+    if led:
+        text += ["", "  // inputs of the baseline that the new unit takes a cycle earlier"]
+        text += [declare(width, old_name) for width, _, old_name in led]
     text += ["", "  // outputs of the baseline unit and of the new one"]
     for width, name in outputs:
         text += [declare(width, f"old_{name}"), declare(width, f"new_{name}")]
@@ -166,7 +209,7 @@ def harness(unit, ports, config):
         text += [declare(width, f"new_{name}") for width, name in added_outputs]
     text += [
         "",
-        f"  {module}_old{parameters} u_old (",
+        f"  {old_module}{parameters} u_old (",
         connect("old"),
         "  );",
         "",
@@ -184,13 +227,16 @@ def harness(unit, ports, config):
         "  logic compare_on = 1'b0;",
         "",
         "  always @(negedge clk) begin",
+    ]
+    text += [f"    {old_name} <= {name};" for _, name, old_name in led]
+    text += [
         "    if (flush_left > 0) begin",
         "      flush_left <= flush_left - 1;",
     ]
     if reset is not None:
         text.append(f"      {reset} <= 1'b1;")
     for width, name in inputs:
-        if name == reset:
+        if name == reset or "assign" in drive.get(name, {}):
             continue
         value = f"{width}'({flush[name]})" if name in flush else next_value(width, name)
         text.append(f"      {name} <= {value};")
@@ -208,7 +254,7 @@ def harness(unit, ports, config):
             "      end",
         ]
     for width, name in inputs:
-        if name == reset:
+        if name == reset or "assign" in drive.get(name, {}):
             continue
         every = drive.get(name, {}).get("every", 1)
         if every == 1:
@@ -227,19 +273,46 @@ def harness(unit, ports, config):
         "    compared = '0;",
         "  end",
         "",
+    ]
+    ahead = []
+    for width, name in added_outputs:
+        expression, lead, exception = added_rule(module, name, added[name])
+        if lead:
+            ahead.append((width, name, expression, exception))
+    if ahead:
+        text.append("  // added outputs that must equal their expression in the next cycle")
+        for width, name, _, _ in ahead:
+            text += [declare(width, f"ahead_{name}"), f"  logic ahead_{name}_on = 1'b0;"]
+        text.append("")
+    text += [
         "  always @(posedge clk) begin",
         "    cycle <= cycle + 1;",
+    ]
+    for width, name, _, exception in ahead:
+        keep = f" & ~({exception})" if exception else ""
+        text += [f"    ahead_{name} <= new_{name};", f"    ahead_{name}_on <= compare_on{keep};"]
+    text += [
         "    if (compare_on) begin",
         "      compared <= compared + 1;",
     ]
     compares = [(f"port {name} old", f"old_{name}", f"new_{name}") for _, name in outputs]
-    compares += [(f"added port {name} expected", f"{width}'({added[name]})", f"new_{name}")
-                 for width, name in added_outputs]
-    compares += [(f"internal {name} old", f"u_old.{name}", f"u_new.{name}") for name in probes]
+    for width, name in added_outputs:
+        expression, lead, _ = added_rule(module, name, added[name])
+        if not lead:
+            compares.append((f"added port {name} expected", f"{width}'({expression})", f"new_{name}"))
+    compares += [(f"internal {new} old", f"u_old.{old}", f"u_new.{new}") for old, new in probes]
     for label, old, new in compares:
         text += [
             f"      if ({old} != {new}) begin",
             f"        $display(\"MISMATCH {module} cycle %0d {label} %h new %h\", cycle, {old}, {new});",
+            "        mismatch <= 1'b1;",
+            "      end",
+        ]
+    for width, name, expression, _ in ahead:
+        text += [
+            f"      if (ahead_{name}_on && {width}'({expression}) != ahead_{name}) begin",
+            f"        $display(\"MISMATCH {module} cycle %0d added port {name} in the cycle before, expected %h new %h\", "
+            f"cycle - 1, {width}'({expression}), ahead_{name});",
             "        mismatch <= 1'b1;",
             "      end",
         ]
@@ -259,7 +332,7 @@ def harness(unit, ports, config):
     return "\n".join(text)
 
 
-def check_unit(unit, config, args):
+def check_unit(unit, config, args, threads, report):
     """Build and run one unit; the result is 'pass', 'mismatch' or raises CheckError."""
     module = unit["module"]
     baseline = config["baseline"]
@@ -270,7 +343,7 @@ def check_unit(unit, config, args):
     new_text = read(unit["file"])
     old_text = git_show(baseline, unit["file"])
     if new_text == old_text:
-        print(f"note: {unit['file']} is unchanged since {baseline}")
+        report(f"note: {unit['file']} is unchanged since {baseline}")
     for shared in unit.get("shared", []):
         if read(shared) != git_show(baseline, shared):
             raise CheckError(f"{shared} changed since {baseline}, so it cannot be shared")
@@ -280,7 +353,7 @@ def check_unit(unit, config, args):
     for changed in unit.get("changed", []):
         part = git_show(baseline, changed)
         if read(changed) == part:
-            print(f"note: {changed} is unchanged since {baseline}")
+            report(f"note: {changed} is unchanged since {baseline}")
         old_parts.append(part)
     for changed in unit.get("changed", []):
         for name in module_names(git_show(baseline, changed)):
@@ -293,26 +366,54 @@ def check_unit(unit, config, args):
                     old_parts[index] = rename_module(part, name, "_old")
             if instances == 0:
                 raise CheckError(f"{module}: no instance of the changed submodule {name}")
-    old_text, old_submodules = old_parts[0], "".join(old_parts[1:])
+    old_text, old_submodules = rename_module(old_parts[0], module, "_old"), "".join(old_parts[1:])
+
+    # a shim of the list stands for the baseline module and instantiates it
+    old_ports_text, old_ports_module = old_text, f"{module}_old"
+    if "shim" in unit:
+        shim_text = read(unit["shim"]["file"])
+        if rename_instances(shim_text, module + "_old", "")[1] == 0:
+            raise CheckError(f"{module}: the shim has no instance of {module}_old")
+        old_submodules += shim_text
+        old_ports_text, old_ports_module = shim_text, unit["shim"]["module"]
+
     if args.bad:
+        if "bad" not in unit:
+            raise CheckError(f"{module}: the list plants no change")
         new_text = plant(new_text, unit["bad"])
     new_ports = ports_of(new_text, module)
-    old_ports = ports_of(old_text, module)
+    old_ports = ports_of(old_ports_text, old_ports_module)
     added = unit.get("added", {})
-    if not all(isinstance(value, str) for value in added.values()):
-        raise CheckError(f"{module}: each added port takes one SV expression")
-    not_new = set(added) - {name for _, _, name in new_ports if name != unit["clock"]}
+    new_outputs = {name for direction, _, name in new_ports if direction == "output"}
+    for name, rule in added.items():
+        expression, lead, _ = added_rule(module, name, rule)
+        if expression is None and name in new_outputs:
+            raise CheckError(f"{module}: added output {name} needs an expression")
+        if lead and name not in new_outputs:
+            raise CheckError(f"{module}: added input {name} cannot take next")
+    leads = unit.get("leads", {})
+    new_names = {name for _, _, name in new_ports if name != unit["clock"]}
+    old_names = {name for _, _, name in old_ports}
+    not_new = set(added) - new_names
     if not_new:
         raise CheckError(f"{module}: added {sorted(not_new)} are not ports of the new unit")
-    not_added = set(added) & {name for _, _, name in old_ports}
+    not_added = set(added) & old_names
     if not_added:
         raise CheckError(f"{module}: added {sorted(not_added)} are ports of {baseline} as well")
-    if old_ports != [port for port in new_ports if port[2] not in added]:
+    new_inputs = {name for direction, _, name in new_ports if direction == "input"}
+    old_inputs = {name for direction, _, name in old_ports if direction == "input"}
+    wrong = {name for name, old_name in leads.items()
+             if name not in new_inputs or name in old_names or name in added
+             or old_name not in old_inputs or old_name in new_names}
+    if wrong:
+        raise CheckError(f"{module}: leads {sorted(wrong)} must pair an input of the new unit alone with one of the baseline alone")
+    if ([port for port in old_ports if port[2] not in leads.values()]
+            != [port for port in new_ports if port[2] not in added and port[2] not in leads]):
         raise CheckError(f"{module}: the ports other than those added differ from those of {baseline}")
 
-    (folder / "old.sv").write_text(rename_module(old_text, module, "_old") + old_submodules)
+    (folder / "old.sv").write_text(old_text + old_submodules)
     (folder / "new.sv").write_text(new_text)
-    (folder / "harness.sv").write_text(harness(unit, new_ports, config))
+    (folder / "harness.sv").write_text(harness(unit, new_ports, old_ports, config))
     include = pathlib.Path(config["include"])
     if not include.is_file():
         raise CheckError(f"{include} is missing")
@@ -320,7 +421,7 @@ def check_unit(unit, config, args):
         raise CheckError(f"{args.kit_cells} is missing")
 
     build = [
-        "verilator", "--cc", "--exe", "--build", "-j", str(args.threads), "-O3", "-Wno-fatal",
+        "verilator", "--cc", "--exe", "--build", "-j", str(threads), "-O3", "-Wno-fatal",
         "--top-module", "side_by_side", "--Mdir", str(folder / "obj"), "-o", "side_by_side",
         f"-I{include.parent.resolve()}", "-CFLAGS", "-O2",
         str(pathlib.Path(args.kit_cells).resolve()),
@@ -329,14 +430,16 @@ def check_unit(unit, config, args):
         str((folder / "old.sv").resolve()), str((folder / "new.sv").resolve()),
         str((folder / "harness.sv").resolve()), str(HARNESS_MAIN.resolve()),
     ]
+    started = time.monotonic()
     with open(folder / "build.log", "w") as log:
         try:
             status = subprocess.run(build, stdout=log, stderr=subprocess.STDOUT, timeout=BUILD_SECONDS).returncode
         except subprocess.TimeoutExpired:
             raise CheckError(f"the build took more than {BUILD_SECONDS} s")
     if status != 0:
-        print((folder / "build.log").read_text()[-3000:], file=sys.stderr)
+        report((folder / "build.log").read_text()[-3000:])
         raise CheckError(f"the build failed (see {folder / 'build.log'})")
+    built = time.monotonic()
 
     cycles = args.cycles or config["cycles"]
     run = [str(folder / "obj" / "side_by_side"), f"+cycles={cycles}", "+verilator+rand+reset+0",
@@ -347,12 +450,33 @@ def check_unit(unit, config, args):
         except subprocess.TimeoutExpired:
             raise CheckError(f"the run took more than {RUN_SECONDS} s")
     output = (folder / "run.log").read_text()
-    print(output.rstrip())
+    report(output.rstrip())
+    report(f"  build {built - started:.0f} s, run {time.monotonic() - built:.0f} s")
     if status == 2 and "MISMATCH" in output:
         return "mismatch"
     if status == 0 and f"SIDE BY SIDE PASS: {cycles} cycles compared" in output:
         return "pass"
     raise CheckError(f"the run ended with status {status} (see {folder / 'run.log'})")
+
+
+def judge_unit(unit, config, args, threads):
+    """The lines to print for one unit, and whether it went as expected."""
+    module = unit["module"]
+    label = f"{module} with the planted change" if args.bad else module
+    lines = [f"side-by-side {label} against {config['baseline']}"]
+    try:
+        result = check_unit(unit, config, args, threads, lines.append)
+    except CheckError as error:
+        lines.append(f"side-by-side {label}: ERROR, {error}")
+        return lines, False
+    if args.bad and result == "mismatch":
+        lines.append(f"side-by-side {label}: the mismatch was caught")
+        return lines, True
+    if not args.bad and result == "pass":
+        lines.append(f"side-by-side {label}: PASS")
+        return lines, True
+    lines.append(f"side-by-side {label}: FAIL")
+    return lines, False
 
 
 def main():
@@ -364,7 +488,8 @@ def main():
     parser.add_argument("--only", help="check this module alone")
     parser.add_argument("--cycles", type=int, help="cycles per unit instead of the list's")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--threads", type=int, default=4, help="threads of all units together")
+    parser.add_argument("--jobs", type=int, help="units at once (default: as many as threads)")
     args = parser.parse_args()
 
     units_file = pathlib.Path(args.units)
@@ -377,29 +502,25 @@ def main():
         print(f"side-by-side: no unit {args.only} in {units_file}", file=sys.stderr)
         return 1
 
+    # a unit's run takes one thread, and its build the threads that its share leaves
+    jobs = max(1, min(args.jobs or args.threads, args.threads, len(units)))
+    threads = max(1, args.threads // jobs)
+    started = time.monotonic()
     failed = []
-    for unit in units:
-        module = unit["module"]
-        label = f"{module} with the planted change" if args.bad else module
-        print(f"side-by-side {label} against {config['baseline']}")
-        try:
-            result = check_unit(unit, config, args)
-        except CheckError as error:
-            print(f"side-by-side {label}: ERROR, {error}")
-            failed.append(module)
-            continue
-        if args.bad and result == "mismatch":
-            print(f"side-by-side {label}: the mismatch was caught")
-        elif not args.bad and result == "pass":
-            print(f"side-by-side {label}: PASS")
-        else:
-            print(f"side-by-side {label}: FAIL")
-            failed.append(module)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(judge_unit, unit, config, args, threads) for unit in units]
+        for unit, future in zip(units, futures):
+            lines, expected = future.result()
+            print("\n".join(lines), flush=True)
+            if not expected:
+                failed.append(unit["module"])
 
+    minutes = (time.monotonic() - started) / 60
     if failed:
-        print(f"side-by-side{' (bad)' if args.bad else ''}: FAIL for {', '.join(failed)}")
+        print(f"side-by-side{' (bad)' if args.bad else ''}: FAIL for {', '.join(failed)} ({minutes:.1f} minutes)")
         return 1
-    print(f"side-by-side{' (bad)' if args.bad else ''}: all {len(units)} units as expected")
+    print(f"side-by-side{' (bad)' if args.bad else ''}: all {len(units)} units as expected "
+          f"({minutes:.1f} minutes, {jobs} at once)")
     return 0
 
 

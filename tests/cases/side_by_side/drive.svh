@@ -134,3 +134,12 @@ function automatic logic [1023:0] bank_read(logic [7:0] read, logic [1023:0] hel
   end
   return beats;
 endfunction
+
+// chip enables of the bank pairs from those of the 16 B banks, both banks of a pair together
+function automatic logic [7:0] bank_pairs(logic [15:0] banks);
+  logic [7:0] pairs;
+  for (int p = 0; p < 8; p++) begin
+    pairs[p] = banks[2 * p] | banks[2 * p + 1];
+  end
+  return pairs;
+endfunction
