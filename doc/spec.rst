@@ -468,7 +468,12 @@ Memories
 
 All memories are single-port macros of the ASAP7 platform, each behind a
 wrapper. Read data appears in the cycle after the read and is captured in a
-register at once. In test mode the wrappers hold chip enable low.
+register at once. In test mode the wrappers hold chip enable low. From
+release 3.1 on, the two banks of a B bank pair, which are always read and
+written together, share one wrapper (``g_b_bank[p].u_sram``, with the banks
+``2p`` and ``2p+1`` as ``g_half[0]`` and ``g_half[1]``), and every wrapper
+clocks its macros and its read-data register through gates of its own
+(Clocking and resets, Clock gating).
 
 .. list-table::
    :header-rows: 1
@@ -823,6 +828,83 @@ Release 2.0 is a new layout, so its flow stitches the chains again, with
 chain 0 on ``hclk`` and chains 1 to 7 on ``clk`` as before. The hand-off
 chain description of each release gives its chains' order, length and
 polarity (Mojarra-TMU chip integration, Hand-off set).
+
+Clock gating
+------------
+
+Release 3.1 adds gates below the unit gates and on the free-running clock, so
+that a register or macro sees a clock edge only in a cycle in which it takes
+a new value. Every gate is the integrated clock gate behind the clock gate
+wrapper, and each gate's enable is a named signal that comes from registers.
+Function, cycle counts and the chip enables of every memory are release
+3.0's in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Clocks
+     - Enable
+     - Test enable
+   * - ``u_macro_gate`` of each memory wrapper
+     - 16
+     - the macro clock pins of an A bank, a B bank pair or a word memory
+     - the wrapper's request register ``ce``
+     - tied low
+   * - ``u_read_gate`` of each memory wrapper
+     - 16
+     - the wrapper's read-data register
+     - ``read_pending``, a read at the edge before
+     - ``scan_en``
+   * - group gates of the merge engine
+     - 14
+     - registers that share a load enable
+     - ``<group>_load``, the group's load condition
+     - ``scan_en``
+   * - group gates of the sequencer
+     - 3
+     - configuration, token count, result
+     - ``<group>_load``
+     - ``scan_en``
+   * - stage gates of each similarity lane
+     - 24
+     - the dot, scale, product pair and score registers (306 a lane)
+     - ``<group>_load``, the valid bit of the stage before
+     - ``scan_en``
+
+Each wrapper registers its access request in ``ce`` on the free-running
+clock. The units form the request a cycle ahead of the access
+(``X_request``), the value that their chip-enable register takes at the next
+edge, and the top level combines them as it combined the chip enables,
+through the parity of the next cycle (``next_parity``) for the norm and size
+memories. The one register ``ce`` then drives both the macro chip enable
+(``ce & ~test_mode``) and the enable of the macro gate, so the gate is open
+in exactly the cycles in which the macro is enabled. The gate heads the
+macro's branch of the clock tree, so the branch below it stops as well. No
+flop sits behind a macro gate, so its test enable is tied low, and test mode
+still holds the chip enable low.
+
+The read-data register loads the macro's output in the cycle after each
+read. Its gate is enabled by ``read_pending`` (chip enable high and write
+enable low at the edge before), never by ``ce``, whose edge would capture the
+word of the previous read.
+
+A group gate is enabled by exactly the condition under which its registers
+load, or'ed with ``rst_gate`` where the group has a synchronous reset. Group
+gates whose load condition would depend on an input port with a budget
+(``act_``, ``gather_ready``) are not used, since a gate sits early in the
+tree and its enable must arrive well ahead of the edge. The similarity
+array's unit gate stays as in release 3.0. It is open only while a pass is
+in flight, 74% of the workload's cycles. Inside each lane, the registers
+after the accumulator carry one result per 8-cycle round, so they are
+clocked only in the cycle in which the stage before holds a valid result,
+about 9% of the workload's cycles. The valid bits themselves, and the
+product stage, stay on the lane's clock.
+
+The layout sizes every gate to the x2 cell of the kit before the clock tree
+is built, because an x1 gate left a small group behind it up to 90 ps later
+than the rest of the tree.
 
 Floorplan and sizing
 ====================

@@ -566,7 +566,8 @@ above.
 
 The testbench cannot add a run for the RTL changes of release 2.0, since it
 is locked. Each changed unit therefore ran side by side with its release 1.2
-version (``make side-by-side``), with the same random inputs, shaped by each
+version (``make side-by-side`` of release 2.0's tree; the list of this tree
+holds release 3.1's units), with the same random inputs, shaped by each
 unit's protocol, for 10,000,000 cycles after a flush of its pipelines, and
 every output compared in every cycle. The units are the key normalizer, the
 gather builder, the merge request, the merge engine (which holds the changed
@@ -684,6 +685,68 @@ second copy adds a selector that takes its else arm without ``edge_valid``,
 and must fail on the selector, which gave 10 hold errors before the error
 limit ended the run. ``make reset-offset`` takes about 40 seconds and ``make
 reset-offset-bad`` about 20, with two runs side by side.
+
+Release 3.1 clock gates
+=======================
+
+Release 3.1 keeps the locked testbench, whose runs all pass with release
+3.0's figures (22,551 and 3,103 cycles, a tail of 8). Every log of the 12
+runs equals release 3.0's line for line but one: the test-mode line of the
+two reset runs counts 16 memory wrappers, not 24, because a B bank pair is
+now one wrapper. The gates change only power, so a gate that opens too often
+passes every locked run. The extra bench therefore binds a gate checker
+(``tb/tmu_tb_gate_check.sv``, bound by ``tb/tmu_tb_gate_bind.sv``) to every
+new gate. It counts the rising edges of the gate's output between two falling
+edges of its clock and compares them with the gate's rule, sampled at the
+rising edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - One edge in exactly the cycles with
+   * - macro gate (16)
+     - the wrapper's request register ``ce`` high
+   * - read-data gate (16)
+     - a read at the edge before, formed by the checker from the macro pins
+       (chip enable high, write enable low), or ``scan_en``
+   * - group gate (17 in the merge engine and sequencer, 24 in the lanes)
+     - the group's ``<group>_load``, or ``scan_en``
+
+Each run prints the number of bound gates (16 macro, 16 read-data and 41
+group gates of 21 kinds), and every run passes with no checker error.
+``make gate-check-bad`` builds three copies of the RTL and runs ``+test=stalls
++seed=1`` on each. The unchanged copy must pass with every group gate of the
+RTL bound. A read-data gate enabled from ``ce`` instead of ``read_pending``
+must fail on the read-data rule, and an A bank macro gate and the
+sequencer's group gates stuck open must fail on the macro and the group
+rules. Both faults fail, each with its own message.
+
+Each changed unit also ran side by side with its release 3.0 version
+(commit 343858c) for 10,000,000 cycles, with ``make side-by-side`` and a
+one-bit fault planted in a copy of each by ``make side-by-side-bad``. The
+units are the three memory wrappers, the key normalizer, the similarity array
+(with its changed lanes and row maximum), the row maximum alone, the merge
+engine, the merge request, the divider, the size pass, the gather builder,
+the gather stream and the sequencer. The top module, whose change is wiring,
+runs only in the testbench. A wrapper's release 3.0 version takes ``ce`` in
+the cycle of the access, driven from the new wrapper's ``request`` a cycle
+earlier, and chip enables, write enables, addresses, write data and read data
+are compared at the macros in every cycle. The B bank pair wrapper is
+compared with two release 3.0 B bank wrappers under one shim
+(``tests/cases/side_by_side/tmu_sram_b_pair_old.sv``). Each unit's new
+``X_request`` must equal release 3.0's ``X_ce`` of the next cycle.
+
+Two cases are left out of those comparisons, and both concern ``scan_en``
+in the functional mode, where the constraints hold it low. A unit behind a
+unit gate forms its request from the gate's functional enable, so in the
+cycle after ``scan_en`` opened the gate alone the request can differ from the
+next chip enable. Those cycles are skipped for the key normalizer, the
+similarity array and the row maximum. The group-gated registers no longer
+test their load condition, so ``scan_en`` now loads them where release 3.0
+held them, and the units with group gates run with ``scan_en`` low. In the
+``shift`` mode ``test_mode`` holds every chip enable low, and the scan shift
+simulation covers the chains.
 
 Limits
 ======
