@@ -80,3 +80,7 @@ compact_gate_both_asserted,2026-12-26,d6cdea0,final,-12.7,-93.4,12.0,0,1092,1364
 compact_constraints_after_extraction,2026-12-26,78909ed,final,13.1,0.0,10.1,0,1092,13632.4,92172
 release_3_0,2026-12-26,09de83f,signoff,18.6,0.0,6.1,0,1092,13632.4,92172
 release_2_0_rebuilt_signoff,2026-12-26,216c0e4,signoff,23.2,0.0,12.6,0,1092,13580.8,91259
+release_3_0_rebuilt,2026-12-26,343858c,final,13.1,0.0,10.1,0,1092,13632.4,92172
+lp_memory_gates,2026-12-26,7a4552c,final,11.3,0.0,6.4,0,1092,13499.0,89966
+lp_group_gates,2026-12-26,7e6f534,final,15.3,0.0,9.2,0,1092,13485.0,89925
+lp_lane_gates_x2,2026-12-26,36548bb,final,10.6,0.0,5.4,0,1092,13470.6,89550

@@ -5,7 +5,7 @@
 GATE_CHECK_DIR := $(BUILD)/gate_check
 GATE_CHECK_TEST ?= +test=stalls +seed=1 +cases=tests/cases
 GATE_CHECK_FILES := tb/tmu_tb_gate_check.sv tb/tmu_tb_gate_bind.sv
-GATE_CHECK_THREADS ?= 4
+GATE_CHECK_THREADS ?= 2
 GATE_CHECK_VARIANTS := design read_early stuck_open
 
 # build and run of one variant
@@ -26,6 +26,10 @@ endef
 
 .PHONY: gate-check-bad
 
+# the three variants build side by side, each on GATE_CHECK_THREADS threads
+$(GATE_CHECK_DIR)/%/run.log:
+	$(call gate_check_build,$(GATE_CHECK_DIR)/$*)
+
 gate-check-bad:
 	rm -rf $(GATE_CHECK_DIR)
 	@for variant in $(GATE_CHECK_VARIANTS); do mkdir -p $(GATE_CHECK_DIR)/$$variant/rtl; cp $(RTL_FILES) $(GATE_CHECK_DIR)/$$variant/rtl/; done
@@ -35,9 +39,7 @@ gate-check-bad:
 	! cmp -s $(GATE_CHECK_DIR)/design/rtl/tmu_sram_a.sv $(GATE_CHECK_DIR)/stuck_open/rtl/tmu_sram_a.sv
 	sed -i -e "/tmu_clock_gate u_/,/);/ s/\.enable\( *\)(\([a-z0-9_]*\)_load)/.enable\1(1'b1)/" $(GATE_CHECK_DIR)/stuck_open/rtl/tmu_sequencer.sv
 	! cmp -s $(GATE_CHECK_DIR)/design/rtl/tmu_sequencer.sv $(GATE_CHECK_DIR)/stuck_open/rtl/tmu_sequencer.sv
-	$(call gate_check_build,$(GATE_CHECK_DIR)/design)
-	$(call gate_check_build,$(GATE_CHECK_DIR)/read_early)
-	$(call gate_check_build,$(GATE_CHECK_DIR)/stuck_open)
+	$(MAKE) --no-print-directory -j 3 $(foreach variant,$(GATE_CHECK_VARIANTS),$(GATE_CHECK_DIR)/$(variant)/run.log)
 	status=0; \
 	for variant in $(GATE_CHECK_VARIANTS); do \
 	  log=$(GATE_CHECK_DIR)/$$variant/run.log; \
