@@ -1,12 +1,13 @@
 # clock gate checks of the extra bench on planted faults
 # Each variant is a copy of the RTL, built with the extra bench and run on one short test. The
 # design must pass, and a read data gate enabled from ce and gates stuck open must fail with the
-# gate checker's message.
+# gate checker's message. A sequencer that raises done in the run's last layer before its merge
+# has ended must fail with the done checker's.
 GATE_CHECK_DIR := $(BUILD)/gate_check
 GATE_CHECK_TEST ?= +test=stalls +seed=1 +cases=tests/cases
-GATE_CHECK_FILES := tb/tmu_tb_gate_check.sv tb/tmu_tb_gate_bind.sv
+GATE_CHECK_FILES := tb/tmu_tb_gate_check.sv tb/tmu_tb_gate_bind.sv tb/tmu_tb_done_check.sv tb/tmu_tb_done_bind.sv
 GATE_CHECK_THREADS ?= 2
-GATE_CHECK_VARIANTS := design read_early stuck_open
+GATE_CHECK_VARIANTS := design read_early stuck_open done_early
 
 # build and run of one variant
 # The checker's files are added where the extra bench of the configuration lacks them.
@@ -26,7 +27,7 @@ endef
 
 .PHONY: gate-check-bad
 
-# the three variants build side by side, each on GATE_CHECK_THREADS threads
+# the variants build side by side, each on GATE_CHECK_THREADS threads
 $(GATE_CHECK_DIR)/%/run.log:
 	$(call gate_check_build,$(GATE_CHECK_DIR)/$*)
 
@@ -39,7 +40,9 @@ gate-check-bad:
 	! cmp -s $(GATE_CHECK_DIR)/design/rtl/tmu_sram_a.sv $(GATE_CHECK_DIR)/stuck_open/rtl/tmu_sram_a.sv
 	sed -i -e "/tmu_clock_gate u_/,/);/ s/\.enable\( *\)(\([a-z0-9_]*\)_load)/.enable\1(1'b1)/" $(GATE_CHECK_DIR)/stuck_open/rtl/tmu_sequencer.sv
 	! cmp -s $(GATE_CHECK_DIR)/design/rtl/tmu_sequencer.sv $(GATE_CHECK_DIR)/stuck_open/rtl/tmu_sequencer.sv
-	$(MAKE) --no-print-directory -j 3 $(foreach variant,$(GATE_CHECK_VARIANTS),$(GATE_CHECK_DIR)/$(variant)/run.log)
+	sed -i -e "0,/STATE_LAYER: begin/ s//STATE_LAYER: begin\n          if (run_end) core_done <= 1'b1;/" $(GATE_CHECK_DIR)/done_early/rtl/tmu_sequencer.sv
+	! cmp -s $(GATE_CHECK_DIR)/design/rtl/tmu_sequencer.sv $(GATE_CHECK_DIR)/done_early/rtl/tmu_sequencer.sv
+	$(MAKE) --no-print-directory -j 4 $(foreach variant,$(GATE_CHECK_VARIANTS),$(GATE_CHECK_DIR)/$(variant)/run.log)
 	status=0; \
 	for variant in $(GATE_CHECK_VARIANTS); do \
 	  log=$(GATE_CHECK_DIR)/$$variant/run.log; \
@@ -60,4 +63,8 @@ gate-check-bad:
 	if grep -q 'BENCH FAIL' $$log && grep -q '^ERROR .*macro clock gate (' $$log && grep -q '^ERROR .*group clock gate (' $$log; then \
 	  echo "gate check stuck_open: the macro gate and the group gates stuck open were reported"; \
 	else echo "gate check stuck_open: FAIL, the gates stuck open were not both reported (see $$log)"; status=1; fi; \
+	log=$(GATE_CHECK_DIR)/done_early/run.log; \
+	if grep -q 'BENCH FAIL' $$log && grep -q '^ERROR .*u_done_check: core done rose' $$log; then \
+	  echo "gate check done_early: the early done was reported"; \
+	else echo "gate check done_early: FAIL, the early done was not reported (see $$log)"; status=1; fi; \
 	exit $$status
