@@ -21,7 +21,9 @@ release 1.2 byte for byte, so that it takes release 1.2's place (Release 2.0
 speed grade). Release 3.0 is the 1.5 GHz grade in a smaller L of the same
 shape, with an abstract of its own, for a new SoC floorplan. Where its
 outline, pins, grid or figures differ from those given for releases 1.0 to
-2.0, Release 3.0 compact derivative gives them.
+2.0, Release 3.0 compact derivative gives them. Release 3.1 is release 3.0
+with its power recovered and release 3.0's abstract byte for byte, so that
+it takes release 3.0's place (Release 3.1 power recovery).
 
 Outline
 =======
@@ -314,8 +316,9 @@ macro's delay arcs (``set_timing_derate -cell_delay -early 0.95`` and
 read 4 to 45 ps more pessimistic than the block's own timing, because a model
 gives no clock reconvergence credit inside the block. Each model input pin is
 one lumped capacitance with no wire resistance, so a small driver at the top
-reads up to 12 ps optimistic for hold on ``act_rdata`` and ``key_valid``, and
-that much hold margin must be kept there. The views were read back into a
+reads up to 12 ps optimistic for hold on ``act_rdata`` and ``key_valid`` (up
+to 18 ps on ``act_rdata`` at SS in release 3.1), and that much hold margin
+must be kept there. The views were read back into a
 top that holds nothing else and timed against the block (run record:
 Read-back of the hand-off timing views). The models give, with 2 fF on the
 pin and ideal input slew:
@@ -1025,8 +1028,8 @@ View sets
 ---------
 
 Every view set names the cell ``tmu``, so the compact and the full outline
-share one cell name. The manifest of release 3.0's hand-off set names its
-release and level. Release 2.0's set is written by its own commit's flow,
+share one cell name. The manifests of the hand-off sets of releases 3.0 and
+3.1 name their release and level, and the two share the abstract. Release 2.0's set is written by its own commit's flow,
 whose manifest names neither, so it is told by the folder that it is built
 in and by its abstract's size (334.80 x 169.56 um against 307.80 x 156.06
 um). Two sets must never be put in one library, since a top would then read
@@ -1039,10 +1042,14 @@ one release's abstract with another's timing models.
      - Level
      - Built by
      - Hand-off set
+   * - 3.1
+     - ``tmu_compact_lp``
+     - ``make signoff`` or ``make handoff`` in this tree
+     - ``build/tmu_compact_lp/handoff/``
    * - 3.0
      - ``tmu_compact``
-     - ``make signoff`` or ``make handoff`` in this tree
-     - ``build/tmu_compact/handoff/``
+     - ``make release-3-0-signoff``
+     - ``build/release_3_0/src/build/tmu_compact/handoff/``
    * - 2.0
      - ``tmu_1g5``
      - ``make release-2-0-signoff``
@@ -1052,7 +1059,14 @@ one release's abstract with another's timing models.
      - ``make release-1-2-signoff``
      - ``build/release_1_2/src/build/tmu/handoff/``
 
-The RTL and the flow of this tree serve release 3.0 alone. Release 2.0 is
+Release 3.1 has release 3.0's abstract, so its view set may replace release
+3.0's in a library, but the two sets must never stand in one library either,
+because a top would then read one release's timing models with the other's
+netlist. The RTL and the flow of this tree serve release 3.1 alone. Release
+3.0 is rebuilt by ``make release-3-0`` from its last commit, 343858c, or from
+``releases/release_3_0.tar.gz``, with its own flow, and kept only with its
+routed DEF checksum (``6940575d...``); ``make release-3-0-signoff`` signs off
+level ``tmu_compact`` on it and writes its hand-off set. Release 2.0 is
 rebuilt by ``make release-2-0`` from its last commit, 216c0e4, or in a
 checkout without history from the committed archive of that commit
 (``RELEASE_SOURCE=archive``), with the release's own flow. Its routed DEF
@@ -1061,11 +1075,92 @@ must have the release checksum (``e29ed68f...``). Then
 its hand-off set. Release 1.2 is rebuilt in the same way from commit b547818
 (``make release-1-2``, ``make release-1-2-signoff``).
 
+Release 3.1 power recovery
+==========================
+
+Release 3.1 (sign-off level ``tmu_compact_lp``) is release 3.0 with clock
+gates added for power (Mojarra-TMU design specification, Clock gating). It
+takes release 3.0's place in the SoC floorplan: its LEF abstract is release
+3.0's byte for byte (sha256 9627b4fa...), and the outline, the notch, every
+pin, the pin order, the reserved tracks and the M8 and M9 supply straps are
+release 3.0's. The function, the registers, CAP, the clocks, the port
+budgets and every cycle count are unchanged, so software and the neighbors
+see no difference.
+
+The timing models are new, with the new power, and so are the netlists, the
+parasitics, the GDS, the constraints of each mode, the spare table and the
+scan chain description (the chains are stitched again, so test patterns take
+their lengths and order from release 3.1's ``scan_chains.txt``). A top that
+used release 3.0 swaps these views and keeps its floorplan and its routes
+over the block.
+
+Sign-off of the release 3.1 database gives the mean arrivals at the
+registers, from which the port delays count: ``clk`` at 267.9 ps (SS),
+202.0 ps (TT) and 164.3 ps (FF), ``hclk`` at 96.5, 71.2 and 56.3 ps. Every
+register on a port path lies within 20.6 ps of the mean (limit 33.3 ps). The
+clock report gives 34.4 ps of skew by sign-off's count (37.7 ps by the
+project's, limit 60) and 318.4 ps of insertion delay at SS (limit 380 ps),
+with the SRAM clock pins at 273.0 to 294.5 ps behind their gates. Read back at
+each corner (``make views-readback``), every port group of the timing models
+has positive slack in the small top at SS, FF and TT.
+
+Power
+-----
+
+The macro views charge the energy of their clock pin (2.69 pJ a cycle) at
+every clock edge that reaches the pin. In release 3.0 every macro clock pin
+saw every edge. In release 3.1 each macro, or B bank pair, sits behind a
+gate that passes only the edges of its enabled cycles, so the views charge
+the clock-pin energy in those cycles alone. A compiler SRAM spends most of
+that energy only when enabled, so on silicon the gates save less than the
+views show. Each power figure below therefore has a second figure beside
+it, from ``make power-breakdown``, with the views' clock-pin energy charged
+only in the cycles in which each macro is enabled. For release 3.1 the two
+agree, since its macros see no other edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload at TT, 666.6 ps
+     - Release 3.0
+     - Release 3.1
+   * - total, sign-off
+     - 201.4 mW
+     - 132.7 mW
+   * - total, clock-pin energy charged only when enabled
+     - 145.6 mW
+     - 132.7 mW
+   * - SRAMs (46.8 mW of them the analysis figures of the limits)
+     - 148.6 mW
+     - 91.6 mW
+   * - standard cells (total less the SRAMs)
+     - 52.8 mW
+     - 41.2 mW
+   * - clock network
+     - 8.2 mW
+     - 5.8 mW
+   * - leakage, of it in the cells
+     - 3.25 mW, 0.16 mW
+     - 3.26 mW, 0.16 mW
+
+The figures come from the release runs (runs/release_3_0.rst and
+runs/release_3_1.rst), read by ``make power-breakdown``.
+
+The SRAM figures are estimates, since the views are typical only. The
+standard-cell power (sign-off's total less the macros) carries the saving
+that does not rest on the macro views.
+
+The IR-drop analysis takes the cells at the workload power and the macros
+at 3.34 and 1.67 mW each, as in release 3.0. The lower cell power takes the
+drop from 1.50% to 1.02% on VDD and from 1.40% to 0.95% on VSS, worst at
+B bank 5 near the bottom edge (``g_b_bank[2].u_sram.g_half[1]``), against
+the limit of 2% per rail.
+
 Hand-off set
 ============
 
 ``make handoff`` copies the hand-off set from the routed database of
-``make final`` into ``build/tmu_compact/handoff/``, and ``make signoff``
+``make final`` into ``build/tmu_compact_lp/handoff/``, and ``make signoff``
 builds it after its checks. ``manifest.txt`` lists every file with its size
 and SHA-256, and names the release (View sets).
 
@@ -1108,8 +1203,8 @@ Known limits
 * The SRAM views are typical only (SRAM views above).
 * The timing models need the block's derates put on them at the top, give
   no clock reconvergence credit inside the block, and read up to 12 ps
-  optimistic for hold on small-driven ``act_rdata`` and ``key_valid``
-  inputs (Views).
+  (18 ps in release 3.1) optimistic for hold on small-driven ``act_rdata``
+  and ``key_valid`` inputs (Views).
 * The router's own report keeps a short and an end-of-line spacing marker
   of each notch-edge port against the notch. The ports end on the die edge
   as the abstract publishes them, and sign-off's routing check finds no

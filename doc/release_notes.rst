@@ -2,6 +2,109 @@
 Mojarra-TMU release notes
 ==========================
 
+Release 3.1
+===========
+
+Release 3.1 is the compact part of release 3.0 with its power recovered,
+sign-off level ``tmu_compact_lp``. Its LEF abstract is release 3.0's byte for
+byte, so it takes release 3.0's place in the same SoC floorplan
+(Mojarra-TMU chip integration, Release 3.1 power recovery). Release 3.0
+stays buildable from its commit and stays signed off as it was.
+
+What stays
+----------
+
+* The function, the ports and their order, the registers, CAP, the
+  interrupt and every cycle count of release 3.0 (22,551 similarity and
+  3,103 merge cycles in the workload, a tail of 8 cycles).
+* The clocks, modes, constraints and port budgets, and every limit of level
+  ``tmu_compact``.
+* The outline (48,035.3 um2), the notch, the pins and their order, the
+  reserved tracks, the M8 and M9 straps and the abstract; the macro
+  arrangement, the grid, the placement regions, the clock root and the 68
+  spare groups.
+
+What changes
+------------
+
+* RTL: 16 macro clock gates, one for each A bank, B bank pair and word
+  memory, each enabled by the wrapper's request register, which also drives
+  the chip enable; 16 read-data gates, enabled in the cycle after each read;
+  17 group gates on registers of the merge engine and the sequencer that
+  ran on the free-running clock; 24 stage gates in the similarity lanes.
+  The units form each chip-enable request a cycle ahead (``X_request``), and
+  a B bank pair is one wrapper (Mojarra-TMU design specification, Clock
+  gating).
+* Flow: every clock gate is sized to the x2 cell before the clock tree is
+  built.
+* The timing models are new, with the new power.
+
+Figures
+-------
+
+Release 3.0's figures are from its release run, release 3.1's from its own
+(run records Release 3.0 and Release 3.1, where the power is given by part
+and by unit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0
+     - Release 3.1
+   * - power at TT, sign-off
+     - 201.4 mW
+     - 132.7 mW
+   * - power, clock-pin energy when enabled
+     - 145.6 mW
+     - 132.7 mW
+   * - standard-cell power
+     - 52.8 mW
+     - 41.2 mW
+   * - setup at SS (func, shift)
+     - +18.6, +337.5 ps
+     - +15.8, +315.4 ps
+   * - hold at FF, TT, SS
+     - +6.1, +12.3, +17.7 ps
+     - +5.9, +15.7, +24.4 ps
+   * - skew, insertion delay at SS (clock report)
+     - 25.7, 310.8 ps
+     - 37.7, 318.4 ps
+   * - IR drop VDD, VSS
+     - 1.50%, 1.40%
+     - 1.02%, 0.95%
+   * - cells synthesized, placed
+     - 80,392, 92,172
+     - 76,747, 89,550
+   * - clock gates
+     - 4
+     - 77
+   * - SLVT share
+     - 11.26%
+     - 11.38%
+   * - wire length
+     - 751,602 um
+     - 706,162 um
+
+Compatibility
+-------------
+
+* Software and the neighbors see no change.
+* A top keeps its floorplan and routes and swaps release 3.0's timing
+  models, netlists, parasitics, constraints and scan chain description for
+  release 3.1's. The chains are stitched again.
+
+How it is made
+--------------
+
+* This tree's RTL and flow serve ``tmu_compact_lp`` alone. ``make signoff``
+  signs it off with ``signoff/tmu_compact_lp.toml`` and its locked limits.
+* Release 3.0 (level ``tmu_compact``) is rebuilt from its last commit
+  343858c, or from ``releases/release_3_0.tar.gz``, with its own flow, and
+  kept only with its routed DEF checksum 6940575d...; ``make release-3-0``
+  reproduced it, and ``make release-3-0-bad`` shows the checksum failing on a
+  moved cell. Releases 2.0 and 1.2 are rebuilt from their commits as before.
+
 Release 3.0
 ===========
 

@@ -737,6 +737,26 @@ compared with two release 3.0 B bank wrappers under one shim
 (``tests/cases/side_by_side/tmu_sram_b_pair_old.sv``). Each unit's new
 ``X_request`` must equal release 3.0's ``X_ce`` of the next cycle.
 
+The sign-off runs of the release 3.1 RTL leave one mutant alive, mutant 17.
+Sign-off names it by the line of ``if (merge_done)``, but the mutated netlist
+holds the sequencer's ``STATE_LAYER`` case match at 1 in the logic of
+``core_done`` (the match feeds the select of ``core_done``'s next value), so
+it is release 3.0's mutant 16 under a new number, and the argument of
+Surviving mutants holds for it unchanged. The extra bench binds a done
+checker to the sequencer (``tb/tmu_tb_done_check.sv``, bound by
+``tb/tmu_tb_done_bind.sv``): ``core_done`` may rise only in the cycle after a
+finished merge (``merge_done``). It passes in every run and is the internal
+assertion behind that argument. ``make gate-check-bad`` plants a done that
+rises as a run's last layer starts, which the checker and the locked bench's
+own STATUS and irq checks both report.
+
+Sign-off's mutant runs simulate a flattened netlist, in which the units are
+no longer modules, so the checkers bound to units (tail, selector, gate and
+done checkers) do not attach there: the runs print ``gate check: 0 macro
+clock gates``. A gate mutant in sign-off's draw is therefore judged by the
+locked bench and the macro-bound check alone. The gate checker catches the
+gate faults on the RTL, in ``make bench`` and ``make gate-check-bad``.
+
 Two cases are left out of those comparisons, and both concern ``scan_en``
 in the functional mode, where the constraints hold it low. A unit behind a
 unit gate forms its request from the gate's functional enable, so in the

@@ -59,3 +59,24 @@ tmu_compact,similarity_cycle_ratio,1.0323
 tmu_compact,synth_cells,80392
 tmu_compact,timed_endpoints,60762
 tmu_compact,wire_length_um,751602
+tmu_compact_lp,bench_lanes,6
+tmu_compact_lp,bench_merge_cycles,3103
+tmu_compact_lp,bench_merged_pairs,64
+tmu_compact_lp,bench_pass_overhead_cycles,23
+tmu_compact_lp,bench_similarity_cycles,22551
+tmu_compact_lp,cell_area_um2,13470.6
+tmu_compact_lp,cell_power_mw,41.1736
+tmu_compact_lp,core_area_um2,46050.1
+tmu_compact_lp,die_area_um2,48035.3
+tmu_compact_lp,excepted_endpoints,290
+tmu_compact_lp,exceptions,16
+tmu_compact_lp,hold_slack_ns,0.005892
+tmu_compact_lp,max_delays_ns,0.6666
+tmu_compact_lp,merge_cycle_ratio,1.01009
+tmu_compact_lp,period_ns,0.6666
+tmu_compact_lp,power_mw,132.746
+tmu_compact_lp,setup_slack_ns,0.015814
+tmu_compact_lp,similarity_cycle_ratio,1.0323
+tmu_compact_lp,synth_cells,76747
+tmu_compact_lp,timed_endpoints,60925
+tmu_compact_lp,wire_length_um,706162
