@@ -552,7 +552,11 @@ by ``make power-breakdown`` (``runs/power_3_0.txt``).
        (1,688 flops, 3.99 mW), the free-running registers of merge control
        (1,035 flops, 1.86 mW), the similarity array's gate, open in 74% of
        the workload's cycles over 6,109 flops (14.7 mW), and the tree's
-       leaves under closed gates. Each is taken.
+       leaves under closed gates. The first two are gated. The similarity
+       array's gate is open only while a pass is in flight, so it could not
+       close further; the lane registers after the accumulator, which carry
+       one result per 8-cycle round, are gated instead. The cells fell to
+       41.2 mW.
      - ``make power-breakdown`` on the sign-off runs of releases 3.0 and
        3.1; the sign-off goal ``cell_power_mw``
    * - DR-39
