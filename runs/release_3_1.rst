@@ -314,11 +314,15 @@ scan checks with their planted faults, and sign-off's early check and its
 routing, slack and structure checks on the routed DEF. Later commits change
 documents only.
 
-What was not run
-================
+What else was run, and what was not
+===================================
 
-* ``make release-3-0-signoff`` was not run in this session; release 3.0's
-  sign-off figures above are those of its own release run, on the same
-  routed DEF (sha256 6940575d...), which ``make release-3-0`` rebuilt.
+* Release 3.0's figures above are those of its own release run. ``make
+  release-3-0-signoff`` rebuilt release 3.0 from commit 343858c with the
+  same routed DEF (sha256 6940575d...) and ended in ``SIGNOFF PASS
+  tmu_compact: 29 passed; not applicable: lock, frozen, antenna, levels,
+  faults`` in 20.3 minutes (its survivor is mutant 16, the same mutant as
+  release 3.1's 17); ``make power-breakdown-3-0`` on that run equals
+  ``runs/power_3_0.txt`` line for line.
 * The step layouts were judged by the power check alone, and sign-off's
   slack, clocks and electrical checks on the macro-gate and lane-gate steps.
