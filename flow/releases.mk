@@ -37,9 +37,20 @@ RELEASE_3_1_TREE = $(BUILD)/release_3_1
 RELEASE_3_1 = bash flow/release_tree.sh $(RELEASE_3_1_COMMIT) $(RELEASE_3_1_DEF_SHA256) $(RELEASE_SOURCE) \
 	$(RELEASE_3_1_ARCHIVE) $(RELEASE_3_1_TREE)
 
+# Release 4.0 is the compact low-power part with signals on M1 to M6 (level tmu_m6). Release 4.1
+# lays the same netlist out again with buffers at the pins, so release 4.0 is rebuilt from its
+# commit in the same way. It has no committed archive, because its tree carries the four earlier
+# archives and would double the repository (116 MB): it is built from the history alone.
+RELEASE_4_0_COMMIT = 5903be21a032dc728a5fed5adbba6652176587de
+RELEASE_4_0_DEF_SHA256 = ed87d83aa2a104ce5370ec8eb6ec5331cb135224585617cc8a4aca325f8b805c
+RELEASE_4_0_ARCHIVE = releases/release_4_0.tar.gz
+RELEASE_4_0_TREE = $(BUILD)/release_4_0
+RELEASE_4_0 = bash flow/release_tree.sh $(RELEASE_4_0_COMMIT) $(RELEASE_4_0_DEF_SHA256) $(RELEASE_SOURCE) \
+	$(RELEASE_4_0_ARCHIVE) $(RELEASE_4_0_TREE)
+
 .PHONY: release-1-2 release-1-2-signoff release-1-2-bad release-2-0 release-2-0-signoff release-2-0-bad \
 	release-3-0 release-3-0-signoff release-3-0-bad release-3-1 release-3-1-signoff release-3-1-bad \
-	release-3-1-record-bad release-archive
+	release-3-1-record-bad release-4-0 release-4-0-signoff release-4-0-bad release-4-0-record-bad release-archive
 
 # the routed database of release 1.2
 release-1-2:
@@ -143,6 +154,47 @@ release-3-1-record-bad:
 	  echo "release-3-1-record-bad: the changed figure was detected"; \
 	else \
 	  echo "release-3-1-record-bad: the changed figure was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+# the routed database of release 4.0
+release-4-0:
+	$(RELEASE_4_0) final tmu_m6
+
+# level tmu_m6 signed off on it, with the release's own checks and hand-off set
+# The release commit predates the record of its own sign-off figures, so the tree records its
+# figures afresh and they are compared here with that committed record.
+# Release 4.1 records its figures under the same level, so release 4.0's row is kept on its own.
+RELEASE_4_0_RECORD = runs/signoff_4_0.csv
+
+release-4-0-signoff:
+	SIGNOFF_FLAGS=--record $(RELEASE_4_0) signoff tmu_m6
+	python3 flow/record_compare.py $(RELEASE_4_0_RECORD) $(RELEASE_4_0_TREE)/src/runs/signoff.csv tmu_m6
+
+# a routed DEF with one cell moved by one site must fail the checksum
+release-4-0-bad: $(call when_missing,$(RELEASE_4_0_TREE)/src/build/tmu_m6/final/tmu.def)
+	mkdir -p $(RELEASE_4_0_TREE)/bad
+	awk '!moved && /^    - [A-Za-z0-9_]+ [A-Za-z0-9_]+ \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$7 += 54; moved = 1 } { print }' \
+	  $(RELEASE_4_0_TREE)/src/build/tmu_m6/final/tmu.def > $(RELEASE_4_0_TREE)/bad/tmu.def
+	status=0; python3 flow/release_check.py $(RELEASE_4_0_TREE)/bad/tmu.def $(RELEASE_4_0_DEF_SHA256) \
+	  > $(RELEASE_4_0_TREE)/bad/check.log 2>&1 || status=$$?; \
+	cat $(RELEASE_4_0_TREE)/bad/check.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: release' $(RELEASE_4_0_TREE)/bad/check.log; then \
+	  echo "release-4-0-bad: the changed database was detected"; \
+	else \
+	  echo "release-4-0-bad: the changed database was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+# a record with one figure of the level changed must fail the comparison
+release-4-0-record-bad:
+	mkdir -p $(RELEASE_4_0_TREE)/bad
+	sed 's/^tmu_m6,power_mw,\([0-9.]*\)$$/tmu_m6,power_mw,\19/' $(RELEASE_4_0_RECORD) > $(RELEASE_4_0_TREE)/bad/signoff.csv
+	status=0; python3 flow/record_compare.py $(RELEASE_4_0_RECORD) $(RELEASE_4_0_TREE)/bad/signoff.csv tmu_m6 \
+	  > $(RELEASE_4_0_TREE)/bad/record.log 2>&1 || status=$$?; \
+	cat $(RELEASE_4_0_TREE)/bad/record.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: record: tmu_m6 power_mw' $(RELEASE_4_0_TREE)/bad/record.log; then \
+	  echo "release-4-0-record-bad: the changed figure was detected"; \
+	else \
+	  echo "release-4-0-record-bad: the changed figure was not detected (exit $$status)" >&2; exit 1; \
 	fi
 
 # the release sources as archives, for a checkout without history (RELEASE_SOURCE=archive)
