@@ -49,7 +49,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
 SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final views
-SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement vt-units abstract-check
+SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement vt-units abstract-check port-buffers
 SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu_m6/final/tmu.def
 SIGNOFF_LEF ?= views/tmu.lef $(BUILD)/tmu_m6/views/tmu.lef
 
@@ -66,12 +66,14 @@ help:
 	@echo "targets: model lint bench synth synth-units vtmix vtmix-test reset-sim equiv"
 	@echo "         floorplan place cts route eco final views handoff layout-picture signoff-early ci signoff"
 	@echo "         release-1-2 release-1-2-signoff release-2-0 release-2-0-signoff release-3-0 release-3-0-signoff"
-	@echo "         release-3-1 release-3-1-signoff release-archive"
+	@echo "         release-3-1 release-3-1-signoff release-4-0 release-4-0-signoff release-archive"
 	@echo "         baseline side-by-side"
 	@echo "checks:  check-placement clock-report rules-report scan-chains scan-shift reset-sim reset-offset abstract-check"
+	@echo "         port-buffers"
 	@echo "         rtl-check power-breakdown power-breakdown-3-0"
 	@echo "         planted faults: check-placement-bad clock-report-bad rules-report-bad scan-shift-bad"
 	@echo "         route-markers-bad spare-table-bad release-1-2-bad release-2-0-bad release-3-0-bad release-3-1-bad"
+	@echo "         release-4-0-bad release-4-0-record-bad port-buffers-bad"
 	@echo "         baseline-bad rtl-check-bad abstract-check-bad gate-check-bad power-breakdown-bad"
 	@echo "         side-by-side-bad reset-offset-bad"
 
@@ -242,7 +244,8 @@ signoff-ci-layout:
 # Every part runs to its end, and any failure fails CI.
 CI_FLOW = synth vtmix $(CI_FLOW_TARGETS) final
 CI_LAYOUT = equiv check-placement check-placement-bad spare-table-bad route-markers-bad \
-	clock-report rules-report rules-report-bad abstract-check abstract-check-bad scan-shift signoff-early
+	clock-report rules-report rules-report-bad abstract-check abstract-check-bad port-buffers port-buffers-bad \
+	scan-shift signoff-early
 
 ci: model lint vtmix-test baseline baseline-bad rtl-check rtl-check-bad
 	@mkdir -p $(BUILD)/signoff

@@ -37,7 +37,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/netlist.sha256 $(FUNC_SDC)
 place: $(PLACE_DIR)/$(DESIGN_NAME).odb
 
 $(PLACE_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
-    $(addprefix $(FLOW_DIR)/,place.tcl scan_stitch.tcl scan_enable.tcl place_report.tcl) $(REPAIR_HOOK)
+    $(addprefix $(FLOW_DIR)/,place.tcl port_buffers.tcl scan_stitch.tcl scan_enable.tcl place_report.tcl) $(REPAIR_HOOK)
 	mkdir -p $(PLACE_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || (tail -30 $(PLACE_DIR)/place.log; exit 1)
@@ -176,6 +176,31 @@ rules-report-bad: $(call when_missing,$(RULES_REPORT_DEF))
 	  echo "rules-report-bad: every planted fault was detected"; \
 	else \
 	  echo "rules-report-bad: a planted fault was missed (exit $$status)" >&2; exit 1; \
+	fi
+
+# every signal port on one buffer at its pin
+PORT_BUFFERS_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+PORT_BUFFERS = python3 scripts/port_buffers.py --config $(SIGNOFF_CONFIG)
+
+.PHONY: port-buffers port-buffers-bad
+port-buffers: $(call when_missing,$(PORT_BUFFERS_DEF))
+	mkdir -p $(FINAL_DIR)
+	$(PORT_BUFFERS) --def $(PORT_BUFFERS_DEF) | tee $(FINAL_DIR)/port_buffers.log
+
+# a copy of the routed DEF with one input buffer moved 20 um into the core must fail
+PORT_BUFFERS_BAD_DIR = $(FLOW_BUILD)/port_buffers_bad
+port-buffers-bad: $(call when_missing,$(PORT_BUFFERS_DEF))
+	mkdir -p $(PORT_BUFFERS_BAD_DIR)
+	python3 tests/cases/port_buffers_bad/move_buffer.py $(PORT_BUFFERS_DEF) $(PORT_BUFFERS_BAD_DIR)/$(DESIGN_NAME).def \
+	  > $(PORT_BUFFERS_BAD_DIR)/move.log
+	cat $(PORT_BUFFERS_BAD_DIR)/move.log
+	status=0; $(PORT_BUFFERS) --def $(PORT_BUFFERS_BAD_DIR)/$(DESIGN_NAME).def > $(PORT_BUFFERS_BAD_DIR)/port_buffers.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|port buffers:)' $(PORT_BUFFERS_BAD_DIR)/port_buffers.log; \
+	moved=$$(sed -n 's/^moved: \([^ ]*\) .*/\1/p' $(PORT_BUFFERS_BAD_DIR)/move.log); \
+	if [ $$status -eq 1 ] && [ -n "$$moved" ] && grep -qF "FAIL: port buffer: $$moved: " $(PORT_BUFFERS_BAD_DIR)/port_buffers.log; then \
+	  echo "port-buffers-bad: the moved buffer was detected"; \
+	else \
+	  echo "port-buffers-bad: the moved buffer was not detected (exit $$status)" >&2; exit 1; \
 	fi
 
 # a copy of the router's report with a planted marker of another kind must fail

@@ -63,12 +63,14 @@ if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
   source $::env(REPAIR_HOOK)
 }
 buffer_ports
+source $::env(FLOW_DIR)/port_buffers.tcl
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) \
   -random_seed $::env(PLACE_SEED)
 estimate_parasitics -placement
 with_mode_ports_free {
   repair_design -slew_margin $::env(SLEW_MARGIN)
 }
+place_port_ties
 
 detailed_placement
 improve_placement -random_seed $::env(PLACE_SEED)
