@@ -244,7 +244,7 @@ signoff-ci-layout:
 # Every part runs to its end, and any failure fails CI.
 CI_FLOW = synth vtmix $(CI_FLOW_TARGETS) final
 CI_LAYOUT = equiv check-placement check-placement-bad spare-table-bad route-markers-bad \
-	clock-report rules-report rules-report-bad abstract-check abstract-check-bad port-buffers port-buffers-bad \
+	clock-report rules-report rules-report-bad abstract-check abstract-check-bad port-buffers port-buffers-bad route-window-bad \
 	scan-shift signoff-early
 
 ci: model lint vtmix-test baseline baseline-bad rtl-check rtl-check-bad

@@ -55,6 +55,7 @@ route: $(ROUTE_DIR)/$(DESIGN_NAME).odb
 # Both routing stages end on the router's own report of the markers left: any marker other than
 # the short and end-of-line spacing of a notch-edge port against the notch fails the stage.
 $(ROUTE_DIR)/$(DESIGN_NAME).odb: $(CTS_DIR)/$(DESIGN_NAME).odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/clock_trunks.tcl $(FLOW_DIR)/route_usage.tcl \
+    scripts/route_window.py \
     $(FLOW_DIR)/route_markers.py $(STAGE_SCRIPTS) $(ROUTE_HOOK) $(REPAIR_HOOK)
 	mkdir -p $(ROUTE_DIR)
 	rm -f $(ROUTE_DIR)/drc.rpt
@@ -332,6 +333,26 @@ ROUTE_TRIAL_DB ?= $(CTS_DIR)/$(DESIGN_NAME).odb
 ROUTE_TRIAL_DIR ?= $(FLOW_BUILD)/route_trial
 CONGESTION_DIR ?= $(ROUTE_DIR)/global
 CONGESTION_DEF ?= $(CTS_DIR)/$(DESIGN_NAME).def
+
+# usage of the first global route within 8 um of the notch's inside corner, and a copy with one
+# gcell edge there filled over capacity, which must fail
+.PHONY: route-window route-window-bad
+route-window:
+	python3 scripts/route_window.py $(CONGESTION_DIR)/gcells.txt --outline $(FLOORPLAN_DIR)/outline.txt
+
+ROUTE_WINDOW_BAD_DIR = $(FLOW_BUILD)/route_window_bad
+route-window-bad:
+	mkdir -p $(ROUTE_WINDOW_BAD_DIR)
+	awk '!done && $$3 >= 154 && $$3 <= 158 && $$4 >= 78 && $$4 <= 82 { $$8 = $$7 + 1; done = 1 } { print }' \
+	  $(CONGESTION_DIR)/gcells.txt > $(ROUTE_WINDOW_BAD_DIR)/gcells.txt
+	status=0; python3 scripts/route_window.py $(ROUTE_WINDOW_BAD_DIR)/gcells.txt --outline $(FLOORPLAN_DIR)/outline.txt \
+	  > $(ROUTE_WINDOW_BAD_DIR)/route_window.log 2>&1 || status=$$?; \
+	cat $(ROUTE_WINDOW_BAD_DIR)/route_window.log; \
+	if [ $$status -eq 1 ] && grep -Eq ' [1-9][0-9]* of [0-9]+ gcell edges over capacity' $(ROUTE_WINDOW_BAD_DIR)/route_window.log; then \
+	  echo "route-window-bad: the overfull gcell edge was detected"; \
+	else \
+	  echo "route-window-bad: the overfull gcell edge was not detected (exit $$status)" >&2; exit 1; \
+	fi
 
 .PHONY: route-trial congestion-map
 route-trial:

@@ -32,6 +32,11 @@ write_stage_figures $stage_dir/global
 source $::env(FLOW_DIR)/route_usage.tcl
 write_route_usage $stage_dir/global $clock_trunk_nets
 
+# the inside corner of the notch
+# Lanes reach their B banks and the notch ports around it, so its first global route is read and
+# the stage stops there on any gcell edge over capacity.
+puts [exec python3 scripts/route_window.py $stage_dir/global/gcells.txt --outline $::env(FLOW_BUILD)/floorplan/outline.txt]
+
 # repair on the global routes
 # late_hold_options holds the tool's options for the hold repairs on extracted wires
 set late_hold_options {}
