@@ -19,9 +19,17 @@ if {$view eq "abstract"} {
   exit
 }
 
-# timing view of one corner
-# Each corner runs in a session of its own, because with several corners loaded the model
-# takes the slow clock-to-output for every corner.
+# timing model of one corner and side
+# Each model runs in a session of its own, because with several corners loaded the model
+# takes the slow clock-to-output for every corner. The late model serves a top's setup and the
+# early one its hold. The model writer puts the session's derates on the setup and hold arcs
+# only and writes the clock-to-output and clock tree arcs underated, so both sides come from the
+# block's own constraints and hold the same arcs.
+set side $::env(VIEW_SIDE)
+if {$side ni {late early}} {
+  puts "Error: VIEW_SIDE is $side, not late or early"
+  exit 1
+}
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -31,5 +39,5 @@ read_spef $final_dir/$::env(DESIGN_NAME).spef
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name $::env(DESIGN_NAME)_$view -cell_name $::env(DESIGN_NAME) \
-  $view_dir/$::env(DESIGN_NAME)_$view.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_${view}_$side -cell_name $::env(DESIGN_NAME) \
+  $view_dir/$::env(DESIGN_NAME)_${view}_$side.lib

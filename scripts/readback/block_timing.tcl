@@ -41,3 +41,7 @@ close $out
 
 source [file dirname [info script]]/port_groups.tcl
 report_port_groups $out_dir
+
+# the same without clock reconvergence pessimism removal, which no model can give
+set sta_crpr_enabled 0
+report_port_groups $out_dir _without_crpr

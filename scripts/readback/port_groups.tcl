@@ -15,21 +15,25 @@ set port_groups {
   {irq           to   {irq}}
 }
 
-proc worst_path {side ports delay} {
+proc worst_slack {paths} {
   set worst {}
-  foreach path [find_timing_paths -$side $ports -path_delay $delay -group_path_count 1] {
-    if {$worst eq {} || [get_property $path slack] < [get_property $worst slack]} {
-      set worst $path
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if {$worst eq {} || $slack < $worst} {
+      set worst $slack
     }
   }
   return $worst
 }
 
-# ports with a timed path, worst setup and hold slack of each group, and the worst paths in full
-proc report_port_groups {out_dir} {
-  set table [open $out_dir/groups.txt w]
-  set paths_file $out_dir/paths.rpt
-  close [open $paths_file w]
+# worst setup and hold path of every grouped port, in ports$suffix.json and paths$suffix.rpt
+# Each entry holds the path search's slack and the timer's JSON report, whose check with the
+# least slack gives the clock reconvergence pessimism removal of that path.
+proc report_port_groups {out_dir {suffix {}}} {
+  set out [open $out_dir/ports$suffix.json w]
+  puts $out "\["
+  set separator " "
+  set worst {}
   foreach group $::port_groups {
     lassign $group name side patterns
     set ports [get_ports $patterns]
@@ -37,60 +41,47 @@ proc report_port_groups {out_dir} {
       puts "FAIL: group $name matches no port"
       exit 1
     }
-    set timed {0 0}
     foreach port $ports {
-      foreach delay {max min} index {0 1} {
-        if {[get_property $port slack_$delay] < 1e29} {
-          lset timed $index [expr {[lindex $timed $index] + 1}]
+      foreach delay {max min} {
+        set slack [worst_slack [find_timing_paths -$side $port -path_delay $delay]]
+        set report null
+        if {$slack ne {}} {
+          with_output_to_variable report {
+            report_checks -$side $port -path_delay $delay -format json
+          }
+          if {![dict exists $worst $name $delay] || $slack < [lindex [dict get $worst $name $delay] 1]} {
+            dict set worst $name $delay [list $port $slack]
+          }
+          set slack [format %.4f $slack]
+        } else {
+          set slack null
         }
+        puts $out "$separator{\"group\": \"$name\", \"side\": \"$side\", \"port\": \"[get_full_name $port]\",\
+          \"delay\": \"$delay\", \"slack\": $slack, \"report\": $report}"
+        set separator ","
       }
     }
-    set row [list $name $side [llength $ports] {*}$timed]
-    foreach delay {max min} {
-      set path [worst_path $side $ports $delay]
-      if {$path eq {}} {
-        lappend row none - - -
+  }
+  puts $out "\]"
+  close $out
+
+  # the worst path of each group in full, for reading
+  set out [open $out_dir/paths$suffix.rpt w]
+  foreach group $::port_groups {
+    lassign $group name side patterns
+    foreach delay {max min} check {setup hold} {
+      if {![dict exists $worst $name $delay]} {
+        puts $out "group $name, $check: no timed path\n"
         continue
       }
-      set point [expr {$side eq "from" ? "startpoint" : "endpoint"}]
-      set port [get_property $path $point]
+      lassign [dict get $worst $name $delay] port slack
+      puts $out "group $name, $check, worst port [get_full_name $port]"
       with_output_to_variable text {
         report_checks -$side $port -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 2
       }
-      # the printed report must carry the same worst slack
-      set printed [lmap {match value} [regexp -all -inline {(-?[0-9.]+)\s+slack \(} $text] {set value}]
-      if {$printed eq {} || abs([tcl::mathfunc::min {*}$printed] - [get_property $path slack]) > 0.01} {
-        puts "FAIL: group $name: report_checks gives slack {$printed}, the path search [get_property $path slack]"
-        exit 1
-      }
-      if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> pessimism]} {
-        puts "FAIL: group $name: no clock reconvergence pessimism line in the report"
-        exit 1
-      }
-      lappend row [format %.2f [get_property $path slack]] \
-        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
-        [format %.2f $pessimism]
-      set out [open $paths_file a]
-      puts $out "group $name, [expr {$delay eq "max" ? "setup" : "hold"}]"
       puts $out $text
-      close $out
-    }
-    puts $table [join $row " "]
-    puts [join $row " "]
-  }
-  close $table
-
-  # slack of every grouped port, to compare port by port
-  set table [open $out_dir/ports.txt w]
-  foreach group $::port_groups {
-    lassign $group name side patterns
-    foreach port [get_ports $patterns] {
-      set slacks [lmap delay {max min} {
-        set value [get_property $port slack_$delay]
-        expr {$value < 1e29 ? [format %.2f $value] : "none"}
-      }]
-      puts $table [join [list $name [get_full_name $port] {*}$slacks] " "]
     }
   }
-  close $table
+  close $out
+  puts "ports: [llength [get_ports [concat {*}[lmap group $::port_groups {lindex $group 2}]]]] in [llength $::port_groups] groups"
 }

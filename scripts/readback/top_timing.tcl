@@ -1,6 +1,4 @@
 set_thread_count $::env(NUM_CORES)
-set views_dir $::env(READBACK_VIEWS)
-set corner $::env(READBACK_CORNER)
 set out_dir $::env(READBACK_OUT)
 set script_dir [file dirname [info script]]
 file mkdir $out_dir
@@ -9,12 +7,14 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-read_lef $views_dir/tmu.lef
-read_liberty $views_dir/tmu_$corner.lib
-if {$::env(READBACK_TOP_DRIVERS)} {
-  foreach lib $::env(READBACK_LIBS) {
-    read_liberty $lib
-  }
+read_lef $::env(READBACK_LEF)
+
+# models
+# The late model times setup and the late delays, the early model hold and the early delays.
+read_liberty -max $::env(READBACK_LATE)
+read_liberty -min $::env(READBACK_EARLY)
+foreach lib $::env(READBACK_LIBS) {
+  read_liberty $lib
 }
 read_verilog $script_dir/tmu_readback_top.v
 link_design tmu_readback_top
@@ -28,7 +28,7 @@ foreach mterm [[[ord::get_db] findMaster tmu] getMTerms] {
     lappend lef_pins [$mterm getName]
   }
 }
-set model_pins [lmap port [get_lib_pins */tmu/*] {get_name $port}]
+set model_pins [lsort -unique [lmap port [get_lib_pins */tmu/*] {get_name $port}]]
 set instance_pins {}
 foreach pin [get_pins u_tmu/*] {
   set name [get_property $pin lib_pin_name]
@@ -83,7 +83,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set block_width [expr {[$master getWidth] / double($dbu)}]
 set block_height [expr {[$master getHeight] / double($dbu)}]
 set outline {}
-foreach point [string trim [read [open $views_dir/die_polygon.txt]]] {
+foreach point [string trim [read [open $::env(READBACK_DIE)]]] {
   lassign $point x y
   lappend outline [list [expr {$x / double($dbu) + $margin}] [expr {$y / double($dbu) + $margin}]]
 }
@@ -91,7 +91,7 @@ set xs [lmap point $outline {lindex $point 0}]
 set ys [lmap point $outline {lindex $point 1}]
 if {abs([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] - $block_width) > 0.001
     || abs([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] - $block_height) > 0.001} {
-  puts "FAIL: the outline in die_polygon.txt does not fit the abstract's size $block_width by $block_height"
+  puts "FAIL: the block's outline does not fit the abstract's size $block_width by $block_height"
   exit 1
 }
 initialize_floorplan -die_area [grow_outline $outline $margin] \
@@ -259,37 +259,35 @@ puts "loads: [llength $loads] ports"
 
 # drivers
 # The library is left to the cell's name, since the SDC names the slow corner's.
-if {$::env(READBACK_TOP_DRIVERS)} {
-  foreach driver $drivers {
-    set port [lindex $driver end]
-    set options [lrange $driver 0 end-1]
-    if {[llength $options] % 2 != 0} {
-      puts "FAIL: driver not understood: set_driving_cell $driver"
-      exit 1
-    }
-    set kept {}
-    foreach {option value} $options {
-      switch -- $option {
-        -library {}
-        -lib_cell - -pin - -input_transition_rise - -input_transition_fall { lappend kept $option $value }
-        default {
-          puts "FAIL: driver not understood: set_driving_cell $driver"
-          exit 1
-        }
+foreach driver $drivers {
+  set port [lindex $driver end]
+  set options [lrange $driver 0 end-1]
+  if {[llength $options] % 2 != 0} {
+    puts "FAIL: driver not understood: set_driving_cell $driver"
+    exit 1
+  }
+  set kept {}
+  foreach {option value} $options {
+    switch -- $option {
+      -library {}
+      -lib_cell - -pin - -input_transition_rise - -input_transition_fall { lappend kept $option $value }
+      default {
+        puts "FAIL: driver not understood: set_driving_cell $driver"
+        exit 1
       }
     }
-    set_driving_cell {*}$kept [get_ports $port]
   }
-  puts "drivers: [llength $drivers] ports"
+  set_driving_cell {*}$kept [get_ports $port]
 }
+puts "drivers: [llength $drivers] ports"
 
-# derates
-# The model's check arcs hold the block's derates but its clock-to-output arcs do not. With
-# READBACK_TOP_DERATES=1 the top puts the block's global derates on the macro's arcs, as a
-# top's own derates would. Derates on the SRAM cells name cells inside the model, which the
-# safe interpreter reads as an empty object, and are passed over. The top's driving cells
-# stay underated, where the block derates them.
+# derates by hand
+# The model writer leaves the derates out of the clock-to-output arcs, so with
+# READBACK_TOP_DERATES=1 the block's global derates go onto the delay arcs of the instance.
+# Derates on the SRAM cells name cells inside the model, which the safe interpreter reads as an
+# empty object, and are passed over.
 if {$::env(READBACK_TOP_DERATES)} {
+  set count 0
   foreach derate $derates {
     if {[lindex $derate end] eq {}} {
       continue
@@ -298,8 +296,13 @@ if {$::env(READBACK_TOP_DERATES)} {
       puts "FAIL: derate not understood: set_timing_derate $derate"
       exit 1
     }
-    set_timing_derate -cell_delay {*}$derate
-    puts "derate: set_timing_derate -cell_delay $derate"
+    set_timing_derate -cell_delay {*}$derate [get_cells u_tmu]
+    puts "derate: set_timing_derate -cell_delay $derate \[get_cells u_tmu\]"
+    incr count
+  }
+  if {$count != 2} {
+    puts "FAIL: $count global derates in the block's SDC, not one early and one late"
+    exit 1
   }
 }
 write_sdc $out_dir/tmu_readback_top.sdc
