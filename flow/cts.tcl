@@ -36,14 +36,26 @@ clock_tree_synthesis \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   {*}$cts_options
 
-# root beside the clock pin
-set clock_port [$block findBTerm clk]
-lassign [$clock_port getFirstPinLocation] found pin_x pin_y
-foreach iterm [[$clock_port getNet] getITerms] {
-  set box [[$iterm getInst] getBBox]
-  set distance [expr {(abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y)) / double($dbu)}]
-  puts "cts: root [[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]\
-    [format %.1f $distance] um from the clk pin"
+# roots beside the clock pins
+# The clock ports get no buffer of their own, so each tree's root is fixed at the free sites
+# nearest its pin. That keeps the port's capacitance in the timing models to the root's input
+# and a short wire, as at the other inputs.
+source $::env(FLOW_DIR)/pin_sites.tcl
+free_site_spans
+foreach port_name $::env(CLOCK_PORTS) {
+  set clock_port [$block findBTerm $port_name]
+  set loads [[$clock_port getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "cts: $port_name drives [llength $loads] cell pins, where its root alone was expected"
+  }
+  set root [lindex $loads 0]
+  set pin [$clock_port getBBox]
+  set cost [fix_at_pin $root [expr {([$pin xMin] + [$pin xMax]) / 2.0}] [expr {([$pin yMin] + [$pin yMax]) / 2.0}]]
+  if {$cost eq {}} {
+    error "cts: no free site within $search_um um of the $port_name pin for its root"
+  }
+  puts "cts: root [[$root getInst] getName] [[[$root getInst] getMaster] getName] fixed\
+    [format %.2f [expr {$cost / double($dbu)}]] um from the $port_name pin"
 }
 
 # port budgets follow the tree

@@ -37,7 +37,7 @@ $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/netlist.sha256 $(FUNC_SDC)
 place: $(PLACE_DIR)/$(DESIGN_NAME).odb
 
 $(PLACE_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
-    $(addprefix $(FLOW_DIR)/,place.tcl port_buffers.tcl scan_stitch.tcl scan_enable.tcl place_report.tcl) $(REPAIR_HOOK)
+    $(addprefix $(FLOW_DIR)/,place.tcl port_buffers.tcl pin_sites.tcl scan_stitch.tcl scan_enable.tcl place_report.tcl) $(REPAIR_HOOK)
 	mkdir -p $(PLACE_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/place.tcl > $(PLACE_DIR)/place.log 2>&1 \
 	  || (tail -30 $(PLACE_DIR)/place.log; exit 1)
@@ -45,7 +45,7 @@ $(PLACE_DIR)/$(DESIGN_NAME).odb: $(FLOORPLAN_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC)
 cts: $(CTS_DIR)/$(DESIGN_NAME).odb
 
 $(CTS_DIR)/$(DESIGN_NAME).odb: $(PLACE_DIR)/$(DESIGN_NAME).odb $(FUNC_SDC) $(RULES_DIR)/rules.txt \
-    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/config.mk $(STAGE_SCRIPTS) $(CTS_HOOK) $(REPAIR_HOOK)
+    $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/pin_sites.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/config.mk $(STAGE_SCRIPTS) $(CTS_HOOK) $(REPAIR_HOOK)
 	mkdir -p $(CTS_DIR)
 	$(PNR_RUN) $(FLOW_DIR)/cts.tcl > $(CTS_DIR)/cts.log 2>&1 \
 	  || (tail -30 $(CTS_DIR)/cts.log; exit 1)
