@@ -88,3 +88,4 @@ release_3_1_rebuilt,2026-12-26,a5ee10b,signoff,15.8,0.0,5.9,0,1092,13470.6,89550
 m6_route_trial_release_3_1_tree,2026-12-26,1cbfd44,global_route,-72.4,-1050.4,-0.1,0,n/a,13300.1,88054
 m6_first_layout,2026-12-26,9ce5f54,final,15.4,0.0,8.3,0,1092,13668.5,90094
 release_4_0,2026-12-26,5903be2,signoff,19.1,0.0,9.1,0,1092,13668.5,90094
+release_4_0_rebuilt,2026-12-27,5903be2,signoff,19.1,0.0,9.1,0,1092,13668.5,90094
