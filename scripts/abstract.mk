@@ -1,14 +1,14 @@
-# abstract of release 4.0
-# Release 4.0 takes release 3.1's place in the SoC floorplan and leaves M7 to the SoC between its
-# supply straps. Its LEF abstract must equal release 3.1's apart from the M7 obstruction, and that
-# obstruction must be exactly the M7 straps of the routed DEF, with no other M7 metal in the DEF.
-# The check reads the routed DEF, so it runs once the layout is final.
-RELEASE_3_1_LEF = views/release_3_1/tmu.lef
-RELEASE_3_1_LEF_SHA256 = 9627b4fadc1af943aed800fa8462dbed4717e5cb083b5dab3c426213090dfccc
+# abstract of release 4.1
+# Release 4.1 gives the top release 4.0's views to use as they are, so its LEF abstract must equal
+# release 4.0's byte for byte, and the M7 obstruction must still be exactly the M7 straps of the
+# routed DEF, with no other M7 metal in the DEF. The check reads the routed DEF, so it runs once
+# the layout is final.
+RELEASE_4_0_LEF = views/release_4_0/tmu.lef
+RELEASE_4_0_LEF_SHA256 = eb62ad93fa3f8a3bc497b54d2788a3e1ea3fb46e766721cba3ac98d12c26bcdb
 ABSTRACT_CHECK_FILES ?= views/tmu.lef
 ABSTRACT_CHECK_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
-ABSTRACT_CHECK = python3 scripts/abstract_check.py --reference $(RELEASE_3_1_LEF) \
-	--reference-sha256 $(RELEASE_3_1_LEF_SHA256) --def $(ABSTRACT_CHECK_DEF)
+ABSTRACT_CHECK = python3 scripts/abstract_check.py --reference $(RELEASE_4_0_LEF) \
+	--reference-sha256 $(RELEASE_4_0_LEF_SHA256) --release 4.0 --def $(ABSTRACT_CHECK_DEF)
 
 .PHONY: abstract-check abstract-check-bad
 abstract-check:
@@ -19,17 +19,15 @@ abstract-check:
 ABSTRACT_BAD_DIR = $(BUILD)/abstract_check_bad
 ABSTRACT_BAD_LEF ?= views/tmu.lef
 ABSTRACT_BAD_PIN = act_rd_addr[0]
+ABSTRACT_PLANT = python3 tests/cases/abstract_bad/plant_fault.py
 
 abstract-check-bad:
 	rm -rf $(ABSTRACT_BAD_DIR)
 	mkdir -p $(ABSTRACT_BAD_DIR)
 	cp $(ABSTRACT_BAD_LEF) $(ABSTRACT_BAD_DIR)/base.lef
-	awk '$$0 == "  PIN VDD" { found = 1 } found && !moved && /^ *RECT / { $$2 += 0.456; $$4 += 0.456; moved = 1 } \
-	  { print }' $(ABSTRACT_BAD_LEF) > $(ABSTRACT_BAD_DIR)/supply_pin.lef
-	awk '$$0 == "  PIN $(ABSTRACT_BAD_PIN)" { found = 1 } found && !moved && /^ *RECT / { $$2 += 0.001; moved = 1 } \
-	  { print }' $(ABSTRACT_BAD_LEF) > $(ABSTRACT_BAD_DIR)/signal_pin.lef
-	awk '$$0 == "    LAYER M7 ;" { found = 1 } found && !moved && /^ *RECT / { $$4 += 0.064; moved = 1 } \
-	  { print }' $(ABSTRACT_BAD_LEF) > $(ABSTRACT_BAD_DIR)/strap.lef
+	$(ABSTRACT_PLANT) supply_pin $(ABSTRACT_BAD_LEF) $(ABSTRACT_BAD_DIR)/supply_pin.lef
+	$(ABSTRACT_PLANT) signal_pin --pin '$(ABSTRACT_BAD_PIN)' $(ABSTRACT_BAD_LEF) $(ABSTRACT_BAD_DIR)/signal_pin.lef
+	$(ABSTRACT_PLANT) strap $(ABSTRACT_BAD_LEF) $(ABSTRACT_BAD_DIR)/strap.lef
 	check() { \
 	  if [ $$1 != base ] && cmp -s $(ABSTRACT_BAD_DIR)/base.lef $(ABSTRACT_BAD_DIR)/$$1.lef; then \
 	    echo "abstract-check-bad: nothing was planted in $$1.lef"; return 1; \

@@ -12,14 +12,14 @@ from rules_report import (block_shapes, def_statements, def_units, def_vias, fai
                           setting, strap_check, strap_layers)
 
 
-def split_abstract(path, layers):
-    """Lines of a LEF abstract as (number, section, text) without the obstruction of the given layers,
-    and that obstruction's rectangles in database units."""
-    lines = open(path).read().splitlines()
+def read_abstract(path, layers):
+    """Lines of a LEF abstract as (number, section, text), its database units, and the obstruction
+    rectangles of the given layers in database units."""
+    lines = open(path, newline="").read().split("\n")
     units = next((int(m.group(1)) for m in (re.match(r"\s*DATABASE MICRONS (\d+) ;", l) for l in lines) if m), None)
     if units is None or not any(line.startswith("MACRO ") for line in lines):
         fail_run(f"{path} is not a LEF abstract")
-    kept = []
+    numbered = []
     taken = {layer: [] for layer in layers}
     section = "header"
     pin = None
@@ -34,17 +34,16 @@ def split_abstract(path, layers):
             section = f"OBS {words[1]}"
         elif in_obs and words == ["END"]:
             section, in_obs = "end", False
+        numbered.append((number, section, line))
         layer = section[4:] if section.startswith("OBS ") else None
         if layer in taken:
             if words[:1] == ["RECT"]:
                 taken[layer].append(tuple(round(float(word) * units) for word in words[1:5]))
             elif words[:1] != ["LAYER"]:
                 fail_run(f"{path}:{number}: obstruction line not understood: {line.strip()}")
-            continue
-        kept.append((number, section, line))
         if pin and words == ["END", pin]:
             section, pin = "macro", None
-    return kept, units, taken
+    return numbered, units, taken
 
 
 def main():
@@ -52,6 +51,7 @@ def main():
     parser.add_argument("lef")
     parser.add_argument("--reference", required=True)
     parser.add_argument("--reference-sha256", required=True)
+    parser.add_argument("--release", required=True, help="release of the reference abstract, for the messages")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--examples", type=int, default=5)
     args = parser.parse_args()
@@ -60,36 +60,45 @@ def main():
     for path in (args.lef, args.reference, args.def_path, tech_lef):
         if not os.path.exists(path):
             fail_run(f"{path} does not exist")
-    with open(args.reference, "rb") as stream:
-        digest = hashlib.sha256(stream.read()).hexdigest()
-    if digest != args.reference_sha256.lower():
-        fail_run(f"reference: {args.reference} has sha256 {digest}, release 3.1's abstract has {args.reference_sha256}")
+    reference_bytes = open(args.reference, "rb").read()
+    reference_digest = hashlib.sha256(reference_bytes).hexdigest()
+    if reference_digest != args.reference_sha256.lower():
+        fail_run(f"reference: {args.reference} has sha256 {reference_digest}, release {args.release}'s abstract "
+                 f"has {args.reference_sha256}")
+    lef_bytes = open(args.lef, "rb").read()
+    lef_digest = hashlib.sha256(lef_bytes).hexdigest()
     layers = strap_layers()
     if not layers:
         fail_run("no layer lies between the signal and the supply layers")
     failures = []
 
-    # release 3.1's abstract outside the strap layers
-    reference, _, _ = split_abstract(args.reference, layers)
-    lines, units, obstruction = split_abstract(args.lef, layers)
-    matcher = difflib.SequenceMatcher(None, [text for *_, text in reference], [text for *_, text in lines],
-                                      autojunk=False)
+    # the abstract against the reference, byte for byte
+    # The bytes decide, and a line comparison names the sections that differ.
+    reference, _, _ = read_abstract(args.reference, layers)
+    lines, units, obstruction = read_abstract(args.lef, layers)
     differences = {}
-    for tag, i1, i2, j1, j2 in matcher.get_opcodes():
-        if tag == "equal":
-            continue
-        old = reference[i1] if i1 < i2 else None
-        new = lines[j1] if j1 < j2 else None
-        for _, section, _ in reference[i1:i2] + lines[j1:j2]:
-            if section not in differences:
-                differences[section] = (old, new)
-    for section, (old, new) in differences.items():
-        where = []
-        if new:
-            where.append(f"line {new[0]}: '{new[2].strip()}'")
-        if old:
-            where.append(f"release 3.1 line {old[0]}: '{old[2].strip()}'")
-        failures.append((f"abstract: {section} differs from release 3.1's abstract ({', '.join(where)})", []))
+    if lef_bytes != reference_bytes:
+        matcher = difflib.SequenceMatcher(None, [text for *_, text in reference], [text for *_, text in lines],
+                                          autojunk=False)
+        for tag, i1, i2, j1, j2 in matcher.get_opcodes():
+            if tag == "equal":
+                continue
+            old = reference[i1] if i1 < i2 else None
+            new = lines[j1] if j1 < j2 else None
+            for _, section, _ in reference[i1:i2] + lines[j1:j2]:
+                if section not in differences:
+                    differences[section] = (old, new)
+        for section, (old, new) in differences.items():
+            where = []
+            if new:
+                where.append(f"line {new[0]}: '{new[2].strip()}'")
+            if old:
+                where.append(f"release {args.release} line {old[0]}: '{old[2].strip()}'")
+            failures.append((f"abstract: {section} differs from release {args.release}'s abstract "
+                             f"({', '.join(where)})", []))
+        if not differences:
+            failures.append((f"abstract: the bytes differ from release {args.release}'s abstract, though no line "
+                             f"does", []))
 
     # straps of the routed DEF
     def_unit = def_units(args.def_path)
@@ -126,8 +135,10 @@ def main():
                              f"straps nor via pads on them ({detail}), so the obstruction leaves them open",
                              [fault for _, fault in faults[layer][:args.examples]]))
 
-    print(f"abstract check of {args.lef} against {args.reference} and {args.def_path}")
-    print(f"lines outside the {' '.join(layers)} obstruction {len(lines)}, sections that differ {len(differences)}")
+    print(f"abstract check of {args.lef} against release {args.release}'s abstract {args.reference} "
+          f"and {args.def_path}")
+    print(f"sha256 {lef_digest}, release {args.release}'s {reference_digest}; "
+          f"{len(lef_bytes)} and {len(reference_bytes)} bytes, sections that differ {len(differences)}")
     for layer in layers:
         print(f"{layer}: obstruction rectangles {len(obstruction[layer])}, straps of {' '.join(sorted(supply_nets))} "
               f"{sum(len(rects) for (_, strap_layer), rects in straps.items() if strap_layer == layer)}")
