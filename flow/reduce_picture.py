@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 
 import re
-import struct
 import sys
-import zlib
 
 import numpy as np
+
+from layout_common import write_png
 
 source, target, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
 
@@ -29,17 +29,5 @@ image = image[:height * factor].reshape(height, factor, width, factor, 3).mean(a
 step = 255 / 15
 image = (np.round(image / step) * step).clip(0, 255).astype(np.uint8)
 
-rows = np.zeros((height, 1 + width * 3), dtype=np.uint8)
-rows[:, 1:] = image.reshape(height, -1)
-
-
-def chunk(kind, body):
-    return struct.pack(">I", len(body)) + kind + body + struct.pack(">I", zlib.crc32(kind + body))
-
-
-with open(target, "wb") as out:
-    out.write(b"\x89PNG\r\n\x1a\n")
-    out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
-    out.write(chunk(b"IDAT", zlib.compress(rows.tobytes(), 9)))
-    out.write(chunk(b"IEND", b""))
+write_png(target, image)
 print(f"reduce_picture: {target}, {width} x {height} pixels")

@@ -3,6 +3,8 @@ import argparse
 import re
 import sys
 
+from layout_common import merge_straps
+
 
 def fail(message):
     print(f"views_lef: {message}", file=sys.stderr)
@@ -81,28 +83,6 @@ def split_around_tracks(area, axis, first, pitch, clearance):
     if axis == "x":
         return [(a, area[1], b, area[3]) for a, b in pieces]
     return [(area[0], a, area[2], b) for a, b in pieces]
-
-
-def merge_straps(rects):
-    # join the pieces of each strap that touch or overlap along it
-    lines = {}
-    for x1, y1, x2, y2 in rects:
-        if y2 - y1 >= x2 - x1:
-            lines.setdefault(("vertical", x1, x2), []).append((y1, y2))
-        else:
-            lines.setdefault(("horizontal", y1, y2), []).append((x1, x2))
-    merged = []
-    for (direction, low, high), spans in lines.items():
-        spans.sort()
-        runs = [list(spans[0])]
-        for start, end in spans[1:]:
-            if start <= runs[-1][1]:
-                runs[-1][1] = max(runs[-1][1], end)
-            else:
-                runs.append([start, end])
-        for start, end in runs:
-            merged.append((low, start, high, end) if direction == "vertical" else (start, low, end, high))
-    return sorted(merged)
 
 
 def read_straps(path, layers):

@@ -6,6 +6,9 @@ import re
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "flow"))
+from layout_common import merge_straps
+
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 CLOCK_CELL = re.compile(r"^(BUF|ICG)")
 EXEMPT = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -371,28 +374,6 @@ def pin_shapes(path, units):
             else:
                 i += 2
     return shapes
-
-
-def merge_straps(rects):
-    """Joins the pieces of each strap: rectangles of one width that touch or overlap along their length."""
-    lines = defaultdict(list)
-    for x1, y1, x2, y2 in rects:
-        if y2 - y1 >= x2 - x1:
-            lines[("vertical", x1, x2)].append((y1, y2))
-        else:
-            lines[("horizontal", y1, y2)].append((x1, x2))
-    merged = []
-    for (direction, low, high), spans in lines.items():
-        spans.sort()
-        runs = [list(spans[0])]
-        for start, end in spans[1:]:
-            if start <= runs[-1][1]:
-                runs[-1][1] = max(runs[-1][1], end)
-            else:
-                runs.append([start, end])
-        for start, end in runs:
-            merged.append((low, start, high, end) if direction == "vertical" else (start, low, end, high))
-    return sorted(merged)
 
 
 def on_strap(box, straps):
