@@ -26,7 +26,7 @@ Path of the run
      - 76,747 cells by sign-off's count, 14,089 registers, LANES = 6
    * - floorplan
      - release 3.0's outline, core 303.48 x 151.74 um, start utilization
-       69.58%; macros, pins and straps as release 3.0
+       69.65%; macros, pins and straps as release 3.0
    * - clock tree
      - 77 clock gates sized to ``ICGx2_ASAP7_75t_R``; the tree builder's
        latency 272.6 to 302.9 ps, skew 30.3 ps

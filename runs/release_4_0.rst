@@ -68,7 +68,9 @@ Comparison with release 3.1
 
 Release 3.1's figures come from its release run (run record Release 3.1)
 and the rebuilt tree's sign-off (run record Release 3.1 rebuilt), release
-4.0's from SIGNOFF_RUN_NAME. Sign-off's own report lines, release 4.0::
+4.0's from ``make signoff`` on the fresh clone of 5903be2 and the release
+run on its database (run ``release_4_0`` of the runs table, Sign-off reports
+below). Sign-off's own report lines, release 4.0::
 
   PASS  slack        36 of 36 items passed
   PASS  routing      6 of 6 items passed
