@@ -130,7 +130,10 @@ CLOCK_REPORT_DB ?= $(FINAL_DIR)/$(DESIGN_NAME).odb
 CLOCK_REPORT_PARASITICS ?= $(FINAL_DIR)/$(DESIGN_NAME).spef
 CLOCK_SKEW_LIMIT_PS ?= 60
 CLOCK_INSERTION_LIMIT_PS ?= 380
-export CLOCK_REPORT_DB CLOCK_REPORT_PARASITICS CLOCK_SKEW_LIMIT_PS CLOCK_INSERTION_LIMIT_PS
+# Sign-off holds the clock pins of the registers to 60 ps of slew at TT; the report holds them to
+# the same limit at SS and FF.
+CLOCK_PIN_SLEW_LIMIT_PS ?= 60
+export CLOCK_REPORT_DB CLOCK_REPORT_PARASITICS CLOCK_SKEW_LIMIT_PS CLOCK_INSERTION_LIMIT_PS CLOCK_PIN_SLEW_LIMIT_PS
 export CLOCK_REPORT_CLOCK = clk
 
 clock-report: $(call when_missing,$(CLOCK_REPORT_DB))
@@ -151,6 +154,19 @@ clock-report-bad: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb)
 	else \
 	  echo "clock-report-bad: the planted chain was not detected (exit $$status)" >&2; exit 1; \
 	fi
+
+# one planted fault of the clock tree written over the routed database itself, for sign-off's
+# faults check, which runs it in a copy of the tree: a buffer chain before one register (chain),
+# a weak root buffer (weak_root) or a weak leaf buffer (weak_leaf)
+.PHONY: clock-report-fault
+clock-report-fault:
+	test -s $(FINAL_DIR)/$(DESIGN_NAME).odb || { echo "clock-report-fault: no $(FINAL_DIR)/$(DESIGN_NAME).odb" >&2; exit 1; }
+	case "$(CLOCK_FAULT)" in \
+	  chain) CLOCK_BAD_DIR=$(FINAL_DIR) $(PNR_RUN) tests/cases/clock_bad/plant_chain.tcl ;; \
+	  weak_root|weak_leaf) CLOCK_BAD_DIR=$(FINAL_DIR) WEAK_BUFFER=$(subst weak_,,$(CLOCK_FAULT)) \
+	    $(PNR_RUN) tests/cases/clock_bad/weak_buffer.tcl ;; \
+	  *) echo "clock-report-fault: CLOCK_FAULT is '$(CLOCK_FAULT)', not chain, weak_root or weak_leaf" >&2; exit 1 ;; \
+	esac
 
 RULES_REPORT_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
 
@@ -178,6 +194,13 @@ rules-report-bad: $(call when_missing,$(RULES_REPORT_DEF))
 	else \
 	  echo "rules-report-bad: a planted fault was missed (exit $$status)" >&2; exit 1; \
 	fi
+
+# one fault of plant_faults.py planted in the routed DEF itself, for sign-off's faults check,
+# which runs it in a copy of the tree
+.PHONY: rules-report-fault
+rules-report-fault:
+	test -n "$(RULES_FAULT)" || { echo "rules-report-fault: name the fault in RULES_FAULT" >&2; exit 1; }
+	python3 tests/cases/rules_bad/plant_faults.py $(RULES_REPORT_DEF) $(RULES_REPORT_DEF) --fault $(RULES_FAULT)
 
 # every signal port on one buffer at its pin
 PORT_BUFFERS_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def

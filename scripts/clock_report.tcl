@@ -6,6 +6,11 @@ set parasitics $::env(CLOCK_REPORT_PARASITICS)
 set clock_name $::env(CLOCK_REPORT_CLOCK)
 set skew_limit $::env(CLOCK_SKEW_LIMIT_PS)
 set insertion_limit $::env(CLOCK_INSERTION_LIMIT_PS)
+set pin_slew_limit $::env(CLOCK_PIN_SLEW_LIMIT_PS)
+if {![string is double -strict $pin_slew_limit]} {
+  puts "FAIL: the clock-pin slew limit '$pin_slew_limit' is not a number"
+  exit 1
+}
 set failures {}
 
 if {![file exists $report_db]} {
@@ -252,7 +257,10 @@ foreach corner {slow fast} {
       incr over
     }
   }
-  puts [format "%-6s worst slew at a sink %.1f ps" $corner $worst_sink]
+  puts [format "%-6s worst slew at a sink %.1f ps (limit %s ps)" $corner $worst_sink $pin_slew_limit]
+  if {$worst_sink > $pin_slew_limit} {
+    lappend failures "$corner: worst slew at a sink [format %.1f $worst_sink] ps over the clock-pin limit of $pin_slew_limit ps"
+  }
   if {$slew_limit eq ""} {
     puts [format "%-6s clock network: %d pins, worst slew %.1f ps at %s (no clock-path limit in the constraints)" \
       $corner [llength $network] $worst $worst_pin]
