@@ -262,6 +262,41 @@ module tmu_tb;
     rd_accepted_last <= !core_in_reset && act_rd_valid && act_rd_ready;
   end
 
+  // merge order: the merge list in the selector's order, score highest first and A index
+  // lowest first among equal scores, and each pair requested as A beat 0, B beat 0, A beat 1
+  // and so on, with its B beats written in order
+  int order_pairs = 0;
+  int order_beats = 0;
+  int order_a [64];
+  int order_b [64];
+
+  function automatic logic [12:0] order_read_address(int index);
+    int pair;
+    int step;
+    pair = index / (2 * order_beats);
+    step = index % (2 * order_beats);
+    return 13'((step % 2 == 0 ? 2 * order_a[pair] : 2 * order_b[pair] + 1) * 32 + step / 2);
+  endfunction
+
+  function automatic logic [12:0] order_write_address(int index);
+    return 13'((2 * order_b[index / order_beats] + 1) * 32 + index % order_beats);
+  endfunction
+
+  always @(posedge clk) begin
+    if (layer_checking && !core_in_reset) begin
+      if (act_rd_valid && act_rd_ready && u_act.reads < 2 * order_pairs * order_beats &&
+          act_rd_addr !== order_read_address(u_act.reads))
+        bench_error($sformatf("merge read %0d of the layer is token %0d beat %0d, the merge list in the selector's order gives token %0d beat %0d",
+                              u_act.reads, act_rd_addr[12:5], act_rd_addr[4:0], order_read_address(u_act.reads) >> 5,
+                              order_read_address(u_act.reads) % 32));
+      if (act_wr_valid && act_wr_ready && u_act.writes < order_pairs * order_beats &&
+          act_wr_addr !== order_write_address(u_act.writes))
+        bench_error($sformatf("merge write %0d of the layer is token %0d beat %0d, the merge list in the selector's order gives token %0d beat %0d",
+                              u_act.writes, act_wr_addr[12:5], act_wr_addr[4:0], order_write_address(u_act.writes) >> 5,
+                              order_write_address(u_act.writes) % 32));
+    end
+  end
+
   // fabric reset: hreadyout high and irq low once the reset has acted
   logic hresetn_sampled = 0;
   int hclk_edges = 0;
@@ -308,19 +343,46 @@ module tmu_tb;
   logic [15:0] threshold_register = THRESHOLD_RESET;
   int threshold_writes = 0;
 
+  // DONE at the ports: the core's done rises at the clk edge after the run's last gather entry,
+  // crosses through two hclk flops and sets DONE at the next edge, so STATUS reads show it from
+  // the fourth hclk edge after that clk edge on. An hclk edge within 1.5 ps of the clk edge may
+  // sample either value, so it is not counted and the third edge is allowed as well.
+  bit layer_tracing = 0;
+  bit run_fabric_reset = 1;
+  bit done_rise_next = 0;
+  real done_rise_ns = -1.0;
+  int done_edges = 0;
+  bit done_edge_close = 0;
+
   always @(posedge clk) begin
-    if (layer_checking && active_layer == final_layer && gather_valid && gather_ready && gather_last) begin
+    if (done_rise_next) begin
+      done_rise_ns = $realtime;
+      done_edges = 0;
+      done_edge_close = 0;
+      done_rise_next = 0;
+    end
+    if ((layer_checking || layer_tracing) && active_layer == final_layer && gather_valid && gather_ready && gather_last) begin
       done_allowed = 1;
       if (run_key_break)
         key_error_allowed = 1;
       busy_required = 0;
+      done_rise_next = !run_fabric_reset;
     end
   end
 
-  always @(negedge rst_n)
+  always @(negedge rst_n) begin
     aborted_allowed = 1;
+    done_rise_next = 0;
+    done_rise_ns = -1.0;
+  end
 
   always @(posedge hclk) begin
+    if (done_rise_ns >= 0.0) begin
+      if ($realtime > done_rise_ns + 0.0015)
+        done_edges++;
+      else if ($realtime > done_rise_ns - 0.0015)
+        done_edge_close = 1;
+    end
     status_read = hready && data_phase && !data_write && !hresp && data_address == REG_STATUS;
     if (hresetn && hresetn_sampled && irq === 1'b1 && !(done_allowed && irq_enable_seen[0]) &&
         !(aborted_allowed && irq_enable_seen[1]) && !(key_error_allowed && irq_enable_seen[2]))
@@ -343,7 +405,10 @@ module tmu_tb;
         if (data_address == REG_STATUS && hwdata[STATUS_DONE]) begin
           done_allowed = 0;
           done_seen = 0;
+          done_rise_ns = -1.0;
         end
+        if (data_address == REG_CTRL && hwdata[0])
+          run_fabric_reset = 0;
         if (data_address == REG_STATUS && hwdata[STATUS_ABORTED])
           aborted_allowed = 0;
         if (data_address == REG_STATUS && hwdata[STATUS_KEY_ERROR])
@@ -352,6 +417,16 @@ module tmu_tb;
           threshold_register = hwdata[15:0];
           threshold_writes++;
         end
+      end
+      if (!hresp && !data_write && data_address == REG_STATUS && done_rise_ns >= 0.0) begin
+        if (hrdata[STATUS_DONE] && done_edges < (done_edge_close ? 3 : 4))
+          bench_error($sformatf("STATUS 0x%08h: DONE read at hclk edge %0d after the clk edge that follows the run's last gather entry, before the fourth",
+                                hrdata, done_edges));
+        if (!hrdata[STATUS_DONE] && done_edges >= 4)
+          bench_error($sformatf("STATUS 0x%08h: DONE not read at hclk edge %0d after the clk edge that follows the run's last gather entry",
+                                hrdata, done_edges));
+        if (hrdata[STATUS_DONE])
+          done_rise_ns = -1.0;
       end
       if (!hresp && !data_write && data_address == REG_STATUS) begin
         if (hrdata[STATUS_DONE] && !done_allowed)
@@ -398,6 +473,9 @@ module tmu_tb;
     end
 
     if (!hresetn) begin
+      run_fabric_reset = 1;
+      done_rise_next = 0;
+      done_rise_ns = -1.0;
       done_allowed = 0;
       aborted_allowed = 0;
       done_seen = 0;
@@ -454,6 +532,33 @@ module tmu_tb;
         count++;
     end
     return count;
+  endfunction
+
+  // the first m edges in the selector's order; eligible edges score above every other, so
+  // the first m are eligible
+  function automatic void load_merge_order(int layer, int tokens, int merged, int beats);
+    logic [31:0] edge_words [0:127];
+    bit taken [128];
+    int best;
+    order_pairs = merged;
+    order_beats = beats;
+    if (merged == 0)
+      return;
+    if (!file_exists(case_file("edges", layer)))
+      bench_fatal($sformatf("case %s: missing edges_%0d.hex", case_name, layer));
+    $readmemh(case_file("edges", layer), edge_words, 0, (tokens + 1) / 2 - 1);
+    foreach (taken[a])
+      taken[a] = 0;
+    for (int pair = 0; pair < merged; pair++) begin
+      best = -1;
+      for (int a = 0; a < (tokens + 1) / 2; a++) begin
+        if (!taken[a] && (best < 0 || $signed(edge_words[a][31:16]) > $signed(edge_words[best][31:16])))
+          best = a;
+      end
+      taken[best] = 1;
+      order_a[pair] = best;
+      order_b[pair] = int'(edge_words[best][7:0]);
+    end
   endfunction
 
   function automatic void load_case(string name);
@@ -567,6 +672,7 @@ module tmu_tb;
     u_act.start_layer(tokens, run_beats[run]);
     u_gather.start_layer(case_file("gather", layer), tokens - merged, $sformatf("%s layer %0d", case_name, layer));
     expected_writes = merged * run_beats[run];
+    load_merge_order(layer, tokens, merged, run_beats[run]);
     active_layer = layer;
     layer_checking = 1;
   endfunction
@@ -733,12 +839,18 @@ module tmu_tb;
     return longint'(a_tokens) * longint'((b_tokens + lanes - 1) / lanes) * 8 + 14 + (b_tokens - 1) % lanes + 8;
   endfunction
 
+  // the tail as the ports show it: the last key to the first read, less the pass and F_SIM
+  int port_tail_layers = 0;
+  longint port_tail_low = 0;
+  longint port_tail_high = 0;
+
   task automatic check_layer(int layer);
     int run;
     int tokens;
     int merged;
     int beats;
     longint similarity;
+    longint tail;
     string label;
     run = run_of_layer(layer);
     tokens = layer_tokens[layer];
@@ -758,6 +870,14 @@ module tmu_tb;
     if (u_act.compare(case_file("act_final", layer), label) != 0)
       bench_error($sformatf("%s: activation buffer differs from act_final_%0d", label, layer));
     similarity = u_act.first_read_cycle - u_keys.last_cycle;
+    if (merged > 0) begin
+      tail = similarity - similarity_cycles_expected(tokens) + 8;
+      if (port_tail_layers == 0 || tail < port_tail_low)
+        port_tail_low = tail;
+      if (port_tail_layers == 0 || tail > port_tail_high)
+        port_tail_high = tail;
+      port_tail_layers++;
+    end
     if (merged > 0 && similarity != similarity_cycles_expected(tokens))
       bench_error($sformatf("%s: %0d cycles from the last key to the first read, the specification gives %0d",
                             label, similarity, similarity_cycles_expected(tokens)));
@@ -1876,6 +1996,66 @@ module tmu_tb;
     run_case("n2");
   endtask
 
+  // one run of case small in test mode, from a core reset, with its outputs hashed and not judged
+  int unsigned trace_signature [2];
+  string trace_counts [2];
+
+  task automatic test_mode_trace(int variant);
+    logic [31:0] status;
+    logic [31:0] result;
+    bit seen;
+    fork
+      core_reset_pulse(core_reset_cycles);
+      watch_core_reset(seen);
+    join
+    wait_core_ready();
+    u_ahb.write(REG_STATUS, 32'h1C);
+    load_case("small");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    u_act.trace_start();
+    u_gather.trace_start();
+    final_layer = run_layer_count[0] - 1;
+    result_expected = expected_result(0);
+    run_key_break = 0;
+    layer_tracing = 1;
+    write_config(run_tokens[0], run_merge[0], run_beats[0], run_layers[0]);
+    for (int layer = 0; layer < run_layer_count[0]; layer++) begin
+      active_layer = layer;
+      u_gather.trace_layer();
+      u_keys.load(case_file("keys", layer), layer_tokens[layer]);
+      if (variant == 1)
+        u_keys.reverse_tokens();
+      u_keys.start();
+      if (layer == 0) begin
+        @(posedge hclk);
+        u_ahb.write(REG_CTRL, {30'd0, run_new_seq[0], 1'b1});
+      end
+      arm_watchdog(layer_budget_ns(layer), $sformatf("test mode, layer %0d of case small", layer));
+      while (!u_gather.layer_done)
+        @(posedge clk);
+      if (u_keys.accepted != 8 * layer_tokens[layer])
+        bench_error($sformatf("test mode: %0d key beats accepted in layer %0d, expected %0d", u_keys.accepted, layer,
+                              8 * layer_tokens[layer]));
+    end
+    layer_tracing = 0;
+    arm_watchdog(2000.0, "end of a run in test mode");
+    wait_status(32'h1, 32'h0, 200, "BUSY to clear after a run in test mode", status);
+    u_ahb.read(REG_RESULT, result);
+    u_ahb.write(REG_STATUS, 32'h1C);
+    u_act.tracing = 0;
+    u_gather.tracing = 0;
+    trace_signature[variant] = trace_mix(trace_mix(trace_mix(u_act.trace_hash, u_gather.trace_hash), status), result);
+    trace_counts[variant] = $sformatf("%0d reads, %0d writes, %0d gather entries, STATUS 0x%08h, RESULT 0x%08h",
+                                      u_act.trace_reads, u_act.trace_writes, u_gather.trace_entries, status, result);
+    if (variant == 1)
+      $display("test mode: case small with the keys reversed: %s, outputs hashed to %08h", trace_counts[variant], trace_signature[variant]);
+    else
+      $display("test mode: case small with the keys as they are: %s, outputs hashed to %08h", trace_counts[variant], trace_signature[variant]);
+    if (u_act.trace_reads == 0 || u_gather.trace_entries == 0)
+      bench_error("test mode: a run of case small made no merge read or no gather entry, so the comparison shows nothing");
+  endtask
+
   // test mode with scan_en low: rst_n reaches the core without the synchronizer
   task automatic reset_in_test_mode();
     logic [31:0] status;
@@ -1973,6 +2153,13 @@ module tmu_tb;
         bench_error($sformatf("test mode: the function enabled only %0d of %0d memories", test_mode_requests, test_mode_probes));
     end
 
+    // the keys reach the outputs only through the memories, which test mode holds disabled,
+    // so two runs whose keys differ only in the order of their tokens give the same outputs
+    for (int variant = 0; variant < 2; variant++)
+      test_mode_trace(variant);
+    if (trace_signature[0] != trace_signature[1] || trace_counts[0] != trace_counts[1])
+      bench_error("test mode: reversing the keys of the tokens changed the outputs, so a memory took data while test mode held it disabled");
+
     // back to functional mode under reset, and a full case
     fork
       core_reset_pulse(core_reset_cycles);
@@ -2019,6 +2206,12 @@ module tmu_tb;
     endcase
 
     repeat (20) @(posedge clk);
+    if (port_tail_layers > 0 && port_tail_low == port_tail_high)
+      $display("tail at the ports: %0d layers with merges, %0d cycles in each", port_tail_layers, port_tail_low);
+    else if (port_tail_layers > 0)
+      $display("tail at the ports: %0d layers with merges, %0d to %0d cycles", port_tail_layers, port_tail_low, port_tail_high);
+    else
+      $display("tail at the ports: no layer with merges checked");
     tail_summary(figures);
     if (error_count == 0)
       $display("BENCH PASS");

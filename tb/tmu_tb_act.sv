@@ -44,6 +44,12 @@ module tmu_tb_act
   longint first_read_cycle = 0;
   longint last_write_cycle = 0;
 
+  // traffic of a run that is traced instead of judged
+  bit tracing = 0;
+  int unsigned trace_hash = 0;
+  int trace_reads = 0;
+  int trace_writes = 0;
+
   initial begin
     act_rd_ready = 0;
     act_rdata_valid = 0;
@@ -99,6 +105,13 @@ module tmu_tb_act
     return differences;
   endfunction
 
+  function automatic void trace_start();
+    tracing = 1;
+    trace_hash = 32'h811C_9DC5;
+    trace_reads = 0;
+    trace_writes = 0;
+  endfunction
+
   function automatic bit in_layer(logic [12:0] address);
     return int'(address[12:5]) < tokens && int'(address[4:0]) < beats;
   endfunction
@@ -127,7 +140,11 @@ module tmu_tb_act
         first_read_cycle <= cycle;
       end
       if (act_rd_valid && act_rd_ready) begin
-        if (!in_layer(act_rd_addr))
+        if (tracing) begin
+          trace_hash = trace_mix(trace_hash, {19'd0, act_rd_addr});
+          trace_reads++;
+        end
+        else if (!in_layer(act_rd_addr))
           bench_error($sformatf("act: read of token %0d beat %0d outside the layer (%0d tokens, %0d beats)",
                                 act_rd_addr[12:5], act_rd_addr[4:0], tokens, beats));
         read_word = memory[act_rd_addr];
@@ -142,7 +159,13 @@ module tmu_tb_act
 
       // write commits at acceptance
       if (act_wr_valid && act_wr_ready) begin
-        if (!in_layer(act_wr_addr) || !act_wr_addr[5])
+        if (tracing) begin
+          trace_hash = trace_mix(trace_hash, {19'd1, act_wr_addr});
+          for (int word = 0; word < 8; word++)
+            trace_hash = trace_mix(trace_hash, act_wr_data[32 * word +: 32]);
+          trace_writes++;
+        end
+        else if (!in_layer(act_wr_addr) || !act_wr_addr[5])
           bench_error($sformatf("act: write of token %0d beat %0d, not a B token of the layer",
                                 act_wr_addr[12:5], act_wr_addr[4:0]));
         memory[act_wr_addr] = act_wr_data;

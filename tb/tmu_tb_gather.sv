@@ -24,6 +24,11 @@ module tmu_tb_gather
   int ready_low_percent = 0;
   int unsigned random_state = 3;
 
+  // entries of a run that is traced instead of judged
+  bit tracing = 0;
+  int unsigned trace_hash = 0;
+  int trace_entries = 0;
+
   initial
     gather_ready = 0;
 
@@ -44,8 +49,25 @@ module tmu_tb_gather
     checking = 0;
   endfunction
 
+  function automatic void trace_start();
+    tracing = 1;
+    trace_hash = 32'h811C_9DC5;
+    trace_entries = 0;
+  endfunction
+
+  function automatic void trace_layer();
+    checking = 0;
+    layer_done = 0;
+  endfunction
+
   always @(posedge clk) begin
-    if (gather_valid && gather_ready) begin
+    if (gather_valid && gather_ready && tracing) begin
+      trace_hash = trace_mix(trace_mix(trace_hash, gather_data), {31'd0, gather_last});
+      trace_entries++;
+      if (gather_last)
+        layer_done <= 1;
+    end
+    else if (gather_valid && gather_ready) begin
       if (!checking || layer_done)
         bench_error($sformatf("gather: entry 0x%08h with no layer expecting it", gather_data));
       else begin

@@ -42,6 +42,20 @@ module tmu_tb_keys
     early_last = -1;
   endfunction
 
+  // the keys of the tokens in reverse order
+  function automatic void reverse_tokens();
+    logic [127:0] beat;
+    int tokens;
+    tokens = total / 8;
+    for (int token = 0; token < tokens / 2; token++) begin
+      for (int chunk = 0; chunk < 8; chunk++) begin
+        beat = beats[8 * token + chunk];
+        beats[8 * token + chunk] = beats[8 * (tokens - 1 - token) + chunk];
+        beats[8 * (tokens - 1 - token) + chunk] = beat;
+      end
+    end
+  endfunction
+
   function automatic void start();
     next_beat = 0;
     accepted = 0;

@@ -115,6 +115,11 @@ package tmu_tb_pkg;
     return low + int'(random_next(state) % (high - low + 1));
   endfunction
 
+  // word hash of the outputs of a run whose outputs are compared with another run's, not judged
+  function automatic int unsigned trace_mix(int unsigned hash, logic [31:0] word);
+    return (hash ^ word) * 32'd16777619;
+  endfunction
+
   function automatic bit file_exists(string name);
     int fd;
     fd = $fopen(name, "r");
