@@ -27,19 +27,24 @@ Testbench
    * - File
      - Contents
    * - ``tb/tmu_tb.sv``
-     - clocks, resets, the case sequencer, port monitors and the runs
+     - clocks, resets, the case sequencer, port monitors and the runs, with
+       the merge order, DONE timing and test-mode checks of release 4.1
    * - ``tb/tmu_tb_pkg.sv``
-     - register map, error reporting, the random generator
+     - register map, error reporting, the random generator, the hash of a
+       traced run
    * - ``tb/tmu_tb_ahb.sv``
      - AHB-Lite master with back-to-back transfers, lists that can be cut
        short after the transfer in progress, and a second slave that
        inserts wait states while ``tmu`` is not selected
    * - ``tb/tmu_tb_keys.sv``
-     - key stream driver
+     - key stream driver, which can present a layer's tokens in reverse
+       order
    * - ``tb/tmu_tb_act.sv``
-     - activation buffer model, 8,192 words of 256 bits
+     - activation buffer model, 8,192 words of 256 bits, which hashes the
+       traffic of a traced run instead of judging it
    * - ``tb/tmu_tb_gather.sv``
-     - gather stream receiver and checker
+     - gather stream receiver and checker, which hashes the entries of a
+       traced run
    * - ``tb/tmu_tb_bind.sv``
      - the ``bind`` statements of the checkers below
    * - ``tb/tmu_tb_lane_probe.sv``
@@ -1080,3 +1085,350 @@ simulate a flattened netlist, to which these checkers do not attach.
 The equivalence checker compares the netlist with ``scan_en`` held at 0, and
 sign-off's RTL check rests on random cycles for part of the key normalizer's
 squares, as in release 1.2.
+
+Release 4.1
+===========
+
+Release 4.1 keeps release 4.0's RTL and ``design.json``, which ``make
+rtl-check`` finds equal to release 3.1's, and its testbench is no longer
+locked. At a release sign-off counts the bench of ``design.json`` alone, and
+its mutant runs simulate a flattened netlist, to which the checkers bound
+inside the block do not attach. The bench of ``design.json`` therefore takes
+over, at the ports, what each bound checker checks where the ports can show
+it. The bound checkers stay in the extra bench unchanged. The stimulus of
+every run is release 4.0's, apart from two runs added at the end of the test
+mode part of the resets runs. Every log of the 12 runs equals release 4.0's
+line for line but for the new lines below, so the workload still prints
+22,551 and 3,103 cycles and the extra bench's tail checker 8 cycles.
+
+Port checks
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - When
+   * - the accepted reads of a layer's merge are A beat 0, B beat 0, A beat
+       1 and so on of each pair of the merge list in turn, and the accepted
+       writes are the B beats of each pair in order. The testbench forms the
+       list from ``edges_<g>.hex`` as the first ``m`` edges by score, highest
+       first, with the lower A index first among equal scores (Mojarra-TMU
+       design specification, Edges and selection and Merge engine)
+     - every accepted read and write of a layer with merges
+   * - no STATUS read shows DONE before the fourth ``hclk`` edge after the
+       ``clk`` edge that follows the acceptance of the run's last
+       ``gather_last``, and every STATUS read from that edge on shows it
+       until it is first read. An ``hclk`` edge within 1.5 ps of that ``clk``
+       edge is not counted, and DONE may then be read from the third. A core
+       reset, ``hresetn`` or a write that clears DONE ends the rule for the
+       run, and a run started before an ``hresetn`` has none
+     - every STATUS read
+   * - in test mode two runs of case ``small``, each from a core reset, the
+       second with the keys of every layer's tokens in reverse order, give
+       the same accepted reads, writes with their data, gather entries,
+       STATUS and RESULT, and RESULT follows the layer rule
+     - the test mode part of the resets runs
+   * - the tail at the ports, the cycles from the last key beat to the first
+       read request less ``NA ceil(NB/L) 8`` and ``F_SIM``, printed over the
+       run's layers with merges
+     - every run
+
+The DONE rule follows the path of the end of a run. The sequencer registers
+its done at the ``clk`` edge after the gather stream has sent the last entry,
+two ``hclk`` flops take it across (Clocking and resets in the specification),
+and the next ``hclk`` edge sets DONE, which the read data shows at once. In
+the ``key_irq`` runs, which read STATUS in every ``hclk`` cycle, DONE is first
+read at the fourth edge, or at the third where an ``hclk`` edge falls within
+1.5 ps, and every run passes.
+
+The test-mode comparison rests on the data path of the specification (Layer
+processing). The keys reach the outputs only through the A and B banks and
+the norm and size memories, and test mode holds every memory disabled, so a
+run in test mode cannot depend on its keys. The outputs are not judged
+against the model, because every memory's read-data register still holds the
+word of its last read before test mode. RESULT is judged, since at the reset
+value of THRESHOLD every edge is eligible whatever the scores, and ``m``
+follows the layer rule. Both runs make 48 reads, 24 writes and 63 gather
+entries and end with STATUS 0x4 and RESULT 0x0003000d, and their outputs hash
+to the same word (ba7bfeb3) in both resets runs. They take each resets run
+from 12 to 15 us of simulated time. The 12 runs of the bench of
+``design.json`` took 9.4 seconds together, against 7.9 seconds for release
+4.0's testbench on the same machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Bound checker
+     - Shown at the ports
+     - Bound only, and why
+   * - tail
+     - the exact count from the last key beat to the first read request in
+       every layer with merges, also under back-pressure, which holds
+       ``T_TAIL`` at 8 cycles while ``F_SIM`` keeps its value. Every run now
+       prints the tail that the ports give, 8 cycles in each of the 235
+       layers with merges of the 12 runs
+     - the split of that count between ``F_SIM`` and ``T_TAIL``, since the
+       last dot product is internal. A fault that adds to one as many cycles
+       as it takes from the other passes the ports. The limit of 14 cycles
+       applies to layers in which the core stalls, which no port marks, and
+       the figure ``tail_cycles`` comes from the checker alone
+   * - selector
+     - the first ``m`` entries of the list, their order and the B token of
+       each, at every read and write of the merge
+     - the entries below the ``m``-th, which no port ever shows, and the
+       cycle of each insertion, of which the ports show only that the list
+       is final in time for the exact count
+   * - clock gates
+     - nothing new. A gate that withholds an edge that its registers need,
+       or passes one where their inputs differ from their contents, changes
+       data, RESULT or a cycle count, which every run judges
+     - an edge passed where the registers' inputs equal their contents, and
+       a macro clock edge with chip enable low. Either changes power alone,
+       which no port shows
+   * - done
+     - DONE and its ``irq`` not before the run's last gather entry, as
+       before, and the DONE rule above, which places the core's done within
+       one ``hclk`` period
+     - the ``clk`` cycle of the core's done, since the crossing resolves it
+       only to an ``hclk`` period of about 2.8 ``clk`` cycles. A done one
+       cycle early or late shows only where an ``hclk`` edge falls between.
+       A done that rises in a state in which ``merge_done`` never pulses
+       shows nowhere (mutant 17)
+   * - test-mode chip enables (SRAM check and request count)
+     - the test-mode comparison, which shows a memory that stores key data
+       while test mode holds it disabled. These are the A and B banks and
+       the two norm and size memories
+     - the chip enable pins themselves, and the edge memory and gather map.
+       In test mode the scores and sizes come from the held read data, so
+       what these two would store does not depend on the keys. The count of
+       memories that the function enables in test mode is internal
+
+The comparison answers the test mode item of Limits for the memories that
+hold key data. Of these, only norm and size memory 0 has a mutant in a draw
+(mutant 24), so the banks and memory 1 rest on the same argument without a
+mutant of their own.
+
+Mutant answers
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 17
+     - the ``STATE_LAYER`` case match of the sequencer held at 1 in the
+       logic of ``core_done`` (sign-off names it by the line of ``if
+       (merge_done)``)
+     - not shown at the ports, by the argument below
+   * - 24
+     - ``~test_mode`` held at 1 in the chip enable of norm and size memory 0
+       (``g_norm_memory[0]``)
+     - caught by the test-mode comparison in both resets runs, with the
+       outputs hashed to a132093c with the keys as they are and 0d01eee8
+       with the keys reversed
+
+In the mutated netlist the ``STATE_DONE`` branch of ``core_done`` keeps its
+priority, and ``STATE_LAYER``'s branch takes the place of the hold in
+``STATE_IDLE`` and ``STATE_KEYS``. There the next ``core_done`` becomes
+``core_done | (merge_done & run_end)``. ``core_done`` is low in both states,
+and ``merge_done`` pulses only in ``STATE_LAYER`` (Surviving mutants), so no
+reachable state tells the mutant from the design. A done raised as a run's
+last layer starts, the fault that ``make gate-check-bad`` plants, is another
+fault, which the ports catch. The done checker's rule holds for mutant 17
+as well, since its done would still follow a ``merge_done``, so the checker
+is no evidence here. A proof would be an induction proof that
+``merge_done`` is high only in ``STATE_LAYER``, on the sequencer with the
+merge engine's list, run and finish state and the gather stream, and with
+the memories cut free (SymbiYosys with k-induction, for example).
+Sign-off's own proof gives no answer within its limit of about a minute.
+
+The release draw counts the bench of ``design.json`` alone. ``signoff run``
+refuses ``--release`` together with ``--only`` (``a release runs every
+check: drop --only``) and has no option that leaves the extra bench out, so
+the draw runs on a copy of ``signoff/tmu_m6.toml`` without its
+``[[extra_bench]]`` table and with ``name = "tmu_m6"``, written to
+``build/signoff/tb_config/tmu_m6.toml``, with ``--only mutants -j 4``. On
+release 4.0's testbench that copy gives the release run's result, 28 of 30
+with survivors 17 and 24 and 20 of 20 in control logic. A draw takes 6.5 to 8
+minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, bench of ``design.json`` alone
+     - All modules
+     - Control logic
+     - Survivors
+   * - release 4.0 testbench, seed 1
+     - 28 of 30
+     - 20 of 20
+     - 17, 24
+   * - release 4.1 testbench, seed 1
+     - 29 of 30
+     - 20 of 20
+     - 17
+   * - release 4.1 testbench, ``--seed 2``
+     - 29 of 30
+     - 20 of 20
+     - 20
+
+The second draw's survivor, mutant 20, inverts the reset value of the
+sequencer's ``key_error_seen``. Every START clears that register before the
+run's first key phase, and only the end of a run copies it towards
+KEY_ERROR, so its reset value never reaches a port.
+
+Planted faults
+--------------
+
+Each new check was seen to fail on a planted fault. The DONE faults are in a
+copy of the RTL, built as the bench of ``design.json`` is, and the merge
+order fault is in a copy of the cases, run with ``+cases=DIR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Run
+     - First error
+   * - the scores of the two best A tokens of ``small`` layer 0 swapped in
+       ``edges_0.hex``
+     - ``stalls +seed=1``
+     - ``merge read 0 of the layer is token 20 beat 0, the merge list in
+       the selector's order gives token 14 beat 0``
+   * - DONE taken from the first flop of its synchronizer, one ``hclk``
+       edge early
+     - ``key_irq``
+     - ``DONE read at hclk edge 3 after the clk edge that follows the run's
+       last gather entry, before the fourth``
+   * - DONE through a third flop, one ``hclk`` edge late
+     - ``key_irq``
+     - ``DONE not read at hclk edge 4 after the clk edge that follows the
+       run's last gather entry``
+   * - mutant 24, on sign-off's mutated netlist
+     - ``resets``, both seeds
+     - ``test mode: reversing the keys of the tokens changed the outputs, so
+       a memory took data while test mode held it disabled``
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make rtl-check``
+     - 29 files equal to release 3.1
+   * - ``make bench TOOL_THREADS=4``
+     - all 12 runs pass with the bound checkers, workload 22,551 and 3,103
+       cycles and ``FIGURE tail_cycles 8``
+   * - ``signoff run signoff/tmu_m6.toml --only lock,design,bench,coverage``
+     - lock, design, bench and coverage pass (``SIGNOFF PARTIAL``, the
+       other checks not run). Lock finds 0 of 5 locked files missing or
+       changed, the bench passes 16 of 16 items, and coverage reaches 1,376
+       of 1,376 lines and 710 of 710 branches, 100% of each by the bench of
+       ``design.json`` alone
+
+Abstract check
+--------------
+
+Release 4.1 gives the top release 4.0's abstract to use as it is, so ``make
+abstract-check`` holds the LEF abstract to release 4.0's byte for byte. The
+reference is ``views/release_4_0/tmu.lef``, the abstract of commit 5903be2
+(sha256 eb62ad93...), whose checksum the check tests first. Where the bytes
+differ, a line comparison names each section that differs. The M7
+obstruction must also be exactly the M7 straps of the routed DEF, with no
+other M7 metal there. CI checks the committed abstract, and ``make signoff``
+the built one as well.
+
+The abstract is written from the routed database, and every obstruction that
+placement and routing change is then replaced. M1 to M5 are covered over the
+die, M6 over the die apart from the reserved tracks, M7 is obstructed by the
+supply straps of the routed DEF, and M8 and M9 keep the raw obstruction
+clipped to the die. The implant, well and pad layers are left out. The size
+and the pins come from the die outline and the floorplan's pins. A layout
+with the same outline, pins and grid, and no metal above M6 but the grid,
+therefore gives the same bytes, and every release 4.1 layout gave an
+abstract equal to release 4.0's.
+
+Clock report
+------------
+
+The clock report also judges the worst slew at a register or SRAM clock pin
+against 60 ps at SS and FF (sign-off's limit at TT). The constraints set no
+clock-path limit, so the slew at the other pins of the clock network is
+reported only.
+
+Port buffers
+------------
+
+``make port-buffers`` reads the routed DEF and the sign-off configuration's
+lists of unread inputs and constant outputs. Every signal port but ``clk``
+and ``hclk`` must have exactly one cell pin on its net: the input of a
+buffer for an input that the logic reads, none for an unread input, and the
+output of a buffer for an output, which for the six constant outputs is fed
+by one tie cell. The buffer's pin on the port net must lie within 5 um of
+the port, both as the routed wire of the net and as the distance from pin to
+pin, and a constant output's tie cell within 5 um of its buffer. ``make
+port-buffers-bad`` moves the buffer of ``act_rdata[200]`` 20 um into the
+core in a copy of the DEF and must see that port fail. CI runs both, and
+``make signoff`` the check. Release 4.0's routed DEF fails it at 699 ports.
+
+The route stage reads its first global route within 8 um of the notch's
+inside corner (``scripts/route_window.py``) and stops before detailed
+routing on any gcell edge over capacity there. ``make route-window-bad``
+fills one gcell edge there over capacity in a copy and must see it fail.
+
+Faults in sign-off
+------------------
+
+Sign-off's faults check plants each fault below in a copy of the project and
+its routed layout. The named check must pass on the clean copy and fail with
+the message given. The clock faults are planted at a release only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Check
+     - Message
+   * - a scan flop moved against another
+     - ``make rules-report``
+     - ``FAIL: padding``
+   * - 5 um of signal wire on a reserved M6 track
+     - ``make rules-report``
+     - ``FAIL: reserved: 1 violations (M6 wire 1)``
+   * - 10 um of M3 on the net of the clock port
+     - ``make rules-report``
+     - ``FAIL: clock trunk``
+   * - 5 um of signal wire on M7
+     - ``make rules-report``
+     - ``FAIL: M7 straps: 1 violations (wire 1)``
+   * - ``act_rd_addr[0]`` moved by 0.001 um in the abstract
+     - ``make abstract-check``
+     - ``PIN act_rd_addr[0] differs``
+   * - the first M7 strap of the routed DEF widened by 0.064 um
+     - ``make abstract-check``
+     - ``M7 obstruction: ... missing 1 of``
+   * - eight BUFx2 before one register's clock pin
+     - ``make clock-report``
+     - ``FAIL: slow: skew``
+   * - the root buffer swapped for BUFx2
+     - ``make clock-report``
+     - ``FAIL: slow: insertion delay``
+   * - the leaf buffer with the most clock pins swapped for BUFx2
+     - ``make clock-report``
+     - ``over the clock-pin limit of 60 ps``
+   * - the buffer of ``act_rdata[200]`` moved 20 um inward
+     - ``make port-buffers``
+     - ``FAIL: port buffer: act_rdata[200]:``
+
+The buffer chain also raises the insertion delay, and the weak leaf buffer
+the skew and insertion delay, so each clock fault is known by its own
+message. Release 4.0's database has no port buffers, so the port-buffer
+fault is judged on release 4.1's layouts only.
