@@ -693,3 +693,93 @@ IR drop holds the grid as it is. With half the M7 straps, the share of the
 drop in the grid below M8 was worked at 1.73 to 1.97 mV, well inside the
 limit of 2% (14 mV), so IR drop does not fix the grid. The grid is kept for
 the abstract's sake (DR-41).
+
+Release 4.1 change review
+=========================
+
+Rows DR-46 to DR-49 concern release 4.1, release 4.0 laid out again with a
+buffer at every switching port's pin and handed over with timing models that
+a top reads as they are. The RTL, the synthesized netlist, the outline, the
+pins, the grid and the LEF abstract stay release 4.0's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-46
+     - high
+     - The plan handed over release 4.0's set with new timing models and
+       called the netlist unchanged. With the buffers at the pins,
+       ``act_rdata[0]`` drives at most 3 fF in the new models but 22.9 fF
+       and wire in release 4.0's GDS and parasitics, so a top would read
+       hold up to 12 ps optimistic again. Release 4.0's final netlist,
+       parasitics, scan chain order (stitched after placement) and spare
+       table no longer fit release 4.1's layout either.
+     - Only the RTL, the synthesized netlist, the outline, the pins, the
+       grid and the abstract stay release 4.0's. Every other view is written
+       from release 4.1's own routed database, the one that passed sign-off
+       and the rules report, with a manifest that gives each file's
+       checksum.
+     - the hand-off set of the release run and its manifest; ``make
+       abstract-check`` against release 4.0's abstract
+   * - DR-47
+     - high
+     - A Liberty clock-to-output arc has one table a corner, used by the top
+       for setup and hold alike. On ``gather_data[0]`` at SS, with about
+       350 ps of tree and clock-to-output, a late-derated table reads hold
+       35 ps optimistic and an early one setup as much, against a 2 ps
+       target, and a top that also derates the instance counts the 5%
+       twice.
+     - A late and an early model for each corner, written from the block's
+       late and early derates and read with ``read_liberty -max`` and
+       ``-min``. Where the model writer cannot derate an arc, the underated
+       arc and the top's instruction stay, as a known limit with its cause.
+     - the read-back of both models at SS, FF and TT, setup against the late
+       and hold against the early model. The model writer puts the derates
+       on the setup and hold arcs alone, so the clock-to-output arcs stay
+       underated and the derates by hand stay (Mojarra-TMU chip
+       integration, Release 4.1)
+   * - DR-48
+     - medium
+     - The plan let a port register at the pin be the port's one cell.
+       Sign-off's electrical check asks for a buffer or pad at every port
+       that switches, a hold repair would put a delay cell between pin and
+       flop, and an ASAP7 scan flop that drives an output needs an inverter.
+     - Every port that switches has one buffer at its pin, fixed there
+       before the timed placement, with the port register beside it in its
+       region. The port nets are kept as they are, so a hold repair goes
+       after the buffer. ``clk`` and ``hclk`` have no buffer, and their tree
+       roots stand at their pins.
+     - sign-off's electrical check; ``make port-buffers`` on the routed
+       database, with ``make port-buffers-bad`` (a buffer moved 20 um off its
+       pin must fail)
+   * - DR-49
+     - medium
+     - The plan asked for 2 ps agreement at every input and output, while a
+       model gives no clock reconvergence credit inside the block. At the
+       outputs the block's own timing takes that credit (up to 13 ps at FF
+       and 45 ps at SS in earlier read-backs), so the check would fail
+       there by construction.
+     - Inputs are held to 2 ps, and a credit on an input path is treated as
+       at the outputs. At each output the difference less the block's own
+       credit on that path is held to 2 ps, and the integration notes publish
+       the credit per port group.
+     - the read-back tables per port group at SS, FF and TT, with the
+       block's credit in a column of its own (run record Release 4.1)
+
+The same reading asked whether the vertical inner edge of the notch holds its
+256 pins at six M4 tracks (0.288 um, 73.7 um of edge), which would leave a
+61 um band of buffer sites about 43 pins short. It does not: the abstract's
+pins there are read and write bits interleaved at five tracks (0.24 um), for
+example ``act_rdata[200]`` and ``act_rdata[201]`` 0.48 um apart with a write
+bit between, as the pin table of the specification gives from release 3.0
+on. The buffer bands are taken from the abstract's pin table. Also read and
+found sound: the testbench without a lock keeps the workload's stimulus, on
+which the cycle and power goals are measured, and the models are written
+without the constraints' driving cells on the clock ports, as since release
+1.0.
