@@ -1485,3 +1485,90 @@ after repair and met setup and hold on extracted wires at every corner, so
 the channels, macro spacing, pin sides, M5 straps and placement regions are
 release 3.1's. The 50.5 mm that release 3.1 routed on M7 moved to M5 and M3
 (M5 from 123.7 to 144.9 mm, M3 from 165.3 to 181.4 mm).
+
+Release 4.1 port buffers and timing models
+==========================================
+
+Release 4.1 (sign-off level ``tmu_m6``) is release 4.0 laid out again so
+that a top can use the timing models as they are. The RTL, the synthesized
+netlist, the outline, the pins and their order, the grid and the LEF abstract
+are release 4.0's, byte for byte.
+
+Port buffers
+------------
+
+Every signal port that switches has one buffer at its pin. An input that the
+logic reads drives exactly one cell pin, the input of its buffer, and an
+output is driven by exactly one cell, its buffer. The buffer at an input
+drives the wire that the pin drove before, to the port register and the
+logic behind it, and the buffer at an output drives the pin and the top's
+load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, from the abstract's pin table
+     - Pins
+     - Cells at the pins
+   * - notch's horizontal inner edge
+     - 290
+     - the 34 control pins, ``act_rdata`` and ``act_wr_data`` bits 0 to 127,
+       and the ``clk`` root
+   * - notch's vertical inner edge
+     - 256
+     - ``act_rdata`` and ``act_wr_data`` bits 128 to 255, at 0.24 um a pin
+   * - left edge, band between the bank groups (22.37 um)
+     - 166
+     - key and gather pins
+   * - bottom edge
+     - 114
+     - test and AHB-Lite pins, the ``hclk`` root and the tie cell of the
+       constant outputs
+
+Of the 826 signal pins, 800 have a buffer (437 inputs, 357 outputs and the
+six constant outputs). ``clk`` and ``hclk`` have none, because each feeds its
+tree's root, and the root is fixed at the free sites nearest its pin.
+``rst_n`` reaches only the first stages of the reset synchronizer and is
+buffered as an input. The 24 AHB-Lite input bits that no logic reads (the
+configuration's list of unread inputs) have no cell. The constant outputs
+``hrdata[26]`` to ``hrdata[31]`` keep the synthesized netlist's buffers,
+which one tie cell feeds, and that tie cell stands beside them.
+
+The buffers are placed before the timed placement. Each takes the free
+sites nearest its pin, in the rows along the edge, one site apart from the
+next, and is fixed there, so that the port registers and their logic are
+placed towards it and no later step moves it. The ports farthest from any
+row go first, which are those at the ends of a band beside a macro's halo.
+The nets between pin and buffer are kept as they are, so no repair puts a
+cell there or removes the buffer, and a hold repair goes after the buffer.
+The inputs that case analysis holds (``scan_en`` and ``test_mode``) get
+their buffer from the flow, since the buffering step leaves them out. A port
+register stays in its placement region beside the buffer.
+
+Each buffer's pin on the port net lies within 5 um of wire of its port. The
+farthest is ``key_data[121]`` at 4.18 um, at the top of the left band, where
+the rows end at the halo of the first A bank and the band's last pins take
+rows below their own. The other edges stay under 3 um.
+
+Timing models
+-------------
+
+Each corner (SS, FF, TT) has a late and an early timing model, each written
+in a session of its own with that corner's libraries alone, from the routed
+database and its constraints without the input drivers. A top reads the late
+model with ``read_liberty -max`` and the early one with ``-min``. The setup
+arcs of the late model hold the block's derates as the block times setup,
+and the hold arcs of the early model as it times hold. The model writer puts
+no derate on delay arcs, so the clock-to-output and clock tree arcs of both
+models are the block's delays without derates, and the two models of a
+corner hold the same arcs under different library names. The integration
+notes give the derates that a top must put on the instance for them, and the
+clock reconvergence credit that no model can give (Mojarra-TMU chip
+integration, Release 4.1).
+
+With the buffers at the pins, each input pin of the models is the buffer's
+input and a few micrometres of wire, at most 1.44 fF on the signal inputs
+(``key_data[118]`` at FF), and each clock pin the root's input and its
+wire, at most 1.82 fF (``clk`` at FF). The tree's root is ``BUFx10``, whose input takes 1.40 fF at FF,
+because the larger buffers take 2.72 fF there and with the pin's wire went
+over 3 fF.
