@@ -106,7 +106,10 @@ export WORST_PATHS       = 40
 # options of the tree builder that go beyond OpenROAD's, kept in the tools folder
 export CTS_HOOK         ?= $(wildcard tools/hooks/cts.tcl)
 export CLOCK_GATE_CELL   = ICGx2_ASAP7_75t_R
-export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_L
+# The root stands at the clock pin, and its input is the port's capacitance in the timing models:
+# 1.40 fF at FF for BUFx10, against 2.72 fF for BUFx12f and larger, which with the pin's wire went
+# over the 3 fF of an input pin.
+export CTS_ROOT_BUFFER   = BUFx10_ASAP7_75t_L
 export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CTS_MAX_SKEW      = 30
 export CTS_MAX_SLEW      = 45
