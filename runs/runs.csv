@@ -89,3 +89,6 @@ m6_route_trial_release_3_1_tree,2026-12-26,1cbfd44,global_route,-72.4,-1050.4,-0
 m6_first_layout,2026-12-26,9ce5f54,final,15.4,0.0,8.3,0,1092,13668.5,90094
 release_4_0,2026-12-26,5903be2,signoff,19.1,0.0,9.1,0,1092,13668.5,90094
 release_4_0_rebuilt,2026-12-27,5903be2,signoff,19.1,0.0,9.1,0,1092,13668.5,90094
+m6_port_buffers_first,2026-12-27,124aae0,final,16.3,0.0,8.0,0,1092,n/a,n/a
+m6_port_buffers_roots,2026-12-27,eeeee61,final,14.8,0.0,11.7,0,1092,n/a,n/a
+m6_port_buffers_bufx10_root,2026-12-27,4c84ec6,signoff,22.2,0.0,11.0,0,1092,13551.4,90628
