@@ -26,7 +26,10 @@ with its power recovered and release 3.0's abstract byte for byte, so that
 it takes release 3.0's place (Release 3.1 power recovery). Release 4.0 is
 release 3.1 laid out again with its signals below M7, for an SoC that routes
 over the block on M7. Its abstract differs from release 3.1's only in the M7
-obstruction (Release 4.0 for M7 routing).
+obstruction (Release 4.0 for M7 routing). Release 4.1 replaces release 4.0
+in the same floorplan, with release 4.0's abstract byte for byte and timing
+models that a top uses without an input hold margin (Release 4.1 timing
+views).
 
 Outline
 =======
@@ -275,8 +278,11 @@ database that is there and runs the layout only where it is missing.
      - Contents
    * - ``tmu.lef``
      - abstract of the block: 826 signal pins and the VDD and VSS pins, with obstructions
-   * - ``tmu_SS.lib``, ``tmu_TT.lib``, ``tmu_FF.lib``
-     - timing model of the block at the slow, typical and fast corner of the cells
+   * - ``tmu_SS_late.lib``, ``tmu_TT_late.lib``, ``tmu_FF_late.lib``
+     - late timing model of the block at the slow, typical and fast corner
+       of the cells, read by a top with ``read_liberty -max``
+   * - ``tmu_SS_early.lib``, ``tmu_TT_early.lib``, ``tmu_FF_early.lib``
+     - early timing model at the same corners, read with ``read_liberty -min``
 
 The abstract keeps every signal pin at its routed place and layer, so it
 carries the pin order of the tables above. The supply pins are the M9 straps
@@ -315,18 +321,16 @@ wires on every port.
 
 The clock-to-output arcs are written without the on-chip variation derates
 of the block's constraints, while the setup and hold arcs of the inputs
-already hold them. A top must therefore put the block's derates on the
-macro's delay arcs (``set_timing_derate -cell_delay -early 0.95`` and
-``-late 1.05`` on the instance), never with ``-cell_check``. Output paths then
-read 4 to 45 ps more pessimistic than the block's own timing, because a model
-gives no clock reconvergence credit inside the block. Each model input pin is
-one lumped capacitance with no wire resistance, so a small driver at the top
-reads up to 12 ps optimistic for hold on ``act_rdata`` and ``key_valid`` (up
-to 18 ps on ``act_rdata`` at SS in release 3.1), and that much hold margin
-must be kept there. The views were read back into a
-top that holds nothing else and timed against the block (run record:
-Read-back of the hand-off timing views). The models give, with 2 fF on the
-pin and ideal input slew:
+already hold them, so a top puts the block's derates on the instance's delay
+arcs (Release 4.1 timing views). Up to release 4.0 each model input pin was
+one lumped capacitance of up to 24 fF, and a top kept up to 18 ps of hold
+margin on small-driven ``act_rdata`` and ``key_valid`` inputs. From release
+4.1 on every input pin is a buffer's input at the pin, at most 1.44 fF, and
+no margin is needed.
+
+Release 1.0's views were read back into a top that holds nothing else and
+timed against the block (run record: Read-back of the hand-off timing
+views). Its models give, with 2 fF on the pin and ideal input slew:
 
 .. list-table::
    :header-rows: 1
@@ -1043,11 +1047,14 @@ against 307.80 x 156.06 um). Two sets must never be put in one library,
 since a top would then read one release's abstract or timing models with
 another's netlist.
 
-This tree's RTL and flow serve release 4.0 alone, and its ``views/`` holds
-release 4.0's abstract and timing models. Release 3.1's abstract is kept
-beside them as ``views/release_3_1/tmu.lef``, which the abstract check
-compares with release 4.0's. Every earlier release is rebuilt from its own
-commit with its own flow and kept only with the checksum of its routed DEF:
+This tree's RTL and flow serve release 4.1 alone, and its ``views/`` holds
+release 4.1's abstract and timing models. Release 4.0's abstract is kept
+beside them as ``views/release_4_0/tmu.lef``, which the abstract check
+compares with release 4.1's byte for byte, and release 3.1's as
+``views/release_3_1/tmu.lef``. Release 4.1 and release 4.0 share the
+abstract, so release 4.1's set replaces release 4.0's in a library. Every
+earlier release is rebuilt from its own commit with its own flow and kept
+only with the checksum of its routed DEF:
 
 .. list-table::
    :header-rows: 1
@@ -1058,12 +1065,18 @@ commit with its own flow and kept only with the checksum of its routed DEF:
      - Routed DEF sha256
      - Rebuilt by
      - Hand-off set
-   * - 4.0
+   * - 4.1
      - ``tmu_m6``
      - this tree
-     - ed87d83a...
+     - 6de45b65...
      - ``make signoff`` or ``make handoff``
      - ``build/tmu_m6/handoff/``
+   * - 4.0
+     - ``tmu_m6``
+     - 5903be2
+     - ed87d83a...
+     - ``make release-4-0``, ``make release-4-0-signoff``
+     - ``build/release_4_0/src/build/tmu_m6/handoff/``
    * - 3.1
      - ``tmu_compact_lp``
      - a5ee10b
@@ -1097,9 +1110,13 @@ which a routed DEF with one cell moved by one site must fail the checksum.
 Release 1.2's own make rebuilds releases 1.1 and 1.0 from the archives that
 it holds. In a checkout without the history, ``RELEASE_SOURCE=archive``
 takes a release's sources from ``releases/``, the committed ``git archive``
-of its commit (``make release-archive`` writes them). Release 3.1's tree keeps
-its check of the abstract against release 3.0's checksum (``make
-lef-check``).
+of its commit (``make release-archive`` writes them). Release 4.0 has no
+archive, because its tree holds the four earlier archives (116 MB), so it is
+rebuilt from the history alone. Release 3.1's tree keeps its check of the
+abstract against release 3.0's checksum (``make lef-check``), and release
+4.0's tree its check against release 3.1's abstract. Release 4.0's sign-off
+in its own tree records its figures afresh, and ``make release-4-0-signoff``
+compares them with release 4.0's row, kept as ``runs/signoff_4_0.csv``.
 
 ``make release-3-0`` rebuilt release 3.0 with its checksum equal, and
 ``make release-3-0-signoff`` ended in ``SIGNOFF PASS tmu_compact: 29
@@ -1348,6 +1365,140 @@ in the small top (at least 10.7 ps at SS, 13.8 ps at FF and 22.1 ps at TT),
 and port by port the derated model lies within -20.4 to +17.6 ps of the
 block at SS, -11.6 to +11.2 ps at FF and -14.5 to +14.7 ps at TT.
 
+Release 4.1 timing views
+========================
+
+Release 4.1 (sign-off level ``tmu_m6``) replaces release 4.0 in the same
+floorplan. The RTL, the synthesized netlist, the outline, the pins and their
+order, the reserved tracks, the grid and the LEF abstract are release 4.0's,
+byte for byte, so the top's floorplan, pin connections and supply need no
+change. The layout is new, and with it the GDS, the final netlist, the
+parasitics, the timing models, the constraints of each mode, the scan chain
+description and the spare table. The chains are stitched again, so test
+patterns take their lengths and order from release 4.1's
+``scan_chains.txt``.
+
+Release 4.1 puts one buffer at every switching port's pin and the roots of
+both clock trees beside their clock pins (Mojarra-TMU design specification,
+Release 4.1 port buffers and timing models), so that each model input pin is
+a buffer's input and a few micrometres of wire.
+
+Reading the models
+------------------
+
+A top reads both models of a corner, the late one with ``read_liberty -max``
+and the early one with ``-min``, and links the cell ``tmu`` to the late
+model. Both files carry every arc of the block, since the top's timer takes
+any arc that the early model lacks from the late one. The models hold the
+block's clock trees as clock tree path arcs, so the top times them with
+propagated clocks, and with its own driving cells and wires on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Library
+     - Read with
+   * - ``tmu_SS_late.lib``, ``tmu_TT_late.lib``, ``tmu_FF_late.lib``
+     - ``tmu_SS_late``, ``tmu_TT_late``, ``tmu_FF_late``
+     - ``read_liberty -max``
+   * - ``tmu_SS_early.lib``, ``tmu_TT_early.lib``, ``tmu_FF_early.lib``
+     - ``tmu_SS_early``, ``tmu_TT_early``, ``tmu_FF_early``
+     - ``read_liberty -min``
+
+Derates by hand
+---------------
+
+The setup arcs hold the block's derates as the block times setup (data late,
+capture clock early) and the hold arcs as it times hold. The model writer
+puts derates on no delay arc: on release 4.0's database at SS, seven
+sessions with different derates (the block's, none, 1.05 or 0.95 on both
+sides, the cell or the net derates alone, one global derate) gave all 714
+clock-to-output groups and the 4 clock tree path groups equal to the last
+digit, while the setup arcs moved by up to 39.3 ps and the hold arcs by up to
+30.9 ps. The clock-to-output and clock tree arcs of both models are
+therefore the block's delays without derates, and the late and early models
+of a corner hold the same arcs. A top must still put the block's derates on
+the instance's delay arcs, and on nothing else:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 0.95 [get_cells u_tmu]
+   set_timing_derate -cell_delay -late 1.05 [get_cells u_tmu]
+
+It never uses ``-cell_check``, since the check arcs already hold the
+derates. Without the derates, a top reads every output 5% of its arc
+optimistic, in setup and in hold: on release 4.1 up to 29.0 ps at SS, 21.3
+ps at TT and 16.8 ps at FF against the block timed without clock
+reconvergence pessimism removal. This request of release 4.0 stays, because
+the model writer cannot remove it.
+
+Input hold margin
+-----------------
+
+The request for input hold margin is dropped. Every signal input pin of the
+models is at most 1.44 fF (``key_data[118]`` at FF; release 4.0: up to 24.24
+fF) and each clock pin at most 1.82 fF (``clk`` at FF; release 4.0: 7.13 fF).
+Read back in a top that holds the abstract alone, with the constraints'
+drivers and loads and with a second pair (``BUFx16f`` on the clocks,
+``INVx1`` on the data inputs, 15 fF on every output), every input port
+agrees with the block's own timing within 0.4 ps of setup and hold at SS,
+FF and TT, and within 0.84 ps on the AHB-Lite inputs (release 4.0: hold up to
+17.6 ps optimistic on ``act_rdata[153]`` at SS). No input path takes a clock
+reconvergence credit.
+
+Clock reconvergence credit
+--------------------------
+
+The models give no clock reconvergence pessimism removal (CRPR) inside the
+block, so each output reads pessimistic at the top by the credit that the
+block takes on its path. The credit depends on how much clock path the
+launching register shares with the reference register of the port budgets,
+and a little on the top's clock driver (with ``BUFx16f`` on the clocks the
+largest credit at SS is 11.9 ps). With the derates put on by hand, every
+output agrees with the block without CRPR within 0.31 ps with the
+constraints' drivers and loads and within 0.75 ps with the second pair. Credit in ps on
+release 4.1's routed database, with the constraints' drivers and loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - SS
+     - TT
+     - FF
+   * - ``key_ready``, ``act_rd_req``, ``act_rdata_rdy``, ``gather_out``
+     - 12.8
+     - 9.2
+     - 7.2
+   * - ``act_wr_req``
+     - 5.8 to 12.8
+     - 3.8 to 9.2
+     - 2.7 to 7.2
+   * - ``ahb_out``
+     - 4.6 to 13.5
+     - 3.0 to 10.0
+     - 2.2 to 8.0
+   * - ``irq``, setup and hold
+     - 4.6 and 8.7
+     - 3.0 and 5.1
+     - 2.2 and 3.4
+   * - every input group
+     - 0
+     - 0
+     - 0
+
+Arrivals and power
+------------------
+
+The mean clock arrival at the registers is 279.0 ps at SS, 207.4 ps at TT
+and 166.9 ps at FF for ``clk`` and 83.1, 64.2 and 53.2 ps for ``hclk``
+(release 4.0: 306.3, 227.0 and 181.9 ps, and 103.5, 74.8 and 58.9 ps), and
+the port registers lie within 20.2 ps of the mean (limit 33.3 ps). The clock
+report gives a core-clock skew of 49.4 ps and an insertion delay of 331.7 ps
+at SS (limits 60 and 380 ps). The workload draws 133.9 mW, 42.2 mW of it in
+the standard cells, and the static IR drop is 1.03% on VDD and 0.95% on VSS.
+
 Hand-off set
 ============
 
@@ -1369,9 +1520,10 @@ and SHA-256, and names the release (View sets).
    * - ``tmu.lef``
      - the abstract (Views), also committed under ``views/`` for the release
        that this tree builds
-   * - ``tmu_SS.lib``, ``tmu_TT.lib``, ``tmu_FF.lib``
-     - the timing models (Views), also committed under ``views/`` for the
-       release that this tree builds
+   * - ``tmu_SS_late.lib``, ``tmu_TT_late.lib``, ``tmu_FF_late.lib``,
+       ``tmu_SS_early.lib``, ``tmu_TT_early.lib``, ``tmu_FF_early.lib``
+     - the late and early timing models (Views, Release 4.1 timing views),
+       also committed under ``views/`` for the release that this tree builds
    * - ``tmu.spef``
      - parasitics of the routed database
    * - ``tmu_func.sdc``, ``tmu_shift.sdc``
@@ -1393,10 +1545,17 @@ Known limits
 ============
 
 * The SRAM views are typical only (SRAM views above).
-* The timing models need the block's derates put on them at the top, give
-  no clock reconvergence credit inside the block, and read up to 12 ps
-  (18 ps in release 3.1) optimistic for hold on small-driven ``act_rdata``
-  and ``key_valid`` inputs (Views).
+* The timing models need the block's derates put on the instance's delay
+  arcs at the top, because the model writer leaves the clock-to-output and
+  clock tree arcs underated. Without them a top reads every output 5% of
+  its arc optimistic, up to 29.0 ps at SS on release 4.1 (Release 4.1
+  timing views).
+* The models give no clock reconvergence credit inside the block, so the
+  outputs read pessimistic at the top by the block's credit, up to 13.5 ps
+  at SS (Release 4.1 timing views).
+* Up to release 4.0 the models read up to 18 ps optimistic for hold on
+  small-driven ``act_rdata`` and ``key_valid`` inputs. Release 4.1 removes
+  this with buffers at the pins.
 * The router's own report keeps a short and an end-of-line spacing marker
   of each notch-edge port against the notch. The ports end on the die edge
   as the abstract publishes them, and sign-off's routing check finds no
