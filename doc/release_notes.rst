@@ -2,6 +2,156 @@
 Mojarra-TMU release notes
 ==========================
 
+Release 4.1
+===========
+
+Release 4.1 is release 4.0 laid out again at sign-off level ``tmu_m6`` so
+that a top uses the block's timing views as they are. It replaces release
+4.0 in the same floorplan (Mojarra-TMU chip integration, Release 4.1 timing
+views).
+
+What stays
+----------
+
+* The RTL and ``design.json`` of release 3.1, byte for byte (``make
+  rtl-check``), so the synthesized netlist is release 4.0's, with the
+  function, ports, registers, clock gating and every cycle count (22,551
+  similarity and 3,103 merge cycles in the workload, a tail of 8 cycles).
+* The outline, the pins and their order, the reserved tracks, the grid and
+  the LEF abstract, which ``make abstract-check`` holds byte for byte to
+  release 4.0's.
+* The level ``tmu_m6`` and its limits, the clocks, modes, constraints and port
+  budgets, the macros and their arrangement, and the scan chains' lengths.
+
+What changes
+------------
+
+* Every switching port has one buffer at its pin, fixed there before the
+  timed placement, with the port nets kept as they are (review row DR-48).
+  ``make port-buffers`` counts one cell pin on each port net within 5 um of
+  wire. The roots of both clock trees stand at their clock pins, and the
+  root is ``BUFx10``, so every input pin of the timing models is at most
+  1.82 fF.
+* Each corner has a late and an early timing model, read with
+  ``read_liberty -max`` and ``-min`` (review row DR-47). The model writer
+  leaves the clock-to-output arcs underated, so the two are equal but for
+  their names and a top still derates the instance by hand.
+* The hand-off set is written from release 4.1's own routed database (review
+  row DR-46). The netlists, parasitics, GDS, constraints of each mode, scan
+  chain description and spare table are new, and the spares are 69 groups
+  (897 cells) where release 4.0 placed 68 (884), since their grid is fitted
+  to the free sites.
+* The testbench is no longer locked. The bench of ``design.json`` now checks
+  at the ports the merge order, the DONE timing, the test-mode memories and
+  the tail, so it catches mutant 24 without the bound checkers
+  (Mojarra-TMU verification plan, Release 4.1).
+* Sign-off's faults check runs the planted faults of the rules report, the
+  abstract check, the clock report and the port-buffer check.
+
+Figures
+-------
+
+Release 4.0's figures are from its release run (run record Release 4.0) and
+release 4.1's from ``make signoff`` on a fresh clone of its release commit
+and the release run on that database (run record Release 4.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.0
+     - Release 4.1
+   * - power at TT, sign-off; standard cells
+     - 135.3 mW; 43.7 mW
+     - 133.9 mW; 42.2 mW
+   * - static IR drop, VDD and VSS
+     - 1.02%, 1.00%
+     - 1.03%, 0.95%
+   * - cells placed (spares); cell area
+     - 90,094 (884); 13,668.5 um2
+     - 90,628 (897); 13,551.4 um2
+   * - SLVT share of the routed cells
+     - 19.23%
+     - 12.53%
+   * - core-clock skew and insertion delay at SS (clock report)
+     - 33.1, 354.0 ps
+     - 49.4, 331.7 ps
+   * - signal wire
+     - 710.0 mm
+     - 738.4 mm
+   * - router markers
+     - 1,092, all at the notch ports
+     - 1,092, all at the notch ports
+   * - port buffers within 5 um of their pins
+     - none (699 ports fail the check)
+     - 800 of 800, farthest 4.18 um
+   * - largest input pin capacitance in the models
+     - 24.24 fF (``act_rdata``)
+     - 1.44 fF (``key_data[118]``), 1.82 fF (``clk``)
+   * - input hold, model against block
+     - up to 17.6 ps optimistic (SS)
+     - within 0.4 ps (0.84 ps on AHB-Lite inputs)
+
+Setup and hold slack from sign-off, with the worst hold path of each
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Mode
+     - SS
+     - TT
+     - FF
+   * - setup, release 4.0
+     - func
+     - +19.1 ps
+     - +103.1 ps
+     - +145.7 ps
+   * - setup, release 4.1
+     - func
+     - +22.2 ps
+     - +117.3 ps
+     - +164.2 ps
+   * - setup, release 4.0
+     - shift
+     - +319.1 ps
+     - +433.1 ps
+     - +495.9 ps
+   * - setup, release 4.1
+     - shift
+     - +296.5 ps
+     - +422.0 ps
+     - +491.1 ps
+   * - hold, release 4.0, func and shift
+     - 
+     - +24.9 ps (``u_key_norm.beat_data[53]`` to an A bank read-data flop)
+     - +16.7 ps (``scan_in[7]`` to ``u_topr.entry_score[129]``)
+     - +9.1 ps (``scan_in[0]`` to ``u_regs.checked_write_phase``)
+   * - hold, release 4.1, func and shift
+     - 
+     - +25.3 ps (``lane[0].mantissa_b[10]`` to ``lane[0].scale_held[131]``, scan input)
+     - +19.9 ps (the same path)
+     - +11.0 ps (``lane[1].norm_shift[0]`` to ``lane[1].product_pair_held[61]``, scan input)
+
+Known limits
+------------
+
+* A top puts the block's derates on the instance's delay arcs by hand,
+  because the model writer leaves the clock-to-output and clock tree arcs
+  underated. Without them the outputs read up to 29.0 ps optimistic at SS.
+  Read back as they are, the models fail the release 4.1 criteria at 698
+  ports of every corner, all of them outputs.
+* The models give no clock reconvergence credit inside the block, so outputs
+  read up to 13.5 ps pessimistic at SS (the credit per port group is in the
+  integration notes).
+* Mutant 17 of the release draw survives, and the second draw's mutant 20.
+  Neither can be shown at the ports, and neither has a formal proof
+  (Mojarra-TMU verification plan, Release 4.1).
+* The core-clock skew is 49.4 ps at SS, 10.6 ps under the limit, against
+  33.1 ps in release 4.0.
+* Release 4.0's known limits hold otherwise.
+
 Release 4.0
 ===========
 
