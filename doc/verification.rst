@@ -900,7 +900,9 @@ netlist equal to the RTL and runs the placement check and its planted
 faults, the planted faults of the spare table and the router markers, the
 clock, rules and scan shift checks, the rules report's planted faults, the
 abstract check of the committed
-abstract against the routed DEF with its planted faults, sign-off's early
+abstract against the routed DEF with its planted faults, the port-buffer
+check with its planted fault, the planted fault of the route window at the
+notch's inside corner, sign-off's early
 check on the clock-tree
 DEF, and sign-off's routing, slack and structure checks on the routed DEF
 beside them. A failure of any part fails CI.
@@ -915,7 +917,9 @@ record Release 3.1, CI).
 Only ``make signoff`` runs the whole sign-off command (gate simulation,
 power, IR drop, DRC, LVS, corners, the views' rebuilt check and the rest),
 the four-state reset simulation, the Vt mix by unit, the abstract check of
-the built abstract, the power breakdown with its planted faults and the
+the built abstract, the port-buffer check, the power breakdown with its
+planted faults, the read-back of the timing models at SS, FF and TT with
+the block's derates on the instance and its planted faults, and the
 hand-off set. It is run from a clean checkout as one command, with
 ``SIGNOFF_FLAGS=--record`` to renew the recorded sign-off figures. The
 rebuilds and sign-offs of earlier releases stand apart from both
@@ -970,12 +974,21 @@ rebuilds and sign-offs of earlier releases stand apart from both
        routed database
    * - ``make views``, ``make views-readback``
      - the LEF abstract, with the pin order, the reserved M6 tracks left
-       open and M7 obstructed only by the straps, and a timing model per
-       corner, in ``build/tmu_m6/views/`` (the committed copies are in
-       ``views/``); the models read back at SS, FF and TT
+       open and M7 obstructed only by the straps, and a late and an early
+       timing model per corner, in ``build/tmu_m6/views/`` (the committed
+       copies are in ``views/``); the models read back at SS, FF and TT
+       against the release 4.1 criteria, as they are or, with
+       ``READBACK_JUDGE=derated``, with the block's derates on the
+       instance; ``make views-readback-bad`` plants six faults
    * - ``make abstract-check``
-     - the abstract against release 3.1's and the routed DEF (Abstract
-       check); ``make abstract-check-bad`` plants three faults
+     - the abstract against release 4.0's, byte for byte, and the routed
+       DEF (Release 4.1, Abstract check); ``make abstract-check-bad`` plants
+       three faults
+   * - ``make port-buffers``, ``make route-window``
+     - one buffer on each switching port's net within 5 um of its pin, and
+       the first global route at the notch's inside corner (Release 4.1,
+       Port buffers); ``port-buffers-bad`` and ``route-window-bad`` plant a
+       fault each
    * - ``make handoff``
      - the hand-off set with its manifest, in ``build/tmu_m6/handoff/``
        (Mojarra-TMU chip integration, Hand-off set)
@@ -990,6 +1003,12 @@ rebuilds and sign-offs of earlier releases stand apart from both
        ``spare-table-bad``, ``baseline-bad``, ``rtl-check-bad``,
        ``abstract-check-bad``, ``side-by-side-bad``, ``reset-offset-bad``
        and the ``-bad`` target of each rebuilt release
+   * - ``make release-4-0``, ``make release-4-0-signoff``
+     - release 4.0 rebuilt from its commit with its own flow, and level
+       ``tmu_m6`` signed off on it. The tree records its figures afresh and
+       they are compared with release 4.0's row, kept as
+       ``runs/signoff_4_0.csv`` (``release-4-0-record-bad`` changes one
+       figure)
    * - ``make release-3-1``, ``make release-3-1-signoff``
      - release 3.1 rebuilt from its commit (or archive) with its own flow,
        and level ``tmu_compact_lp`` signed off on it, with release 3.1's
