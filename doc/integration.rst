@@ -1349,8 +1349,8 @@ Views and arrivals
 The timing models, netlists, parasitics, GDS, constraints of each mode,
 spare table and scan chain description are release 4.0's own. The chains are
 stitched again, so test patterns take their lengths and order from release
-4.0's ``scan_chains.txt``. This tree's ``views/`` holds release 4.0's
-abstract and timing models, and release 3.1's abstract as
+4.0's ``scan_chains.txt``. Release 4.0's commit holds its abstract and
+timing models in ``views/``, and release 3.1's abstract as
 ``views/release_3_1/tmu.lef``.
 
 The mean clock arrival at the registers is 306.3 ps at SS, 227.0 ps at TT
