@@ -48,9 +48,20 @@ RELEASE_4_0_TREE = $(BUILD)/release_4_0
 RELEASE_4_0 = bash flow/release_tree.sh $(RELEASE_4_0_COMMIT) $(RELEASE_4_0_DEF_SHA256) $(RELEASE_SOURCE) \
 	$(RELEASE_4_0_ARCHIVE) $(RELEASE_4_0_TREE)
 
+# Release 4.1 is release 4.0's netlist laid out again with buffers at the pins (level tmu_m6).
+# Release 4.2 keeps its routed database and writes new timing models from it, so release 4.1 is
+# rebuilt from its commit in the same way, with its models, and built from the history alone.
+RELEASE_4_1_COMMIT = 7cc8c6ca6b7c14be54e562056813c802bc1e7aa9
+RELEASE_4_1_DEF_SHA256 = 6de45b650b7d8f06be1b5743b98dff601a32fb4ef0297d126a2987a0d7908af2
+RELEASE_4_1_ARCHIVE = releases/release_4_1.tar.gz
+RELEASE_4_1_TREE = $(BUILD)/release_4_1
+RELEASE_4_1 = bash flow/release_tree.sh $(RELEASE_4_1_COMMIT) $(RELEASE_4_1_DEF_SHA256) $(RELEASE_SOURCE) \
+	$(RELEASE_4_1_ARCHIVE) $(RELEASE_4_1_TREE)
+RELEASE_4_1_MODELS = $(foreach corner,SS FF TT,$(foreach side,late early,tmu_$(corner)_$(side).lib))
+
 .PHONY: release-1-2 release-1-2-signoff release-1-2-bad release-2-0 release-2-0-signoff release-2-0-bad \
 	release-3-0 release-3-0-signoff release-3-0-bad release-3-1 release-3-1-signoff release-3-1-bad \
-	release-3-1-record-bad release-4-0 release-4-0-signoff release-4-0-bad release-4-0-record-bad release-archive
+	release-3-1-record-bad release-4-0 release-4-0-signoff release-4-0-bad release-4-0-record-bad release-4-1 release-4-1-bad release-archive
 
 # the routed database of release 1.2
 release-1-2:
@@ -195,6 +206,34 @@ release-4-0-record-bad:
 	  echo "release-4-0-record-bad: the changed figure was detected"; \
 	else \
 	  echo "release-4-0-record-bad: the changed figure was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
+# the routed database of release 4.1 and its six timing models, which must equal those of its commit
+release-4-1:
+	$(RELEASE_4_1) views tmu_m6
+	python3 flow/release_check.py $(RELEASE_4_1_TREE)/src/build/tmu_m6/final/tmu.def $(RELEASE_4_1_DEF_SHA256) \
+	  --files $(RELEASE_4_1_TREE)/src/build/tmu_m6/views $(RELEASE_4_1_TREE)/src/views $(RELEASE_4_1_MODELS)
+
+# a routed DEF with one cell moved by one site, and a model with one value changed, must fail
+release-4-1-bad: $(call when_missing,$(RELEASE_4_1_TREE)/src/build/tmu_m6/final/tmu.def)
+	rm -rf $(RELEASE_4_1_TREE)/bad
+	mkdir -p $(RELEASE_4_1_TREE)/bad/views
+	awk '!moved && /^    - [A-Za-z0-9_]+ [A-Za-z0-9_]+ \+ PLACED \( [0-9]+ [0-9]+ \)/ { $$7 += 54; moved = 1 } { print }' \
+	  $(RELEASE_4_1_TREE)/src/build/tmu_m6/final/tmu.def > $(RELEASE_4_1_TREE)/bad/tmu.def
+	cp $(addprefix $(RELEASE_4_1_TREE)/src/build/tmu_m6/views/,$(RELEASE_4_1_MODELS)) $(RELEASE_4_1_TREE)/bad/views/
+	sed -i '0,/^ values("/s/^ values("\([0-9]*\)\./ values("1\1./' $(RELEASE_4_1_TREE)/bad/views/tmu_FF_early.lib
+	status=0; python3 flow/release_check.py $(RELEASE_4_1_TREE)/bad/tmu.def $(RELEASE_4_1_DEF_SHA256) \
+	  > $(RELEASE_4_1_TREE)/bad/check.log 2>&1 || status=$$?; \
+	cat $(RELEASE_4_1_TREE)/bad/check.log; \
+	models=0; python3 flow/release_check.py $(RELEASE_4_1_TREE)/src/build/tmu_m6/final/tmu.def $(RELEASE_4_1_DEF_SHA256) \
+	  --files $(RELEASE_4_1_TREE)/bad/views $(RELEASE_4_1_TREE)/src/views $(RELEASE_4_1_MODELS) \
+	  > $(RELEASE_4_1_TREE)/bad/models.log 2>&1 || models=$$?; \
+	cat $(RELEASE_4_1_TREE)/bad/models.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL: release' $(RELEASE_4_1_TREE)/bad/check.log \
+	    && [ $$models -eq 1 ] && grep -qx 'FAIL: release: differs: tmu_FF_early.lib' $(RELEASE_4_1_TREE)/bad/models.log; then \
+	  echo "release-4-1-bad: the changed database and the changed model were detected"; \
+	else \
+	  echo "release-4-1-bad: a change was not detected (exit $$status and $$models)" >&2; exit 1; \
 	fi
 
 # the release sources as archives, for a checkout without history (RELEASE_SOURCE=archive)
