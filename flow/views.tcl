@@ -23,8 +23,8 @@ if {$view eq "abstract"} {
 # Each model runs in a session of its own, because with several corners loaded the model
 # takes the slow clock-to-output for every corner. The late model serves a top's setup and the
 # early one its hold. The model writer puts the session's derates on the setup and hold arcs
-# only and writes the clock-to-output and clock tree arcs underated, so both sides come from the
-# block's own constraints and hold the same arcs.
+# only and writes the clock-to-output and clock tree arcs underated, so its file goes to raw/
+# and the derate step of make views writes the model from it.
 set side $::env(VIEW_SIDE)
 if {$side ni {late early}} {
   puts "Error: VIEW_SIDE is $side, not late or early"
@@ -40,4 +40,4 @@ read_spef $final_dir/$::env(DESIGN_NAME).spef
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name $::env(DESIGN_NAME)_${view}_$side -cell_name $::env(DESIGN_NAME) \
-  $view_dir/$::env(DESIGN_NAME)_${view}_$side.lib
+  $view_dir/raw/$::env(DESIGN_NAME)_${view}_$side.lib
