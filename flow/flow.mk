@@ -395,10 +395,12 @@ pnr-script:
 
 # the timing models read back at each corner: the abstract as the only macro of a small top, timed
 # with its late and early model, against the routed block timed with its own netlist and
-# parasitics, and judged by the release 4.1 criteria
+# parasitics, and the clock tree path arcs against the block's insertion delay
 # Every corner runs before the target fails, so that all three have their tables. Models of
 # one file a corner, as in release 4.0, are read with READBACK_LATE and READBACK_EARLY set to
-# 'tmu_{corner}.lib'; READBACK_JUDGE=derated judges the top with the derates put on by hand.
+# 'tmu_{corner}.lib'. READBACK_JUDGE lists the judgments, separated by commas: models judges the
+# models as they are by the release 4.1 criteria, derated the same with the derates put on the
+# instance by hand, and pessimistic a top with the derates on every cell.
 READBACK_DIR ?= $(FLOW_BUILD)/readback
 READBACK_VIEWS ?= $(VIEWS_DIR)
 READBACK_FINAL ?= $(FINAL_DIR)
@@ -414,11 +416,13 @@ views-readback:
 	status=0; for corner in $(VIEW_CORNERS); do \
 	  PNR_RUN="$(PNR_RUN)" python3 scripts/readback/readback.py $(READBACK_ARGS) --corner $$corner \
 	    --out $(READBACK_DIR)/$$corner > $(READBACK_DIR)/$$corner.log 2>&1 || status=1; \
-	  grep -E '^(readback:|misses of)' $(READBACK_DIR)/$$corner.log || tail -5 $(READBACK_DIR)/$$corner.log; \
+	  grep -E '^(worst at|readback:|misses of)' $(READBACK_DIR)/$$corner.log || tail -5 $(READBACK_DIR)/$$corner.log; \
 	done; exit $$status
 
 # planted faults at the slow corner: a changed setup arc in the late model and hold arc in the
-# early model, a missing model, and a missing, a cut and a short report
+# early model, an output's late arc set back to its underated value, another's arcs derated the
+# wrong way in both models, a derated clock tree path arc, a missing model, and a missing, a cut
+# and a short report and an insertion report with a line not understood
 READBACK_BAD_DIR ?= $(FLOW_BUILD)/readback_bad
 views-readback-bad:
 	mkdir -p $(READBACK_BAD_DIR)

@@ -39,6 +39,15 @@ foreach option $reference_pins {
 }
 close $out
 
+# startpoints of every output's fan-in, one line an output with its pins after a tab
+set out [open $out_dir/launches.txt w]
+foreach port [all_outputs] {
+  set starts [get_fanin -to $port -startpoints_only -flat]
+  puts $out [join [concat [list [get_full_name $port]] [lmap pin $starts {get_full_name $pin}]] "\t"]
+}
+close $out
+puts "launches: [llength [all_outputs]] outputs"
+
 source [file dirname [info script]]/port_groups.tcl
 report_port_groups $out_dir
 

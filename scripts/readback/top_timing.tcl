@@ -281,12 +281,18 @@ foreach driver $drivers {
 }
 puts "drivers: [llength $drivers] ports"
 
-# derates by hand
-# The model writer leaves the derates out of the clock-to-output arcs, so with
-# READBACK_TOP_DERATES=1 the block's global derates go onto the delay arcs of the instance.
-# Derates on the SRAM cells name cells inside the model, which the safe interpreter reads as an
-# empty object, and are passed over.
-if {$::env(READBACK_TOP_DERATES)} {
+# derates at the top
+# READBACK_TOP_DERATES=instance puts the block's global derates on the delay arcs of the
+# instance alone, as release 4.1's underated models needed. With every, they are set as the
+# block's SDC writes them, so that they also reach the top's driving cells, which the block
+# derates as well. Derates on the SRAM cells name cells inside the model, which the safe
+# interpreter reads as an empty object, and are passed over.
+set top_derates $::env(READBACK_TOP_DERATES)
+if {$top_derates ni {none instance every}} {
+  puts "FAIL: READBACK_TOP_DERATES is $top_derates, not none, instance or every"
+  exit 1
+}
+if {$top_derates ne "none"} {
   set count 0
   foreach derate $derates {
     if {[lindex $derate end] eq {}} {
@@ -296,8 +302,13 @@ if {$::env(READBACK_TOP_DERATES)} {
       puts "FAIL: derate not understood: set_timing_derate $derate"
       exit 1
     }
-    set_timing_derate -cell_delay {*}$derate [get_cells u_tmu]
-    puts "derate: set_timing_derate -cell_delay $derate \[get_cells u_tmu\]"
+    if {$top_derates eq "instance"} {
+      set_timing_derate -cell_delay {*}$derate [get_cells u_tmu]
+      puts "derate: set_timing_derate -cell_delay $derate \[get_cells u_tmu\]"
+    } else {
+      set_timing_derate {*}$derate
+      puts "derate: set_timing_derate $derate"
+    }
     incr count
   }
   if {$count != 2} {
