@@ -208,6 +208,18 @@ release-4-0-record-bad:
 	  echo "release-4-0-record-bad: the changed figure was not detected (exit $$status)" >&2; exit 1; \
 	fi
 
+# release 4.2 is written from release 4.1's routed database, and signs off with its figures
+# Release 4.2 records its figures under the same level, so release 4.1's row is kept on its own and
+# a record written by make signoff SIGNOFF_FLAGS=--record must equal it figure for figure.
+RELEASE_4_1_RECORD = runs/signoff_4_1.csv
+
+.PHONY: same-database same-record
+same-database:
+	python3 flow/release_check.py $(FINAL_DIR)/$(DESIGN_NAME).def $(RELEASE_4_1_DEF_SHA256)
+
+same-record:
+	python3 flow/record_compare.py $(RELEASE_4_1_RECORD) runs/signoff.csv tmu_m6
+
 # the routed database of release 4.1 and its six timing models, which must equal those of its commit
 release-4-1:
 	$(RELEASE_4_1) views tmu_m6
