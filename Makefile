@@ -267,16 +267,16 @@ ci: model lint vtmix-test baseline baseline-bad rtl-check rtl-check-bad
 	exit $$status
 
 # the project's own checks run even when the sign-off command fails, so every miss is listed
-# The timing models are read back as a top uses them, as they are and with the block's derates on
-# every cell of the top. The routed DEF must be release 4.1's, and the hand-off set release
-# 4.1's but for the six models.
+# The timing models are read back as a top uses them: as they are, with the block's derates on
+# every cell of the top, and with those and 1.0 on the model's cell. The routed DEF must be
+# release 4.1's, and the hand-off set release 4.1's but for the six models.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and it must equal release 4.1's row
 signoff: $(SIGNOFF_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k same-database reset-sim vtmix VT_MIX_INPUTS="$(SIGNOFF_VT_MIX)" ABSTRACT_CHECK_FILES="$(SIGNOFF_LEF)" $(SIGNOFF_SCRIPTS) || status=1; \
 	$(MAKE) -k power-breakdown power-breakdown-bad || status=1; \
-	$(MAKE) -k views-derate-bad views-readback views-readback-bad READBACK_JUDGE=models,pessimistic || status=1; \
+	$(MAKE) -k views-derate-bad views-readback views-readback-bad READBACK_JUDGE=models,pessimistic,global || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k handoff-compare handoff-compare-bad || status=1; \
 	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then $(MAKE) same-record || status=1; fi; \

@@ -400,7 +400,8 @@ pnr-script:
 # one file a corner, as in release 4.0, are read with READBACK_LATE and READBACK_EARLY set to
 # 'tmu_{corner}.lib'. READBACK_JUDGE lists the judgments, separated by commas: models judges the
 # models as they are by the release 4.1 criteria, derated the same with the derates put on the
-# instance by hand, and pessimistic a top with the derates on every cell.
+# instance by hand, pessimistic a top with the derates on every cell, and global the same top
+# with 1.0 on the model's cell.
 READBACK_DIR ?= $(FLOW_BUILD)/readback
 READBACK_VIEWS ?= $(VIEWS_DIR)
 READBACK_FINAL ?= $(FINAL_DIR)

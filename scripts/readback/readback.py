@@ -31,7 +31,7 @@ INSERTION_LIMIT = 2.0
 PESSIMISM_TOLERANCE = 0.01
 
 # the tops, by folder, with the derates that each puts on
-TOPS = {"top": "none", "top_derated": "instance", "top_every": "every"}
+TOPS = {"top": "none", "top_derated": "instance", "top_every": "every", "top_global": "global"}
 
 # judgments, with the top that each judges and its rule
 JUDGMENTS = {
@@ -40,6 +40,7 @@ JUDGMENTS = {
     "pessimistic": ("top_every", "pessimistic",
                     "the block's derates on every cell of the top, the instance included, no output better than the "
                     "block and no input better than without the derates"),
+    "global": ("top_global", "within", "the block's derates on every cell of the top and 1.0 on the model's cell"),
 }
 
 # Drivers and loads of the second case. With the constraints' drivers the inputs see 6 to 161 ps

@@ -286,10 +286,12 @@ puts "drivers: [llength $drivers] ports"
 # instance alone, as release 4.1's underated models needed. With every, they are set as the
 # block's SDC writes them, so that they also reach the top's driving cells, which the block
 # derates as well. Derates on the SRAM cells name cells inside the model, which the safe
-# interpreter reads as an empty object, and are passed over.
+# interpreter reads as an empty object, and are passed over. With global, they are set as with
+# every, and the model's cell takes a derate of 1.0, as the integration notes ask of a top that
+# derates globally.
 set top_derates $::env(READBACK_TOP_DERATES)
-if {$top_derates ni {none instance every}} {
-  puts "FAIL: READBACK_TOP_DERATES is $top_derates, not none, instance or every"
+if {$top_derates ni {none instance every global}} {
+  puts "FAIL: READBACK_TOP_DERATES is $top_derates, not none, instance, every or global"
   exit 1
 }
 if {$top_derates ne "none"} {
@@ -314,6 +316,17 @@ if {$top_derates ne "none"} {
   if {$count != 2} {
     puts "FAIL: $count global derates in the block's SDC, not one early and one late"
     exit 1
+  }
+  if {$top_derates eq "global"} {
+    set model_cells [get_lib_cells */tmu]
+    if {[llength $model_cells] != 2} {
+      puts "FAIL: [llength $model_cells] model cells tmu, not the late and the early one"
+      exit 1
+    }
+    foreach side {-early -late} {
+      set_timing_derate -cell_delay $side 1.0 $model_cells
+    }
+    puts "derate: set_timing_derate -cell_delay -early and -late 1.0 \[get_lib_cells */tmu\]"
   }
 }
 write_sdc $out_dir/tmu_readback_top.sdc
