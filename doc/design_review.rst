@@ -783,3 +783,89 @@ found sound: the testbench without a lock keeps the workload's stimulus, on
 which the cycle and power goals are measured, and the models are written
 without the constraints' driving cells on the clock ports, as since release
 1.0.
+
+Release 4.2 change review
+=========================
+
+Rows DR-50 to DR-53 concern release 4.2, which writes the timing models of
+release 4.1's routed database again with the block's derates in every
+clock-to-output arc, and proves mutant 17 equivalent. The RTL, the netlists,
+the layout, the constraints and the LEF abstract stay release 4.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-50
+     - medium
+     - The plan scaled one table of each clock-to-output arc by 1.05 for the
+       late model and by 0.95 for the early one. The model writer gives each
+       arc a longest-path table and a shortest-path table, and on ports that
+       several registers launch they differ widely: ``hrdata[2]`` at FF reads
+       257.8 ps from the address register through the read mux and 127.6 ps
+       from a data register, at the smallest slew and load. An early model
+       made from the longest-path table would read hold optimistic by that
+       gap, and a late one made from the shortest would read setup
+       optimistic.
+     - The late model's longest-path tables take the late factor and the
+       early model's shortest-path tables the early factor, and neither is
+       made from the other. The read-back tables name the 32 outputs that
+       more than one register launches.
+     - the read-back of both sides of every output at SS, FF and TT, with
+       models as they are; ``make views-derate-bad``
+   * - DR-51
+     - medium
+     - Plain k-induction cannot prove the invariant behind mutant 17. From
+       an unreachable state with the sequencer in ``STATE_KEYS`` and the
+       merge engine holding a last write behind a low ``act_wr_ready``,
+       ``merge_done`` stays low for any number of cycles and then pulses in
+       ``STATE_KEYS``, so the proof of the design ends undecided at every
+       depth, and a planted fault that ends undecided as well shows
+       nothing. A miter whose two copies have cut points of their own
+       differs at the first layer end.
+     - The proof finds or states the invariants that exclude such states
+       (no merge pending and the merge engine idle outside ``STATE_LAYER``),
+       shares every cut point between the two copies, fails when undecided,
+       and must give a counterexample trace from reset on a planted fault.
+     - ``make mutant17-proof`` and ``make mutant17-proof-bad``
+   * - DR-52
+     - medium
+     - The plan derated the clock tree path arcs as well. A top builds and
+       balances its tree to them, and no timed path of the top adds them,
+       since every clock-to-output and check arc already holds the insertion
+       delay. With about 380 ps of maximum and 320 ps of minimum insertion
+       at SS, derated arcs would read 399 and 304 ps, so a tree balanced to
+       the late model would clock the block's sinks 19 ps early against the
+       top's own.
+     - The clock tree path arcs stay nominal in both models, and are held
+       to the block's own minimum and maximum insertion delay of each clock
+       at each corner within 2 ps.
+     - the insertion-delay comparison of the read-back, with a planted
+       derated arc that must fail
+   * - DR-53
+     - low
+     - Release 4.1's integration notes told a top to put 1.05 and 0.95 on
+       the instance. A top that takes release 4.2 and keeps those lines
+       derates the outputs twice: a 580 ps clock-to-output arc at SS reads
+       639.5 ps instead of 609 ps, with false setup failures and hold
+       buffers that it does not need.
+     - The integration notes and the release notes give the one change in
+       the top's constraints, the removal of release 4.1's two instance
+       derate lines, and say what a top that derates the instance anyway
+       reads.
+     - the read-back's third judgment, the block's derates on the instance
+       as well, which must read every port pessimistic or unchanged
+
+Also read and found sound: one factor on one table is exact for a port
+whose paths run through standard cells and nets alone, since a derate
+changes delays and not slews; the check arcs already hold both derates and
+are left alone; no model arc crosses a macro, since the SRAM read data is
+registered at once, so the stop on macro paths is a guard (the path tables
+of the derate step find no macro in any output's cone or clock network);
+the scan shift mode reads the same models, with ``scan_en`` a timed input in
+the functional mode.

@@ -29,7 +29,8 @@ over the block on M7. Its abstract differs from release 3.1's only in the M7
 obstruction (Release 4.0 for M7 routing). Release 4.1 replaces release 4.0
 in the same floorplan, with release 4.0's abstract byte for byte and timing
 models that a top uses without an input hold margin (Release 4.1 timing
-views).
+views). Release 4.2 replaces release 4.1's six timing models and nothing
+else (Release 4.2 timing models).
 
 Outline
 =======
@@ -1430,8 +1431,10 @@ It never uses ``-cell_check``, since the check arcs already hold the
 derates. Without the derates, a top reads every output 5% of its arc
 optimistic, in setup and in hold: on release 4.1 up to 29.0 ps at SS, 21.3
 ps at TT and 16.8 ps at FF against the block timed without clock
-reconvergence pessimism removal. This request of release 4.0 stays, because
-the model writer cannot remove it.
+reconvergence pessimism removal. This request of release 4.0 stays for
+release 4.1's models, because the model writer cannot remove it. Release
+4.2's models carry the derates, and a top removes these lines (Changes for a
+release 4.1 top).
 
 Input hold margin
 -----------------
@@ -1499,6 +1502,88 @@ report gives a core-clock skew of 49.4 ps and an insertion delay of 331.7 ps
 at SS (limits 60 and 380 ps). The workload draws 133.9 mW, 42.2 mW of it in
 the standard cells, and the static IR drop is 1.03% on VDD and 0.95% on VSS.
 
+Release 4.2 timing models
+=========================
+
+Release 4.2 (sign-off level ``tmu_m6``) replaces release 4.1's six timing
+models and nothing else. The GDS, both netlists, the parasitics, the
+constraints of each mode, the LEF abstract, the rules, the spare table and
+the scan chain description are release 4.1's byte for byte, and the hand-off
+manifest gives the same checksums for them. A top that uses release 4.1
+takes the six new models and makes one change in its constraints (Changes
+for a release 4.1 top).
+
+The models hold the block's on-chip variation in every timed arc. The model
+writer gives each clock-to-output arc a table from the longest paths and one
+from the shortest paths (the timing group with an ``sdf_cond``). In the late
+model the longest-path tables carry the block's late derate of 1.05, and in
+the early model the shortest-path tables carry its early derate of 0.95, as
+the block times those paths: through standard cells and nets alone, since
+no output path crosses an SRAM. Each side's table comes from its own paths,
+which matters where several registers launch a port (``hrdata`` through the
+read mux, ``irq`` and 30 others). The setup and hold arcs hold the derates as
+in release 4.1. The clock tree path arcs stay nominal in both models, since a
+top builds and balances its tree to them and no timed path of the top adds
+them, and they equal the block's own minimum and maximum insertion delay of
+each clock within 0.005 ps at SS, FF and TT. Transitions, pin capacitances
+and limits are release 4.1's.
+
+A top reads the late model with ``read_liberty -max`` and the early model
+with ``-min``, as for release 4.1, and puts no derate of its own on the
+instance. A top that derates every cell globally gives the model's cell a
+derate of 1.0:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_lib_cells */tmu]
+   set_timing_derate -cell_delay -late 1.0 [get_lib_cells */tmu]
+
+Read back in a top that holds the abstract alone, with the constraints'
+drivers and loads and with the second pair, at SS, FF and TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - Inputs, model minus block
+     - Outputs, model minus block less the credit
+   * - no derate (as the models are)
+     - -0.84 to +0.38 ps
+     - -0.75 to +0.25 ps
+   * - the block's derates on every cell, 1.0 on the model's cell
+     - -1.02 to +0.09 ps
+     - -0.78 to +0.09 ps
+   * - the block's derates on every cell, the model's included
+     - -1.02 to +0.09 ps
+     - -32.38 to -5.71 ps, pessimistic
+
+The widest figures are those of SS, from the read-back of the release run
+(run record Release 4.2). Every input pin is at most 1.82 fF, and the
+clock reconvergence credit per port group is release 4.1's (Clock
+reconvergence credit).
+
+A top that derates the instance anyway reads every output pessimistic by
+5% of its arc, 10.2 to 32.4 ps at SS, 7.3 to 23.1 ps at TT and 5.7 to 18.3
+ps at FF, on top of the credit. Its inputs read as with no derate but for
+its own derated drivers, 0.15 to 0.40 ps more pessimistic at SS, since no
+delay derate reaches a check arc.
+
+Changes for a release 4.1 top
+-----------------------------
+
+Release 4.1's notes asked a top to derate the instance's delay arcs by hand
+(Derates by hand). With release 4.2's models those two lines are removed:
+
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 0.95 [get_cells u_tmu]
+   set_timing_derate -cell_delay -late 1.05 [get_cells u_tmu]
+
+Left in, they derate the outputs twice. A 580 ps clock-to-output arc at SS
+then reads 639.5 ps instead of 609 ps, with false setup failures and hold
+buffers that the top does not need. Nothing else in the top's constraints,
+floorplan or connections changes.
+
 Hand-off set
 ============
 
@@ -1522,7 +1607,7 @@ and SHA-256, and names the release (View sets).
        that this tree builds
    * - ``tmu_SS_late.lib``, ``tmu_TT_late.lib``, ``tmu_FF_late.lib``,
        ``tmu_SS_early.lib``, ``tmu_TT_early.lib``, ``tmu_FF_early.lib``
-     - the late and early timing models (Views, Release 4.1 timing views),
+     - the late and early timing models (Views, Release 4.2 timing models),
        also committed under ``views/`` for the release that this tree builds
    * - ``tmu.spef``
      - parasitics of the routed database
@@ -1545,11 +1630,12 @@ Known limits
 ============
 
 * The SRAM views are typical only (SRAM views above).
-* The timing models need the block's derates put on the instance's delay
-  arcs at the top, because the model writer leaves the clock-to-output and
-  clock tree arcs underated. Without them a top reads every output 5% of
-  its arc optimistic, up to 29.0 ps at SS on release 4.1 (Release 4.1
-  timing views).
+* Release 4.1's timing models need the block's derates put on the
+  instance's delay arcs at the top, because the model writer leaves the
+  clock-to-output arcs underated. Without them a top reads every output 5%
+  of its arc optimistic, up to 29.5 ps at SS with the second driver pair.
+  Release 4.2's models carry the
+  derates and need none (Release 4.2 timing models).
 * The models give no clock reconvergence credit inside the block, so the
   outputs read pessimistic at the top by the block's credit, up to 13.5 ps
   at SS (Release 4.1 timing views).

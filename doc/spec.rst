@@ -1564,7 +1564,8 @@ models are the block's delays without derates, and the two models of a
 corner hold the same arcs under different library names. The integration
 notes give the derates that a top must put on the instance for them, and the
 clock reconvergence credit that no model can give (Mojarra-TMU chip
-integration, Release 4.1).
+integration, Release 4.1). Release 4.2 writes the clock-to-output arcs
+derated (Release 4.2 timing models).
 
 With the buffers at the pins, each input pin of the models is the buffer's
 input and a few micrometres of wire, at most 1.44 fF on the signal inputs
@@ -1572,3 +1573,51 @@ input and a few micrometres of wire, at most 1.44 fF on the signal inputs
 wire, at most 1.82 fF (``clk`` at FF). The tree's root is ``BUFx10``, whose input takes 1.40 fF at FF,
 because the larger buffers take 2.72 fF there and with the pin's wire went
 over 3 fF.
+
+Release 4.2 timing models
+=========================
+
+Release 4.2 (sign-off level ``tmu_m6``) writes the timing models of release
+4.1's routed database again, so that they hold the block's on-chip
+variation in every timed arc. The RTL, the netlists, the layout, the
+constraints and the LEF abstract are release 4.1's, byte for byte, and the
+routed DEF keeps its checksum (6de45b65...8af2).
+
+Each model is written as in release 4.1, in a session a corner and side, and
+the model writer's file is then derated by a step of ``make views``. For each
+corner a session on the routed block tables every output's clocks, launch
+registers, data cone and clock network. Where every cell and net on an
+output's paths carries the same derate of the constraints, the step scales
+that output's clock-to-output tables by it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Tables scaled
+     - Factor
+   * - late (``tmu_SS_late.lib`` and the others)
+     - ``cell_rise`` and ``cell_fall`` of each clock-to-output arc's
+       longest-path group (the group without ``sdf_cond``)
+     - the late cell and net derate, 1.05
+   * - early (``tmu_SS_early.lib`` and the others)
+     - ``cell_rise`` and ``cell_fall`` of each arc's shortest-path group (the
+       group with ``sdf_cond``)
+     - the early cell and net derate, 0.95
+
+Each model has 357 clock-to-output arcs (327 on ``clk``, 30 on ``hclk``), so
+714 tables are scaled, with values written to 0.001 ps. The factors are read
+from the constraints' ``set_timing_derate`` lines. Every other line of the
+model stays as the model writer wrote it: the setup and hold arcs, which
+already hold the derates, the clock tree path arcs, which stay nominal, the
+transitions, since a derate changes delays and not slews, and the pin
+capacitances, limits, period, pulse width and power.
+
+The step stops with a message, and writes no model, on an output whose path
+crosses a macro (the SRAMs carry derates of their own, 1.10 and 0.90), on an
+output whose paths it cannot identify, on paths whose derates differ, on a
+derate line or a timing group that it cannot parse, on a table that it would
+leave unchanged and on a model without a clock-to-output arc. No output path
+of release 4.1's database crosses a macro, since the SRAM read data is
+registered at once.
+
