@@ -42,6 +42,7 @@ include scripts/power.mk
 include scripts/gate_check.mk
 include flow/releases.mk
 include scripts/abstract.mk
+include tests/formal/formal.mk
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 VT_MIX_INPUTS ?= $(SYNTH_NETLIST)
@@ -238,9 +239,9 @@ signoff-ci-layout:
 	$(SIGNOFF_CI_LAYOUT_CMD)
 
 # CI: the flow to the routed layout, then the project's checks of it. Sign-off's checks of the
-# sources and the side-by-side runs of the changed units run beside the flow, and sign-off's
-# checks of the routed layout beside the project's checks,
-# each with its own folder; they run outside make, so that no stamp is written twice at once.
+# sources, the side-by-side runs of the changed units and the mutant 17 proof run beside the
+# flow, and sign-off's checks of the routed layout beside the project's checks, each with its own
+# folder; they run outside make, so that no stamp is written twice at once.
 # Every part runs to its end, and any failure fails CI.
 CI_FLOW = synth vtmix $(CI_FLOW_TARGETS) final
 CI_LAYOUT = equiv check-placement check-placement-bad spare-table-bad route-markers-bad \
@@ -251,7 +252,8 @@ ci: model lint vtmix-test baseline baseline-bad rtl-check rtl-check-bad
 	@mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF_CI_CMD) > $(BUILD)/signoff/ci.log 2>&1 & sources=$$!; \
-	$(MAKE) --no-print-directory side-by-side side-by-side-bad reset-offset reset-offset-bad gate-check-bad > $(BUILD)/side_by_side.log 2>&1 & units=$$!; \
+	$(MAKE) --no-print-directory side-by-side side-by-side-bad reset-offset reset-offset-bad gate-check-bad \
+	  mutant17-proof mutant17-proof-bad > $(BUILD)/side_by_side.log 2>&1 & units=$$!; \
 	$(MAKE) --no-print-directory $(CI_FLOW) || status=1; \
 	if [ $$status -eq 0 ]; then \
 	  $(SIGNOFF_CI_LAYOUT_CMD) > $(BUILD)/signoff/ci_layout.log 2>&1 & layout=$$!; \
@@ -260,7 +262,7 @@ ci: model lint vtmix-test baseline baseline-bad rtl-check rtl-check-bad
 	  cat $(BUILD)/signoff/ci_layout.log; \
 	fi; \
 	wait $$units || status=1; \
-	grep -E '^(side-by-side|MISMATCH|FAIL|reset offset|gate check|ERROR)' $(BUILD)/side_by_side.log || tail -20 $(BUILD)/side_by_side.log; \
+	grep -E '^(side-by-side|MISMATCH|FAIL|reset offset|gate check|ERROR|formal|pass |fail )' $(BUILD)/side_by_side.log || tail -20 $(BUILD)/side_by_side.log; \
 	wait $$sources || status=1; \
 	cat $(BUILD)/signoff/ci.log; \
 	if [ $$status -ne 0 ]; then echo "ci: FAIL (see the parts above)" >&2; fi; \

@@ -1,0 +1,1 @@
+--blackboxed-module tmu_sim_lane
