@@ -892,8 +892,9 @@ empty ``HOME``. It runs the model's self-test and case check, lint, the Vt
 mix script's planted fault, the source baseline check and the RTL check,
 each with its planted faults, and sign-off's lock, design,
 bench, coverage and mutant checks, the side-by-side runs of the changed
-units, the reset offset simulation and the gate and done checkers, each with
-its planted faults, beside the whole flow of ``tmu_m6`` (synthesis and its
+units, the reset offset simulation, the gate and done checkers and the
+mutant 17 proof, each with its planted faults, beside the whole flow of
+``tmu_m6`` (synthesis and its
 Vt mix, floorplan, placement, clock tree, routing, the shift-hold change and
 the final stage with its GDS and constraints). Then it proves the routed
 netlist equal to the RTL and runs the placement check and its planted
@@ -920,9 +921,11 @@ Only ``make signoff`` runs the whole sign-off command (gate simulation,
 power, IR drop, DRC, LVS, corners, the views' rebuilt check and the rest),
 the four-state reset simulation, the Vt mix by unit, the abstract check of
 the built abstract, the port-buffer check, the power breakdown with its
-planted faults, the read-back of the timing models at SS, FF and TT with
-the block's derates on the instance and its planted faults, and the
-hand-off set. It is run from a clean checkout as one command, with
+planted faults, the derate step's planted faults, the read-back of the
+timing models at SS, FF and TT as they are, with the block's derates on
+every cell of the top and with 1.0 on the model's cell, and its planted
+faults, the check that the routed DEF is release 4.1's, and the hand-off set
+with its comparison against release 4.1's manifest. It is run from a clean checkout as one command, with
 ``SIGNOFF_FLAGS=--record`` to renew the recorded sign-off figures. The
 rebuilds and sign-offs of earlier releases stand apart from both
 (Mojarra-TMU chip integration, View sets).
@@ -977,11 +980,22 @@ rebuilds and sign-offs of earlier releases stand apart from both
    * - ``make views``, ``make views-readback``
      - the LEF abstract, with the pin order, the reserved M6 tracks left
        open and M7 obstructed only by the straps, and a late and an early
-       timing model per corner, in ``build/tmu_m6/views/`` (the committed
-       copies are in ``views/``); the models read back at SS, FF and TT
-       against the release 4.1 criteria, as they are or, with
-       ``READBACK_JUDGE=derated``, with the block's derates on the
-       instance; ``make views-readback-bad`` plants six faults
+       timing model per corner, derated by the derate step, in
+       ``build/tmu_m6/views/`` (the committed copies are in ``views/``);
+       the models read back at SS, FF and TT with the judgments that
+       ``READBACK_JUDGE`` lists (Release 4.2, Read-back);
+       ``make views-derate-bad`` plants ten faults in the derate step's
+       inputs and ``make views-readback-bad`` ten in the read-back's
+   * - ``make handoff-compare``, ``make same-database``, ``make same-record``
+     - the hand-off manifest against release 4.1's, the routed DEF against
+       release 4.1's checksum, and a record written by ``make signoff
+       SIGNOFF_FLAGS=--record`` against release 4.1's row
+       (``runs/signoff_4_1.csv``); ``make handoff-compare-bad`` plants a
+       changed GDS and an old model
+   * - ``make mutant17-proof``
+     - the proof that mutant 17 is equivalent to the design (Release 4.2,
+       Mutant 17 proof); ``make mutant17-proof-bad`` plants a merge that
+       starts again on its finished list
    * - ``make abstract-check``
      - the abstract against release 4.0's, byte for byte, and the routed
        DEF (Release 4.1, Abstract check); ``make abstract-check-bad`` plants
@@ -1005,6 +1019,11 @@ rebuilds and sign-offs of earlier releases stand apart from both
        ``spare-table-bad``, ``baseline-bad``, ``rtl-check-bad``,
        ``abstract-check-bad``, ``side-by-side-bad``, ``reset-offset-bad``
        and the ``-bad`` target of each rebuilt release
+   * - ``make release-4-1``
+     - release 4.1 rebuilt from its commit with its own flow to its six
+       timing models, kept only with its routed DEF checksum and models equal
+       to the commit's (``release-4-1-bad`` moves a cell and changes a model
+       value)
    * - ``make release-4-0``, ``make release-4-0-signoff``
      - release 4.0 rebuilt from its commit with its own flow, and level
        ``tmu_m6`` signed off on it. The tree records its figures afresh and
@@ -1245,7 +1264,8 @@ Mutant answers
      - the ``STATE_LAYER`` case match of the sequencer held at 1 in the
        logic of ``core_done`` (sign-off names it by the line of ``if
        (merge_done)``)
-     - not shown at the ports, by the argument below
+     - not shown at the ports, by the argument below; proved equivalent
+       to the design from release 4.2 on (Release 4.2, Mutant 17 proof)
    * - 24
      - ``~test_mode`` held at 1 in the chip enable of norm and size memory 0
        (``g_norm_memory[0]``)
@@ -1262,11 +1282,9 @@ reachable state tells the mutant from the design. A done raised as a run's
 last layer starts, the fault that ``make gate-check-bad`` plants, is another
 fault, which the ports catch. The done checker's rule holds for mutant 17
 as well, since its done would still follow a ``merge_done``, so the checker
-is no evidence here. A proof would be an induction proof that
-``merge_done`` is high only in ``STATE_LAYER``, on the sequencer with the
-merge engine's list, run and finish state and the gather stream, and with
-the memories cut free (SymbiYosys with k-induction, for example).
-Sign-off's own proof gives no answer within its limit of about a minute.
+is no evidence here. Sign-off's own proof gives no answer within its limit
+of about a minute. Release 4.2 proves the argument (Release 4.2, Mutant 17
+proof).
 
 The release draw counts the bench of ``design.json`` alone. ``signoff run``
 refuses ``--release`` together with ``--only`` (``a release runs every
@@ -1453,3 +1471,315 @@ The buffer chain also raises the insertion delay, and the weak leaf buffer
 the skew and insertion delay, so each clock fault is known by its own
 message. Release 4.0's database has no port buffers, so the port-buffer
 fault is judged on release 4.1's layouts only.
+
+Release 4.2
+===========
+
+Release 4.2 keeps release 4.1's RTL, testbench, routed database and
+constraints, and writes the timing models again with the block's derates in
+every clock-to-output arc. Its checks are the derate step of ``make views``,
+the read-back of the new models, the comparison of the hand-off set with
+release 4.1's, and a proof for mutant 17. Each is seen to fail on planted
+faults, and each fails when it cannot read its inputs.
+
+Derate step
+-----------
+
+The step reads the model writer's file, the constraints' derate lines and a
+path table of the routed block, and writes the derated model
+(Mojarra-TMU design specification, Release 4.2 timing models). ``make
+views-derate-bad`` runs it on the real inputs of the SS late model, which
+must pass, and on ten planted copies, each of which must stop it with its
+own message and leave no model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Message
+   * - an SRAM in the data cone of ``act_rd_addr[0]``
+     - ``the path crosses a macro``
+   * - the path table's entry of ``act_rd_addr[10]`` taken out
+     - ``no entry in the path table``
+   * - the launch points of ``act_rd_addr[11]`` taken out
+     - ``no launch point in the path table``
+   * - ``act_rd_addr[12]`` launched by ``hclk`` in the path table
+     - ``not the model's related pin clk``
+   * - the worst path of ``act_rd_addr[1]`` started at a register of
+       another port
+     - ``the worst timed paths start at``
+   * - a semicolon in a table of the model
+     - ``cannot parse``
+   * - the late derate of the constraints set to 1.0
+     - ``left unchanged by the factor 1``
+   * - a derate on an instance in the constraints
+     - ``cannot parse``, ``are not get_lib_cells``
+   * - a derate of its own on the scan flop's library cell
+     - ``the derates along the path differ``
+   * - a model with its 714 clock-to-output groups taken out
+     - ``no clock-to-output arc``
+
+A table left unchanged because all its values are zero goes through the same
+test as the factor of 1.0 and has no planted copy of its own.
+
+Read-back
+---------
+
+The read-back of release 4.1 stays, with its criteria (Release 4.1, Port
+checks), and judges more than one top. Each table's heading names its
+judgment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Judgment
+     - Top
+     - Rule
+   * - ``models``
+     - no derate
+     - every port within 2 ps of the block, outputs less the block's
+       credit, on both sides
+   * - ``derated``
+     - the block's derates on the instance's delay arcs (release 4.1's
+       instruction)
+     - as ``models``
+   * - ``pessimistic``
+     - the block's derates on every cell, the instance included
+     - no output better than the block less its credit, and no input better
+       than the top without derates, by more than 0.01 ps
+   * - ``global``
+     - the block's derates on every cell, 1.0 on the model's cell
+     - as ``models``
+
+``make signoff`` judges ``models``, ``pessimistic`` and ``global``. Inputs
+are held to the top without derates in ``pessimistic``, because no delay
+derate reaches their check arcs. Against the block they keep the
+interpolation of the check tables, up to 0.09 ps better at SS, which the
+2 ps of the other judgments cover. The tables name the 32 outputs that more
+than one register launches, taken from the block's own fan-in, with the
+block's worst setup and hold start register and both sides. Each model's
+clock tree path arcs of ``clk`` and ``hclk`` are compared, point for point
+of their transition axis, with the block's nominal minimum and maximum
+insertion delay, timed without derates and without the clock ports'
+driving cells over the 13,982 register clock pins of ``clk`` and 131 of
+``hclk``, and must agree within 2 ps. ``make views-readback-bad`` plants ten
+faults at SS, each of which must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Planted fault
+     - Caught by
+   * - the setup arc of ``act_rd_ready`` +30 ps in the late model
+     - ``models``, setup
+   * - the hold arc of ``gather_ready`` +30 ps in the early model
+     - ``models``, hold
+   * - the late longest-path arc of ``key_ready`` divided by 1.05, release
+       4.1's value
+     - ``models``, setup (+25.9 ps)
+   * - the arcs of ``act_rdata_ready`` divided by 1.05 twice in both models
+     - ``pessimistic`` (+26.0 ps) and ``models``
+   * - the late model's ``max_clock_tree_path`` of ``clk`` times 1.05
+     - the insertion comparison, at 16 of 16 table points
+   * - the early model missing
+     - the read-back's inputs
+   * - the top's report missing, the block's hold entry of one port missing,
+       the block's report cut short, an insertion report with a line not
+       understood
+     - the read-back's report reading
+
+The top's timer takes each clock-to-output delay at its extreme over both
+models, setup from the larger table and hold from the smaller. An error in
+one model's table is therefore capped by the other model's, which is why the
+fault of the pessimistic judgment divides the arcs in both models.
+
+Hand-off comparison
+-------------------
+
+``make handoff-compare`` reads the new manifest and release 4.1's, kept as
+``views/release_4_1/manifest.txt``. The manifest must name release 4.2, the
+six models must differ from release 4.1's, and every other file must have
+release 4.1's checksum, with none added or missing. ``make
+handoff-compare-bad`` changes the GDS checksum and sets one model back to
+release 4.1's in a copy of the manifest, and both must be reported. ``make
+same-database`` holds the routed DEF to release 4.1's checksum.
+
+Mutant 17 proof
+---------------
+
+``make mutant17-proof`` proves that mutant 17 and the design give the same
+``core_done`` in every state that the block reaches from a core reset. The
+model is ``tmu`` as ``rtl/tmu.sv`` builds it, with the sequencer replaced by a
+miter of two sequencers (``tests/formal/tmu_sequencer_miter.sv``). One is a
+renamed copy of ``rtl/tmu_sequencer.sv`` and the other its mutant-17 copy,
+both written into ``build/formal/model/`` by ``tests/formal/write_models.py``.
+In the mutant copy the update of ``core_done`` in the ``STATE_LAYER`` arm also
+applies in ``STATE_IDLE`` and ``STATE_KEYS``, while the ``STATE_DONE`` arm
+keeps its priority, which is the change given in Mutant answers. The
+design copy drives the block and the mutant copy takes the same inputs. Every
+other output and every register of the two copies is proved equal as well, so
+one block serves both copies and every cut point is shared between them.
+
+Model
+~~~~~
+
+The reset synchronizer, the sequencer, the similarity array's schedule and
+row maximum, the top-r selector, the edge count and the merge engine's control
+(request, size pass, feed, gather builder and gather stream, with the engine's
+start, run and finish state that produce ``done`` and ``n_out``) are the RTL's.
+Each clock gate is the kit cell's latch, and every gated register becomes a
+register on ``clk`` loaded by the gate's enable. The units below are cut, and
+their outputs are free in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Free outputs
+   * - register block and crossings (``u_regs``, ``u_cdc``)
+     - START and the configuration copy
+   * - key normalizer
+     - ``key_done``, ``key_error`` and its memory requests
+   * - the 24 memories
+     - read data
+   * - merge lanes and weight divider
+     - write data, weight codes and the divider's ``busy``
+   * - similarity lanes
+     - ``score_valid``, ``score`` and ``score_b``, bounded by the similarity run
+       below. That run cuts only each lane's ``score``, keeping the lanes' valid
+       and B index pipelines, and the array's start and token count.
+
+``rst`` and ``rst_gate`` are high in the first cycle, and ``rst_n`` is free
+from then on. ``scan_en`` is low, ``test_mode`` holds one value for the whole
+trace, and the two copies power up alike. The proof runs are made for two
+models of the reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset model
+     - Synchronizers
+     - ``rst_n``
+   * - RTL
+     - as in the RTL, so ``rst_gate`` equals ``rst`` once both have taken
+       ``rst_n``
+     - free in every cycle
+   * - late
+     - each first stage may take an edge of ``rst_n`` a cycle late, chosen at
+       every edge and apart for the two synchronizers, as in the reset offset
+       simulation
+     - low for at least 16 ``clk`` cycles after every fall
+
+Runs
+~~~~
+
+The runs are tasks of ``tests/formal/mutant17.sby`` for SymbiYosys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Engine
+     - Proves
+     - Assumes
+   * - similarity
+     - PDR (ABC)
+     - ``edge_valid`` with ``edge_last`` only while the similarity array is
+       busy
+     - the array's start, cut free, only while the array is idle
+   * - block
+     - PDR (ABC)
+     - the six invariants below
+     - the result of the similarity run, with the lanes free
+   * - miter
+     - k-induction of depth 4 (Yices)
+     - ``core_done``, every other output and every register of the two copies
+       equal
+     - ``merge_done`` only in ``STATE_LAYER``, from the block run
+   * - cover
+     - bounded, 40 cycles (Yices)
+     - a run that ends with ``core_done`` (step 19), and in the late model a
+       cycle with ``rst`` high and ``rst_gate`` low after power-up (step 4)
+     - as the miter run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Invariant
+     - Statement
+   * - ``start_idle``
+     - the similarity array is started only while it is idle
+   * - ``busy_in_layer``
+     - the similarity array is busy only in ``STATE_LAYER``
+   * - ``list_in_layer``
+     - outside a core reset, a merge list that is ready and not yet merged
+       (``list_ready`` high, the engine's ``finished`` low) is held only in
+       ``STATE_LAYER``
+   * - ``running_in_layer``
+     - the merge engine runs only in ``STATE_LAYER``
+   * - ``stream_running``
+     - the gather stream is active only while the merge engine runs
+   * - ``done_in_layer``
+     - ``merge_done`` is high only in ``STATE_LAYER``
+
+``list_in_layer`` excludes the core reset because the selector, behind its
+closed gate, keeps its list in the one cycle in which ``rst`` rises ahead of
+``rst_gate``. The similarity run and the block run use each other's result.
+The similarity run's property in a cycle depends on the start of earlier
+cycles only, so in the first cycle in which either property failed, the other
+would still hold up to that cycle and one of the two proofs would be
+contradicted. The miter run assumes ``done_in_layer``, which the block run
+proves on the same model, so the assumption removes no reachable state.
+
+k-induction of the miter alone fails on an unreachable state, in which the
+sequencer waits in ``STATE_DONE`` while the gather stream is still active with
+the merge engine finished. PDR finds the strengthening itself. PDR on the
+block with the similarity lanes' control kept and the miter's properties
+together gave no answer on ``core_done`` within 15 minutes, so the similarity
+array is proved on its own.
+
+``make mutant17-proof`` runs the eight runs four at a time in one to two
+minutes, each run taking 5 to 85 s, and passes only when every property of
+every run is proved and every cover point reached. A run that ends undecided,
+in an error or at its time limit (300 or 600 s, and 1,800 s for the whole
+target) fails. ``build/formal/proof/summary.txt`` ends in ``formal: 8 passed,
+0 failed``.
+
+Planted fault
+~~~~~~~~~~~~~
+
+``make mutant17-proof-bad`` writes a copy of ``rtl/tmu_merge.sv`` whose
+``start`` leaves out ``~finished``, so a finished merge starts again on the
+list that it has just used and its ``merge_done`` falls in ``STATE_IDLE`` or
+``STATE_KEYS``. The block run on it fails, PDR breaking ``running_in_layer``
+and ``done_in_layer`` with a trace of 21 steps in one run and 32 in
+another. A bounded check of the miter without the block's invariant finds
+the mutant's ``core_done`` high while the design's is low at step 33, after a
+``merge_done`` in ``STATE_KEYS`` of the next run. The target passes only when
+both runs fail on these properties with a trace whose first cycle has ``rst``
+and ``rst_gate`` high, and ``build/formal/bad/summary.txt`` ends in ``formal:
+2 passed, 0 failed``.
+
+The two copies differ where the invariant does not hold. The ``free_done``
+run of ``tests/formal/mutant17.sby``, the miter of the two sequencers alone
+with ``merge_done`` free, gives the mutant's ``core_done`` high at step 2,
+after a ``merge_done`` in ``STATE_IDLE`` with ``merge_n_out`` below 2.
+
+Limits
+~~~~~~
+
+The proof needs the minimum length of ``rst_n``. The ``short_reset`` run, with
+the late synchronizers and ``rst_n`` free, finds a trace in which ``rst_n`` is
+low for one cycle and only the synchronizer of ``rst`` takes it. The selector
+keeps its list through that reset, a merge starts in ``STATE_IDLE`` and ends in
+``STATE_KEYS``, and the mutant raises ``core_done`` at step 20. Such a reset
+lies outside the interface specification, and the design itself then runs a
+merge outside a layer.
+
+The proof reads the RTL with the mutation as written by the script, not
+sign-off's mutated netlist, and covers ``LANES`` = 6 with ``scan_en`` low. The
+equivalence checker, given the RTL as the reference and the synthesized
+netlist of the mutant, both resets held for four cycles and a budget of
+900 s, gave no answer (exit 2 after 12 minutes) and left the data pin of
+``core_done`` undecided
+(``tools/logs/mutant17_eqcheck.txt``).
