@@ -2,6 +2,98 @@
 Mojarra-TMU release notes
 ==========================
 
+Release 4.2
+===========
+
+Release 4.2 is release 4.1 with new timing models, at sign-off level
+``tmu_m6``. The models carry the block's derates in every clock-to-output
+arc, so a top reads them with no derate of its own on the instance. It
+replaces release 4.1's six models and nothing else (Mojarra-TMU chip
+integration, Release 4.2 timing models).
+
+What stays
+----------
+
+* Release 4.1's routed database: the RTL, ``design.json``, the synthesized
+  and final netlists, the routed DEF (6de45b65...8af2), the GDS, the
+  parasitics, the constraints of each mode, the LEF abstract, the rules,
+  the spare table and the scan chain description, byte for byte. ``make
+  signoff`` rebuilds the DEF on a fresh clone (``make same-database``), and
+  ``make handoff-compare`` holds every hand-off file but the six models to
+  release 4.1's manifest.
+* The level ``tmu_m6`` and its limits, and every figure of release 4.1's
+  sign-off, which ``make same-record`` compares figure for figure.
+* The read-back criteria of release 4.1 (2 ps at every port, outputs less
+  the block's clock reconvergence credit, input pins at most 3 fF).
+
+What changes
+------------
+
+* The late model's longest-path clock-to-output tables carry the late
+  derate (1.05) and the early model's shortest-path tables the early derate
+  (0.95), read from the constraints (review row DR-50). The clock tree path
+  arcs stay nominal (review row DR-52).
+* A top removes release 4.1's two instance derate lines (review row DR-53).
+  The integration notes give them.
+* The read-back judges the models as they are, with no derate at the top,
+  and two more tops: one that derates every cell and gives the model's cell
+  1.0, which must read as the models are, and one that derates every cell,
+  the model's included, which must read no port better than the block.
+* Mutant 17 of sign-off's draw is proved equivalent to the design (review row
+  DR-51, Mojarra-TMU verification plan, Release 4.2).
+* Release 4.1 is rebuilt from its commit with its six models (``make
+  release-4-1``).
+
+Figures
+-------
+
+Release 4.2's figures are from ``make signoff`` on a fresh clone of commit
+a08a7e3 and the release run on that database (run record Release 4.2).
+Every figure of the level (power, slack, IR drop, skew, SLVT share, size,
+wire, rules report, scan, cycles, tail, coverage and mutants) is release
+4.1's, since the database is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.1
+     - Release 4.2
+   * - models read back as they are, worst output less the credit
+     - up to +29.5 ps optimistic (SS), 698 misses a corner
+     - -0.75 to +0.25 ps, no miss
+   * - models read back as they are, inputs; pins
+     - -0.84 to +0.38 ps; at most 1.82 fF
+     - the same
+   * - clock tree path arcs against the block's insertion delay
+     - nominal (not compared)
+     - nominal, within 0.005 ps
+   * - a top that derates every cell, the model's included, outputs
+     - as the block, up to 0.09 ps better
+     - 5.7 to 32.4 ps pessimistic
+   * - largest change of a clock-to-output table
+     - none (underated)
+     - +37.8 ps late, -36.6 ps early (``act_wr_data[130]``, SS)
+   * - mutant 17
+     - survives, argued
+     - survives, proved equivalent
+
+Known limits
+------------
+
+* The models give no clock reconvergence credit inside the block, so outputs
+  read up to 13.5 ps pessimistic at SS (the credit per port group is in the
+  integration notes), as in release 4.1.
+* The proof of mutant 17 holds on the interface's minimum reset length of
+  16 ``clk`` cycles. With first stages that may take a reset edge a cycle
+  late and a one-cycle reset, the mutant can be told from the design, and
+  the design itself then runs a merge outside a layer. The proof covers
+  ``LANES`` = 6 with ``scan_en`` low, and reads the RTL mutated as sign-off
+  describes it, not sign-off's mutated netlist.
+* The second mutant draw's survivor, mutant 20, has no proof. It cannot be
+  shown at the ports (Mojarra-TMU verification plan, Release 4.1).
+* Release 4.1's known limits hold otherwise.
+
 Release 4.1
 ===========
 
