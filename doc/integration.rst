@@ -1048,14 +1048,16 @@ against 307.80 x 156.06 um). Two sets must never be put in one library,
 since a top would then read one release's abstract or timing models with
 another's netlist.
 
-This tree's RTL and flow serve release 4.1 alone, and its ``views/`` holds
-release 4.1's abstract and timing models. Release 4.0's abstract is kept
+This tree's RTL and flow serve release 4.2 alone, and its ``views/`` holds
+release 4.2's abstract and timing models. Release 4.0's abstract is kept
 beside them as ``views/release_4_0/tmu.lef``, which the abstract check
-compares with release 4.1's byte for byte, and release 3.1's as
-``views/release_3_1/tmu.lef``. Release 4.1 and release 4.0 share the
-abstract, so release 4.1's set replaces release 4.0's in a library. Every
-earlier release is rebuilt from its own commit with its own flow and kept
-only with the checksum of its routed DEF:
+compares with release 4.2's byte for byte, release 3.1's as
+``views/release_3_1/tmu.lef``, and release 4.1's hand-off manifest as
+``views/release_4_1/manifest.txt``, against which ``make handoff-compare``
+holds release 4.2's set. Releases 4.0, 4.1 and 4.2 share the abstract, so
+release 4.2's set replaces release 4.1's in a library. Every earlier release
+is rebuilt from its own commit with its own flow and kept only with the
+checksum of its routed DEF:
 
 .. list-table::
    :header-rows: 1
@@ -1066,12 +1068,18 @@ only with the checksum of its routed DEF:
      - Routed DEF sha256
      - Rebuilt by
      - Hand-off set
-   * - 4.1
+   * - 4.2
      - ``tmu_m6``
      - this tree
      - 6de45b65...
      - ``make signoff`` or ``make handoff``
      - ``build/tmu_m6/handoff/``
+   * - 4.1
+     - ``tmu_m6``
+     - 7cc8c6c
+     - 6de45b65...
+     - ``make release-4-1``, to the six timing models
+     - the models in ``build/release_4_1/src/build/tmu_m6/views/``; the other files are release 4.2's
    * - 4.0
      - ``tmu_m6``
      - 5903be2
