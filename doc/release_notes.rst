@@ -204,7 +204,7 @@ corner:
      - func
      - +22.2 ps
      - +117.3 ps
-     - +164.2 ps
+     - +163.2 ps
    * - setup, release 4.0
      - shift
      - +319.1 ps
