@@ -1565,8 +1565,8 @@ drivers and loads and with the second pair, at SS, FF and TT:
      - -1.02 to +0.09 ps
      - -32.38 to -5.71 ps, pessimistic
 
-The widest figures are those of SS, from the read-back of the release run
-(run record Release 4.2). Every input pin is at most 1.82 fF, and the
+The figures are the widest over the three corners, from the read-back in
+the release's ``make signoff`` (run record Release 4.2). Every input pin is at most 1.82 fF, and the
 clock reconvergence credit per port group is release 4.1's (Clock
 reconvergence credit).
 
