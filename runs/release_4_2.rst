@@ -227,3 +227,24 @@ port registers within 20.2 ps of the mean, 22,551 and 3,103 cycles.
 Release 4.1's run record and release notes gave its setup slack at FF as
 +164.2 ps. Its release run's report holds 0.163164 ns, as this one does, so
 those two figures are corrected to +163.2 ps.
+
+CI
+==
+
+``.ci/run`` on a clean clone of commit c53479b (the release records of this
+run), with an empty ``HOME`` and nothing else running, passed in 21.5
+minutes (1,292 s). Its flow routed the same DEF (sha256 6de45b65...8af2),
+and every part passed. The mutant 17 proof ran beside the flow, adding no
+time to it::
+
+  rtl-check: 29 files equal to release 3.1 (a5ee10b418ca55bdd661675b53731680051e448e)
+  port buffers: PASS, largest distance 4.18 um (limit 5.0 um)
+  formal: 8 passed, 0 failed
+  pass planted_block: running_in_layer failed at step 21 in 126 s, trace build/formal/bad/mutant17_planted_block/engine_0/trace.vcd
+  pass planted_miter: done_equal failed at step 33 in 29 s, trace build/formal/bad/mutant17_planted_miter/engine_0/trace.vcd
+  formal: 2 passed, 0 failed
+  PASS  slack        36 of 36 items passed, 327 s
+  PASS  routing      6 of 6 items passed, 508 s
+
+The commits after c53479b change the integration notes' wording and the
+tool list of ``.ci/run``, which now also checks that SymbiYosys is installed.
