@@ -376,16 +376,21 @@ interface specification (Resets) gives the register effects in full.
    * - ``rst_n``
      - 16 ``clk`` cycles and 8 ``hclk`` cycles
      - The running layer is abandoned and the handshake outputs are low while
-       the core is in reset. Register contents are kept, a run that was busy
-       ends with ABORTED, and the next run must set NEW_SEQ.
+       the core is in reset. Register contents are kept, and the next run
+       must set NEW_SEQ. A run whose end the core had not yet reported ends
+       with ABORTED, also one that went on after ``hresetn`` alone. A run
+       whose end the core has already reported keeps DONE and RESULT and
+       sets no ABORTED.
    * - ``hresetn``
      - 2 ``hclk`` cycles
      - The registers return to their reset values and ``irq`` falls. A run in
        progress continues through all its layers, BUSY stays set until it has
        ended, and the run sets neither DONE nor RESULT.
-   * - both
+   * - both, ``hresetn`` low while the core's reset state crosses to the
+       fabric
      -
-     - Both sides return to idle, as after power-up.
+     - Both sides return to idle, as after power-up, and ABORTED stays
+       clear.
 
 The minimum lengths are counted in cycles and hold in both speed grades;
 with both clocks running, ``rst_n`` low for 15.0 ns (8 ``hclk`` cycles,
@@ -489,17 +494,23 @@ reference. Every ``-min`` delay is 0.
      - 233.3 ps
      - 259.2 ps
    * - func
-     - gather stream, ``test_mode``, ``scan_en``, scan chains 1 to 7
+     - gather stream, scan chains 1 to 7
      - ``clk``
      - 0.50 of the period
      - 333.3 ps
      - 370.4 ps
    * - func
-     - AHB-Lite, ``irq``, scan chain 0, ``scan_en``
+     - AHB-Lite, ``irq``, scan chain 0
      - ``hclk``
      - 0.50 of the period
      - 938 ps
      - 938 ps
+   * - func
+     - ``test_mode``, ``scan_en``
+     -
+     - held at 0 by case analysis, untimed
+     -
+     -
    * - func
      - ``rst_n``
      -
@@ -515,11 +526,18 @@ reference. Every ``-min`` delay is 0.
      - 666.6 ps
      - 740.7 ps
    * - shift
-     - every port
+     - every port but ``test_mode``, ``rst_n`` and ``hresetn``, with
+       ``scan_en`` against both clocks
      - ``clk`` or ``hclk`` at 100 MHz
      - 0.50 of the period
      - 5,000 ps
      - 5,000 ps
+   * - shift
+     - ``test_mode``, ``rst_n``, ``hresetn``
+     -
+     - held at 1 by case analysis, untimed
+     -
+     -
 
 Inputs are driven by ``BUFx2_ASAP7_75t_L``. The activation outputs carry
 2 fF and the other outputs 5 fF. The constraints derate cells and nets by

@@ -168,13 +168,14 @@ Registers are 32 bits wide at word addresses. Only 32-bit transfers
 (``hsize = 2``) at aligned addresses are accepted. ``hburst`` and ``hprot``
 are not decoded. Every other transfer, and every transfer listed as refused
 below, gets a two-cycle ERROR response and has no effect. IDLE and BUSY
-transfers get a zero-wait OKAY response. A write to CTRL, TOKENS, MERGE,
-BEATS, LAYERS or THRESHOLD takes one wait state, in which the write is
-checked, and then completes with OKAY or the two-cycle ERROR response. The
+transfers get a zero-wait OKAY response. A 32-bit aligned write to CTRL,
+TOKENS, MERGE, BEATS, LAYERS or THRESHOLD takes one wait state, in which the
+write is checked, and then completes with OKAY or the two-cycle ERROR
+response, also when it is refused because BUSY or CORE_RESET is set. The
 check needs ``hwdata``, which arrives in the data phase, and the port budgets
 (half of the ``hclk`` period, 938 ps, in both speed grades) leave no time
-for it within that cycle. Every other transfer completes with
-no wait state, and an ERROR that the address phase decides starts at once.
+for it within that cycle. Every other transfer completes with no wait state,
+and every other ERROR starts at once.
 Bits outside the listed fields read as 0 and are ignored by writes. Offsets
 from 0x28 up are unmapped.
 
@@ -323,8 +324,11 @@ and reaches the handshake outputs within one cycle.
      - The running layer is abandoned. ``key_ready``, ``act_rd_valid``,
        ``act_rdata_ready``, ``act_wr_valid`` and ``gather_valid`` are low
        while the core is in reset. CORE_RESET is set in STATUS while the core
-       is in reset, and START is refused. If BUSY was set, BUSY clears and
-       ABORTED is set. Register contents are kept. Outstanding activation
+       is in reset, and START is refused. BUSY clears. ABORTED is set if
+       BUSY was set and the core had not yet reported the end of the run,
+       also for a run that went on after ``hresetn`` alone. A run whose end
+       the core has already reported keeps DONE and RESULT and sets no
+       ABORTED. Register contents are kept. Outstanding activation
        reads are dropped on both sides, since the controller shares ``rst_n``.
        The parity restarts at 0, so the next run must use NEW_SEQ.
    * - ``hresetn`` alone
@@ -335,10 +339,13 @@ and reaches the handshake outputs within one cycle.
        has returned to idle, so START is refused meanwhile. That run does not
        set DONE or update RESULT, so RESULT keeps its reset value and the end
        of the run does not raise ``irq``. A START accepted in the last two
-       ``hclk`` cycles before the reset either runs or does not, and BUSY
-       shows which.
-   * - both
-     - Both sides return to idle, as after power-up.
+       ``hclk`` cycles before the reset, or a START write that the reset
+       meets before its response has completed, either runs or does not, and
+       BUSY shows which.
+   * - both, ``hresetn`` low while the core's reset state crosses to the
+       fabric
+     - Both sides return to idle, as after power-up, and ABORTED stays
+       clear.
 
 Minimum lengths (both clocks running): ``rst_n`` low for at least 16 ``clk``
 cycles and 8 ``hclk`` cycles; ``hresetn`` low for at least 2 ``hclk`` cycles.

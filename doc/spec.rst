@@ -222,8 +222,8 @@ BF16 elements are read and rounded as follows.
 
 Because ``wa + wb`` never exceeds 1 and both operations round monotonically,
 the largest merge result of finite inputs comes from ``xa = xb = 0x7F7F``.
-For every pair of sizes up to 1,024 that result is 0x7F7F, so a merge of
-finite elements does not reach infinity.
+For every pair of sizes up to 1,024 that result is at most 0x7F7F, so a
+merge of finite elements does not reach infinity.
 
 As an example, merge ``xa = 0x4049`` (3.140625, size 1) into
 ``xb = 0x3FC0`` (1.5, size 2).
@@ -377,11 +377,14 @@ Merge engine
 ------------
 
 The engine merges the pairs of the merge list in order. For each pair it
-requests A beat 0, B beat 0, A beat 1, B beat 1 and so on, one request per
-cycle, so a pair takes ``2 x D/16`` request cycles (48 at D = 384) and the
-next pair's requests follow without a gap. The first request (A beat 0 of the
-first pair) needs only the A index that the selector holds, so it is issued
-at most 14 cycles after the last dot product of the layer, with no stall.
+requests A beat 0, B beat 0, A beat 1, B beat 1 and so on, so a pair takes
+``2 x D/16`` request cycles (48 at D = 384). The first request (A beat 0 of
+the first pair) needs only the A index that the selector holds, so it is
+issued at most 14 cycles after the last dot product of the layer, with no
+stall. B beat 0 of that pair follows 4 cycles later, after the read of the
+pair's B index from the edge memory. Every later request follows one per
+cycle, and the next pair's requests follow without a gap, unless the rules
+of Merge timing with re-reads hold them back.
 
 A size pass runs ahead of the data merge. For each pair it reads the B index
 from the edge memory, reads ``sa`` and the current ``sb``, writes
@@ -534,7 +537,7 @@ table.
      - ``T_TAIL`` = 8
      - 8
    * - Merge, first read request to last write accepted
-     - ``m x D/8 - 1 + R + Q_MERGE + P_FIRST`` without waits
+     - ``m x D/8 + 2 + R + Q_MERGE + P_FIRST`` without waits
      - 3,103 with ``R`` drawn from 1 to 8
    * - Last merge write accepted to ``gather_last`` accepted
      - ``G_END``
@@ -604,24 +607,40 @@ Merge timing with re-reads
 A pair takes ``P = D/8`` request cycles. Number the pairs of the merge list
 ``k = 0`` to ``m-1`` and let ``u_k`` be the cycle in which the request of B
 beat 0 of pair ``k`` is accepted, counted from the first read request
-(``u_0 = 1``). A read of a B beat may be accepted no earlier than the cycle
-after the write of that beat by an earlier pair was accepted, which is
-``W = R + Q_MERGE + 1`` cycles after that earlier pair's read of the beat.
-Within a pair the B beats follow every second cycle, so the rule reduces to
-beat 0, and
+(``u_0 = 4``). A read of B beat ``j`` of pair ``k`` may be accepted no
+earlier than the cycle after the write of beat ``j`` by pair ``i`` was
+accepted, where ``i`` is the last of the seven pairs before ``k`` with the
+same B token, or ``k-8`` when none of them has it. Reads therefore run at
+most eight pairs ahead of the writes. When the read data of pair ``i`` is
+accepted as it arrives, that cycle comes ``W = R + Q_MERGE + 1`` cycles
+after pair ``i``'s read of the beat, and each cycle that the data waits
+adds one. Within a pair the B beats follow every second cycle, so the rule
+reduces to beat 0. With ``P >= S_SIZE`` (D of 96 and more)
 
 ::
 
-    u_k = max(u_(k-1) + max(P, S_SIZE),  u_j + W)
+    u_k = max(u_(k-1) + P,  u_i + W)
 
-where ``j`` is the last earlier pair with the same B token (the second term
-is dropped when there is none). The last write of the layer is accepted in
-cycle ``u_(m-1) + P - 2 + R + Q_MERGE``, which gives the merge count of the
-table when no pair waits and ``S_SIZE <= P``. Consecutive pairs on one B token
-therefore never wait when ``P >= W``, which holds at D = 384 for any ``W`` up
-to 48. At D = 16 (``P = 2``) every pair waits for the previous pair on its B
-token until ``W`` cycles have passed, and the size pass alone limits a pair to
-``S_SIZE`` cycles.
+When no pair waits and ``P >= S_SIZE``, the last write of the layer is
+accepted in cycle ``u_(m-1) + P - 2 + R + Q_MERGE + P_FIRST``, which is the
+merge count of the table. Four pairs at D = 384 with the data one cycle
+after each request have their last write accepted in cycle 223, with
+``P_FIRST = 21``. Consecutive pairs on one B token never wait when
+``P >= W``, which holds at D = 384 for any ``W`` up to 48.
+
+With ``P < S_SIZE`` (D below 96) the request cycles are not fixed beyond
+the rule above. The request side reads each pair's B index from the edge
+memory, one pair in at least 4 cycles, and requests a pair once its index is
+known and the previous pair's requests are done. The read data waits with
+``act_rdata_ready`` low until the pair's weights are ready, and the writes
+follow the size pass, one pair in at most ``S_SIZE`` cycles. At D = 16 with
+16 pairs on distinct B tokens and the data one cycle after each request, B
+beat 0 is requested in cycles 4, 9, 13, 17 and so on to 37 for pairs 0 to 8
+and in cycle 47 for pair 9, the cycle after the write of pair 1. The writes
+are accepted in cycles 34, 46, 57 and so on to 212. With every pair on one
+B token, each B read comes in the cycle after the previous pair's write (34
+after the write in 33). At D = 48, 64 and 80 the requests of consecutive
+pairs are 6, 8 and 10 cycles apart.
 
 Clocking and resets
 ===================
@@ -656,12 +675,12 @@ registers. The functional mode gives:
      - 35%
      - 233.3 ps
      - 259.2 ps
-   * - gather stream, ``test_mode``, ``scan_en``, scan chains 1 to 7
+   * - gather stream, scan chains 1 to 7
      - ``clk``
      - 50%
      - 333.3 ps
      - 370.4 ps
-   * - AHB-Lite, ``irq``, scan chain 0, ``scan_en``
+   * - AHB-Lite, ``irq``, scan chain 0
      - ``hclk``
      - 50%
      - 938 ps
@@ -673,9 +692,12 @@ registers. The functional mode gives:
      - 666.6 ps
      - 740.7 ps
 
-In the ``shift`` mode every port has half of the 100 MHz period, 5,000 ps,
-in both grades. The interface specification gives the ports and the
-integration notes the constraint files (Timing constraints).
+The functional constraints hold ``test_mode`` and ``scan_en`` at 0, so no
+path starts at them and they have no budget. The ``shift`` constraints hold
+``test_mode``, ``rst_n`` and ``hresetn`` at 1 and give every other port half
+of the 100 MHz period, 5,000 ps, in both grades (``scan_en`` against both
+clocks). The interface specification gives the ports and the integration
+notes the constraint files (Timing constraints).
 
 A START request crosses to the core through a two-flop synchronizer, and the
 configuration copy taken at START crosses with it as qualified data. The copy
@@ -689,13 +711,12 @@ stays set until the core has returned to idle.
 
 Each domain's reset state is synchronized into the other domain and clears
 both sides of every handshake, so a reset of one domain alone can neither
-start a layer nor lose one. A core reset alone aborts the run and sets
-ABORTED. ``rst_n`` is synchronized on assertion and release, and every
-handshake output toward a neighbor is gated by the synchronized reset, so
-those outputs change only at ``clk`` edges. ``hresetn`` is released
-synchronously by the fabric and is used directly. The effects of each reset
-alone, the minimum reset lengths and the first access after a reset are
-specified in the interface specification (Resets).
+start a layer nor lose one. ``rst_n`` is synchronized on assertion and
+release, and every handshake output toward a neighbor is gated by the
+synchronized reset, so those outputs change only at ``clk`` edges.
+``hresetn`` is released synchronously by the fabric and is used directly.
+The effects of each reset alone, the minimum reset lengths and the first
+access after a reset are specified in the interface specification (Resets).
 
 The minimum reset lengths are counted in clock cycles, not in time: ``rst_n``
 low for 16 ``clk`` and 8 ``hclk`` cycles, ``hresetn`` low for 2 ``hclk``

@@ -133,8 +133,9 @@ Checks
      - every ``hclk`` cycle
    * - OKAY in one data phase cycle, ERROR as exactly one cycle with
        ``hreadyout`` low and one with it high, ``hresp`` high in both, each
-       after one wait state for a write to CTRL, TOKENS, MERGE, BEATS,
-       LAYERS or THRESHOLD
+       after one wait state for a 32-bit aligned write to CTRL, TOKENS,
+       MERGE, BEATS, LAYERS or THRESHOLD, also one refused because BUSY or
+       CORE_RESET is set, and every other ERROR at once
      - every AHB-Lite transfer
    * - no key beat accepted before START completes
      - every run
@@ -166,7 +167,8 @@ Checks
        ``test_mode`` is high
      - every clock edge of every macro
    * - ``act_rd_valid`` is high in the cycle after each accepted read of the
-       first pair of a layer, until its ``2 D/16`` reads are accepted
+       first pair of a layer from its B beat 0 on, until its ``2 D/16``
+       reads are accepted
        (Mojarra-TMU design specification, Merge timing with re-reads)
      - every ``clk`` cycle outside a core reset
    * - exactly ``NA ceil(NB/L) 8 + F_SIM + T_TAIL`` cycles from the edge
