@@ -210,8 +210,34 @@ module tmu_ahb_regs #(
   logic run_finished;
   logic run_aborted;
 
+  // hresetn alone clears run_request and leaves a core run going on. From hresetn until the core
+  // is seen idle, done or in reset, or a START is accepted, a core seen busy out of reset holds
+  // such a run, not started since hresetn, and a core reset before its done aborts it as well.
+  // A core reset that has crossed while hresetn was low clears the first flag before the second
+  // can be set, so both resets together set nothing.
+  logic run_untracked;
+  logic run_unstarted;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      run_untracked <= 1'b1;
+    end else if (start_accepted | core_done | core_in_reset | ~core_busy) begin
+      run_untracked <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      run_unstarted <= 1'b0;
+    end else if (core_done | core_in_reset) begin
+      run_unstarted <= 1'b0;
+    end else if (run_untracked & core_busy) begin
+      run_unstarted <= 1'b1;
+    end
+  end
+
   assign run_finished = run_request & core_done & ~core_in_reset;
-  assign run_aborted = run_request & core_in_reset;
+  assign run_aborted = (run_request | run_unstarted) & core_in_reset;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin

@@ -1420,6 +1420,104 @@ module tmu_tb;
     reset_in_test_mode();
   endtask
 
+  // A run waits in its first key phase: START, NEW_SEQ with 24 tokens, four merges, two beats and
+  // two layers, and the key stream stops after the first token's eight beats.
+  task automatic start_waiting_run();
+    logic [31:0] status;
+    write_config(24, 4, 2, 2);
+    u_ahb.write(REG_CTRL, 32'h3);
+    u_keys.load(case_file("keys", 0), 1);
+    u_keys.start();
+    arm_watchdog(2000.0, "the first token's key beats");
+    while (u_keys.accepted < 8)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    read_status(status);
+    if (status != 32'h1)
+      bench_error($sformatf("STATUS 0x%08h with a run waiting for keys, expected BUSY alone", status));
+  endtask
+
+  // rst_n low away from clk edges for the given clk cycles
+  task automatic core_reset_low(int cycles);
+    @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 0;
+    repeat (cycles) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n = 1;
+  endtask
+
+  // both resets met by a run in its first key phase, in each order and together: with hresetn
+  // alone first, the core reset that follows ends the run with ABORTED; with hresetn low while
+  // the core reset is seen, or with both low together, STATUS ends at 0 as after power-up
+  task automatic reset_order_during_run(string order);
+    logic [31:0] status;
+    logic [31:0] expected;
+    int length;
+    length = minimum_core_reset_cycles();
+    load_case("small");
+    start_waiting_run();
+    expected = 32'h0;
+    case (order)
+      "fabric_first": begin
+        fabric_reset_pulse(2);
+        repeat (4) @(posedge hclk);
+        read_status(status);
+        if (status != 32'h1)
+          bench_error($sformatf("STATUS 0x%08h after hresetn alone during a run, expected BUSY alone", status));
+        u_ahb.write(REG_IRQ_ENABLE, 32'h2);
+        core_reset_low(length);
+        expected[STATUS_ABORTED] = 1;
+      end
+      "core_first": begin
+        fork
+          core_reset_low(3 * length);
+          begin
+            wait_status(32'h2, 32'h2, 100, "CORE_RESET to be set", status);
+            fabric_reset_pulse(2);
+            u_ahb.write(REG_IRQ_ENABLE, 32'h2);
+          end
+        join
+      end
+      "together": begin
+        @(posedge hclk);
+        #(0.3 * hclk_period_ns);
+        rst_n = 0;
+        hresetn = 0;
+        repeat (length) @(posedge clk);
+        repeat (8) @(posedge hclk);
+        #(0.3 * hclk_period_ns);
+        rst_n = 1;
+        hresetn = 1;
+        @(posedge hclk);
+        u_ahb.write(REG_IRQ_ENABLE, 32'h2);
+      end
+      default: bench_fatal({"unknown reset order ", order});
+    endcase
+    u_keys.stop();
+    wait_core_ready();
+    read_status(status);
+    if (status != expected)
+      bench_error($sformatf("STATUS 0x%08h after the resets (%s) during a run, expected 0x%08h", status, order, expected));
+    @(posedge hclk);
+    if (irq !== expected[STATUS_ABORTED])
+      bench_error($sformatf("irq %b after the resets (%s) with IRQ_ENABLE[1] set, expected %b", irq, order, expected[STATUS_ABORTED]));
+    u_ahb.write(REG_STATUS, 32'h1c);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
+    present_keys(0);
+    check_idle(60, {"after the resets (", order, ")"});
+    u_keys.stop();
+    $display("resets in order %s during a run: STATUS 0x%08h", order, status);
+  endtask
+
+  task automatic test_reset_orders();
+    reset_order_during_run("fabric_first");
+    reset_order_during_run("core_first");
+    reset_order_during_run("together");
+    reset_order_during_run("fabric_first");
+    run_case("small");
+  endtask
+
   // reset sweeps across the start and done handshakes
   task automatic test_handshakes();
     logic [31:0] status;
@@ -2197,6 +2295,7 @@ module tmu_tb;
       "stalls": test_stalls();
       "extremes": test_extremes();
       "resets": test_resets();
+      "reset_orders": test_reset_orders();
       "handshakes": test_handshakes();
       "regs": test_regs();
       "threshold": test_threshold();
