@@ -13,8 +13,8 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # scan shift mode
 # test_mode high bypasses the reset synchronizer and holds every SRAM chip enable low
 set_case_analysis 1 [get_ports test_mode]
-# scan_en high opens every clock gate and selects the scan inputs of the flops
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that its paths to the scan enable of every flop and the test enable of
+# every clock gate are timed, for the switch between shift and capture as for the shift itself
 # the tester holds both resets inactive while it shifts. with test_mode high rst_n bypasses its
 # synchronizer and would otherwise reach the gated handshake outputs within one cycle
 set_case_analysis 1 [get_ports rst_n]
@@ -70,6 +70,10 @@ set_output_delay {*}$hclk_reference -max $hclk_budget $hclk_outputs
 set_output_delay {*}$hclk_reference -min 0 $hclk_outputs
 set_input_delay {*}$hclk_reference -max $hclk_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_reference -min 0 -add_delay [get_ports scan_en]
+# scan_en is timed against each clock at that clock's own budget, so its delay given against one
+# clock does not also reach the other clock's registers as a crossing
+set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
 
 # clock domain crossings
 # clk and hclk stay asynchronous in this mode. the chains never cross between them, and the
