@@ -210,7 +210,9 @@ release-4-0-record-bad:
 
 # release 4.2 is written from release 4.1's routed database, and signs off with its figures
 # Release 4.2 records its figures under the same level, so release 4.1's row is kept on its own and
-# a record written by make signoff SIGNOFF_FLAGS=--record must equal it figure for figure.
+# a record written by make signoff SIGNOFF_FLAGS=--record must equal it figure for figure. Release
+# 4.2's make signoff (commit f00e8b3) runs both targets; from release 4.3 on, which routes a new
+# database, make signoff and CI run neither.
 RELEASE_4_1_RECORD = runs/signoff_4_1.csv
 
 .PHONY: same-database same-record
@@ -296,13 +298,15 @@ baseline-bad: $(BASELINE_SOURCES)/design.json $(BASELINE_CHECKOUT)/design.json
 	fi
 
 # RTL of release 3.1
-# Release 4.0 keeps the RTL and design.json of release 3.1 byte for byte. The release's files come
-# from the history, or from the committed archive where the commit is not in this checkout (a
-# shallow clone) or RELEASE_SOURCE=archive is given.
+# Releases 4.0 to 4.2 keep the RTL and design.json of release 3.1 byte for byte, and release 4.3
+# changes the register block and adds the bench's reset-order runs to design.json alone. The
+# release's files come from the history, or from the committed archive where the commit is not in
+# this checkout (a shallow clone) or RELEASE_SOURCE=archive is given.
 RTL_CHECK_DIR = $(BUILD)/rtl_check
 RTL_CHECK_PATHS = rtl design.json
-RTL_CHECK = python3 scripts/baseline_check.py --paths $(RTL_CHECK_PATHS) --label rtl-check \
-	--release "release 3.1" --sources "release 3.1 ($(RELEASE_3_1_COMMIT))"
+RTL_CHECK_CHANGED = rtl/tmu_ahb_regs.sv design.json
+RTL_CHECK = python3 scripts/baseline_check.py --paths $(RTL_CHECK_PATHS) --changed $(RTL_CHECK_CHANGED) \
+	--label rtl-check --release "release 3.1" --sources "release 3.1 ($(RELEASE_3_1_COMMIT))"
 
 .PHONY: rtl-check rtl-check-bad rtl-check-sources
 
@@ -326,17 +330,17 @@ rtl-check-sources:
 rtl-check: rtl-check-sources
 	$(RTL_CHECK) . $(RTL_CHECK_DIR)/release
 
-# a copy with one line of one RTL file and the design file changed must fail
+# a copy with one line of another RTL file changed and release 3.1's register block must fail
 rtl-check-bad: rtl-check-sources
 	rm -rf $(RTL_CHECK_DIR)/bad
 	mkdir -p $(RTL_CHECK_DIR)/bad
 	cp -r $(RTL_CHECK_PATHS) $(RTL_CHECK_DIR)/bad/
 	sed -i '0,/assign/s/assign/assign  /' $(RTL_CHECK_DIR)/bad/rtl/tmu_row_max.sv
-	sed -i 's/"top": "tmu"/"top": "tmu_top"/' $(RTL_CHECK_DIR)/bad/design.json
+	cp $(RTL_CHECK_DIR)/release/rtl/tmu_ahb_regs.sv $(RTL_CHECK_DIR)/bad/rtl/tmu_ahb_regs.sv
 	status=0; $(RTL_CHECK) $(RTL_CHECK_DIR)/bad $(RTL_CHECK_DIR)/release > $(RTL_CHECK_DIR)/bad.log 2>&1 || status=$$?; \
 	cat $(RTL_CHECK_DIR)/bad.log; \
 	if [ $$status -eq 1 ] && grep -qx 'FAIL: rtl-check: differs: rtl/tmu_row_max.sv' $(RTL_CHECK_DIR)/bad.log \
-	    && grep -qx 'FAIL: rtl-check: differs: design.json' $(RTL_CHECK_DIR)/bad.log; then \
+	    && grep -qx 'FAIL: rtl-check: unchanged: rtl/tmu_ahb_regs.sv' $(RTL_CHECK_DIR)/bad.log; then \
 	  echo "rtl-check-bad: the changed files were detected"; \
 	else \
 	  echo "rtl-check-bad: the changed files were not detected (exit $$status)" >&2; exit 1; \

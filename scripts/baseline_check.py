@@ -36,6 +36,8 @@ def main():
     parser.add_argument("--release", default="release 1.2")
     parser.add_argument("--sources", default="the patched sources of release 1.2",
                         help="what the release sources are, for the closing line")
+    parser.add_argument("--changed", nargs="+", default=[],
+                        help="files of both that must differ, since a later release changed them")
     args = parser.parse_args()
     ours = listing(args.checkout, args.paths)
     theirs = listing(args.release_sources, args.paths)
@@ -47,14 +49,23 @@ def main():
         faults.append(f"missing here: {name}")
     for name in sorted(ours - theirs):
         faults.append(f"not in {args.release}: {name}")
+    changed = set(args.changed)
+    for name in sorted(changed - (ours & theirs)):
+        faults.append(f"changed file not in both: {name}")
     for name in sorted(ours & theirs):
-        if not filecmp.cmp(os.path.join(args.checkout, name), os.path.join(args.release_sources, name), shallow=False):
+        same = filecmp.cmp(os.path.join(args.checkout, name), os.path.join(args.release_sources, name), shallow=False)
+        if name in changed and same:
+            faults.append(f"unchanged: {name}")
+        elif name not in changed and not same:
             faults.append(f"differs: {name}")
     for fault in faults:
         print(f"FAIL: {args.label}: {fault}")
     if faults:
         return 1
-    print(f"{args.label}: {len(ours)} files equal to {args.sources}")
+    closing = f"{args.label}: {len(ours - changed)} files equal to {args.sources}"
+    if changed:
+        closing += f", {len(changed)} changed as listed: {' '.join(sorted(changed))}"
+    print(closing)
     return 0
 
 
