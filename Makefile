@@ -50,7 +50,8 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_LAYOUT_CHECKS ?= routing,slack,structure
 CI_FLOW_TARGETS ?=
 SIGNOFF_TARGETS ?= $(SYNTH_NETLIST) final views
-SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement vt-units abstract-check port-buffers
+SIGNOFF_SCRIPTS ?= scan-shift clock-report rules-report check-placement vt-units abstract-check port-buffers \
+	scan-en-timing scan-en-timing-bad
 SIGNOFF_VT_MIX ?= $(SYNTH_NETLIST) $(BUILD)/tmu_m6/final/tmu.def
 SIGNOFF_LEF ?= views/tmu.lef $(BUILD)/tmu_m6/views/tmu.lef
 
@@ -270,18 +271,17 @@ ci: model lint vtmix-test baseline baseline-bad rtl-check rtl-check-bad
 
 # the project's own checks run even when the sign-off command fails, so every miss is listed
 # The timing models are read back as a top uses them: as they are, with the block's derates on
-# every cell of the top, and with those and 1.0 on the model's cell. The routed DEF must be
-# release 4.1's, and the hand-off set release 4.1's but for the six models.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and it must equal release 4.1's row
+# every cell of the top, and with those and 1.0 on the model's cell. The hand-off set keeps
+# release 4.2's abstract and rule files, and every file made from the routed database is new.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 signoff: $(SIGNOFF_TARGETS)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k same-database reset-sim vtmix VT_MIX_INPUTS="$(SIGNOFF_VT_MIX)" ABSTRACT_CHECK_FILES="$(SIGNOFF_LEF)" $(SIGNOFF_SCRIPTS) || status=1; \
+	$(MAKE) -k reset-sim vtmix VT_MIX_INPUTS="$(SIGNOFF_VT_MIX)" ABSTRACT_CHECK_FILES="$(SIGNOFF_LEF)" $(SIGNOFF_SCRIPTS) || status=1; \
 	$(MAKE) -k power-breakdown power-breakdown-bad || status=1; \
 	$(MAKE) -k views-derate-bad views-readback views-readback-bad READBACK_JUDGE=models,pessimistic,global || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) -k handoff-compare handoff-compare-bad || status=1; \
-	if [[ " $(SIGNOFF_FLAGS) " == *" --record "* ]]; then $(MAKE) same-record || status=1; fi; \
 	exit $$status
 
 FORCE:

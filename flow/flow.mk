@@ -227,6 +227,45 @@ port-buffers-bad: $(call when_missing,$(PORT_BUFFERS_DEF))
 	  echo "port-buffers-bad: the moved buffer was not detected (exit $$status)" >&2; exit 1; \
 	fi
 
+# scan_en in the shift mode at SS and FF, read with the hand-off constraints, for the integration
+# notes; the delays are the shift constraints' scan_en budget, half of the 10,000 ps period
+SCAN_EN_MAX_PS ?= 5000
+SCAN_EN_MIN_PS ?= 0
+SCAN_EN_TIMING = $(FINAL_DIR)/scan_en_shift.txt
+
+.PHONY: scan-en-timing
+scan-en-timing: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME)_shift.sdc)
+	mkdir -p $(FINAL_DIR)
+	for corner in SS FF; do \
+	  SCAN_EN_CORNER=$$corner SCAN_EN_FINAL=$(FINAL_DIR) SCAN_EN_SDC=$(FINAL_DIR)/$(DESIGN_NAME)_shift.sdc \
+	    SCAN_EN_MAX_PS=$(SCAN_EN_MAX_PS) SCAN_EN_MIN_PS=$(SCAN_EN_MIN_PS) \
+	    $(PNR_RUN) scripts/scan_en_timing.tcl > $(FINAL_DIR)/scan_en_$$corner.log 2>&1 \
+	    || { grep -E '^(FAIL|Error)' $(FINAL_DIR)/scan_en_$$corner.log; tail -5 $(FINAL_DIR)/scan_en_$$corner.log; exit 1; }; \
+	done
+	{ echo "# scan_en in the shift mode, input delay -max $(SCAN_EN_MAX_PS) -min $(SCAN_EN_MIN_PS) ps from the mean clock arrival (make scan-en-timing)"; \
+	  echo "# corner clock setup SLACK_PS LATEST_PS ENDPOINT hold SLACK_PS EARLIEST_PS ENDPOINT"; \
+	  grep -h '^scan_en ' $(FINAL_DIR)/scan_en_SS.log $(FINAL_DIR)/scan_en_FF.log | cut -d' ' -f2-; } > $(SCAN_EN_TIMING)
+	test $$(grep -c -v '^#' $(SCAN_EN_TIMING)) -eq 4 || { echo "FAIL: scan_en timing: not every corner and clock reported" >&2; exit 1; }
+	cat $(SCAN_EN_TIMING)
+
+# the hand-off shift constraints with scan_en held at 1 again leave it no path and must fail
+SCAN_EN_BAD_DIR = $(FLOW_BUILD)/scan_en_bad
+
+.PHONY: scan-en-timing-bad
+scan-en-timing-bad: $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME).odb) $(call when_missing,$(FINAL_DIR)/$(DESIGN_NAME)_shift.sdc)
+	mkdir -p $(SCAN_EN_BAD_DIR)
+	{ cat $(FINAL_DIR)/$(DESIGN_NAME)_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $(SCAN_EN_BAD_DIR)/$(DESIGN_NAME)_shift.sdc
+	status=0; SCAN_EN_CORNER=FF SCAN_EN_FINAL=$(FINAL_DIR) SCAN_EN_SDC=$(SCAN_EN_BAD_DIR)/$(DESIGN_NAME)_shift.sdc \
+	  SCAN_EN_MAX_PS=$(SCAN_EN_MAX_PS) SCAN_EN_MIN_PS=$(SCAN_EN_MIN_PS) \
+	  $(PNR_RUN) scripts/scan_en_timing.tcl > $(SCAN_EN_BAD_DIR)/scan_en_FF.log 2>&1 || status=$$?; \
+	grep -E '^(FAIL|scan_en )' $(SCAN_EN_BAD_DIR)/scan_en_FF.log; \
+	if [ $$status -eq 1 ] && grep -qx 'FAIL: scan_en timing: no setup path from scan_en to clk at FF' $(SCAN_EN_BAD_DIR)/scan_en_FF.log \
+	    && grep -qx 'FAIL: scan_en timing: no hold path from scan_en to hclk at FF' $(SCAN_EN_BAD_DIR)/scan_en_FF.log; then \
+	  echo "scan-en-timing-bad: scan_en held by case analysis was detected"; \
+	else \
+	  echo "scan-en-timing-bad: scan_en held by case analysis was not detected (exit $$status)" >&2; exit 1; \
+	fi
+
 # a copy of the router's report with a planted marker of another kind must fail
 ROUTE_MARKERS_BAD_DIR = $(FLOW_BUILD)/route_markers_bad
 route-markers-bad: $(call when_missing,$(ROUTE_DIR)/$(DESIGN_NAME).odb)
@@ -323,7 +362,7 @@ views-derate-bad:
 # It is copied from the files that are there: a missing one stops it, and nothing upstream is
 # built again. What is made from the routed database must not be older than it.
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
-HANDOFF_RELEASE = release 4.2, the compact low-power part with signals on M1 to M6, buffers at the pins and derated timing models, sign-off level tmu_m6
+HANDOFF_RELEASE = release 4.3, the compact low-power part with signals on M1 to M6, buffers at the pins, derated timing models and scan_en timed in the shift mode, sign-off level tmu_m6
 HANDOFF_LAYOUT = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.gds .v _physical.v .spef)
 HANDOFF_DERIVED = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_MODELS) \
 	$(foreach mode,$(SDC_MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(FINAL_DIR)/rules_report.log $(FINAL_DIR)/spares.txt \
@@ -351,29 +390,31 @@ handoff:
 	  done; } > manifest.txt
 	cat $(HANDOFF_DIR)/manifest.txt
 
-# the hand-off set against release 4.1's manifest: the six models are new and every other file is
-# release 4.1's byte for byte
-HANDOFF_EARLIER = views/release_4_1/manifest.txt
+# the hand-off set against release 4.2's manifest: the LEF abstract and the rule files are release
+# 4.2's byte for byte, and every file made from the new routed database is new
+HANDOFF_EARLIER = views/release_4_2/manifest.txt
+HANDOFF_KEPT = $(DESIGN_NAME).lef $(addprefix rules/,$(notdir $(HANDOFF_RULES)))
+HANDOFF_NEW = $(filter-out $(HANDOFF_KEPT),$(notdir $(HANDOFF_LAYOUT) $(HANDOFF_DERIVED)))
 HANDOFF_COMPARE = python3 $(FLOW_DIR)/handoff_compare.py $(HANDOFF_EARLIER) $(HANDOFF_DIR)/manifest.txt \
-	--release "release 4.2" --changed $(notdir $(VIEW_MODELS))
+	--release "release 4.3" --changed $(HANDOFF_NEW)
 
 .PHONY: handoff-compare handoff-compare-bad
 handoff-compare:
 	$(HANDOFF_COMPARE)
 
-# a manifest with the GDS checksum changed and one model set back to release 4.1's must fail
+# a manifest with the abstract's checksum changed and one model set back to release 4.2's must fail
 HANDOFF_BAD_DIR = $(FLOW_BUILD)/handoff_bad
 handoff-compare-bad:
 	mkdir -p $(HANDOFF_BAD_DIR)
 	old_model=$$(awk '$$3 == "tmu_TT_early.lib" { print $$1 }' $(HANDOFF_EARLIER)); \
-	awk -v model=$$old_model '$$3 == "tmu.gds" { $$1 = substr($$1, 2) substr($$1, 1, 1) } $$3 == "tmu_TT_early.lib" { $$1 = model } { print }' OFS='  ' \
+	awk -v model=$$old_model '$$3 == "tmu.lef" { $$1 = substr($$1, 2) substr($$1, 1, 1) } $$3 == "tmu_TT_early.lib" { $$1 = model } { print }' OFS='  ' \
 	  $(HANDOFF_DIR)/manifest.txt > $(HANDOFF_BAD_DIR)/manifest.txt
 	status=0; python3 $(FLOW_DIR)/handoff_compare.py $(HANDOFF_EARLIER) $(HANDOFF_BAD_DIR)/manifest.txt \
-	  --release "release 4.2" --changed $(notdir $(VIEW_MODELS)) > $(HANDOFF_BAD_DIR)/compare.log 2>&1 || status=$$?; \
+	  --release "release 4.3" --changed $(HANDOFF_NEW) > $(HANDOFF_BAD_DIR)/compare.log 2>&1 || status=$$?; \
 	grep '^FAIL' $(HANDOFF_BAD_DIR)/compare.log || true; \
-	if [ $$status -eq 1 ] && grep -qx 'FAIL: handoff-compare: differs: tmu.gds' $(HANDOFF_BAD_DIR)/compare.log \
+	if [ $$status -eq 1 ] && grep -qx 'FAIL: handoff-compare: differs: tmu.lef' $(HANDOFF_BAD_DIR)/compare.log \
 	    && grep -qx 'FAIL: handoff-compare: unchanged: tmu_TT_early.lib' $(HANDOFF_BAD_DIR)/compare.log; then \
-	  echo "handoff-compare-bad: the changed GDS and the old model were detected"; \
+	  echo "handoff-compare-bad: the changed abstract and the old model were detected"; \
 	else \
 	  echo "handoff-compare-bad: a change was not detected (exit $$status)" >&2; exit 1; \
 	fi
