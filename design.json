@@ -82,9 +82,7 @@
       "+test=regs",
       "+test=threshold +seed=5",
       "+test=eligible +seed=6",
-      "+test=key_irq +seed=7 +verilator+rand+reset+2 +verilator+seed+14",
-      "+test=reset_orders +seed=8",
-      "+test=reset_orders +seed=9 +verilator+rand+reset+2 +verilator+seed+15"
+      "+test=key_irq +seed=7 +verilator+rand+reset+2 +verilator+seed+14"
     ],
     "timescale": "1ns/1ps"
   },

@@ -59,9 +59,19 @@ RELEASE_4_1 = bash flow/release_tree.sh $(RELEASE_4_1_COMMIT) $(RELEASE_4_1_DEF_
 	$(RELEASE_4_1_ARCHIVE) $(RELEASE_4_1_TREE)
 RELEASE_4_1_MODELS = $(foreach corner,SS FF TT,$(foreach side,late early,tmu_$(corner)_$(side).lib))
 
+# Release 4.2 is release 4.1's routed database with derated timing models (level tmu_m6). Release
+# 4.3 lays the changed RTL out again, so release 4.2 is rebuilt from its commit to its models, with
+# release 4.1's routed DEF, and built from the history alone.
+RELEASE_4_2_COMMIT = f00e8b3916185f3c92f267b0553cf6171f706798
+RELEASE_4_2_DEF_SHA256 = $(RELEASE_4_1_DEF_SHA256)
+RELEASE_4_2_ARCHIVE = releases/release_4_2.tar.gz
+RELEASE_4_2_TREE = $(BUILD)/release_4_2
+RELEASE_4_2 = bash flow/release_tree.sh $(RELEASE_4_2_COMMIT) $(RELEASE_4_2_DEF_SHA256) $(RELEASE_SOURCE) \
+	$(RELEASE_4_2_ARCHIVE) $(RELEASE_4_2_TREE)
+
 .PHONY: release-1-2 release-1-2-signoff release-1-2-bad release-2-0 release-2-0-signoff release-2-0-bad \
 	release-3-0 release-3-0-signoff release-3-0-bad release-3-1 release-3-1-signoff release-3-1-bad \
-	release-3-1-record-bad release-4-0 release-4-0-signoff release-4-0-bad release-4-0-record-bad release-4-1 release-4-1-bad release-archive
+	release-3-1-record-bad release-4-0 release-4-0-signoff release-4-0-bad release-4-0-record-bad release-4-1 release-4-1-bad release-4-2 release-4-2-bad release-archive
 
 # the routed database of release 1.2
 release-1-2:
@@ -250,6 +260,29 @@ release-4-1-bad: $(call when_missing,$(RELEASE_4_1_TREE)/src/build/tmu_m6/final/
 	  echo "release-4-1-bad: a change was not detected (exit $$status and $$models)" >&2; exit 1; \
 	fi
 
+# the routed database of release 4.2 and its six derated timing models, which must equal those of
+# its commit
+release-4-2:
+	$(RELEASE_4_2) views tmu_m6
+	python3 flow/release_check.py $(RELEASE_4_2_TREE)/src/build/tmu_m6/final/tmu.def $(RELEASE_4_2_DEF_SHA256) \
+	  --files $(RELEASE_4_2_TREE)/src/build/tmu_m6/views $(RELEASE_4_2_TREE)/src/views $(RELEASE_4_1_MODELS)
+
+# a model with one value changed must fail
+release-4-2-bad: $(call when_missing,$(RELEASE_4_2_TREE)/src/build/tmu_m6/final/tmu.def)
+	rm -rf $(RELEASE_4_2_TREE)/bad
+	mkdir -p $(RELEASE_4_2_TREE)/bad/views
+	cp $(addprefix $(RELEASE_4_2_TREE)/src/build/tmu_m6/views/,$(RELEASE_4_1_MODELS)) $(RELEASE_4_2_TREE)/bad/views/
+	sed -i '0,/^ values("/s/^ values("\([0-9]*\)\./ values("1\1./' $(RELEASE_4_2_TREE)/bad/views/tmu_SS_late.lib
+	models=0; python3 flow/release_check.py $(RELEASE_4_2_TREE)/src/build/tmu_m6/final/tmu.def $(RELEASE_4_2_DEF_SHA256) \
+	  --files $(RELEASE_4_2_TREE)/bad/views $(RELEASE_4_2_TREE)/src/views $(RELEASE_4_1_MODELS) \
+	  > $(RELEASE_4_2_TREE)/bad/models.log 2>&1 || models=$$?; \
+	cat $(RELEASE_4_2_TREE)/bad/models.log; \
+	if [ $$models -eq 1 ] && grep -qx 'FAIL: release: differs: tmu_SS_late.lib' $(RELEASE_4_2_TREE)/bad/models.log; then \
+	  echo "release-4-2-bad: the changed model was detected"; \
+	else \
+	  echo "release-4-2-bad: the changed model was not detected (exit $$models)" >&2; exit 1; \
+	fi
+
 # the release sources as archives, for a checkout without history (RELEASE_SOURCE=archive)
 release-archive:
 	mkdir -p releases
@@ -299,12 +332,12 @@ baseline-bad: $(BASELINE_SOURCES)/design.json $(BASELINE_CHECKOUT)/design.json
 
 # RTL of release 3.1
 # Releases 4.0 to 4.2 keep the RTL and design.json of release 3.1 byte for byte, and release 4.3
-# changes the register block and adds the bench's reset-order runs to design.json alone. The
+# changes the register block alone. The
 # release's files come from the history, or from the committed archive where the commit is not in
 # this checkout (a shallow clone) or RELEASE_SOURCE=archive is given.
 RTL_CHECK_DIR = $(BUILD)/rtl_check
 RTL_CHECK_PATHS = rtl design.json
-RTL_CHECK_CHANGED = rtl/tmu_ahb_regs.sv design.json
+RTL_CHECK_CHANGED = rtl/tmu_ahb_regs.sv
 RTL_CHECK = python3 scripts/baseline_check.py --paths $(RTL_CHECK_PATHS) --changed $(RTL_CHECK_CHANGED) \
 	--label rtl-check --release "release 3.1" --sources "release 3.1 ($(RELEASE_3_1_COMMIT))"
 

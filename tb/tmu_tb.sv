@@ -1417,6 +1417,9 @@ module tmu_tb;
     wait_core_ready();
     run_case("bf16");
 
+    // both resets met by a run in its key phase, in each order
+    test_reset_orders();
+
     reset_in_test_mode();
   endtask
 
