@@ -70,10 +70,11 @@ set_output_delay {*}$hclk_reference -max $hclk_budget $hclk_outputs
 set_output_delay {*}$hclk_reference -min 0 $hclk_outputs
 set_input_delay {*}$hclk_reference -max $hclk_budget -add_delay [get_ports scan_en]
 set_input_delay {*}$hclk_reference -min 0 -add_delay [get_ports scan_en]
-# scan_en is timed against each clock at that clock's own budget, so its delay given against one
-# clock does not also reach the other clock's registers as a crossing
-set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk]
+# scan_en is timed against each clock at that clock's own budget. Its delay given against the other
+# clock reaches a register as a crossing, which is held to one shift period in place of the core
+# period that bounds the functional crossings below
+set_max_delay -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk] $clk_period
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks hclk] $hclk_period
 
 # clock domain crossings
 # clk and hclk stay asynchronous in this mode. the chains never cross between them, and the
