@@ -94,3 +94,4 @@ m6_port_buffers_roots,2026-12-27,eeeee61,final,14.8,0.0,11.7,0,1092,n/a,n/a
 m6_port_buffers_bufx10_root,2026-12-27,4c84ec6,signoff,22.2,0.0,11.0,0,1092,13551.4,90628
 release_4_1,2026-12-27,7cc8c6c,signoff,22.2,0.0,11.0,0,1092,13551.4,90628
 release_4_2,2026-12-27,a08a7e3,signoff,22.2,0.0,11.0,0,1092,13551.4,90628
+release_4_3,2026-12-27,1c11c9c,signoff,20.5,0.0,10.2,0,1092,13591.9,91199
