@@ -867,5 +867,58 @@ changes delays and not slews; the check arcs already hold both derates and
 are left alone; no model arc crosses a macro, since the SRAM read data is
 registered at once, so the stop on macro paths is a guard (the path tables
 of the derate step find no macro in any output's cone or clock network);
-the scan shift mode reads the same models, with ``scan_en`` a timed input in
-the functional mode.
+the models give ``scan_en`` no arc, since the functional constraints hold it
+at 0 by case analysis, and the window that it may take in the shift mode is
+given in the integration notes (Mojarra-TMU chip integration, Release 4.3 register fix and scan enable timing).
+
+Release 4.3 change review
+=========================
+
+Rows DR-54 and DR-55 concern release 4.3, release 4.2 with a fix in the
+register block and ``scan_en`` timed in the shift mode, laid out again from
+the changed RTL with new synthesis, placement, clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-54
+     - medium
+     - A core reset after a fabric reset alone left ABORTED clear.
+       ``hresetn`` alone clears ``run_request``, while the core's run goes
+       on with BUSY set, and the abort term was ``run_request &
+       core_in_reset``. A ``rst_n`` that followed before the core had
+       reported the end of the run ended it with STATUS 0x00 and no ``irq``
+       through IRQ_ENABLE[1]. The interface specification (Resets, ``rst_n``
+       alone) requires ABORTED.
+     - Two ``hclk`` registers in the register block. ``run_untracked`` is
+       set by ``hresetn`` and cleared once the core is seen idle, done or in
+       reset, or a START is accepted. ``run_unstarted`` is set while
+       ``run_untracked`` is set and the core is seen busy, not done and out
+       of reset, and cleared by the core's done or reset. The abort term is
+       ``(run_request | run_unstarted) & core_in_reset``. A core reset state
+       that crossed while ``hresetn`` was low clears ``run_untracked`` before
+       ``run_unstarted`` can be set, so both resets together leave STATUS
+       at 0.
+     - ``test=resets`` (reset orders), which fails on release 4.2's register
+       block
+   * - DR-55
+     - medium
+     - ``scan_en`` was untimed in the shift mode. Release 4.2's shift
+       constraints held it at 1 by case analysis, and the functional ones
+       hold it at 0, so no path started at the port, its input delays had
+       no effect, and no scan enable pin of a scan flop or test enable of a
+       clock gate had a setup or hold check in either mode.
+     - The shift constraints leave ``scan_en`` free, with 5,000 ps ``-max``
+       and 0 ``-min`` against ``clk`` and against ``hclk``. The delay given
+       against one clock reaches the other clock's registers as a crossing,
+       held to one shift period through the port instead of the functional
+       crossings' 666.6 ps, which gave -6,217 ps of setup slack at SS on a
+       trial. The functional mode still holds ``scan_en`` at 0.
+     - ``make scan-en-timing`` at SS and FF, with ``scan-en-timing-bad``;
+       sign-off's slack check in the shift mode

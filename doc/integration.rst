@@ -533,6 +533,13 @@ reference. Every ``-min`` delay is 0.
      - 5,000 ps
      - 5,000 ps
    * - shift
+     - ``scan_en`` against one clock to the other clock's registers
+     -
+     - ``set_max_delay`` of one shift period without clock latency, no
+       hold check
+     - 10,000 ps
+     - 10,000 ps
+   * - shift
      - ``test_mode``, ``rst_n``, ``hresetn``
      -
      - held at 1 by case analysis, untimed
@@ -1066,16 +1073,17 @@ against 307.80 x 156.06 um). Two sets must never be put in one library,
 since a top would then read one release's abstract or timing models with
 another's netlist.
 
-This tree's RTL and flow serve release 4.2 alone, and its ``views/`` holds
-release 4.2's abstract and timing models. Release 4.0's abstract is kept
+This tree's RTL and flow serve release 4.3 alone, and its ``views/`` holds
+release 4.3's abstract and timing models. Release 4.0's abstract is kept
 beside them as ``views/release_4_0/tmu.lef``, which the abstract check
-compares with release 4.2's byte for byte, release 3.1's as
-``views/release_3_1/tmu.lef``, and release 4.1's hand-off manifest as
-``views/release_4_1/manifest.txt``, against which ``make handoff-compare``
-holds release 4.2's set. Releases 4.0, 4.1 and 4.2 share the abstract, so
-release 4.2's set replaces release 4.1's in a library. Every earlier release
-is rebuilt from its own commit with its own flow and kept only with the
-checksum of its routed DEF:
+compares with release 4.3's byte for byte, release 3.1's as
+``views/release_3_1/tmu.lef``, and the hand-off manifests of releases 4.1
+and 4.2 as ``views/release_4_1/manifest.txt`` and
+``views/release_4_2/manifest.txt``, against the second of which ``make
+handoff-compare`` holds release 4.3's set. Releases 4.0 to 4.3 share the
+abstract, so release 4.3's set replaces release 4.2's in a library. Every
+earlier release is rebuilt from its own commit with its own flow and kept
+only with the checksum of its routed DEF:
 
 .. list-table::
    :header-rows: 1
@@ -1086,18 +1094,24 @@ checksum of its routed DEF:
      - Routed DEF sha256
      - Rebuilt by
      - Hand-off set
-   * - 4.2
+   * - 4.3
      - ``tmu_m6``
      - this tree
-     - 6de45b65...
+     - 250e6aaa...
      - ``make signoff`` or ``make handoff``
      - ``build/tmu_m6/handoff/``
+   * - 4.2
+     - ``tmu_m6``
+     - f00e8b3
+     - 6de45b65...
+     - ``make release-4-2``, to the six timing models
+     - the models in ``build/release_4_2/src/build/tmu_m6/views/``; the other files are release 4.1's
    * - 4.1
      - ``tmu_m6``
      - 7cc8c6c
      - 6de45b65...
      - ``make release-4-1``, to the six timing models
-     - the models in ``build/release_4_1/src/build/tmu_m6/views/``; the other files are release 4.2's
+     - the models in ``build/release_4_1/src/build/tmu_m6/views/``; the other files are those of ``build/release_4_1/src/build/tmu_m6/final/``
    * - 4.0
      - ``tmu_m6``
      - 5903be2
@@ -1610,6 +1624,134 @@ then reads 639.5 ps instead of 609 ps, with false setup failures and hold
 buffers that the top does not need. Nothing else in the top's constraints,
 floorplan or connections changes.
 
+Release 4.3 register fix and scan enable timing
+===============================================
+
+Release 4.3 (sign-off level ``tmu_m6``) replaces release 4.2. The outline,
+the pins and their order, the reserved tracks, the grid, the LEF abstract and
+the rule files are release 4.2's byte for byte, so the top's floorplan, pin
+connections and supply need no change. The register block changes, and the
+block is laid out again from the new RTL. The GDS, both netlists, the
+parasitics, the six timing models, the constraints of each mode, the rules
+report, the spare table and the scan chain description are new (``make
+handoff-compare``). The models are derated as release 4.2's and are read in
+the same way, with no derate on the instance (Release 4.2 timing models).
+Scan chain 0 holds the register block's two new flops, so test patterns
+take their lengths and order from release 4.3's ``scan_chains.txt``.
+
+Register block
+--------------
+
+A core reset ends with ABORTED every run whose end the core had not yet
+reported, also one that went on after ``hresetn`` alone (Mojarra-TMU
+interface specification, Resets). A driver that finds BUSY set after a
+fabric reset and resets the core to end that run now reads ABORTED and gets
+its interrupt through IRQ_ENABLE[1]. Release 4.2 left STATUS at 0 and
+``irq`` low in that case. Both resets together still leave STATUS at 0, and
+nothing else in the registers changes.
+
+Scan enable in the shift mode
+-----------------------------
+
+The shift constraints time ``scan_en`` at its 5,000 ps budget against each
+clock, so every scan enable pin and clock gate test enable has a setup and a
+hold check (Timing constraints). ``make scan-en-timing`` reads the routed
+block with the hand-off constraints and gives the window in which ``scan_en``
+may change at the block's pin, counted from the mean arrival of the clock
+edge at the registers. The change must come no earlier than the first time
+and settle no later than the second, for the capture at the next edge
+10,000 ps later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Earliest change
+     - Latest arrival
+     - Worst setup end
+   * - SS
+     - ``clk``
+     - -57.5 ps
+     - 7,728.5 ps
+     - test enable of a memory wrapper's read gate
+   * - SS
+     - ``hclk``
+     - -169.2 ps
+     - 8,902.2 ps
+     - register block flop
+   * - FF
+     - ``clk``
+     - -17.2 ps
+     - 8,815.8 ps
+     - test enable of a memory wrapper's read gate
+   * - FF
+     - ``hclk``
+     - -79.0 ps
+     - 9,419.5 ps
+     - register block flop
+
+A top meets every check inside the block when ``scan_en`` reaches the
+block's pin between 0 and 7,700 ps after the mean arrival of the launching
+edge of either clock, its own distribution included. The figures are from
+the release's ``make signoff`` (run record Release 4.3). The timing models
+give ``scan_en`` no arc, since they are written in the functional mode, which
+holds it at 0.
+
+Read-back
+---------
+
+Read back as in release 4.2, with no derate on the instance and with the
+constraints' drivers and loads and the second pair, the models of release
+4.3 give, model minus block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Inputs
+     - Outputs less the credit
+     - Input pins
+   * - SS
+     - -5.50 to +0.42 ps
+     - -0.73 to +0.25 ps
+     - at most 1.61 fF
+   * - FF
+     - -0.86 to +0.22 ps
+     - -0.32 to +0.12 ps
+     - at most 1.84 fF
+   * - TT
+     - -0.99 to +0.28 ps
+     - -0.42 to +0.18 ps
+     - at most 1.70 fF
+
+Every port meets the 2 ps criterion but one. At SS the setup of
+``act_wr_ready`` reads 5.5 ps pessimistic with the constraints' driver and
+3.7 ps with the second pair. The model writer's setup table of the falling
+input stands 11.2 ps above what the block gives for it, while the rising
+table agrees, so a top reads that input's setup with up to 5.5 ps to spare
+that it does not use. The clock tree path arcs stay within 0.005 ps of the
+block's insertion delay, and the tables of every judgment are kept as
+``runs/readback_4_3.txt``.
+
+Arrivals and power
+------------------
+
+The mean clock arrival at the registers is 266.9 ps at SS, 196.0 ps at TT
+and 156.1 ps at FF for ``clk`` and 71.0, 54.3 and 45.1 ps for ``hclk``, and
+the port registers lie within 31.4 ps of the mean (limit 33.3 ps). The clock
+report gives a core-clock skew of 51.6 ps and an insertion delay of 325.6 ps
+at SS (limits 60 and 380 ps). The workload draws 134.6 mW, 42.9 mW of it in
+the standard cells, and the static IR drop is 1.03% on VDD and 0.95% on VSS.
+
+Changes for a release 4.2 top
+-----------------------------
+
+A top that uses release 4.2 takes the whole new hand-off set and keeps its
+floorplan, pin connections, supply and constraints. Its scan shift timing
+can now hold the block's ``scan_en`` to the window above. Software that ends
+a run after a fabric reset by resetting the core should wait for ABORTED.
+
 Hand-off set
 ============
 
@@ -1665,6 +1807,9 @@ Known limits
 * The models give no clock reconvergence credit inside the block, so the
   outputs read pessimistic at the top by the block's credit, up to 13.5 ps
   at SS (Release 4.1 timing views).
+* Release 4.3's late model at SS reads the setup of ``act_wr_ready`` up to
+  5.5 ps pessimistic, beyond the read-back's 2 ps (Release 4.3 register fix
+  and scan enable timing).
 * Up to release 4.0 the models read up to 18 ps optimistic for hold on
   small-driven ``act_rdata`` and ``key_valid`` inputs. Release 4.1 removes
   this with buffers at the pins.

@@ -2,6 +2,114 @@
 Mojarra-TMU release notes
 ==========================
 
+Release 4.3
+===========
+
+Release 4.3 is release 4.2 with one fault of the register block mended and
+``scan_en`` timed in the shift mode, at sign-off level ``tmu_m6``. The block
+is laid out again from the changed RTL in the same floorplan, with the same
+flow and constraints of the functional mode (Mojarra-TMU chip integration,
+Release 4.3 register fix and scan enable timing).
+
+What stays
+----------
+
+* The function, ports, registers and cycle counts, but for the one case
+  below. Every RTL file but the register block is release 3.1's byte for
+  byte (``make rtl-check``).
+* The outline, the pins and their order, the reserved tracks, the grid, the
+  LEF abstract (release 4.0's byte for byte, ``make abstract-check``) and the
+  rule files, which ``make handoff-compare`` holds to release 4.2's.
+* The level ``tmu_m6`` and its limits, the clocks, the functional mode's
+  constraints and port budgets, the macros and their arrangement, the
+  derated timing models and how a top reads them.
+
+What changes
+------------
+
+* A core reset sets ABORTED for a run that went on after ``hresetn`` alone,
+  as for any run whose end the core had not reported (review row DR-54).
+  Both resets together still leave STATUS at 0.
+* The shift mode times ``scan_en`` at its 5,000 ps budget against each
+  clock, so every scan enable and clock gate test enable has a setup and a
+  hold check, and the integration notes give the window that ``scan_en``
+  may take (review row DR-55).
+* The layout is new: the GDS, both netlists, the parasitics, the six timing
+  models, both constraint files, the rules report, the spare table and the
+  scan chain description. Scan chain 0 holds the register block's two new
+  flops.
+* Release 4.2 is rebuilt from its commit with its six models (``make
+  release-4-2``).
+
+Figures
+-------
+
+Release 4.3's figures are from ``make signoff`` on a fresh clone (run record
+Release 4.3), release 4.2's from its own, which are release 4.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.2
+     - Release 4.3
+   * - setup slack at SS, func and shift
+     - +22.2 and +296.5 ps
+     - +20.5 and +368.0 ps
+   * - hold slack at FF, TT and SS
+     - +11.0, +19.9 and +25.3 ps
+     - +10.2, +20.2 and +16.4 ps
+   * - timed endpoints, endpoints under an exception
+     - 60,925 and 290
+     - 75,085 and 42,746 (``scan_en`` in the shift mode)
+   * - ``scan_en`` in the shift mode, worst setup and hold slack
+     - not timed
+     - +2,728.5 ps (SS) and +17.2 ps (FF)
+   * - power of the workload, standard cells
+     - 133.9 and 42.2 mW
+     - 134.6 and 42.9 mW
+   * - port registers from the mean clock arrival
+     - within 20.2 ps
+     - within 31.4 ps (limit 33.3 ps)
+   * - skew and insertion delay of ``clk`` at SS
+     - 49.4 and 331.7 ps
+     - 51.6 and 325.6 ps
+   * - synthesized and placed cells, spares
+     - 76,747 and 90,628, 897
+     - 77,121 and 91,199, 884
+   * - SLVT share of the routed cells
+     - 12.53%
+     - 16.10%
+   * - wire length
+     - 738,381 um
+     - 744,412 um
+   * - scan flops, chain 0
+     - 14,089, 131
+     - 14,091, 133
+   * - models read back, worst input
+     - -0.84 ps (SS)
+     - -5.50 ps (``act_wr_ready`` setup, SS), two misses
+   * - mutants
+     - 29 of 30 (survivor 17) and 20 of 20
+     - the same
+
+Known limits
+------------
+
+* The read-back misses twice at SS: the late model reads the setup of
+  ``act_wr_ready`` 5.5 ps pessimistic with the constraints' driver and 3.7
+  ps with the second pair, against the criterion of 2 ps. The model writer's
+  table of the falling input stands 11.2 ps above what the same session
+  times for it, while the rising table agrees (Mojarra-TMU chip integration,
+  Release 4.3 register fix and scan enable timing). ``make signoff`` ends
+  with exit 1 for it, after every other project check passed.
+* The second mutant draw's survivor, mutant 20, has no proof. It cannot be
+  shown at the ports (Mojarra-TMU verification plan, Release 4.1).
+* The timing models give ``scan_en`` no arc, since they are written in the
+  functional mode. Its window in the shift mode is given as figures in the
+  integration notes.
+* Release 4.2's known limits hold otherwise.
+
 Release 4.2
 ===========
 

@@ -444,6 +444,19 @@ a run ends in which any layer broke the ``key_last`` rule, at the same
 ``hclk`` edge that sets DONE, and is cleared by a write of 1 to STATUS[4]. A
 run that ends with ABORTED sets neither DONE nor KEY_ERROR.
 
+ABORTED is set when the synchronized core reset state rises while the block
+holds a run whose end the core has not reported. That is a run that the
+block requested (``run_request``), or one that the core went on with after
+``hresetn`` alone cleared the request. Two ``hclk`` flags mark the second
+kind. ``run_untracked`` is set by ``hresetn`` and cleared once the core is
+seen idle, done or in reset, or a START is accepted. ``run_unstarted`` is set
+while ``run_untracked`` is set and the core is seen busy, not done and out of
+reset, and cleared by the core's done or reset. The abort term is
+``(run_request | run_unstarted) & core_in_reset``. A core reset state that
+has crossed while ``hresetn`` was low clears ``run_untracked`` in the first
+cycle after ``hresetn``, before ``run_unstarted`` can be set, so both resets
+together set nothing.
+
 The KEY_ERROR interrupt is therefore a run-end error interrupt for software
 that does not take the DONE interrupt. It rises with DONE and never earlier.
 With LAYERS = 12, KEY_ERROR clear at START and a broken ``key_last`` in the
@@ -1562,8 +1575,9 @@ placed towards it and no later step moves it. The ports farthest from any
 row go first, which are those at the ends of a band beside a macro's halo.
 The nets between pin and buffer are kept as they are, so no repair puts a
 cell there or removes the buffer, and a hold repair goes after the buffer.
-The inputs that case analysis holds (``scan_en`` and ``test_mode``) get
-their buffer from the flow, since the buffering step leaves them out. A port
+The inputs that the functional constraints hold by case analysis
+(``scan_en`` and ``test_mode``) get their buffer from the flow, since the
+buffering step, which runs in the functional mode, leaves them out. A port
 register stays in its placement region beside the buffer.
 
 Each buffer's pin on the port net lies within 5 um of wire of its port. The

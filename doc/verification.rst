@@ -28,7 +28,8 @@ Testbench
      - Contents
    * - ``tb/tmu_tb.sv``
      - clocks, resets, the case sequencer, port monitors and the runs, with
-       the merge order, DONE timing and test-mode checks of release 4.1
+       the merge order, DONE timing and test-mode checks of release 4.1 and
+       the reset orders of release 4.3
    * - ``tb/tmu_tb_pkg.sv``
      - register map, error reporting, the random generator, the hash of a
        traced run
@@ -259,7 +260,13 @@ are ignored elsewhere. ``+cases=DIR`` takes the cases from ``DIR`` instead of
        gather list, buffer), BUSY set in every STATUS read until the run's
        last ``gather_last``, DONE never read, RESULT 0, ``irq`` low, and the
        following START checked as usual; all 24 memories enabled by the
-       function while test mode holds them disabled
+       function while test mode holds them disabled; then, on a run of
+       TOKENS 24, MERGE 4, BEATS 2 and LAYERS 2 whose key stream stops after
+       the first token's 8 beats, both resets in three orders (Release 4.3,
+       Reset orders): STATUS 0x01 while the run waits and after ``hresetn``
+       alone, ABORTED alone and ``irq`` high through IRQ_ENABLE[1] after
+       ``hresetn`` then ``rst_n``, STATUS 0 and ``irq`` low after the other
+       two orders (DR-54), and no key beat or activation traffic afterwards
    * - ``+test=handshakes +seed=3``, ``+seed=4``
      - ``rst_n`` at each of 24 ``clk`` cycles after START; ``hresetn`` at each
        of 6 ``hclk`` cycles after START; ``rst_n`` at each of 16 ``clk``
@@ -798,9 +805,14 @@ RTL check
 release 3.1's, taken from commit a5ee10b in the history. In a checkout
 without that commit, or with ``RELEASE_SOURCE=archive``, it takes them from
 ``releases/release_3_1.tar.gz`` and first checks that the archive holds that
-commit. A file missing, added or differing in one byte fails the check.
-``make rtl-check-bad`` changes one line of ``rtl/tmu_row_max.sv`` and the top
-name in ``design.json`` in a copy, and both must be reported.
+commit. Releases 4.0 to 4.2 keep every file. Release 4.3 changes the register
+block (``rtl/tmu_ahb_regs.sv``) and adds the bench's reset-order runs to
+``design.json``, so these two must differ from release 3.1's (``--changed``),
+and each of the other 27 files must equal release 3.1's byte for byte. A file
+missing or added, one of the 27 differing in one byte, or one of the two
+left unchanged fails the check. ``make rtl-check-bad`` changes one line of
+``rtl/tmu_row_max.sv`` and puts release 3.1's register block back in a copy,
+and must see the first reported as differing and the second as unchanged.
 
 Abstract check
 --------------
@@ -927,8 +939,9 @@ the built abstract, the port-buffer check, the power breakdown with its
 planted faults, the derate step's planted faults, the read-back of the
 timing models at SS, FF and TT as they are, with the block's derates on
 every cell of the top and with 1.0 on the model's cell, and its planted
-faults, the check that the routed DEF is release 4.1's, and the hand-off set
-with its comparison against release 4.1's manifest. It is run from a clean checkout as one command, with
+faults, the window of ``scan_en`` in the shift mode with its planted fault,
+and the hand-off set with its comparison against release 4.2's manifest. It
+is run from a clean checkout as one command, with
 ``SIGNOFF_FLAGS=--record`` to renew the recorded sign-off figures. The
 rebuilds and sign-offs of earlier releases stand apart from both
 (Mojarra-TMU chip integration, View sets).
@@ -948,8 +961,10 @@ rebuilds and sign-offs of earlier releases stand apart from both
      - the first commit of release 2.0 compared file for file with release
        1.2's patched sources; ``make baseline-bad`` changes one file
    * - ``make rtl-check``
-     - the RTL and ``design.json`` compared with release 3.1's (RTL check);
-       ``make rtl-check-bad`` changes two files
+     - the RTL and ``design.json`` compared with release 3.1's, the register
+       block and ``design.json`` changed and every other file equal (RTL
+       check); ``make rtl-check-bad`` changes one RTL file and puts release
+       3.1's register block back
    * - ``make side-by-side``
      - each unit changed since release 3.0 run beside its release 3.0
        version for 10,000,000 cycles; ``make side-by-side-bad`` plants a
@@ -989,12 +1004,22 @@ rebuilds and sign-offs of earlier releases stand apart from both
        ``READBACK_JUDGE`` lists (Release 4.2, Read-back);
        ``make views-derate-bad`` plants ten faults in the derate step's
        inputs and ``make views-readback-bad`` ten in the read-back's
-   * - ``make handoff-compare``, ``make same-database``, ``make same-record``
-     - the hand-off manifest against release 4.1's, the routed DEF against
-       release 4.1's checksum, and a record written by ``make signoff
-       SIGNOFF_FLAGS=--record`` against release 4.1's row
-       (``runs/signoff_4_1.csv``); ``make handoff-compare-bad`` plants a
-       changed GDS and an old model
+   * - ``make handoff-compare``
+     - the hand-off manifest against release 4.2's (Release 4.3, Comparisons
+       with earlier releases); ``make handoff-compare-bad`` plants a changed
+       abstract and an old model
+   * - ``make same-database``, ``make same-record``
+     - for release 4.2's database, which is release 4.1's: the routed DEF
+       against release 4.1's checksum, and a record written by ``make
+       signoff SIGNOFF_FLAGS=--record`` against release 4.1's row
+       (``runs/signoff_4_1.csv``). Release 4.2's ``make signoff`` ran both
+       (commit f00e8b3), and neither ``make signoff`` nor CI runs them now
+   * - ``make scan-en-timing``
+     - the worst setup and hold slack from ``scan_en`` to the registers of
+       each clock in the shift mode at SS and FF, and the window that
+       ``scan_en`` may take (Release 4.3, Scan enable in the shift mode);
+       ``make scan-en-timing-bad`` holds ``scan_en`` at 1 again and must
+       find no path
    * - ``make mutant17-proof``
      - the proof that mutant 17 is equivalent to the design (Release 4.2,
        Mutant 17 proof); ``make mutant17-proof-bad`` plants a merge that
@@ -1022,6 +1047,11 @@ rebuilds and sign-offs of earlier releases stand apart from both
        ``spare-table-bad``, ``baseline-bad``, ``rtl-check-bad``,
        ``abstract-check-bad``, ``side-by-side-bad``, ``reset-offset-bad``
        and the ``-bad`` target of each rebuilt release
+   * - ``make release-4-2``
+     - release 4.2 rebuilt from its commit with its own flow to its six
+       derated timing models, kept only with release 4.1's routed DEF
+       checksum and models equal to the commit's (``release-4-2-bad``
+       changes a model value)
    * - ``make release-4-1``
      - release 4.1 rebuilt from its commit with its own flow to its six
        timing models, kept only with its routed DEF checksum and models equal
@@ -1065,6 +1095,8 @@ Each figure of the targets is judged by one check:
      - sign-off goals, and ``make power-breakdown`` for the second figure
    * - setup and hold slack, fabric clock and crossings
      - sign-off slack and crossings
+   * - window of ``scan_en`` in the shift mode
+     - ``make scan-en-timing``, sign-off slack
    * - port budgets and port registers' spread from the mean arrival
      - sign-off sdc and clocks
    * - LEF abstract
@@ -1599,13 +1631,15 @@ fault of the pessimistic judgment divides the arcs in both models.
 Hand-off comparison
 -------------------
 
-``make handoff-compare`` reads the new manifest and release 4.1's, kept as
-``views/release_4_1/manifest.txt``. The manifest must name release 4.2, the
-six models must differ from release 4.1's, and every other file must have
-release 4.1's checksum, with none added or missing. ``make
-handoff-compare-bad`` changes the GDS checksum and sets one model back to
-release 4.1's in a copy of the manifest, and both must be reported. ``make
-same-database`` holds the routed DEF to release 4.1's checksum.
+At release 4.2 ``make handoff-compare`` read the new manifest and release
+4.1's, kept as ``views/release_4_1/manifest.txt``. The manifest had to name
+release 4.2, the six models had to differ from release 4.1's, and every other
+file had to have release 4.1's checksum, with none added or missing. ``make
+handoff-compare-bad`` changed the GDS checksum and set one model back to
+release 4.1's in a copy of the manifest, and both had to be reported. ``make
+same-database`` holds the routed DEF to release 4.1's checksum. Release 4.3
+compares the set with release 4.2's (Release 4.3, Comparisons with earlier
+releases).
 
 Mutant 17 proof
 ---------------
@@ -1786,3 +1820,131 @@ netlist of the mutant, both resets held for four cycles and a budget of
 900 s, gave no answer (exit 2 after 12 minutes) and left the data pin of
 ``core_done`` undecided
 (``tools/logs/mutant17_eqcheck.txt``).
+
+Release 4.3
+===========
+
+Release 4.3 is release 4.2 with a fix in the register block and ``scan_en``
+timed in the shift mode. It is laid out again from the changed RTL, with new
+synthesis, placement, clock tree and routing (routed DEF sha256
+250e6aaa...7a8d). Its checks are the reset-order runs of the testbench, the
+window of ``scan_en`` in the shift mode, the RTL check with the register
+block changed, and the comparison of the hand-off set with release 4.2's.
+Each is seen to fail on a planted fault or on release 4.2's design.
+
+Reset orders
+------------
+
+``hresetn`` alone clears the register block's run request while the core
+keeps its run, and BUSY stays set. In release 4.2 ABORTED was set by that
+request together with the core's reset state, so a ``rst_n`` that followed
+before the core had reported the end of the run ended it with STATUS 0x00
+and no ``irq`` through IRQ_ENABLE[1], where the interface specification
+(Resets, ``rst_n`` alone) asks for ABORTED (DR-54). The register block now
+marks such a run with two ``hclk`` flags (Mojarra-TMU design specification,
+Register block and interrupt). They join scan chain 0, which brings the
+chains to 14,091 scan flops.
+
+The orders run at the end of ``+test=resets`` (seeds 1 and 2, each from a
+random initial state), before the resets in test mode, since sign-off allows
+the bench twelve runs. ``+test=reset_orders`` runs them alone, outside the
+bench's list. Each order starts from a run that waits in its first key phase: case ``small`` is loaded, TOKENS 24, MERGE 4,
+BEATS 2 and LAYERS 2 are written with CTRL 3, and the key stream delivers
+the first token's 8 beats and then holds ``key_valid`` low. STATUS must read
+0x01. The minimum ``rst_n`` length is the larger of 16 ``clk`` and 8 ``hclk``
+cycles, counted in ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Order
+     - Resets
+     - Once CORE_RESET and BUSY have cleared
+   * - ``fabric_first``
+     - ``hresetn`` low for 2 ``hclk`` cycles, STATUS 0x01 four cycles later,
+       IRQ_ENABLE = 2, then ``rst_n`` low for its minimum length
+     - STATUS 0x08, ``irq`` high
+   * - ``core_first``
+     - ``rst_n`` low for three minimum lengths, and once CORE_RESET reads 1
+       ``hresetn`` low for 2 cycles, then IRQ_ENABLE = 2
+     - STATUS 0, ``irq`` low
+   * - ``together``
+     - both low at the same time for the minimum ``rst_n`` length and 8
+       ``hclk`` cycles more, both released together, then IRQ_ENABLE = 2
+     - STATUS 0, ``irq`` low
+
+After each order STATUS is cleared, keys are presented, and the core must
+stay idle. The test takes ``fabric_first`` a second time, after the other two
+orders, and ends with a normal run of case ``small``.
+
+With the bench built from release 4.2's RTL, ``+test=reset_orders +seed=8``
+fails with ``STATUS 0x00000000 after the resets (fabric_first) during a run,
+expected 0x00000008`` and ``irq 0 after the resets (fabric_first) with
+IRQ_ENABLE[1] set, expected 1``. With the fix both seeds pass, as does every
+other run of the bench. Both seeds also passed on a copy of the RTL with
+``LANES`` = 2, which the bench does not run (it runs ``LANES`` = 6).
+
+Scan enable in the shift mode
+-----------------------------
+
+Release 4.2's shift constraints held ``scan_en`` at 1 by case analysis, and
+the functional constraints hold it at 0. No path started at the port, its
+input delays had no effect, and no scan enable pin of a scan flop or test
+enable of a clock gate had a setup or hold check in either mode (DR-55). The
+shift constraints now leave ``scan_en`` free, with ``-max`` 5,000 ps and
+``-min`` 0 against ``clk`` and against ``hclk``, from the mean clock arrival
+at the registers. The delay given against one clock reaches the other
+clock's registers as a crossing, which ``set_max_delay
+-ignore_clock_latency`` through the port holds to one shift period (10,000
+ps). Held to the functional crossings' bound of 666.6 ps, those paths gave a
+setup slack of -6,217 ps at SS on a trial, and with false paths in its place
+sign-off's constrained check found them unbounded. The functional mode still
+holds ``scan_en`` at 0. The shift-hold step of the flow repairs hold under the
+shift constraints, and on the new layout it found no hold miss.
+
+``make scan-en-timing`` reads the routed database with the hand-off shift
+constraints at SS and at FF, one corner a session. For each clock it reports
+the worst setup and hold slack from ``scan_en`` and the window that
+``scan_en`` may take, counted from the mean clock arrival: the latest arrival
+is 5,000 ps plus the setup slack, and the earliest 0 less the hold slack. The
+target fails unless both corners report both clocks. The figures of the
+release and the window that a top must meet are given in the integration
+notes (Mojarra-TMU chip integration, Release 4.3 register fix and scan enable
+timing).
+
+``make scan-en-timing-bad`` appends ``set_case_analysis 1`` on ``scan_en`` to
+a copy of the hand-off shift constraints and must see ``no setup path from
+scan_en to clk at FF`` and ``no hold path from scan_en to hclk at FF``, as it
+does. Both targets run in ``make signoff`` and not in CI. Sign-off's slack
+check in the shift mode now times the same paths.
+
+Comparisons with earlier releases
+---------------------------------
+
+The RTL check holds every RTL file but the register block to release 3.1's,
+and requires the register block and ``design.json`` to differ from it (RTL
+check).
+
+``make handoff-compare`` reads the new manifest and release 4.2's, kept as
+``views/release_4_2/manifest.txt``. The manifest must name release 4.3, and
+no file may be added or missing. The LEF abstract and the six rule files must
+have release 4.2's checksums. Every other file must differ from release
+4.2's: the GDS, both netlists, the SPEF, both constraint files, the six
+models, the rules report, the spare table and the scan chain description.
+``make handoff-compare-bad`` changes the abstract's checksum and sets one
+model back to release 4.2's in a copy of the manifest, and both must be
+reported. Release 4.2's sign-off record is kept as ``runs/signoff_4_2.csv``.
+
+Results
+-------
+
+A fresh clone of commit 1c11c9c ran ``make signoff SIGNOFF_FLAGS=--record``
+to ``SIGNOFF PASS tmu_m6: 30 passed``, with coverage at 100% of lines and
+branches and the mutants at 29 of 30 (survivor 17) and 20 of 20 by the bench
+of ``design.json`` alone. Every project check passed on the same routed
+database but the read-back at SS, which lists two misses on the setup of
+``act_wr_ready`` (5.50 and 3.71 ps pessimistic with the two driver pairs),
+so ``make signoff`` ends with exit 1. The run record Release 4.3 gives the
+figures and the trace of the miss to the model writer's table of the falling
+input.
