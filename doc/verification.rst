@@ -921,9 +921,10 @@ notch's inside corner, sign-off's early
 check on the clock-tree
 DEF, and sign-off's routing, slack and structure checks on the routed DEF
 beside them. A failure of any part fails CI.
-A trial of ``.ci/run`` on a clean clone of commit c53479b, release 4.2's
-records, with an empty ``HOME`` passed in 21.5 minutes alone (run record
-Release 4.2, CI). Release 4.1's trial, on commit bb177a1, passed in 21.5
+A trial of ``.ci/run`` on a clean clone of commit 1c11c9c, release 4.3's
+code and constraints, with an empty ``HOME`` passed in 40.4 minutes alone
+(run record Release 4.3, CI). Release 4.2's trial, on commit c53479b, passed
+in 21.5 minutes alone (run record Release 4.2, CI). Release 4.1's trial, on commit bb177a1, passed in 21.5
 minutes as well (run record Release 4.1, CI). Release 4.0's trial, on commit
 5903be2, passed in 21.5 minutes as well (run record Release 4.0, CI). An
 earlier trial on the same commit failed in sign-off's routing check, whose

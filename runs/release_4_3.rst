@@ -256,6 +256,24 @@ model writer has no option that bears on it (tool notes, Timing models). The
 miss is on the safe side, a setup that a top reads with time it does not
 use, and it stays listed.
 
+CI
+==
+
+``.ci/run`` on a clean clone of commit 1c11c9c, with an empty ``HOME`` and
+nothing else running, ended with exit 0 after 2,425 s (40.4 minutes). Its
+flow routed the same DEF (250e6aaa...7a8d)::
+
+  rtl-check: 28 files equal to release 3.1 (a5ee10b418ca55bdd661675b53731680051e448e), 1 changed as listed: rtl/tmu_ahb_regs.sv
+  PASS  mutants      2 of 2 items passed, 461 s
+  PASS  slack        36 of 36 items passed, 587 s
+  PASS  routing      6 of 6 items passed, 931 s
+  formal: 2 passed, 0 failed
+
+The early check on the clock-tree DEF, whose constrained check had failed on
+the false paths in an earlier trial on commit 33ca2d7, passed. That earlier
+trial was not counted. The commits after 1c11c9c change the records and the
+documents alone.
+
 Not run
 =======
 
