@@ -274,9 +274,19 @@ the false paths in an earlier trial on commit 33ca2d7, passed. That earlier
 trial was not counted. The commits after 1c11c9c change the records and the
 documents alone.
 
-Not run
-=======
+Release run
+===========
 
-The release run (``signoff run signoff/tmu_m6.toml --release``), with its
-three release-only planted faults of the clock report, was not run on this
-database; ``make signoff`` ran every other check of sign-off.
+The release run ``signoff run signoff/tmu_m6.toml --release`` then ran in
+the same clone, brought to commit 45f26af, which changes the records and the
+documents alone, on the same database::
+
+  PASS  mutants      2 of 2 items passed, 1338 s
+  PASS  constrained  19 of 19 items passed, 2780 s
+  PASS  faults       10 of 10 items passed, 341 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS tmu_m6: 31 passed; not applicable: frozen, antenna, levels
+
+It took 52.4 minutes. The ten planted faults, the three of the clock report
+among them, were each caught with their own message, and every figure lies
+within 2% of the record that ``make signoff`` wrote.
