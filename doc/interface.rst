@@ -145,8 +145,15 @@ Activation buffer
 A token of ``D`` BF16 elements occupies beats 0 to ``D/16 - 1`` at addresses
 ``{token, beat}``. Read data returns in request order, and the activation
 buffer must accept writes without waiting for the read data port, since the
-TMU may hold ``act_rdata_ready`` low while its write port is held off. The
-number of reads outstanding is not limited by the TMU.
+TMU may hold ``act_rdata_ready`` low while its write port is held off.
+
+The TMU keeps its reads at most eight pairs ahead of its writes. The read of
+B beat ``j`` of a pair is presented only after the write of beat ``j`` by the
+pair eight places earlier in the merge list, or by a closer one on the same B
+token, has been accepted, and an A read is presented one beat ahead of its B
+read. The TMU places no other limit on the reads outstanding, so a buffer
+that can queue fewer read responses holds ``act_rd_ready`` low until it has
+room.
 
 A read request accepted after a write to the same address has been accepted
 must return the written data. This holds for the TMU's own requests and for

@@ -623,9 +623,9 @@ beat 0 of pair ``k`` is accepted, counted from the first read request
 (``u_0 = 4``). A read of B beat ``j`` of pair ``k`` may be accepted no
 earlier than the cycle after the write of beat ``j`` by pair ``i`` was
 accepted, where ``i`` is the last of the seven pairs before ``k`` with the
-same B token, or ``k-8`` when none of them has it. Reads therefore run at
-most eight pairs ahead of the writes. When the read data of pair ``i`` is
-accepted as it arrives, that cycle comes ``W = R + Q_MERGE + 1`` cycles
+same B token, or ``k-8`` when none of them has it. B reads therefore run at
+most eight pairs ahead of the writes, and an A read one beat further. When
+the read data of pair ``i`` is accepted as it arrives, that cycle comes ``W = R + Q_MERGE + 1`` cycles
 after pair ``i``'s read of the beat, and each cycle that the data waits
 adds one. Within a pair the B beats follow every second cycle, so the rule
 reduces to beat 0. With ``P >= S_SIZE`` (D of 96 and more)
@@ -645,8 +645,16 @@ With ``P < S_SIZE`` (D below 96) the request cycles are not fixed beyond
 the rule above. The request side reads each pair's B index from the edge
 memory, one pair in at least 4 cycles, and requests a pair once its index is
 known and the previous pair's requests are done. The read data waits with
-``act_rdata_ready`` low until the pair's weights are ready, and the writes
-follow the size pass, one pair in at most ``S_SIZE`` cycles. At D = 16 with
+``act_rdata_ready`` low until the pair's weights are ready. The size pass
+gives a pair its weights every ``S_SIZE`` cycles, and the feed reads them
+from the edge memory one to three cycles later, after the B index reads and
+the size pass. While the write port is not held off, the first write of a
+pair whose read data has arrived is accepted at most 13 cycles after that of
+the previous pair and at most ``n * S_SIZE + 1`` cycles after that of the
+pair ``n`` places before it, so the writes take at most ``S_SIZE`` cycles a
+pair on average. At D = 80 with eight pairs on distinct B tokens and the
+data one cycle after each request, the first writes are accepted in cycles
+33, 46, 57, 69, 81, 93, 104 and 116. At D = 16 with
 16 pairs on distinct B tokens and the data one cycle after each request, B
 beat 0 is requested in cycles 4, 9, 13, 17 and so on to 37 for pairs 0 to 8
 and in cycle 47 for pair 9, the cycle after the write of pair 1. The writes
