@@ -448,13 +448,25 @@ ABORTED is set when the synchronized core reset state rises while the block
 holds a run whose end the core has not reported. That is a run that the
 block requested (``run_request``), or one that the core went on with after
 ``hresetn`` alone cleared the request. Two ``hclk`` flags mark the second
-kind. ``run_untracked`` is set by ``hresetn`` and cleared once the core is
-seen idle, done or in reset, or a START is accepted. ``run_unstarted`` is set
+kind. ``run_untracked`` is set by ``hresetn`` and cleared once a START is
+accepted or the core is seen done, in reset or idle. ``run_unstarted`` is set
 while ``run_untracked`` is set and the core is seen busy, not done and out of
-reset, and cleared by the core's done or reset. The abort term is
-``(run_request | run_unstarted) & core_in_reset``. A core reset state that
-has crossed while ``hresetn`` was low clears ``run_untracked`` in the first
-cycle after ``hresetn``, before ``run_unstarted`` can be set, so both resets
+reset, and cleared once the core is seen done, in reset or idle. The abort
+term is ``(run_request | run_unstarted) & core_in_reset``.
+
+An idle core clears ``run_untracked`` only from the fourth ``hclk`` cycle
+after ``hresetn`` rises. A START taken at the last edge before ``hresetn``
+needs up to four ``clk`` cycles to become the core's busy (two synchronizer
+stages, one more for a first sample that resolves late, and the sequencer),
+and the busy then up to three ``hclk`` edges to be seen. With ``hresetn`` low
+for its minimum of two cycles, the busy is seen by the fourth cycle while
+four ``clk`` cycles fit in three ``hclk`` cycles, that is with ``clk`` at
+711 MHz or more. The core's done lasts a single ``clk`` cycle when the
+request has already been cleared, too short to be sure to cross. The busy
+stays set until the done clears, so a core seen idle ends ``run_unstarted``
+as well. A core reset state that has
+crossed while ``hresetn`` was low clears ``run_untracked`` in the first cycle
+after ``hresetn``, before ``run_unstarted`` can be set, so both resets
 together set nothing.
 
 The KEY_ERROR interrupt is therefore a run-end error interrupt for software

@@ -212,26 +212,41 @@ module tmu_ahb_regs #(
 
   // hresetn alone clears run_request and leaves a core run going on. From hresetn until the core
   // is seen idle, done or in reset, or a START is accepted, a core seen busy out of reset holds
-  // such a run, not started since hresetn, and a core reset before its done aborts it as well.
-  // A core reset that has crossed while hresetn was low clears the first flag before the second
-  // can be set, so both resets together set nothing.
+  // such a run, not started since hresetn, and a core reset before its end aborts it as well.
+  // A core reset state that has crossed while hresetn was low clears the first flag before the
+  // second can be set, so both resets together set nothing.
   logic run_untracked;
   logic run_unstarted;
+  logic [1:0] settle_count;
+  logic core_seen_idle;
+
+  // A START taken just before hresetn shows as the core's busy up to three hclk cycles after
+  // hresetn rises (with clk at 711 MHz or more), so an idle core is believed only from then on.
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      settle_count <= 2'd3;
+    end else if (settle_count != 2'd0) begin
+      settle_count <= settle_count - 2'd1;
+    end
+  end
+
+  assign core_seen_idle = ~core_busy & (settle_count == 2'd0);
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       run_untracked <= 1'b1;
-    end else if (start_accepted | core_done | core_in_reset | ~core_busy) begin
+    end else if (start_accepted | core_done | core_in_reset | core_seen_idle) begin
       run_untracked <= 1'b0;
     end
   end
 
+  // the core's done may last one clk cycle, too short to cross, so its busy falling also ends the run
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       run_unstarted <= 1'b0;
-    end else if (core_done | core_in_reset) begin
+    end else if (core_done | core_in_reset | ~core_busy) begin
       run_unstarted <= 1'b0;
-    end else if (run_untracked & core_busy) begin
+    end else if (run_untracked) begin
       run_unstarted <= 1'b1;
     end
   end

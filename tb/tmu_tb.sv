@@ -171,6 +171,11 @@ module tmu_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  real clk_rise_ns = 0.0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
   // watchdog
   real deadline_ns = 0.0;
   real run_limit_ns = 200000.0;
@@ -1420,6 +1425,9 @@ module tmu_tb;
     // both resets met by a run in its key phase, in each order
     test_reset_orders();
 
+    // a START that hresetn meets, and a core reset when idle after runs through hresetn
+    test_reset_flags();
+
     reset_in_test_mode();
   endtask
 
@@ -1518,6 +1526,116 @@ module tmu_tb;
     reset_order_during_run("core_first");
     reset_order_during_run("together");
     reset_order_during_run("fabric_first");
+    run_case("small");
+  endtask
+
+  // returns after the rising hclk edge that lies within 1/64 of a clk cycle of the given phase,
+  // counted as a fraction of the clk cycle from the last rising clk edge
+  task automatic hclk_edge_at_phase(real phase);
+    real place;
+    real distance;
+    for (int edges = 0; edges < 4000; edges++) begin
+      @(posedge hclk);
+      place = ($realtime - clk_rise_ns) / period_ns;
+      distance = place - phase;
+      if (distance < 0.0)
+        distance = -distance;
+      if (distance > 0.5)
+        distance = 1.0 - distance;
+      if (distance < 1.0 / 64.0)
+        return;
+    end
+    bench_fatal($sformatf("no hclk edge within 1/64 of clk phase %.3f", phase));
+  endtask
+
+  // START met by hresetn in its response: CTRL = 3 has its address phase sampled at edge 0, the
+  // START is taken at edge 1, and hresetn is first sampled low at edge 2, which completes the
+  // OKAY. The run waits for keys that never come, and a core reset must end it with ABORTED.
+  task automatic start_met_by_fabric_reset(real phase);
+    logic [31:0] status;
+    string what;
+    what = $sformatf("START met by hresetn at clk phase %.3f", phase);
+    load_case("small");
+    u_keys.stop();
+    write_config(16, 4, 1, 2);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
+    hclk_edge_at_phase(phase);
+    fork
+      u_ahb.write(REG_CTRL, 32'h3);
+      begin
+        repeat (2) @(posedge hclk);
+        hresetn <= #(DRIVE_DELAY) 0;
+        repeat (2) @(posedge hclk);
+        hresetn <= #(DRIVE_DELAY) 1;
+      end
+    join
+    wait_status(32'h1, 32'h1, 8, {"BUSY after a ", what}, status);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h2);
+    core_reset_low(minimum_core_reset_cycles());
+    wait_core_ready();
+    read_status(status);
+    if (status != 32'h8)
+      bench_error($sformatf("STATUS 0x%08h after a core reset ended the %s, expected 0x00000008", status, what));
+    @(posedge hclk);
+    if (irq !== 1'b1)
+      bench_error($sformatf("irq %b after a core reset ended the %s with IRQ_ENABLE[1] set, expected 1", irq, what));
+    u_ahb.write(REG_STATUS, 32'h1c);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
+    present_keys(0);
+    check_idle(60, {"after the ", what});
+    u_keys.stop();
+  endtask
+
+  // A run goes on through hresetn, once or twice, and ends by itself. A core reset of the idle
+  // core that follows must set nothing.
+  task automatic idle_core_reset_after_fabric_reset(real phase, int fabric_resets);
+    logic [31:0] status;
+    string what;
+    what = $sformatf("core reset when idle after a run through hresetn %0d times, START at clk phase %.3f",
+                     fabric_resets, phase);
+    load_case("small");
+    u_act.clear();
+    u_act.load(case_file("act_init", 0));
+    hclk_edge_at_phase(phase);
+    start_run(0, START_PLAIN);
+    busy_seen_layer = -1;
+    fork
+      process_layers(0);
+      begin
+        for (int count = 0; count < fabric_resets; count++) begin
+          repeat (200) @(posedge clk);
+          fabric_reset_pulse(2);
+        end
+        busy_required = 1;
+        done_forbidden = 1;
+      end
+    join
+    if (busy_seen_layer != final_layer)
+      bench_error({"BUSY not read in the last layer before the ", what});
+    wait_status(32'h1, 32'h0, 200, "BUSY to clear after the run that hresetn crossed", status);
+    if (status != 32'h0)
+      bench_error($sformatf("STATUS 0x%08h after a run that hresetn crossed %0d times, expected 0", status, fabric_resets));
+    done_forbidden = 0;
+    busy_required = 0;
+    u_ahb.write(REG_IRQ_ENABLE, 32'h2);
+    core_reset_low(minimum_core_reset_cycles());
+    wait_core_ready();
+    read_status(status);
+    if (status != 32'h0)
+      bench_error($sformatf("STATUS 0x%08h after the %s, expected 0", status, what));
+    @(posedge hclk);
+    if (irq !== 1'b0)
+      bench_error({"irq high after the ", what});
+    u_ahb.write(REG_STATUS, 32'h1c);
+    u_ahb.write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // the abort flags against a START that hresetn meets and a core reset of an idle core
+  task automatic test_reset_flags();
+    for (int step = 0; step < 8; step++)
+      start_met_by_fabric_reset((real'(step) + 0.5) / 8.0);
+    for (int step = 0; step < 4; step++)
+      idle_core_reset_after_fabric_reset((real'(step) + 0.5) / 4.0, 1 + step % 2);
     run_case("small");
   endtask
 
@@ -2299,6 +2417,7 @@ module tmu_tb;
       "extremes": test_extremes();
       "resets": test_resets();
       "reset_orders": test_reset_orders();
+      "reset_flags": test_reset_flags();
       "handshakes": test_handshakes();
       "regs": test_regs();
       "threshold": test_threshold();
