@@ -272,7 +272,7 @@ ci: model lint vtmix-test baseline baseline-bad rtl-check rtl-check-bad
 # the project's own checks run even when the sign-off command fails, so every miss is listed
 # The timing models are read back as a top uses them: as they are, with the block's derates on
 # every cell of the top, and with those and 1.0 on the model's cell. The hand-off set keeps
-# release 4.2's abstract and rule files, and every file made from the routed database is new.
+# release 4.3's abstract and rule files, and every file made from the routed database is new.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
 signoff: $(SIGNOFF_TARGETS)
 	status=0; \

@@ -17,9 +17,9 @@ if {[info exists ::env(ROUTE_HOOK)] && $::env(ROUTE_HOOK) ne ""} {
 }
 
 # hold in scan shift
-# The functional constraints take rst_n out of hold timing, but scan shift times it as an input
-# of clk, and its short path into the reset synchronizer then misses hold. The routed design
-# is repaired for hold under the shift constraints alone.
+# Only the shift constraints time scan_in, the free scan_en and the chains from flop to flop,
+# while they hold rst_n and hresetn by case analysis, so the routed design is repaired for hold
+# under them alone.
 remove_fillers
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage_dir/$::env(DESIGN_NAME).spef

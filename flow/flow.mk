@@ -362,7 +362,7 @@ views-derate-bad:
 # It is copied from the files that are there: a missing one stops it, and nothing upstream is
 # built again. What is made from the routed database must not be older than it.
 HANDOFF_DIR = $(FLOW_BUILD)/handoff
-HANDOFF_RELEASE = release 4.3, the compact low-power part with signals on M1 to M6, buffers at the pins, derated timing models and scan_en timed in the shift mode, sign-off level tmu_m6
+HANDOFF_RELEASE = release 4.4, the compact low-power part with signals on M1 to M6, buffers at the pins, derated timing models, scan_en timed in the shift mode and the abort flags mended, sign-off level tmu_m6
 HANDOFF_LAYOUT = $(addprefix $(FINAL_DIR)/$(DESIGN_NAME),.gds .v _physical.v .spef)
 HANDOFF_DERIVED = $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEW_MODELS) \
 	$(foreach mode,$(SDC_MODES),$(FINAL_DIR)/$(DESIGN_NAME)_$(mode).sdc) $(FINAL_DIR)/rules_report.log $(FINAL_DIR)/spares.txt \
@@ -390,19 +390,19 @@ handoff:
 	  done; } > manifest.txt
 	cat $(HANDOFF_DIR)/manifest.txt
 
-# the hand-off set against release 4.2's manifest: the LEF abstract and the rule files are release
-# 4.2's byte for byte, and every file made from the new routed database is new
-HANDOFF_EARLIER = views/release_4_2/manifest.txt
+# the hand-off set against release 4.3's manifest: the LEF abstract and the rule files are release
+# 4.3's byte for byte, and every file made from the new routed database is new
+HANDOFF_EARLIER = views/release_4_3/manifest.txt
 HANDOFF_KEPT = $(DESIGN_NAME).lef $(addprefix rules/,$(notdir $(HANDOFF_RULES)))
 HANDOFF_NEW = $(filter-out $(HANDOFF_KEPT),$(notdir $(HANDOFF_LAYOUT) $(HANDOFF_DERIVED)))
 HANDOFF_COMPARE = python3 $(FLOW_DIR)/handoff_compare.py $(HANDOFF_EARLIER) $(HANDOFF_DIR)/manifest.txt \
-	--release "release 4.3" --changed $(HANDOFF_NEW)
+	--release "release 4.4" --changed $(HANDOFF_NEW)
 
 .PHONY: handoff-compare handoff-compare-bad
 handoff-compare:
 	$(HANDOFF_COMPARE)
 
-# a manifest with the abstract's checksum changed and one model set back to release 4.2's must fail
+# a manifest with the abstract's checksum changed and one model set back to release 4.3's must fail
 HANDOFF_BAD_DIR = $(FLOW_BUILD)/handoff_bad
 handoff-compare-bad:
 	mkdir -p $(HANDOFF_BAD_DIR)
@@ -410,7 +410,7 @@ handoff-compare-bad:
 	awk -v model=$$old_model '$$3 == "tmu.lef" { $$1 = substr($$1, 2) substr($$1, 1, 1) } $$3 == "tmu_TT_early.lib" { $$1 = model } { print }' OFS='  ' \
 	  $(HANDOFF_DIR)/manifest.txt > $(HANDOFF_BAD_DIR)/manifest.txt
 	status=0; python3 $(FLOW_DIR)/handoff_compare.py $(HANDOFF_EARLIER) $(HANDOFF_BAD_DIR)/manifest.txt \
-	  --release "release 4.3" --changed $(HANDOFF_NEW) > $(HANDOFF_BAD_DIR)/compare.log 2>&1 || status=$$?; \
+	  --release "release 4.4" --changed $(HANDOFF_NEW) > $(HANDOFF_BAD_DIR)/compare.log 2>&1 || status=$$?; \
 	grep '^FAIL' $(HANDOFF_BAD_DIR)/compare.log || true; \
 	if [ $$status -eq 1 ] && grep -qx 'FAIL: handoff-compare: differs: tmu.lef' $(HANDOFF_BAD_DIR)/compare.log \
 	    && grep -qx 'FAIL: handoff-compare: unchanged: tmu_TT_early.lib' $(HANDOFF_BAD_DIR)/compare.log; then \

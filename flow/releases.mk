@@ -221,8 +221,8 @@ release-4-0-record-bad:
 # release 4.2 is written from release 4.1's routed database, and signs off with its figures
 # Release 4.2 records its figures under the same level, so release 4.1's row is kept on its own and
 # a record written by make signoff SIGNOFF_FLAGS=--record must equal it figure for figure. Release
-# 4.2's make signoff (commit f00e8b3) runs both targets; from release 4.3 on, which routes a new
-# database, make signoff and CI run neither.
+# 4.2's make signoff (commit f00e8b3) runs both targets; from release 4.3 on, each of which routes
+# a new database, make signoff and CI run neither.
 RELEASE_4_1_RECORD = runs/signoff_4_1.csv
 
 .PHONY: same-database same-record
@@ -331,8 +331,8 @@ baseline-bad: $(BASELINE_SOURCES)/design.json $(BASELINE_CHECKOUT)/design.json
 	fi
 
 # RTL of release 3.1
-# Releases 4.0 to 4.2 keep the RTL and design.json of release 3.1 byte for byte, and release 4.3
-# changes the register block alone. The
+# Releases 4.0 to 4.2 keep the RTL and design.json of release 3.1 byte for byte, and releases 4.3
+# and 4.4 change the register block alone. The
 # release's files come from the history, or from the committed archive where the commit is not in
 # this checkout (a shallow clone) or RELEASE_SOURCE=archive is given.
 RTL_CHECK_DIR = $(BUILD)/rtl_check
