@@ -37,6 +37,65 @@ check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $stage_dir/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1
 
+# clock trunks off their layers
+# The detailed router may join two M5 stubs of a trunk by a short M4 jog where the M6 track
+# beside it is reserved. Such a jog is covered by an M4 obstruction and its net routed again
+# first, until the rules report finds none; the obstructions are then taken out.
+proc trunk_layer_faults {def_file} {
+  catch {exec python3 scripts/rules_report.py --def $def_file --examples 100000} report
+  set faults {}
+  set in_trunks 0
+  foreach line [split $report \n] {
+    if {[string match "FAIL: *" $line]} {
+      set in_trunks [string match "FAIL: clock trunk:*" $line]
+    } elseif {$in_trunks && [regexp {^  (\S+) (M\d+) \((\S+) (\S+)\) \((\S+) (\S+)\)} $line -> net layer x1 y1 x2 y2]} {
+      lappend faults [list $net $layer $x1 $y1 $x2 $y2]
+    }
+  }
+  return $faults
+}
+
+set tech [ord::get_db_tech]
+set trunk_blocks {}
+set trunks_rerouted {}
+for {set round 1} {1} {incr round} {
+  write_def $stage_dir/trunks.def
+  set faults [trunk_layer_faults $stage_dir/trunks.def]
+  puts "clock trunks: round $round, [llength $faults] pieces off the trunk layers: $faults"
+  if {$faults eq {}} {
+    break
+  }
+  if {$round > 8} {
+    error "clock trunks: wire off the trunk layers after 8 rounds"
+  }
+  global_route -start_incremental
+  foreach fault $faults {
+    lassign $fault name layer x1 y1 x2 y2
+    lappend trunk_blocks [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {round(($x1 - 0.05) * $dbu)}] [expr {round(($y1 - 0.05) * $dbu)}] \
+      [expr {round(($x2 + 0.05) * $dbu)}] [expr {round(($y2 + 0.05) * $dbu)}]]
+    lappend trunks_rerouted $name
+  }
+  set trunks_rerouted [lsort -unique $trunks_rerouted]
+  foreach fault $faults {
+    set wire [[$block findNet [lindex $fault 0]] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  set first_nets {}
+  if {[info exists trunk_first_option]} {
+    set first_nets [list $trunk_first_option $trunks_rerouted]
+  }
+  detailed_route -output_drc $stage_dir/drc.rpt -or_seed $::env(ROUTE_SEED) -verbose 1 {*}$first_nets
+}
+foreach obstruction $trunk_blocks {
+  odb::dbObstruction_destroy $obstruction
+}
+file delete $stage_dir/trunks.def
+puts "clock trunks: [llength $trunks_rerouted] nets routed again: $trunks_rerouted"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
