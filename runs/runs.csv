@@ -95,3 +95,4 @@ m6_port_buffers_bufx10_root,2026-12-27,4c84ec6,signoff,22.2,0.0,11.0,0,1092,1355
 release_4_1,2026-12-27,7cc8c6c,signoff,22.2,0.0,11.0,0,1092,13551.4,90628
 release_4_2,2026-12-27,a08a7e3,signoff,22.2,0.0,11.0,0,1092,13551.4,90628
 release_4_3,2026-12-27,1c11c9c,signoff,20.5,0.0,10.2,0,1092,13591.9,91199
+release_4_4,2026-12-28,1c5c537,signoff,23.9,0.0,3.6,0,1092,13547.4,90438

@@ -85,19 +85,19 @@ tmu_m6,bench_merge_cycles,3103
 tmu_m6,bench_merged_pairs,64
 tmu_m6,bench_pass_overhead_cycles,23
 tmu_m6,bench_similarity_cycles,22551
-tmu_m6,cell_area_um2,13591.9
-tmu_m6,cell_power_mw,42.8534
+tmu_m6,cell_area_um2,13547.4
+tmu_m6,cell_power_mw,42.9194
 tmu_m6,core_area_um2,46050.1
 tmu_m6,die_area_um2,48035.3
-tmu_m6,excepted_endpoints,42746
+tmu_m6,excepted_endpoints,42752
 tmu_m6,exceptions,17
-tmu_m6,hold_slack_ns,0.010223
+tmu_m6,hold_slack_ns,0.003594
 tmu_m6,max_delays_ns,10.6666
 tmu_m6,merge_cycle_ratio,1.01009
 tmu_m6,period_ns,0.6666
-tmu_m6,power_mw,134.555
-tmu_m6,setup_slack_ns,0.020462
+tmu_m6,power_mw,134.809
+tmu_m6,setup_slack_ns,0.023945
 tmu_m6,similarity_cycle_ratio,1.0323
-tmu_m6,synth_cells,77121
-tmu_m6,timed_endpoints,75085
-tmu_m6,wire_length_um,744412
+tmu_m6,synth_cells,76724
+tmu_m6,timed_endpoints,75095
+tmu_m6,wire_length_um,713840
