@@ -922,3 +922,65 @@ the changed RTL with new synthesis, placement, clock tree and routing.
        trial. The functional mode still holds ``scan_en`` at 0.
      - ``make scan-en-timing`` at SS and FF, with ``scan-en-timing-bad``;
        sign-off's slack check in the shift mode
+
+Rows DR-56 to DR-59 concern release 4.4, release 4.3 with the register
+block's abort flags mended, laid out again from the changed RTL with new
+synthesis, placement, clock tree and routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 7 36 32 18
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-56
+     - medium
+     - A START taken one ``hclk`` edge before ``hresetn`` ran, and a core
+       reset then left ABORTED clear. The core's busy of that START reaches
+       the fabric after the first edge with ``hresetn`` high, where
+       ``run_untracked`` cleared on an idle core, so ``run_unstarted`` was
+       never set. It failed in all eight clock phases tried at 740.7 ps and
+       in one of them at 666.6 ps.
+     - A two-bit count set by ``hresetn`` keeps an idle core from clearing
+       ``run_untracked`` for three ``hclk`` cycles, enough for the busy of
+       such a START with ``clk`` at 711 MHz or more.
+     - ``test=resets`` (reset flags, eight set phases), which fails on
+       release 4.3's register block
+   * - DR-57
+     - medium
+     - A core reset of an idle core set ABORTED after a run that went on
+       through ``hresetn``. With the request cleared, the core's done lasts
+       one ``clk`` cycle, which the two-flop ``hclk`` synchronizer mostly
+       misses, so ``run_unstarted`` stayed set until the next core reset.
+     - A core seen idle clears ``run_unstarted``, since the core's busy
+       stays set until its done clears.
+     - ``test=resets`` (reset flags, runs through ``hresetn`` once and
+       twice), which fails on release 4.3's register block
+   * - DR-58
+     - low
+     - The late model at SS read the setup of ``act_wr_ready`` 5.5 ps
+       pessimistic, against the read-back's 2 ps. Release 4.3's netlist fed
+       the port's buffer to two pins of one gate and, through an AND gate,
+       to a third. The model writer counts every pin that carries the
+       launched input as switching together, even on different nets, while
+       the block's timing counts only pins on one net, so the falling
+       input's setup table stood about 12 ps above the block's own timing.
+     - Release 4.4's synthesis builds no such gate on ``act_wr_ready``, and
+       every port of every corner reads back within 2 ps. Other ports keep
+       such gates, within the criterion.
+     - ``make views-readback`` at SS, FF and TT
+   * - DR-59
+     - low
+     - The first layout of release 4.4 had one piece of clock trunk wire on
+       M4. The detailed router joined two M5 stubs of ``clknet_leaf_0_clk``
+       by a 0.12 um M4 jog where the net's M6 track changed beside a
+       reserved M6 track, although the trunks are given M5 and M6 alone.
+       Sign-off passed, and the project's rules report failed.
+     - The eco stage reads the rules report's clock trunk faults after its
+       route, covers each piece with an M4 obstruction, routes the net again
+       first and repeats until none is left, at most eight rounds, before it
+       takes the obstructions out.
+     - the rules report (``make rules-report``) and sign-off's faults check

@@ -1073,15 +1073,16 @@ against 307.80 x 156.06 um). Two sets must never be put in one library,
 since a top would then read one release's abstract or timing models with
 another's netlist.
 
-This tree's RTL and flow serve release 4.3 alone, and its ``views/`` holds
-release 4.3's abstract and timing models. Release 4.0's abstract is kept
+This tree's RTL and flow serve release 4.4 alone, and its ``views/`` holds
+release 4.4's abstract and timing models. Release 4.0's abstract is kept
 beside them as ``views/release_4_0/tmu.lef``, which the abstract check
-compares with release 4.3's byte for byte, release 3.1's as
-``views/release_3_1/tmu.lef``, and the hand-off manifests of releases 4.1
-and 4.2 as ``views/release_4_1/manifest.txt`` and
-``views/release_4_2/manifest.txt``, against the second of which ``make
-handoff-compare`` holds release 4.3's set. Releases 4.0 to 4.3 share the
-abstract, so release 4.3's set replaces release 4.2's in a library. Every
+compares with release 4.4's byte for byte, release 3.1's as
+``views/release_3_1/tmu.lef``, and the hand-off manifests of releases 4.1,
+4.2 and 4.3 as ``views/release_4_1/manifest.txt``,
+``views/release_4_2/manifest.txt`` and ``views/release_4_3/manifest.txt``,
+against the last of which ``make handoff-compare`` holds release 4.4's set.
+Releases 4.0 to 4.4 share the abstract, so release 4.4's set replaces
+release 4.3's in a library. Every
 earlier release is rebuilt from its own commit with its own flow and kept
 only with the checksum of its routed DEF:
 
@@ -1094,12 +1095,18 @@ only with the checksum of its routed DEF:
      - Routed DEF sha256
      - Rebuilt by
      - Hand-off set
-   * - 4.3
+   * - 4.4
      - ``tmu_m6``
      - this tree
-     - 250e6aaa...
+     - 1edec653...
      - ``make signoff`` or ``make handoff``
      - ``build/tmu_m6/handoff/``
+   * - 4.3
+     - ``tmu_m6``
+     - 1c11c9c
+     - 250e6aaa...
+     - ``make signoff`` in a checkout of that commit
+     - ``build/tmu_m6/handoff/`` of that checkout
    * - 4.2
      - ``tmu_m6``
      - f00e8b3
@@ -1752,6 +1759,129 @@ floorplan, pin connections, supply and constraints. Its scan shift timing
 can now hold the block's ``scan_en`` to the window above. Software that ends
 a run after a fabric reset by resetting the core should wait for ABORTED.
 
+Release 4.4 abort flags
+=======================
+
+Release 4.4 (sign-off level ``tmu_m6``) replaces release 4.3. The outline,
+the pins and their order, the reserved tracks, the grid, the LEF abstract and
+the rule files are release 4.3's byte for byte, so the top's floorplan, pin
+connections and supply need no change. The register block changes, and the
+block is laid out again from the new RTL. The GDS, both netlists, the
+parasitics, the six timing models, the constraints of each mode, the rules
+report, the spare table and the scan chain description are new (``make
+handoff-compare``). The models are derated and read as release 4.3's.
+Scan chain 0 holds the register block's two new count flops, so test
+patterns take their lengths and order from release 4.4's
+``scan_chains.txt``.
+
+Register block
+--------------
+
+Two cases of release 4.3 are mended, and nothing else in the registers
+changes (Mojarra-TMU design specification, Register block and interrupt):
+
+* A START that ``hresetn`` meets while its response completes runs, and a
+  core reset before the run's end now sets ABORTED, as for any run that
+  went on after ``hresetn`` alone. Release 4.3 left STATUS at 0 in that case
+  in some clock phases, and in every phase with ``clk`` at 740.7 ps.
+* A core reset while BUSY is clear sets nothing, also after a run that went
+  on through ``hresetn`` and has ended. Release 4.3 set ABORTED there in
+  most clock phases.
+
+The register block sees an idle core only from the fourth ``hclk`` cycle
+after ``hresetn`` rises, which holds with ``clk`` at 711 MHz or more.
+
+Scan enable in the shift mode
+-----------------------------
+
+``make scan-en-timing`` gives the window of ``scan_en`` on the new layout,
+counted as in release 4.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Earliest change
+     - Latest arrival
+     - Worst setup end
+   * - SS
+     - ``clk``
+     - -30.1 ps
+     - 8,099.7 ps
+     - test enable of a similarity lane's clock gate
+   * - SS
+     - ``hclk``
+     - -172.1 ps
+     - 9,063.8 ps
+     - register block flop
+   * - FF
+     - ``clk``
+     - -10.0 ps
+     - 8,995.5 ps
+     - test enable of a similarity lane's clock gate
+   * - FF
+     - ``hclk``
+     - -97.5 ps
+     - 9,493.8 ps
+     - register block flop
+
+A top meets every check inside the block when ``scan_en`` reaches the
+block's pin between 0 and 8,000 ps after the mean arrival of the launching
+edge of either clock, its own distribution included.
+
+Read-back
+---------
+
+Read back as in release 4.3, with no derate on the instance and with the
+constraints' drivers and loads and the second pair, the models of release
+4.4 give, model minus block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Inputs
+     - Outputs less the credit
+     - Input pins
+   * - SS
+     - -0.52 to +0.39 ps
+     - -0.79 to +0.26 ps
+     - at most 1.60 fF
+   * - FF
+     - -0.34 to +0.22 ps
+     - -0.36 to +0.13 ps
+     - at most 1.83 fF
+   * - TT
+     - -0.41 to +0.28 ps
+     - -0.46 to +0.18 ps
+     - at most 1.69 fF
+
+Every port of every corner meets the 2 ps criterion, ``act_wr_ready``
+included, and the clock tree path arcs stay within 0.005 ps of the block's
+insertion delay. The tables of every judgment are kept as
+``runs/readback_4_4.txt``.
+
+Arrivals and power
+------------------
+
+The mean clock arrival at the registers is 288.8 ps at SS, 217.5 ps at TT
+and 176.8 ps at FF for ``clk`` and 74.7, 56.4 and 46.1 ps for ``hclk``, and
+the port registers lie within 21.0 ps of the mean at every corner (limit
+33.3 ps). The clock report gives a core-clock skew of 49.7 ps and an
+insertion delay of 351.6 ps at SS (limits 60 and 380 ps), against 325.6 ps
+in release 4.3. The workload draws 134.8 mW, 42.9 mW of it in the
+standard cells, and the static IR drop is 1.03% on VDD and 0.96% on VSS.
+The figures are from the release's ``make signoff`` (run record Release
+4.4).
+
+Changes for a release 4.3 top
+-----------------------------
+
+A top that uses release 4.3 takes the whole new hand-off set and keeps its
+floorplan, pin connections, supply and constraints. Its scan shift timing
+may take the wider ``scan_en`` window above. Software needs no change.
+
 Hand-off set
 ============
 
@@ -1809,7 +1939,10 @@ Known limits
   at SS (Release 4.1 timing views).
 * Release 4.3's late model at SS reads the setup of ``act_wr_ready`` up to
   5.5 ps pessimistic, beyond the read-back's 2 ps (Release 4.3 register fix
-  and scan enable timing).
+  and scan enable timing). Release 4.4's models meet the criterion at every
+  port, but the model writer can read an input pessimistic wherever the
+  netlist feeds it to pins of two nets of one gate (Release 4.4 abort
+  flags), which the read-back of each release checks.
 * Up to release 4.0 the models read up to 18 ps optimistic for hold on
   small-driven ``act_rdata`` and ``key_valid`` inputs. Release 4.1 removes
   this with buffers at the pins.

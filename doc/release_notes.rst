@@ -2,6 +2,113 @@
 Mojarra-TMU release notes
 ==========================
 
+Release 4.4
+===========
+
+Release 4.4 is release 4.3 with the register block's abort flags mended, at
+sign-off level ``tmu_m6``. The block is laid out again from the changed RTL
+in the same floorplan, with the same constraints, and with one step added
+to the flow's eco stage that keeps the clock trunks on M5 and M6
+(Mojarra-TMU chip integration, Release 4.4 abort flags).
+
+What stays
+----------
+
+* The function, ports, registers and cycle counts, but for the two cases
+  below. Every RTL file but the register block is release 3.1's byte for
+  byte (``make rtl-check``).
+* The outline, the pins and their order, the reserved tracks, the grid, the
+  LEF abstract (release 4.0's byte for byte, ``make abstract-check``) and the
+  rule files, which ``make handoff-compare`` holds to release 4.3's.
+* The level ``tmu_m6`` and its limits, the clocks, the constraints of both
+  modes and their port budgets, the macros and their arrangement, the
+  derated timing models and how a top reads them.
+
+What changes
+------------
+
+* A START that ``hresetn`` meets while its response completes runs, and a
+  core reset before that run's end sets ABORTED (review row DR-56).
+* A core reset while BUSY is clear sets nothing, also after a run that went
+  on through ``hresetn`` (review row DR-57).
+* The models read back within 2 ps at every port of every corner, where
+  release 4.3's read ``act_wr_ready`` 5.5 ps pessimistic at SS (review row
+  DR-58).
+* The layout is new: the GDS, both netlists, the parasitics, the six timing
+  models, both constraint files, the rules report, the spare table and the
+  scan chain description. Scan chain 0 holds the register block's two new
+  count flops.
+
+Figures
+-------
+
+Release 4.4's figures are from ``make signoff`` on a fresh clone (run record
+Release 4.4), release 4.3's from its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.3
+     - Release 4.4
+   * - setup slack at SS, func and shift
+     - +20.5 and +368.0 ps
+     - +23.9 and +351.9 ps
+   * - hold slack at FF, TT and SS
+     - +10.2, +20.2 and +16.4 ps
+     - +3.6, +8.1 and +15.9 ps (a ``scan_in`` path at each)
+   * - timed endpoints, endpoints under an exception
+     - 75,085 and 42,746
+     - 75,095 and 42,752
+   * - ``scan_en`` in the shift mode, worst setup and hold slack
+     - +2,728.5 ps (SS) and +17.2 ps (FF)
+     - +3,099.7 ps (SS) and +10.0 ps (FF)
+   * - power of the workload, standard cells
+     - 134.6 and 42.9 mW
+     - 134.8 and 42.9 mW
+   * - port registers from the mean clock arrival
+     - within 31.4 ps
+     - within 21.0 ps (limit 33.3 ps)
+   * - skew and insertion delay of ``clk`` at SS
+     - 51.6 and 325.6 ps
+     - 49.7 and 351.6 ps
+   * - synthesized and placed cells, spares
+     - 77,121 and 91,199, 884
+     - 76,724 and 90,438, 884
+   * - SLVT share of the routed cells
+     - 16.10%
+     - 12.86%
+   * - wire length
+     - 744,412 um
+     - 713,840 um
+   * - scan flops, chain 0
+     - 14,091, 133
+     - 14,093, 135
+   * - models read back, worst input
+     - -5.50 ps (``act_wr_ready`` setup, SS), two misses
+     - -0.52 ps (``hwdata[2]`` setup, SS)
+   * - mutants
+     - 29 of 30 (survivor 17) and 20 of 20
+     - the same
+
+Known limits
+------------
+
+* The model writer reads an input pessimistic wherever the netlist feeds it
+  to pins of two nets of one gate. Release 4.4's models meet the read-back
+  criterion, and the read-back of each layout is the check.
+* The bench's macro clock gate check misses one falling ``clk`` edge in the
+  simulator in ``+test=reset_flags`` run alone at seeds 4 and 5, on release
+  4.3's register block as well, and reports one error there. The bench's
+  own runs do not meet it, and the cause was not found (run record Release
+  4.4).
+* The second mutant draw's survivor, mutant 20, has no proof. It cannot be
+  shown at the ports (Mojarra-TMU verification plan, Release 4.1).
+* The timing models give ``scan_en`` no arc, since they are written in the
+  functional mode. Its window in the shift mode is given as figures in the
+  integration notes.
+* Release 4.3's known limits hold otherwise, but for its read-back miss.
+
 Release 4.3
 ===========
 

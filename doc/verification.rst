@@ -28,8 +28,8 @@ Testbench
      - Contents
    * - ``tb/tmu_tb.sv``
      - clocks, resets, the case sequencer, port monitors and the runs, with
-       the merge order, DONE timing and test-mode checks of release 4.1 and
-       the reset orders of release 4.3
+       the merge order, DONE timing and test-mode checks of release 4.1, the
+       reset orders of release 4.3 and the reset flags of release 4.4
    * - ``tb/tmu_tb_pkg.sv``
      - register map, error reporting, the random generator, the hash of a
        traced run
@@ -247,7 +247,8 @@ are ignored elsewhere. ``+cases=DIR`` takes the cases from ``DIR`` instead of
        START; in test mode (``test_mode`` high, ``scan_en`` low) a run
        started after the reset and ``rst_n`` in its key phase, and a second
        run (case ``r0``, no merges) through the similarity pass and the
-       gather builder with ``gather_ready`` low, ended by ``rst_n``
+       gather builder with ``gather_ready`` low, ended by ``rst_n``; the
+       reset orders and reset flags of sections Release 4.3 and Release 4.4
      - CORE_RESET while in reset, START refused with ERROR, ABORTED and its
        ``irq``, registers kept, no key taken after the reset, exactly one of
        the back-to-back STARTs accepted and only after release, registers
@@ -941,7 +942,7 @@ planted faults, the derate step's planted faults, the read-back of the
 timing models at SS, FF and TT as they are, with the block's derates on
 every cell of the top and with 1.0 on the model's cell, and its planted
 faults, the window of ``scan_en`` in the shift mode with its planted fault,
-and the hand-off set with its comparison against release 4.2's manifest. It
+and the hand-off set with its comparison against release 4.3's manifest. It
 is run from a clean checkout as one command, with
 ``SIGNOFF_FLAGS=--record`` to renew the recorded sign-off figures. The
 rebuilds and sign-offs of earlier releases stand apart from both
@@ -1006,7 +1007,7 @@ rebuilds and sign-offs of earlier releases stand apart from both
        ``make views-derate-bad`` plants ten faults in the derate step's
        inputs and ``make views-readback-bad`` ten in the read-back's
    * - ``make handoff-compare``
-     - the hand-off manifest against release 4.2's (Release 4.3, Comparisons
+     - the hand-off manifest against release 4.3's (Release 4.4, Comparisons
        with earlier releases); ``make handoff-compare-bad`` plants a changed
        abstract and an old model
    * - ``make same-database``, ``make same-record``
@@ -1950,3 +1951,115 @@ so ``make signoff`` ends with exit 1. The release run on the same database
 ended in ``SIGNOFF PASS tmu_m6: 31 passed``, with the ten planted faults
 caught. The run record Release 4.3 gives the figures and the trace of the
 miss to the model writer's table of the falling input.
+
+Release 4.4
+===========
+
+Release 4.4 is release 4.3 with the register block's two abort flags
+mended. It is laid out again from the changed RTL with the flow and
+constraints unchanged, with new synthesis, placement, clock tree and
+routing (routed DEF sha256 1edec653...3c1b). Its checks are the reset-flag
+runs of the testbench, which fail on release 4.3's register block, the
+read-back of the new models, and the comparison of the hand-off set with
+release 4.3's.
+
+Reset flags
+-----------
+
+Release 4.3 judged from synchronized levels of the core's busy and done
+whether the core held a run that the fabric had not started, and one of
+those levels could arrive after the flags first looked while the other was
+too short to be seen. A START taken one ``hclk`` edge before ``hresetn``
+showed as the core's busy only after ``run_untracked`` had cleared on an
+idle core (DR-56), and the one-cycle done of a run that went on through
+``hresetn`` was mostly missed, which left ``run_unstarted`` set for a later
+core reset of the idle core (DR-57). The mended logic is given in the
+design specification (Register block and interrupt).
+
+``test_reset_flags`` runs at the end of ``+test=resets`` (seeds 1 and 2),
+after the reset orders, and ``+test=reset_flags`` runs it alone, outside
+the bench's list. The START's ``hclk`` edge is chosen by its place in the
+``clk`` cycle, counted from the last rising ``clk`` edge, within 1/64 of a
+cycle of the phase asked for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Sequence
+     - Drives
+     - Checks
+   * - START met by ``hresetn``, at phases 1/16, 3/16 and so on to 15/16
+     - TOKENS 16, MERGE 4, BEATS 1, LAYERS 2 with ``key_valid`` low; CTRL =
+       3 with its address phase at edge 0, taken at edge 1, and ``hresetn``
+       first sampled low at edge 2, which completes the OKAY, for 2 cycles;
+       IRQ_ENABLE = 2 once BUSY is read, then ``rst_n`` low for its minimum
+       length
+     - OKAY, BUSY within eight STATUS reads, STATUS 0x08 and ``irq`` high
+       once CORE_RESET and BUSY have cleared, then no key taken
+   * - core reset when idle after a run through ``hresetn``, at phases 1/8,
+       3/8, 5/8 and 7/8, with one and with two fabric resets in turn
+     - case ``small``, ``hresetn`` low for 2 cycles 200 ``clk`` cycles
+       after START (and 200 cycles after that), the run goes on to its end;
+       IRQ_ENABLE = 2, then ``rst_n`` low for its minimum length
+     - BUSY in the run's last layer, no DONE, STATUS 0 once BUSY clears,
+       STATUS 0 and ``irq`` low after the core reset
+
+With the bench built from release 4.3's register block, ``+test=resets``
+fails at both seeds with ten errors: the START met by ``hresetn`` at phase
+0.438 ends with STATUS 0x00 and ``irq`` low, and each of the four runs
+through ``hresetn`` leaves STATUS 0x08 and ``irq`` high after the core
+reset of the idle core. ``+test=reset_flags`` alone fails on release 4.3's
+register block at seeds 1 to 6, and at 740.7 ps the START met by
+``hresetn`` fails at all eight phases. With the mend all 12 runs of the
+bench pass, and ``reset_flags`` alone passes at seeds 1 to 3 on a copy of
+the RTL with ``LANES`` = 2.
+
+``+test=reset_flags`` alone at seeds 4 and 5 also reports one error of the
+macro clock gate check in ``g_a_bank[3]``, on release 4.3's register block
+and on the mended one alike. With prints added, the check's processes on
+``clk`` miss one falling edge that the clock gate model sees, so the gate's
+edge of one cycle is counted into the next. The cause in the simulator was
+not found. The bench's own runs do not meet it, and the miss stays listed
+here and in the release notes.
+
+Clock trunks of the new layout
+------------------------------
+
+The first layout of the mended RTL failed the rules report with one piece of
+trunk wire on M4: ``clknet_leaf_0_clk`` joined two M5 stubs by a 0.12 um M4
+jog where its M6 track changed beside a reserved track. Sign-off passed
+every check of its own, and its faults check found the clean rules report
+failing. The eco stage now reads the rules report's clock trunk faults after
+its route, covers each piece with an M4 obstruction and routes the net
+again first, and takes the obstructions out before the fill. It stops with
+an error if a piece is left after eight rounds, and the rules report and its
+planted faults judge the result as before.
+
+The read-back of the models
+---------------------------
+
+Release 4.3's read-back miss on ``act_wr_ready`` came from the model writer,
+which counted the input on pins of two nets of one gate as switching
+together (DR-58, ``tools/README.rst``, Timing models). Release 4.4's
+netlist has no such gate on that input, and ``make views-readback`` judges
+its models by the same criteria as release 4.3's.
+
+Comparisons with earlier releases
+---------------------------------
+
+The RTL check still holds every RTL file but the register block to release
+3.1's. ``make handoff-compare`` reads the new manifest against release
+4.3's, kept as ``views/release_4_3/manifest.txt``, with the same rules as
+in release 4.3: the LEF abstract and the six rule files equal, every file
+made from the routed database new, and ``make handoff-compare-bad`` caught.
+
+Results
+-------
+
+A fresh clone of commit 1c5c537 ran ``make signoff SIGNOFF_FLAGS=--record``
+to ``SIGNOFF PASS tmu_m6: 30 passed`` and exit 0, with coverage at 100% of
+lines and branches and the mutants at 29 of 30 (survivor 17) and 20 of 20
+by the bench of ``design.json`` alone. Every project check passed on the same
+routed database, the read-back at every port of every corner and the rules
+report included. The run record Release 4.4 gives the figures.
