@@ -198,6 +198,14 @@ Figures that moved
 Power (134.8 against 134.6 mW), IR drop (1.03% and 0.96%), the cycles, the
 area and the LEF abstract are unchanged or within a few tenths.
 
+CI trial
+========
+
+``.ci/run`` on a clean clone of commit 1c5c537, with an empty ``HOME`` and
+``build/`` linked to an empty folder, ran alone in 44.3 minutes (2,657 s)
+and ended with exit 0. It routed the same DEF (1edec653...3c1b), with the
+eco stage's trunk step taking the same four rounds.
+
 Not run
 =======
 
