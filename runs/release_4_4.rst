@@ -206,9 +206,19 @@ CI trial
 and ended with exit 0. It routed the same DEF (1edec653...3c1b), with the
 eco stage's trunk step taking the same four rounds.
 
+Release run
+===========
+
+``signoff run signoff/tmu_m6.toml --release`` in a clone at 846dc8e (records
+and documents only after 1c5c537), on the same database, ended in 51.7
+minutes::
+
+  PASS  faults       10 of 10 items passed, 254 s
+  PASS  record       23 of 23 items passed, 0 s
+  SIGNOFF PASS tmu_m6: 31 passed; not applicable: frozen, antenna, levels
+
 Not run
 =======
 
-``signoff run signoff/tmu_m6.toml --release`` was not run on this database.
 The mended register block was not simulated at the netlist level beyond the
 sign-off's own gate-level runs.
