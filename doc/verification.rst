@@ -2062,4 +2062,6 @@ to ``SIGNOFF PASS tmu_m6: 30 passed`` and exit 0, with coverage at 100% of
 lines and branches and the mutants at 29 of 30 (survivor 17) and 20 of 20
 by the bench of ``design.json`` alone. Every project check passed on the same
 routed database, the read-back at every port of every corner and the rules
-report included. The run record Release 4.4 gives the figures.
+report included. The release run on the same database ended in ``SIGNOFF
+PASS tmu_m6: 31 passed``, with the ten planted faults caught. The run record
+Release 4.4 gives the figures.
